@@ -109,7 +109,9 @@ lanes together are stamped within 4 core cycles of one another while their
 lane clocks differ by up to 200 ppm.
 
 A frame's offset stamp is its stamp plus its lane's offset register (0 to 63
-core cycles, 0 to 57 ns). Records leave in increasing offset stamp. Frames of
+core cycles, 0 to 57 ns). Offset stamps are compared modulo 2^32, so a frame
+must be released within 2^31 core cycles (1.95 s) of the frames it is
+compared with. Records leave in increasing offset stamp. Frames of
 one lane always leave in arrival order. Two frames with equal offset stamps
 leave in lane order, lane 0 first. A frame is released when it is complete
 and no lane can still deliver a frame with a smaller offset stamp: a lane with
@@ -139,7 +141,7 @@ layout. The fields used are:
 ===============  ============  ==========================================
 Field            Bytes         Use
 ===============  ============  ==========================================
-R_CTL            0             information category (low 4 bits)
+R_CTL            0             information unit (whole byte)
 D_ID             1 to 3        key
 S_ID             5 to 7        key
 TYPE             8             protocol
@@ -170,12 +172,12 @@ length is under 24 bytes has kind 0 and does not update anything.
 Command fields, from the command's payload (payload byte 0 follows header
 byte 23):
 
-==========  =====================================  =============================
-Protocol    Command tag (16 bits)                  Direction (bit 0 write, bit 1 read)
-==========  =====================================  =============================
-FCP         ``{CDB byte 0, CRN}`` = payload bytes 12 and 8     payload byte 11 bits 0 and 1
-FC-NVMe     command identifier, payload bytes 26 and 27        payload byte 4 bits 0 and 1
-==========  =====================================  =============================
+==========  ===============================================  ==============================
+Protocol    Command tag (16 bits)                            Direction (bit 0 write, bit 1 read)
+==========  ===============================================  ==============================
+FCP         ``{byte 12, byte 8}``, CDB byte 0 and CRN        payload byte 11, bits 0 and 1
+FC-NVMe     ``{byte 27, byte 26}``, the command identifier   payload byte 4, bits 0 and 1
+==========  ===============================================  ==============================
 
 Exchanges and contexts
 ----------------------
@@ -215,7 +217,8 @@ released before it, whatever their distance.
 Open-sequence tracker
 ---------------------
 
-The tracker follows up to 48 sequences at once, keyed by the exchange's bank,
+The tracker follows up to ``TRACKER_ENTRIES`` sequences at once (a parameter
+from 8 to 64, fixed at synthesis), keyed by the exchange's bank,
 row and tag and by SEQ_ID. Each entry holds the expected SEQ_CNT and a
 received bitmap of the 64 counts below it, indexed by SEQ_CNT modulo 64. For a
 good frame with SEQ_CNT s on a matching entry:
@@ -329,7 +332,9 @@ epoch as EMPTY, using bank cycles that no header needs, and clears status bit
 1 when it has covered all 2,048 rows. Software must not write the seed again
 before the pass ends, because after 16 writes an old context could match
 again. An offset write takes effect from the next cycle, and the order of a
-frame released in the same cycle as the write is free.
+frame released in the same cycle as the write is free. A seed write during the
+context initialisation after a core reset takes effect as usual, and its scrub
+pass starts once the initialisation has finished.
 
 Resets
 ------
@@ -366,5 +371,7 @@ cycle. The worst case for the output stream is a 28-byte payload at six fill
 words between frames. Each lane then delivers a frame every 22 words (5.5 lane
 cycles), and each 68-byte record needs 3 beats, which is 0.84 beats a core
 cycle for four lanes.
-The block keeps up with every frame size at line rate with no drops while
-``out_tready`` stays high.
+The block keeps up with every frame size at line rate, with six fill words
+between frames, with no drops while ``out_tready`` stays high. With fewer fill
+words the output stream can fall behind for the smallest frames, and frames
+are then dropped once the payload buffer is full.

@@ -1,0 +1,10 @@
+Laburnum-XRU
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
+   integration

@@ -1,0 +1,182 @@
+Laburnum-XRU integration notes
+==============================
+
+Laburnum-XRU is delivered as one hard block, ``xru``, laid out flat in ASAP7.
+Each copy takes the four capture lanes of two 64GFC links, both directions,
+and the chip carries four copies for eight links. The copies share no
+signals, and each has its own lanes, clocks, resets, configuration stream,
+output stream and scan ports. What the block does at its ports is specified
+in *Laburnum-XRU interface*, and its floorplan and clocking in
+*Laburnum-XRU specification*, "Floorplan and clocking".
+
+
+Placement
+---------
+
+The block is a rectangle 1.6 wide to 1 tall. Its size is set by the first
+synthesis (*Laburnum-XRU specification*, "Stack-ups"), and the LEF view gives
+it. Each copy is placed with:
+
+* its north edge against the PCS of its two links, because the lane input budget assumes that the PCS abuts the block,
+* its SW corner where the chip's ``core_clk`` from the shared clock generator arrives from below,
+* its east edge facing the channel to the trace-memory writer,
+* its west edge towards the source of the configuration stream.
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid, so
+chip signals must not route over it. The views are made for the block as
+drawn, and every copy is expected to be placed unmirrored. A copy mirrored
+about the vertical axis would keep the lanes on the north edge but reverse
+their order, swap the configuration and output sides and move the clock pin
+to the SE corner.
+
+
+Pins
+----
+
+=========================  ===============================================  =====
+Edge                       Ports, in order                                  Pins
+=========================  ===============================================  =====
+north                      lane 0 to lane 3, west to east, each with its    540
+                           ``rx_clkN``, ``rx_rst_nN``, ``rxN_data``,
+                           ``rxN_ctrl`` and ``rxN_valid``
+east, south half           ``out_*``                                        295
+west                       ``cfg_*``, and ``core_rst_n`` next to the SW     76
+                           corner
+south                      ``scan_en``, ``scan_in``, ``scan_out``           33
+SW corner                  ``core_clk``                                     1
+=========================  ===============================================  =====
+
+The order inside each group is set by the pin placement script and fixed in
+the LEF view, which is the reference for the chip. On the north edge the 540
+pins are about 0.66 um apart on average over 357 um of core width, and on the
+east edge the 295 output pins are about 0.38 um apart over the south half.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Clock pin
+     - Source
+     - Requirement
+   * - ``core_clk``
+     - the chip's shared clock generator, at the SW corner
+     - 1.1 GHz. The block's insertion from this pin is at most 380 ps, with 60 ps of skew.
+   * - ``rx_clk0`` to ``rx_clk3``
+     - each lane's CDR through its PCS
+     - 425 MHz within 100 ppm, asynchronous to the core clock and to one another. A lane clock may stop, and the block then takes that lane out of service.
+   * - all five clock pins in shift
+     - the tester clock (``test_clk``), passed by the chip's clock generator and by each PCS
+     - 100 MHz on every clock pin during scan shift.
+
+The block contains no clock mux, so the choice between the functional clocks
+and the tester clock is made by the chip. The lane clocks and the core clock
+need no phase relation, because every crossing inside the block goes through
+a synchroniser.
+
+
+Resets
+------
+
+``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are active low and may be
+asserted and released asynchronously. They must be free of glitches, and
+each must last at least the minimum length given in *Laburnum-XRU
+interface*, section "Resets". A lane reset can be applied while the other
+lanes run, and a lane clock may be stopped during a core reset. That lane
+joins once its clock runs again. No port accepts a transfer while the logic
+behind it is in reset. After a core reset the block needs 256 core cycles to
+clear its contexts before the lanes come into service, and status bit 0 tells
+software when they have.
+
+
+Port budgets
+------------
+
+Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 10 fF in
+the block's constraints. The chip must meet these budgets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - Ports
+     - Clock
+     - Mode
+     - Budget outside the block
+   * - ``rxN_data``, ``rxN_ctrl``, ``rxN_valid``
+     - ``rx_clkN``
+     - func
+     - input 940 ps at most, 0 ps at least, of the 2,352 ps period
+   * - ``cfg_*``
+     - ``core_clk``
+     - func
+     - 410 ps in and out
+   * - ``out_*``
+     - ``core_clk``
+     - func
+     - 500 ps in and out
+   * - ``scan_*``
+     - ``test_clk``
+     - shift
+     - 3 ns in and out
+
+The block's sign-off counts these budgets from the mean clock arrival at its
+own registers. The Liberty view carries the block's arcs from its pins, with
+the clock insertion inside, and that is what the chip times against. The
+output registers sit on an early clock branch at or under 280 ps of
+insertion, so that the 500 ps output budget also holds when it is counted
+from the ``core_clk`` pin.
+
+
+Power
+-----
+
+The block's grid uses M8 and M9, and power enters on M9 at the bump
+positions, which the block's IR analysis takes as ideal sources. The block
+holds its static drop within 3% on each rail, measured from its bumps. The
+drops of the chip and the block add, so the chip's 3% budget per rail must
+include the block's share, and any drop ahead of the bumps comes out of the
+chip's part. The block's macros draw 97.6 mW in the IR analysis, and the
+logic's power is given in the run records of the workload run.
+
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - View
+     - Content
+     - Make target
+   * - GDS
+     - the routed layout with the macros merged
+     - ``make gds``
+   * - LEF
+     - the abstract, with pins and obstructions
+     - ``make lef``
+   * - Liberty
+     - the timing view from the routed layout, at the slow and fast corners
+     - ``make lib``
+   * - netlist
+     - the final Verilog netlist, with scan stitched
+     - ``make netlist``
+   * - SPEF
+     - the extracted parasitics of the routed layout
+     - ``make spef``
+   * - SDC
+     - the constraints of both modes, ``func`` and ``shift``
+     - ``make sdc``
+
+``make handoff`` builds all six. The SRAM timing views are typical-only, so
+the figures of the Liberty view that rest on them are estimates.
+
+
+Open items
+----------
+
+The README lists the open items of the latest run.

@@ -1,0 +1,985 @@
+Laburnum-XRU specification
+==========================
+
+Laburnum-XRU is the exchange reconstruction unit of a storage network
+analyzer. The analyzer taps two 64GFC links in both directions, so each copy
+of the block receives four capture lanes, and the chip carries four copies.
+The block finds every Fibre Channel frame on its lanes, stamps it with its
+time of arrival, follows the exchange and the sequence it belongs to, and
+sends one record per frame in time order on a 256-bit AXI4-Stream. A record
+carries the frame's header and payload together with what the block learned
+about it, such as a new or closed exchange, a wrong relative offset, or a
+frame that arrived late or twice.
+
+The block is one flat ASAP7 level, ``xru``, of about 85,000 cells and 38
+SRAMs. Each lane runs on its own recovered clock (``rx_clk0`` to ``rx_clk3``,
+425 MHz) up to the write side of its lane buffer. Everything after that runs
+on ``core_clk`` at 1.1 GHz. What the block shows at its ports and registers
+is specified in *Laburnum-XRU interface*, and this document does not repeat
+it. Here we explain how the block works inside and derive its main sizes and
+margins.
+
+
+Design
+------
+
+Units
+~~~~~
+
+The requirements divide the block into six units: the lane receivers, merge
+and deskew, the header parser, the exchange context engine, the open-sequence
+tracker and the record builder. Two further modules serve them. The payload
+buffer holds every frame between its lane and its record, and the
+configuration block holds the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 48
+
+   * - Unit
+     - Instance
+     - Clock
+     - Memories
+   * - Lane receiver, write side
+     - ``u_lane0`` to ``u_lane3``
+     - ``rx_clkN``
+     - three two-clock 32x46 register files a lane, written here
+   * - Lane receiver, reader
+     - ``u_lane0`` to ``u_lane3``
+     - ``core_clk``
+     - the same register files, read here
+   * - Payload buffer
+     - ``u_payload``
+     - ``core_clk``
+     - sixteen 256x128 payload banks, two 256x64 descriptor banks
+   * - Merge and deskew
+     - ``u_merge``
+     - ``core_clk``
+     - flops
+   * - Header parser
+     - ``u_parser``
+     - ``core_clk``
+     - none
+   * - Exchange context engine
+     - ``u_context``
+     - ``core_clk``
+     - eight 256x128 context banks
+   * - Open-sequence tracker
+     - ``u_tracker``
+     - ``core_clk``
+     - flops
+   * - Record builder
+     - ``u_record``
+     - ``core_clk``
+     - none
+   * - Configuration
+     - ``u_config``
+     - ``core_clk``
+     - flops
+
+That gives 12 register files, 24 macros of 256x128 and 2 of 256x64, the 38
+SRAMs of the block. SRAMs, clock gates and synchronisers sit behind the
+wrappers ``xru_sram_32x46``, ``xru_sram_256x128``, ``xru_sram_256x64``,
+``xru_clock_gate`` and ``xru_sync``. The 256x128 and 256x64 macros have one
+port and no write mask.
+
+From lane to record
+~~~~~~~~~~~~~~~~~~~
+
+It is easiest to follow one frame. The PCS of lane 2 delivers four 32-bit
+transmission words a cycle on ``rx2_data``. The lane receiver drops the fill
+words, finds the SOF, and writes the frame into its lane buffer 16 bytes an
+entry, with frame word 0 at the bottom of the first entry. It checks the CRC
+as the words pass, and marks the last entry with the end code and the CRC
+result. The write pointer crosses into the core domain in Gray code.
+
+The lane reader reads each entry in the core cycle after its pointer arrives,
+and the cycle in which it reads the first entry is the frame's stamp. It
+hands every entry to the payload buffer, which reserves 17 pages at the first
+entry and writes the frame into a chain of 128-byte pages, leaving word 0 of
+the first page for the record metadata. When the last entry arrives, the
+frame joins lane 2's queue of complete frames, and the payload buffer loads
+the first 64 bytes of its first page for the merge.
+
+The merge adds lane 2's offset to the stamp and releases the frame once no
+lane can still deliver an earlier one. On release it hashes the exchange key
+into a context bank and row. The header then passes nine stages (the merge
+register, two parser stages and six context stages) to write-back. On the way
+the context engine reads the exchange's context, updates it and writes it
+back, and the tracker checks the sequence count beside it. At write-back the
+context engine writes the record metadata into word 0 of the frame's first
+page. The record builder streams the page chain onto the output stream and
+frees the pages once the last beat has been accepted.
+
+
+Unit operation
+--------------
+
+Lane receiver
+~~~~~~~~~~~~~
+
+The lane inputs are registered on ``rx_clkN`` at the north edge. An ordered
+set is decoded from its K28.5 byte and its bytes 1 to 3 as in
+*Laburnum-XRU interface*, section "Lane input". SOF and EOF delimit the
+frame, every other ordered set is a fill word and is removed, and data words
+outside a frame are discarded.
+
+The realigner places frame word 0 at bits [31:0] of the first entry. The
+frame starts in the word after the SOF, so its first four words come from the
+SOF beat and the beat after it:
+
+=============  ===========================  ===========================
+SOF in word    frame words from SOF beat    frame words from next beat
+=============  ===========================  ===========================
+0              0, 1, 2                      3
+1              0, 1                         2, 3
+2              0                            1, 2, 3
+3              none                         0, 1, 2, 3
+=============  ===========================  ===========================
+
+In every case the first entry is complete with the beat after the SOF beat,
+so we write it a fixed number of lane cycles after the SOF beat whatever the
+SOF's position. This fixed latency is what keeps frames that enter the lanes
+together within the alignment bound derived under "Lane reader and stamp".
+The realigner holds at most three words of the previous beat and rotates the
+new beat by the word position latched at the SOF. It writes at most one entry
+a lane cycle, because frames are at least two words apart, so an EOF and the
+next SOF can share a beat but the next frame's first entry is complete one
+beat later at the earliest.
+
+The CRC-32 is computed on the realigned entries, 128 bits a cycle, with the
+last entry's word count (1 to 4) selecting one of four update functions. At
+the last entry the register is compared with the residue given in
+*Laburnum-XRU interface*, section "Lane input", and the result is stored in
+the entry as ``crc_ok``. A frame is closed as truncated at an SOF while it is
+open and at 535 data words, and then its CRC is not judged.
+
+Lane buffer and Gray pointers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane buffer holds 32 entries of 138 bits, 128 of data and 10 of status.
+The three 32x46 register files (``g_buf[0..2].u_buf``) hold slice k of an
+entry in bits [46k+45:46k]. They are written on ``rx_clkN`` and read on
+``core_clk``, so the data itself crosses inside the macros and only the
+pointers cross in logic.
+
+Both pointers have 6 bits, 5 of address and a wrap bit. The write pointer is
+kept in binary and registered in Gray code in ``wr_gray_q``, which is caught
+in the core domain by ``u_wr_gray_sync``. The reader's pointer returns the
+same way, from ``rd_gray_q`` through ``u_rd_gray_sync``. The Gray register
+is updated on the same edge as the entry's write, and the core sees it at
+least two core cycles later, when the entry has long been written.
+
+The buffer cannot fill, so the write side has no stall. The longest time for
+which the writer can count an entry as in use is the pointer round trip:
+
+=================================================================  ==========
+Step                                                               Bound (ns)
+=================================================================  ==========
+write pointer to the core synchroniser (Gray bus)                  0.80
+capture and two flops, one cycle more if metastable (3 x 0.909)    2.73
+read in the next core cycle                                        0.91
+read pointer to the lane synchroniser (Gray bus)                   0.80
+capture and two flops on the lane clock (3 x 2.353)                7.06
+round trip                                                         12.30
+=================================================================  ==========
+
+That is 12.30 / 2.353 = 5.2 lane cycles, so with one entry a lane cycle the
+writer counts at most 6 of the 32 entries in use.
+
+The Gray bus budget is a data path of at most 800 ps and a bit-to-bit arrival
+spread of at most 150 ps. The read pointer can change in every core cycle, so
+two successive values are 909 ps apart at the source. With the spread at 150
+ps, two successive changes never overlap at the synchronisers, so a sample
+taken during a change sees one bit in motion and resolves to either the old
+or the new pointer. The 800 ps bound keeps each change well inside one core
+cycle, and it also bounds the part of the stamp latency that depends on
+routing (see "Lane reader and stamp"). The write pointer changes at most every 2,353 ps, so the same budget
+holds it with more room. The Gray bus report measures every bus on the routed
+layout.
+
+Lane reader and stamp
+~~~~~~~~~~~~~~~~~~~~~
+
+The reader compares the synchronised write pointer with its own read pointer
+and reads one entry in every cycle in which they differ. It never stalls, and
+the payload buffer accepts every entry. The core reads at 1.1 GHz and the
+lane writes at most at 425 MHz, so the reader is idle again long before the
+next entry arrives, and each entry is read in the cycle after its pointer
+becomes visible. The core keeps a free-running 32-bit cycle count (``now``,
+kept by the merge), and the stamp of a frame is ``now`` in the cycle in
+which its first entry is read. Nothing adds lane-dependent latency ahead of
+that read. The reader presents a first entry to the payload buffer at most 2
+cycles after its read.
+
+When a frame is open and no new entry arrives for 64 core cycles, the reader
+closes it as truncated with a ``close`` entry. This keeps a lane whose clock
+stopped in mid-frame from holding the merge. The reader starts only after the
+context banks are initialised and the lane's reset handshake is complete (see
+"Resets").
+
+Frames that enter the four lanes together must be stamped within 4 core
+cycles of one another. Two lanes capture the same SOF beat on their own clock
+edges, which can be up to one lane period (2,352 ps) apart. Both then pass
+the same number of their own cycles to the write of the first entry, and
+their pointers reach the core synchronisers with a further difference D, the
+largest lane-to-lane difference in ``rx_clkN`` insertion, Gray bus delay and
+``core_clk`` latency at the synchronisers. Two events that far apart are
+caught by core edges at most ceil((2,352 + D) / 909) cycles apart, and either
+synchroniser may take one cycle more to resolve. The bound is therefore
+ceil((2,352 + D) / 909) + 1 cycles.
+
+==========  ========================  =====================
+D (ps)      (2,352 + D) / 909         stamp spread (cycles)
+==========  ========================  =====================
+0           2.59                      4
+300         2.92                      4
+375         3.00                      4
+400         3.03                      5
+==========  ========================  =====================
+
+Four cycles hold while D stays at or under 375 ps. We budget D at 300 ps, and
+the Gray bus report gives it lane to lane on the routed layout. The 200 ppm
+between lane clocks moves the edges by about 0.5 ps a lane cycle, a few
+picoseconds over this path, which the room between 300 and 375 ps covers.
+
+Payload buffer, pages and chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The payload buffer holds 64 KB in 512 pages of 128 bytes, eight words of 16
+bytes a page. Each page has a 64-bit descriptor in the two 256x64 macros,
+which chains the pages of a frame and links complete frames into their lane's
+queue. A free list holds the pages in use by no frame, and a counter holds
+the pages reserved by open frames.
+
+At a frame's first entry the lane's writer reserves the pages of the largest
+frame, or drops the frame whole when fewer are free. Word 0 of the first page
+is left for the record metadata and frame entry k goes to chain word k+1, so
+the first page holds entries 0 to 6 and every further page holds 8. The
+largest frame is 24 header, 2,112 payload and 4 CRC bytes, which is 535 data
+words and ceil(535 / 4) = 134 entries:
+
+* in bytes, 16 + 24 + 2,112 + 4 = 2,156 bytes, and 2,156 / 128 = 16.8, so 17 pages,
+* in entries, 7 + 8 x 16 = 135 entries fit in 17 pages and 7 + 8 x 15 = 127 do not fit in 16.
+
+Pages are taken from the free list as the frame grows and chained through
+their descriptors. At the last entry the writer stores the frame's length,
+CRC result and end code in the first page's descriptor, returns the unused
+part of the reservation, and queues the frame on its lane. Every frame,
+a header-only frame too, owns at least one page, so the number of frames that
+can wait is bounded by the 512 pages and not by flops. A record's pages
+return to the free list when its last beat has been accepted. A lane reset
+closes the lane's open frame as truncated, which still gets its record, and
+returns its reservation.
+
+For the merge, the buffer loads words 1 to 4 of the oldest complete frame's
+first page (frame bytes 0 to 63), which cover the header and the command
+fields of every protocol. While a lane has a frame in progress or complete
+but not yet loaded, it shows that frame's stamp to the merge instead.
+
+Example: page use behind a maximum frame
+''''''''''''''''''''''''''''''''''''''''
+
+A maximum frame on lane 0 with minimum frames on lanes 1 to 3, all offsets
+zero, is the case that makes most frames wait. Lane 0's frame holds the
+release from its SOF to its EOF, and the minimum frames of lanes 1 to 3 pile
+up behind it.
+
+* Lane 0: 537 words with SOF and EOF, 134 lane cycles from the SOF beat to the last data word, 134 x 2.353 = 315 ns or 347 core cycles.
+* Lanes 1 to 3: a minimum frame is SOF, six header words, the CRC word and EOF, with six fill words, 15 words or 3.75 lane cycles, 8.82 ns or 9.7 core cycles. Three lanes complete 3 / 9.7 = 0.31 frames a core cycle.
+* Lane 0's record starts about 12 cycles after its EOF (our estimate for the header load, the release and the nine stages) and takes ceil((16 + 2,136) / 32) = 68 beats, so its pages return about 347 + 12 + 68 = 427 cycles after its SOF.
+* By then 0.31 x 427 = about 131 one-page frames of lanes 1 to 3 wait.
+
+At that point about 131 + 17 + 3 = 151 pages are in use, counting one page for
+each open frame on lanes 1 to 3. Counting the full reservations of those three
+open frames, 131 + 17 + 3 x 17 = 199 pages are committed. That is well under
+512, so no frame is dropped. After that the waiting records of two beats
+drain at half a record a cycle against 0.31 arriving. The lane offsets
+(at most 63 cycles) add at most 63 x 0.31 = 20 frames to this figure.
+
+Bank mapping
+''''''''''''
+
+Page p, word w lives in bank ({p[0], w} + p[4:1]) mod 16, at row p[8:1]. A
+row of the sixteen banks therefore holds the pair of pages p and p+1 (p
+even), whose 16 words fill all 16 banks once. The rotation by p[4:1] moves
+each pair one bank further than the pair below it:
+
+=====  =====  ======================================
+Page   Row    Banks of words 0 to 7
+=====  =====  ======================================
+0      0      0, 1, 2, 3, 4, 5, 6, 7
+1      0      8, 9, 10, 11, 12, 13, 14, 15
+2      1      1, 2, 3, 4, 5, 6, 7, 8
+3      1      9, 10, 11, 12, 13, 14, 15, 0
+=====  =====  ======================================
+
+Word 1 of a first page holds frame bytes 0 to 15, which every frame writes
+and the merge reads. Without the rotation it would always fall in bank 1 or
+bank 9. With it, word 1 of page p is in bank (8 p[0] + 1 + p[4:1]) mod 16,
+which takes all 16 values over any 32 consecutive pages, so the header
+traffic spreads over every bank. The two words of an output beat are words
+2j and 2j+1 of one page and always sit in two different banks.
+
+The banks have one port, so every access of a cycle must find its bank free.
+Lane writes come first, and each lane has a short write queue that absorbs a
+conflict by waiting a cycle. The record builder's reads wait for a grant.
+The table gives the accesses a cycle at four lanes of line rate with six fill
+words, with the header load counted at four words a frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Access a core cycle
+     - minimum frames
+     - 28-byte payload
+     - maximum frames
+   * - frames a cycle
+     - 0.412
+     - 0.281
+     - 0.011
+   * - lane writes (entries)
+     - 0.82
+     - 1.12
+     - 1.53
+   * - metadata writes
+     - 0.41
+     - 0.28
+     - 0.01
+   * - header loads for the merge
+     - 1.65
+     - 1.12
+     - 0.05
+   * - record builder reads (two a beat)
+     - 1.65
+     - 1.69
+     - 1.55
+   * - total, of 16 bank cycles
+     - 4.53 (28%)
+     - 4.21 (26%)
+     - 3.13 (20%)
+
+Each bank is busy in under a third of the cycles on average, so a lane
+write rarely waits, and then for one cycle. The descriptor banks see a few
+accesses a frame and are not a limit.
+
+Merge and deskew
+~~~~~~~~~~~~~~~~
+
+The merge releases frames in the order of their offset stamps, the stamp plus
+the lane's offset register. The offsets make up for the tap cables. For
+example, if lane 0's tap cable is 8 m longer than the others (40 ns at 5 ns a
+metre), its frames arrive 44 core cycles late, so lanes 1 to 3 get an offset
+of 44 and lane 0 an offset of 0.
+
+In each cycle the merge computes a bound for every lane, the earliest offset
+stamp that lane can still deliver:
+
+* the stamp of its head frame (the oldest complete and loaded frame), if it has one,
+* else the stamp of its oldest frame still in progress or not yet loaded,
+* else ``now`` - 4, because a frame that the merge cannot see yet was read at most 3 cycles ago,
+
+each plus the lane's offset. The merge releases the head with the smallest
+offset stamp when that stamp is no larger than the bound of every other lane.
+Ties go to the lower lane, and a lane's own bound does not hold its head.
+Stamps are compared modulo 2^32, where a < b when a - b is negative as a
+signed 32-bit number. A lane out of service, idle or stopped, has no frame,
+so its bound runs with ``now`` and never holds the release.
+
+A release also needs a free slot in the record builder's queue of 16 records,
+counting the headers already in the pipeline, and it must pass the bank rule
+of the context engine (see "Context pipeline"). On release the merge hashes
+the exchange key of the head's words with the hash seed into the context
+bank, row and tag as in *Laburnum-XRU interface*, section "Exchanges and
+contexts", and registers the header as stage 1. In a cycle with no release,
+the merge can instead insert a scrub pseudo-header for the context engine.
+
+Header parser
+~~~~~~~~~~~~~
+
+The parser is stages 2 and 3, each ending in a register. It extracts the
+fields listed in *Laburnum-XRU interface*, section "Header fields", decides
+the protocol from TYPE and the information unit from R_CTL, and for a command
+takes the command tag and direction from the payload. It also computes:
+
+* ``keep``, a real header whose protocol passes the filter,
+* ``good``, a kept frame with a correct CRC, an EOFn or EOFt end and at least 24 bytes,
+* ``crc_error``, an EOF end with a wrong residue,
+* the payload length, the frame length less 24 and less the F_CTL fill bytes, or 0 if negative.
+
+Only ``good`` frames update a context or the tracker. A frame with an error
+still passes the whole pipeline and gets its record with its flags, but takes
+no bank write.
+
+Context pipeline
+~~~~~~~~~~~~~~~~
+
+The context engine keeps 2,048 contexts of 128 bits in eight banks of 256
+rows. A context holds these fields, and the remaining bits are zero:
+
+===================  ======
+Field                bits
+===================  ======
+epoch                4
+state                2
+protocol             2
+tag                  21
+expected SEQ_CNT     16
+SEQ_ID               8
+relative offset      32
+command tag          16
+frame count          8
+direction            2
+===================  ======
+
+Its update rules are those of *Laburnum-XRU interface*, section "Exchanges
+and contexts". The pipeline takes one header a cycle, and a header that has
+entered stage 1 never waits.
+
+=======  ==============================================================
+Stage    Work
+=======  ==============================================================
+1        merged header registered with its bank and row
+2, 3     parse, filters, exchange and sequence keys
+4        bank and row compared with every header in stages 5 to 9 and
+         with the two previous write-backs, tracker key compare
+5        read address to the bank, unless a newer copy is in flight
+6        read data through the 8-to-1 bank mux, registered, with the
+         one-hot bank select from stage 5
+7        newest copy chosen from stage 9, the write-back of one or two
+         cycles before, or the bank data
+8        update of state, expected SEQ_CNT, relative offset and tag
+9        write-back, metadata to the payload buffer, and forward to
+         stage 8
+=======  ==============================================================
+
+A header's bank read at stage 5 misses the writes of the headers up to four
+cycles ahead of it, and stages 7 and 8 make up for it. For a header D and an
+earlier header A of the same bank and row, d cycles ahead:
+
+=====  =================================  ======================================
+d      where A is when D needs it         source of D's context
+=====  =================================  ======================================
+1      stage 9 while D is in stage 8      forward from stage 9 into the update
+2      stage 9 while D is in stage 7      stage 9
+3      wrote back one cycle before        first write-back register
+4      wrote back two cycles before       second write-back register
+5+     wrote back before D's read         bank data
+=====  =================================  ======================================
+
+When several earlier headers match, the nearest one wins. The selects come
+from the stage-4 compare and travel with the header. The read at stage 5 may
+be skipped only when a match at distance 1 to 4 will supply the context.
+A match with the header in stage 9 or with a write-back register at stage 4
+lies at distance 5 to 7, which no stage-7 source covers, so it must never
+suppress the read.
+
+The one-cycle loop runs from the stage-9 register through the 2-to-1 forward
+mux and the update logic back to stage 9. The bank mux and the tracker
+compare stay out of it. The loop has 909 x 0.95 - 30 = 834 ps, and our
+estimate of its logic is about 365 ps. The bank read path is the macro's
+clock to output, 218 ps in its typical-only view and 240 ps with the 10%
+margin we keep on macro arcs, plus the registered 8-to-1 mux. Figures that
+rest on the macro views are estimates.
+
+The bank rule. A bank has one port, and the write-back of a header at stage 9
+takes the bank on the same edge as the read of the header four cycles
+behind it. The merge therefore holds a header for one cycle when the header
+released exactly 4 cycles earlier will write back to the same bank and a
+different row. With the same row, no read is needed (d = 4 above). Only
+headers that write back count, and the merge may count a frame that will not
+be good as writing, which only costs a hold. A write-back never waits, and
+there is no write queue. For example, if H0 goes to bank 3 row 17 and H4 to
+bank 3 row 90, H4 is held one cycle, reads one cycle after H0's write, and
+reaches write-back 9 cycles after its release.
+
+The capacity of the engine follows from the rule. With hashed exchanges the
+header four cycles back has the same bank in about 1 case in 8, so a header
+is held 1/8 of the time and the engine sustains 1 / (1 + 1/8) = 0.89 headers
+a cycle. The most headers arrive with minimum frames (six header words and
+the CRC, with SOF, EOF and six fill words, 15 words), 425 MHz x 4 / 15 =
+113 M frames a second a lane, or 4 x 113 / 1,100 = 0.41 headers a core cycle
+for four lanes. The engine runs at under half of its capacity.
+
+After a core reset the engine writes every row of the eight banks EMPTY with
+epoch 0, all banks together, in 256 cycles, and only then raises ``ready``.
+The merge releases nothing and the lane readers do not start before it.
+
+A hash-seed write starts a new epoch (modulo 16), and a context of another
+epoch reads as EMPTY, so the seed changes without stalling headers. A scrub
+pass then walks all 2,048 rows. The merge inserts one scrub pseudo-header in
+a cycle with no release, subject to the same bank rule, and the pseudo-header
+takes the same pipeline, with forwarding. It rewrites its row EMPTY with the
+current epoch when the row holds another epoch, and never changes a row of
+the current epoch. A new seed write restarts the pass at row 0. The scrub
+starts only after ``ready``, because the initialisation writes the banks
+directly. A seed written during initialisation still takes effect, since rows
+of epoch 0 read as EMPTY under any other epoch.
+
+An assertion in the context engine checks that every header in stage 1
+reaches write-back 8 cycles later, which is the limit of 9 cycles from merged
+header to write-back.
+
+Tracker pipeline
+~~~~~~~~~~~~~~~~
+
+The tracker runs beside the context engine on the same parsed header. Each
+of its ``TRACKER_ENTRIES`` entries, held in flops, has a 40-bit key (bank,
+row, tag and SEQ_ID), the expected SEQ_CNT, a 64-bit received bitmap indexed
+by SEQ_CNT modulo 64, an ended bit, a 4-bit age and a valid bit, which is
+126 flops. Its rules are those of *Laburnum-XRU interface*, section
+"Open-sequence tracker".
+
+=======  ==============================================================
+Stage    Work
+=======  ==============================================================
+4        key compared with every entry, match vector registered
+5        key, chosen entry, allocation and free compared with the
+         headers in stages 6 and 7
+6        matched entry read through an AND-OR mux, flags, entry written
+=======  ==============================================================
+
+An entry is written at the end of stage 6, and the match vector is taken at
+the end of stage 4, so a header misses the writes of the two headers ahead of
+it. For a header B and an earlier header A, d cycles ahead:
+
+=====  =========================================  ===========================
+d      A writes its entry at the end of B's       B sees it through
+=====  =========================================  ===========================
+1      stage 5                                    stage-5 compare with stage 6
+2      stage 4, with B's match vector             stage-5 compare with stage 7
+3+     stage 3                                    the match vector
+=====  =========================================  ===========================
+
+The bypass makes B use the entry that A allocated for the same key instead of
+allocating a second one, and keeps B off an entry that A has just taken over
+for another key. B reads the entry itself at stage 6, after A's write. Ages
+advance every 1,024 cycles and a matching frame clears its entry's age. An
+entry is freed on the tick that brings its age to 15. The entry that stage 6
+writes in that cycle is not aged out, and a header in stage 5 treats an
+entry that ages out in that cycle as free, so an entry is never freed under
+a header that is about to write it. The verdict is registered at the end of tracker stage 6 and meets
+the header in context stage 7, in time for the record.
+
+With fewer entries, fewer sequences are followed at once. The others pass
+unflagged and are counted as untracked, and the throughput does not change.
+
+Record builder
+~~~~~~~~~~~~~~
+
+At write-back the context engine hands the record (first page, length and
+128-bit metadata) to the payload buffer, which writes the metadata into word
+0 of the first page and queues the record for the builder. A header whose
+frame is filtered out has no record, and its pages are freed at once. The
+builder keeps a queue of 16 records and streams each record's page chain, two
+words a beat, as in *Laburnum-XRU interface*, section "Records". It inserts a
+waiting configuration response before the next record, and frees the pages
+of a record when its last beat has been accepted. ``out_tready`` must reach
+only the output stage's registers, because its input budget leaves
+909 - 500 - 30 = 379 ps.
+
+A record is the 16 bytes of metadata, the 24 header bytes and the payload, so
+ceil((40 + P) / 32) beats for P payload bytes. The worst case for the stream
+is a 28-byte payload at six fill words between frames:
+
+===========  =====
+Item         words
+===========  =====
+SOF          1
+header       6
+payload      7
+CRC          1
+EOF          1
+fill         6
+total        22
+===========  =====
+
+A lane of four words at 425 MHz carries 1.7 G words a second, or 1.7 G / 22 =
+77.3 M frames a second. Each record is ceil((40 + 28) / 32) = 3 beats, so four
+lanes need 4 x 77.3 M x 3 = 927 M beats a second, or 927 / 1,100 = 0.84 beats
+a core cycle. A 28-byte payload is the worst case because it is the smallest
+payload that needs a third beat. The next peaks are 0.82 at no payload and
+at 60 bytes. Configuration read responses use the rest of the stream.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration commands arrive one a beat on the configuration stream. The
+configuration block decodes them, writes or reads the registers of
+*Laburnum-XRU interface*, section "Configuration", and queues read responses
+for the record builder. ``cfg_tready`` falls while four responses wait. The
+configuration block also holds the event counters, which count the pulses of the lane, payload,
+context and tracker units, and it hands the seed, epoch, filter and lane
+offsets to the units that use them.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The exchange and sequence rules and the context and tracker pipeline are
+model-checked in Murphi before the engine and tracker RTL are written. One
+model holds the messages, the frames of the exchanges and sequences, where a
+frame that a context or entry state does not expect is an error. The other
+follows the pipeline cycle by cycle, with its banks, the bank rule, the
+forward sources and the tracker bypass, and no stall or bypass that this
+document does not state. Both are written at the smallest size at which
+requests collide, two banks of two rows, two exchanges sharing a row and two tracker
+entries, and check ownership of a row, the context data, record order and
+deadlock. ``make model`` runs them outside CI. The models have not run yet.
+Each counterexample they find becomes a directed test of the testbench.
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 18 10
+
+   * - Clock
+     - Source and port
+     - Period
+     - Uncertainty, setup and hold
+     - Mode
+   * - ``core_clk``
+     - chip clock generator, ``core_clk`` at the SW corner
+     - 909 ps (1.1 GHz)
+     - 30 ps, 8 ps
+     - func
+   * - ``rx_clk0`` to ``rx_clk3``
+     - each lane's CDR through its PCS, ``rx_clkN`` on the north edge with its lane
+     - 2,352 ps (425 MHz at +100 ppm)
+     - 60 ps, 8 ps
+     - func
+   * - ``test_clk``
+     - tester, on all five clock ports
+     - 10 ns
+     - 60 ps, 8 ps
+     - shift
+
+The lane clocks are asynchronous to the core clock and to one another. Timing
+uses SS at 0.63 V and 100 C for setup and hold, and FF for hold, with 5% OCV
+in both modes and 10% on the macros, whose views are typical-only.
+
+Crossings
+~~~~~~~~~
+
+Only these signals cross between clocks, each through a two-flop
+synchroniser (``xru_sync``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Signal
+     - From
+     - To
+     - Synchroniser
+   * - write pointer, 6-bit Gray
+     - ``wr_gray_q`` on ``rx_clkN``
+     - ``core_clk``
+     - ``u_wr_gray_sync``
+   * - read pointer, 6-bit Gray
+     - ``rd_gray_q`` on ``core_clk``
+     - ``rx_clkN``
+     - ``u_rd_gray_sync``
+   * - reset request
+     - ``rst_req_q`` on ``core_clk``
+     - ``rx_clkN``
+     - ``u_rst_req_sync``
+   * - reset acknowledge
+     - ``rst_ack_q`` on ``rx_clkN``
+     - ``core_clk``
+     - ``u_rst_ack_sync``
+   * - lane reset
+     - ``rx_rst_nN`` pin
+     - ``rx_clkN`` and ``core_clk``
+     - ``u_rx_rst_sync``, ``u_rx_rst_core_sync``
+   * - core reset
+     - ``core_rst_n`` pin
+     - ``core_clk``
+     - ``u_core_rst_sync``
+
+Every lane has its own set, which makes eight Gray buses. Each crossing and
+each raw reset is bounded by ``set_max_delay 800 -ignore_clock_latency`` with
+``set_false_path -hold``, because a one-bit change caught by a two-flop
+synchroniser needs a bound on its own delay and not a relation between the
+clocks. Frame data crosses only inside the two-clock register files. Each
+lane's writer, Gray registers, synchronisers and reader sit together under
+the lane's pins, so the buses are short.
+
+Scan
+~~~~
+
+Every flop is a mux-scan flop. The flops are swapped for their scan twins and
+stitched into 16 chains in the layout flow, after the floorplan, so the RTL
+ties ``scan_out`` to zero. A chain stays within one clock domain, because each
+domain has its own tree from its own port and a chain that crossed trees would
+need hold margin between them.
+
+=========  ==================
+Chains     Domain
+=========  ==================
+0 to 3     ``rx_clk0`` to ``rx_clk3``
+4 to 15    ``core_clk``
+=========  ==================
+
+Clock gates stay in place in scan mode. Each gate's test enable is tied to
+``scan_en``, so every gate is open during shift. In shift the chip's clock
+generator and each PCS pass the tester clock to all five clock ports, so the
+shift constraints create ``test_clk`` on every port. The block contains no
+clock mux. In the functional mode ``scan_en`` is held at 0 by case analysis.
+The SRAMs are not in the chains.
+
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each raw reset is
+synchronised into every domain that it clears, and inside a domain reset is
+asserted and released synchronously, because ASAP7 has no scan flop with an
+asynchronous reset. Control flops are reset, and wide data registers behind a
+valid bit are not. The block must work from a random power-up state of every
+flop and SRAM after reset.
+
+==================  ===========================================================
+Reset               Clears
+==================  ===========================================================
+``rx_rst_nN``       lane N's receiver and both sides of its lane buffer, through
+                    ``u_rx_rst_sync`` on ``rx_clkN`` and ``u_rx_rst_core_sync``
+                    on ``core_clk``
+``core_rst_n``      the whole core domain with the configuration and counters,
+                    and every lane's write side through the handshake
+==================  ===========================================================
+
+The minimum lengths are in *Laburnum-XRU interface*, section "Resets": 8
+cycles of every clock that the reset clears. The synchroniser passes the
+assertion within 3 cycles of its clock, and the release as late, so the
+domain is held in reset for at least 7 of its own cycles. Every control flop
+is cleared on the first of them. The lane clock term of the core reset is
+conservative, since the request below is held until it is acknowledged.
+
+Lane handshake
+~~~~~~~~~~~~~~
+
+A lane's buffer is cleared by a four-phase request and acknowledge pair
+between the core and the lane clock. A core reset and a lane reset both use
+it, so a lane whose clock has stopped stays out of service instead of
+replaying old entries.
+
+#. The core side raises ``rst_req_q`` (its reset value is 1) while the core reset or the lane's reset (seen through ``u_rx_rst_core_sync``) is asserted. From then on the lane is out of service, its read pointer is held at 0, and the payload buffer closes its open frame as truncated and returns its reservation.
+#. The write side sees the request through ``u_rst_req_sync``, clears the receiver, the realigner, the CRC and its write pointer, and raises ``rst_ack_q``. It stays in reset while the request is high.
+#. The core side sees the acknowledge through ``u_rst_ack_sync``. Once both resets are released, it lowers the request.
+#. The write side sees the request fall, leaves reset and lowers the acknowledge. The core side sees the acknowledge fall and puts the lane in service, if the contexts are ready.
+
+The cleared pointers and the handshake bits cross through separate
+synchronisers and can arrive in either order within a step. The core side
+therefore compares pointers only after the acknowledge has fallen, and it
+holds its read pointer at 0 from the first step, so that each side has seen
+the other's cleared pointer a whole handshake step before it uses it.
+
+With the lane clock running, a lane returns to service within two crossings
+each way after the reset's release, 2 x (0.8 + 3 x 2.353) + 2 x (0.8 + 3 x
+0.909) = 22.8 ns, or about 25 core cycles. This is an estimate from the
+synchroniser latencies.
+
+After a core reset, ``cfg_tready`` rises within 4 core cycles of the release,
+and the contexts are written EMPTY in 256 cycles before any lane comes into
+service. Words that reach a lane while it is out of service are discarded,
+and a lane starts at its next SOF.
+
+One domain alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Event
+     - Lane N
+     - Rest of the block
+   * - ``rx_rst_nN`` alone
+     - Out of service. Its open frame is closed as truncated and still gets its record, its reservation returns, and it comes back through the handshake after the release.
+     - Runs on. The merge is no longer held by lane N, whose bound runs with ``now``.
+   * - ``core_rst_n`` alone
+     - Every lane's write side is reset through the handshake. Lanes stay out of service until the contexts are written.
+     - Cleared, with the configuration at its defaults, counters at zero and every context EMPTY.
+   * - ``rx_clkN`` stops, no reset
+     - Its open frame is closed as truncated after 64 core cycles.
+     - Runs on, and is not held by lane N.
+   * - ``rx_clkN`` stopped during ``core_rst_n``
+     - Stays out of service until its clock runs, then resets through the handshake and comes back.
+     - Runs on with the other lanes once the contexts are written.
+
+
+Floorplan and clocking
+----------------------
+
+The block is laid out as a rectangle 1.6 wide to 1 tall, at 62% starting
+utilization of cells and macros over the core. Signals route on M1 to M7,
+and M8 and M9 carry power. The 256x128 and 256x64 macros are 16.72 um wide
+with their pins on the west edge on M4, and they obstruct M1 to M4 only, so
+M5 to M7 route over them. The 32x46 register files are 6.08 by 16.8 um.
+
+Placement follows the data flow. The 24 macros of 256x128 stand in two rows
+of six pair-columns. In each pair-column the two macros are mirrored so that
+their pin edges face a shared channel, and neighbouring pair-columns stand
+back to back. The two west pair-columns are the eight context banks and the
+four east pair-columns are the sixteen payload banks. The two descriptor
+macros stand stacked in the east strip, mirrored so that their pins face
+east, with the record builder's output stage between them and the east pins.
+The west region, which includes the SW corner, holds configuration, merge,
+parser, context engine and tracker next to the context banks. The lane band
+along the north edge holds each lane's three register files in a row under
+its pins, lane 0 west, with its receiver, reader and synchronisers beside
+them.
+
+Stack-ups
+~~~~~~~~~
+
+Height, south to north:
+
+=======================================  ==========
+Item                                     um
+=======================================  ==========
+halo south of the south macro row        2
+south macro row                          84
+middle channel                           at least 14
+north macro row                          84
+halo north of the north macro row        2
+lane band                                at least 30
+total                                    at least 216
+=======================================  ==========
+
+Width, west to east:
+
+=================================================  ==============
+Item                                               um
+=================================================  ==============
+west region                                        at least 70
+six pair-columns, 6 x (2 x 16.72 + 7 channel)      242.64
+five gaps of 1 um between backs                    5
+east strip                                         at least 30
+total                                              at least 347.64
+=================================================  ==============
+
+The width needs at least 348 um, and 366 um if the pin channels need 10 um
+(6 x 43.44 + 105). The pin channels are sized from the first global route's
+congestion map. The 2 um halos apply on the north and south edges of the
+macro rows. Between the backs of two pair-columns there are no pins, and the
+1 um gap is kept free of cells instead of a halo.
+
+The macros take 36,340 um2:
+
+=================  ===============================  ===========
+Macros             each (um2)                       total (um2)
+=================  ===============================  ===========
+24 x 256x128       16.72 x 84 = 1,404.48            33,707.52
+2 x 256x64         16.72 x 42 = 702.24              1,404.48
+12 x 32x46         6.08 x 16.8 = 102.14             1,225.73
+total                                               36,337.73
+=================  ===============================  ===========
+
+The core is (36,340 + C) / 0.62 for a cell area C, with height sqrt(core /
+1.6) and width 1.6 times that. With our estimate of C = 13,000 um2, about
+0.15 um2 a cell for 85,000 cells, the core is 49,340 / 0.62 = 79,580 um2,
+223 um tall and 357 um wide. That clears both stack-ups, by 7 um in height
+and 9 um in width, and leaves pin channels of (357 - 70 - 30 - 5 - 6 x
+33.44) / 6 = 8.5 um. If the congestion map asks for 10 um channels, the
+width goes to 366 um and the core to 366 x 229 = 83,800 um2, which is 59%
+utilization. Below C = 0.62 x 348 x 217.5 - 36,340 = 10,590 um2 the width
+stack-up sets the outline and the utilization falls under 62%.
+
+The first synthesis fixes the outline from its cell area.
+
+.. The first synthesis gave N cells and A um2; see the run records.
+
+Core clock
+~~~~~~~~~~
+
+The core clock enters at the SW corner, while most of its loads (the lane
+readers, the synchronisers and the payload banks) sit north and east behind
+the macros. Its trunk runs on M6 and M7 under a double-width, double-spacing
+rule, with large buffers about every 100 um, from the corner along the
+middle channel and over the macro columns to ribs in the pin channels and the
+lane band. A leaf tree adds at most a clock gate and one buffer level. The
+SRAM clock pins hang on the register tree. The budget at SS is:
+
+==================================================  ========
+Part                                                ps
+==================================================  ========
+trunk, corner pin to the farthest rib               220
+root, clock gate and leaf level                     120
+farthest sink (lane 3 reader, NE payload banks)     340
+limit                                               380
+==================================================  ========
+
+This leaves 40 ps at the farthest sink. Skew is held to 60 ps, so the core
+sinks lie between 280 and 340 ps.
+
+The output stream's registers take an early branch along the south and stay
+at or under 280 ps. Counted from the ``core_clk`` pin, the 500 ps output
+budget leaves 909 - 500 - 30 = 379 ps for their insertion, the clock to
+output (about 55 ps) and the output buffer into the 10 fF pin load (about 25
+ps), all with the 5% derate. At 280 ps that is 1.05 x (280 + 55 + 25) = 378
+ps, 1 ps inside the budget, and at 320 ps it would be 420 ps. The 55 ps and
+25 ps are estimates. Sign-off counts port budgets from the mean clock
+arrival at the block's registers instead, and it also requires the port
+registers to sit close to that mean (for ASAP7, within 5% of the period or
+30 ps). We read that allowance as 30 ps, so the mean core arrival must stay
+at or under 310 ps. The clock tree insertion script lists the port
+registers, the mean and the farthest sinks.
+
+Lane clocks
+~~~~~~~~~~~
+
+Each lane clock has a local tree under its own pins, which serves the lane's
+input register, writer, register files and Gray registers. The same limits
+hold as for the core clock (380 ps of insertion and 60 ps of skew), and the
+trees are small.
+
+
+Power
+-----
+
+Power enters on M9 at the bump positions, which sign-off takes as sources,
+and the grid runs down through M8 to the straps and rails. IR analysis takes
+the macros at their stated power and the logic at the power of the sustained
+workload's activity, and holds each rail within 3% drop.
+
+=================  ===================  =========
+Macros             each (mW)            total (mW)
+=================  ===================  =========
+24 x 256x128       3.5                  84.0
+2 x 256x64         2.0                  4.0
+12 x 32x46         0.8                  9.6
+total                                   97.6
+=================  ===================  =========
+
+The logic's power is computed from the activity of the ``workload`` bench run
+and given in the run records. Cells are LVT, with SLVT on critical paths up to
+28% of cells and RVT where slack allows. Flops and clock buffers are LVT.
+
+
+Size
+----
+
+The tracker moves the cell count most, at about 480 cells an entry (126 flops
+with the key compare and the update logic). The planned size is 48 entries,
+and ``TRACKER_ENTRIES`` may be set from 8 to 64. The first synthesis counts
+cells at 48 entries, N48, and ``TRACKER_ENTRIES`` is then set to
+48 + (85,000 - N48) / 480, rounded and kept within 8 to 64. For example, a first synthesis of
+90,000 cells gives 48 - 10 = 38 entries. Sign-off on this machine fits about
+110,000 synthesized cells in one level. If the count at 8 entries is still
+above that, the entry count goes below 8 as the requirements allow, and the
+planned size is corrected instead of cutting function.
+
+.. TRACKER_ENTRIES was set to E from the first synthesis; see the run records.
+
+
+Known limits
+------------
+
+* Stamps are compared modulo 2^32. A frame that waits more than 2^31 core cycles (1.95 s), which can only happen while ``out_tready`` stays low that long, compares as later than the bound of an idle lane, and the release then stalls until ``now`` has moved on by as much again.
+* The output stream is sized for six fill words between frames. Frames may come as close as two words, and a run of minimum frames at two fill words needs 1.12 beats a cycle (four lanes of 11-word frames, two beats each). The payload buffer absorbs such a run for several microseconds and then drops frames until it drains.
+* Counted from the pin, the output registers keep 1 ps of the output budget at 280 ps of insertion, and the sign-off allowance puts the mean core arrival at 310 ps at most. Both rest on estimates until the clock tree insertion script reports them.
