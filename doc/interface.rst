@@ -165,7 +165,9 @@ R_CTL      Information unit            code
 other      other                       0
 =========  ==========================  ====
 
-A frame of protocol other is of kind 0. The payload length is the frame
+Bytes at or past the frame's length read as zero for every field, so a frame
+shorter than 9 bytes is of protocol other. A frame of protocol other is of
+kind 0. The payload length is the frame
 length less 24 header bytes and less the F_CTL fill byte count. A frame whose
 length is under 24 bytes has kind 0 and does not update anything.
 

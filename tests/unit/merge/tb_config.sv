@@ -1,0 +1,423 @@
+// Configuration unit testbench against a register model, with the response queue held back
+module tb_config;
+  import xru_pkg::*;
+
+  localparam int COUNTERS = 20;
+
+  logic                  clk;
+  logic                  rst;
+  logic [63:0]           cfg_tdata;
+  logic [7:0]            cfg_tkeep;
+  logic                  cfg_tlast;
+  logic                  cfg_tvalid;
+  logic                  cfg_tready;
+  logic [31:0]           seed;
+  logic                  seed_write;
+  logic [3:0]            epoch;
+  logic [2:0]            filter;
+  logic [LANES-1:0][5:0] offset;
+  logic                  ctx_ready;
+  logic                  scrub_busy;
+  logic [LANES-1:0]      in_service;
+  logic [9:0]            free_pages;
+  events_t               events;
+  logic                  rsp_valid;
+  logic                  rsp_ready;
+  logic [63:0]           rsp_data;
+
+  xru_config dut (
+    .clk       (clk),
+    .rst       (rst),
+    .cfg_tdata (cfg_tdata),
+    .cfg_tkeep (cfg_tkeep),
+    .cfg_tlast (cfg_tlast),
+    .cfg_tvalid(cfg_tvalid),
+    .cfg_tready(cfg_tready),
+    .seed      (seed),
+    .seed_write(seed_write),
+    .epoch     (epoch),
+    .filter    (filter),
+    .offset    (offset),
+    .ctx_ready (ctx_ready),
+    .scrub_busy(scrub_busy),
+    .in_service(in_service),
+    .free_pages(free_pages),
+    .events    (events),
+    .rsp_valid (rsp_valid),
+    .rsp_ready (rsp_ready),
+    .rsp_data  (rsp_data)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  int     errors;
+  longint cycle;
+
+  task automatic fail(input string message);
+    errors++;
+    $error("cycle %0d: %s", cycle, message);
+  endtask
+
+  // Register model, as the block shows it in the current cycle
+  logic [31:0]           model_seed;
+  logic [3:0]            model_epoch;
+  logic [2:0]            model_filter;
+  logic [LANES-1:0][5:0] model_offset;
+  logic                  model_seed_write;
+  logic [31:0]           model_counter [COUNTERS];
+  logic [47:0]           expected [$];
+  int                    waiting;
+  int                    responses;
+  int                    reads_checked [int];
+  int                    cover_full;
+  int                    cover_bad;
+  int                    cover_seed_write;
+
+  // Command accepted in the cycle before, carried out in this one
+  logic        last_valid;
+  logic [63:0] last_data;
+  logic [7:0]  last_keep;
+
+  // Traffic settings
+  int valid_percent;
+  int ready_percent;
+  int event_percent;
+  int bad_percent;
+
+  function automatic logic [31:0] read_value(input logic [15:0] address);
+    if (address == 16'h0000) begin
+      return 32'h5852_5531;
+    end
+    if (address == 16'h0001) begin
+      return model_seed;
+    end
+    if (address == 16'h0002) begin
+      return 32'(model_filter);
+    end
+    if (address == 16'h0003) begin
+      return {24'd0, in_service, 2'd0, scrub_busy || model_seed_write, ctx_ready};
+    end
+    if (address == 16'h0004) begin
+      return 32'(free_pages);
+    end
+    if (address == 16'h0005) begin
+      return 32'(model_epoch);
+    end
+    if (address >= 16'h0010 && address <= 16'h0013) begin
+      return 32'(model_offset[address - 16'h0010]);
+    end
+    if (address >= 16'h0020 && address <= 16'h0033) begin
+      return model_counter[int'(address) - 32];
+    end
+    return 32'd0;
+  endfunction
+
+  function automatic logic [15:0] random_address();
+    int pick;
+    pick = $urandom_range(9);
+    if (pick < 2) begin
+      return 16'($urandom_range(5));
+    end
+    if (pick < 4) begin
+      return 16'h0010 + 16'($urandom_range(4));
+    end
+    if (pick < 8) begin
+      return 16'h0020 + 16'($urandom_range(20));
+    end
+    return 16'($urandom());
+  endfunction
+
+  // Inputs of one cycle
+  task automatic drive();
+    cfg_tvalid = ($urandom_range(99) < valid_percent);
+    cfg_tkeep = ($urandom_range(99) < bad_percent) ? 8'($urandom()) : 8'hFF;
+    cfg_tlast = 1'($urandom());
+    if ($urandom_range(99) < bad_percent) begin
+      cfg_tdata = {8'($urandom()), 8'($urandom()), random_address(), 32'($urandom())};
+    end else begin
+      cfg_tdata = {($urandom_range(1) == 0) ? 8'h01 : 8'h02, 8'($urandom()), random_address(), 32'($urandom())};
+    end
+    rsp_ready = ($urandom_range(99) < ready_percent);
+    events = ($urandom_range(99) < event_percent) ? events_t'($urandom()) : '0;
+    ctx_ready = 1'($urandom());
+    scrub_busy = 1'($urandom());
+    in_service = 4'($urandom());
+    free_pages = 10'($urandom_range(512));
+  endtask
+
+  // Outputs of this cycle against the model, then the model steps to the next cycle
+  task automatic check();
+    logic [31:0]           next_seed;
+    logic [3:0]            next_epoch;
+    logic [2:0]            next_filter;
+    logic [LANES-1:0][5:0] next_offset;
+    logic                  next_seed_write;
+    logic [COUNTERS-1:0]   count;
+    logic [7:0]            opcode;
+    logic [15:0]           address;
+
+    if (seed !== model_seed || epoch !== model_epoch || filter !== model_filter || offset !== model_offset) begin
+      fail($sformatf("registers seed %h epoch %0d filter %b offset %h, expected %h %0d %b %h", seed, epoch, filter, offset, model_seed, model_epoch, model_filter, model_offset));
+    end
+    if (seed_write !== model_seed_write) begin
+      fail($sformatf("seed_write %b, expected %b", seed_write, model_seed_write));
+    end
+    if (waiting == 4) begin
+      cover_full++;
+    end
+    if (cfg_tready !== (waiting < 4)) begin
+      fail($sformatf("cfg_tready %b with %0d responses waiting", cfg_tready, waiting));
+    end
+    if (rsp_valid !== (expected.size() > 0)) begin
+      fail($sformatf("rsp_valid %b with %0d responses queued", rsp_valid, expected.size()));
+    end
+
+    // Response leaving
+    if (rsp_valid && rsp_ready && expected.size() > 0) begin
+      logic [47:0] front;
+      front = expected.pop_front();
+      if (rsp_data !== {8'h82, 8'h00, front}) begin
+        fail($sformatf("rsp_data %h, expected %h", rsp_data, {8'h82, 8'h00, front}));
+      end
+      waiting--;
+      responses++;
+      reads_checked[int'(front[47:32])] = 1;
+    end
+
+    next_seed = model_seed;
+    next_epoch = model_epoch;
+    next_filter = model_filter;
+    next_offset = model_offset;
+    next_seed_write = 1'b0;
+    count = {1'b0, events.filtered, events.untracked, events.collision, events.truncated, events.crc_error, events.drop, events.frame};
+
+    // Command of the cycle before
+    opcode = last_data[63:56];
+    address = last_data[47:32];
+    if (last_valid) begin
+      if (last_keep != 8'hFF || (opcode != 8'h01 && opcode != 8'h02)) begin
+        count[19] = 1'b1;
+        cover_bad++;
+      end else if (opcode == 8'h02) begin
+        expected.push_back({address, read_value(address)});
+      end else begin
+        if (address == 16'h0001) begin
+          next_seed = last_data[31:0];
+          next_epoch = model_epoch + 4'd1;
+          next_seed_write = 1'b1;
+          cover_seed_write++;
+        end
+        if (address == 16'h0002) begin
+          next_filter = last_data[2:0];
+        end
+        if (address >= 16'h0010 && address <= 16'h0013) begin
+          next_offset[address - 16'h0010] = last_data[5:0];
+        end
+      end
+    end
+
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (count[i]) begin
+        model_counter[i]++;
+      end
+    end
+
+    // Command of this cycle
+    last_valid = cfg_tvalid && cfg_tready;
+    last_data = cfg_tdata;
+    last_keep = cfg_tkeep;
+    if (last_valid && cfg_tkeep == 8'hFF && cfg_tdata[63:56] == 8'h02) begin
+      waiting++;
+    end
+
+    model_seed = next_seed;
+    model_epoch = next_epoch;
+    model_filter = next_filter;
+    model_offset = next_offset;
+    model_seed_write = next_seed_write;
+  endtask
+
+  task automatic step_driven();
+    #3;
+    check();
+    cycle++;
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic step();
+    drive();
+    #3;
+    check();
+    cycle++;
+    @(posedge clk);
+    #1;
+  endtask
+
+  task automatic reset_block();
+    rst = 1'b1;
+    cfg_tvalid = 1'b1;
+    rsp_ready = 1'b1;
+    events = '0;
+    repeat (8) begin
+      @(posedge clk);
+      #3;
+      if (cfg_tready !== 1'b0) begin
+        fail("cfg_tready high during reset");
+      end
+      #1;
+    end
+    #1;
+    rst = 1'b0;
+    model_seed = '0;
+    model_epoch = '0;
+    model_filter = 3'h7;
+    model_offset = '0;
+    model_seed_write = 1'b0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      model_counter[i] = '0;
+    end
+    expected.delete();
+    waiting = 0;
+    last_valid = 1'b0;
+    last_data = '0;
+    last_keep = '0;
+
+    // Ready rises in the first cycle after reset
+    cfg_tvalid = 1'b0;
+    #3;
+    if (cfg_tready !== 1'b0) begin
+      fail("cfg_tready high in the cycle reset falls");
+    end
+    @(posedge clk);
+    #1;
+    cycle++;
+    #3;
+    if (cfg_tready !== 1'b1) begin
+      fail("cfg_tready still low one cycle after reset");
+    end
+    @(posedge clk);
+    #1;
+    cycle++;
+  endtask
+
+  // Read every register once, in order, with the stream idle around it
+  task automatic read_all();
+    logic [15:0] list [$];
+    list = '{16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0004, 16'h0005, 16'h0006, 16'h000F};
+    for (int a = 32'h0010; a <= 32'h0014; a++) begin
+      list.push_back(16'(a));
+    end
+    for (int a = 32'h0020; a <= 32'h0034; a++) begin
+      list.push_back(16'(a));
+    end
+    list.push_back(16'hFFFF);
+    list.push_back(16'h0120);
+    foreach (list[i]) begin
+      valid_percent = 0;
+      drive();
+      cfg_tvalid = 1'b1;
+      cfg_tkeep = 8'hFF;
+      cfg_tdata = {8'h02, 8'h00, list[i], 32'($urandom())};
+      rsp_ready = 1'b1;
+      #3;
+      if (cfg_tready !== 1'b1) begin
+        fail("read not accepted on an idle stream");
+      end
+      check();
+      cycle++;
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  initial begin
+    errors = 0;
+    cycle = 0;
+    responses = 0;
+    cover_full = 0;
+    cover_bad = 0;
+    cover_seed_write = 0;
+    valid_percent = 0;
+    ready_percent = 100;
+    event_percent = 0;
+    bad_percent = 0;
+    cfg_tdata = '0;
+    cfg_tkeep = '0;
+    cfg_tlast = 1'b0;
+    events = '0;
+    ctx_ready = 1'b0;
+    scrub_busy = 1'b0;
+    in_service = '0;
+    free_pages = 10'd512;
+    @(posedge clk);
+    #1;
+    reset_block();
+
+    // Reset values
+    read_all();
+    repeat (20) step();
+    if (responses != 36) begin
+      fail($sformatf("%0d responses after the reset reads", responses));
+    end
+
+    // Status read right behind a seed write, scrubber not yet busy
+    valid_percent = 0;
+    event_percent = 0;
+    drive();
+    cfg_tvalid = 1'b1;
+    cfg_tkeep = 8'hFF;
+    cfg_tdata = {8'h01, 8'h00, 16'h0001, 32'hC0FF_EE00};
+    step_driven();
+    for (int i = 0; i < 3; i++) begin
+      drive();
+      scrub_busy = 1'b0;
+      cfg_tvalid = 1'b1;
+      cfg_tkeep = 8'hFF;
+      cfg_tdata = {8'h02, 8'h00, 16'h0003, 32'h0};
+      step_driven();
+    end
+    repeat (10) step();
+
+    // Random commands and events, the response queue drained at several rates
+    for (int round = 0; round < 8; round++) begin
+      valid_percent = 30 + 10 * round;
+      ready_percent = (round % 2 == 0) ? 90 : 10;
+      event_percent = 50;
+      bad_percent = 10;
+      repeat (2000) step();
+    end
+
+    // The queue fills and cfg_tready falls, then everything drains
+    valid_percent = 100;
+    ready_percent = 0;
+    bad_percent = 0;
+    repeat (200) step();
+    ready_percent = 100;
+    valid_percent = 0;
+    repeat (20) step();
+    read_all();
+    repeat (20) step();
+
+    // Counters survive only until a core reset
+    reset_block();
+    read_all();
+    repeat (20) step();
+
+    $display("config: %0d responses checked in %0d cycles, %0d addresses read", responses, cycle, reads_checked.num());
+    $display("cover: full %0d bad %0d seed_write %0d", cover_full, cover_bad, cover_seed_write);
+    if (cover_full == 0 || cover_bad == 0 || cover_seed_write == 0) begin
+      fail("a coverage point was never reached");
+    end
+    if (errors == 0) begin
+      $display("tb_config: 1 passed, 0 failed");
+    end else begin
+      $display("tb_config: 0 passed, 1 failed (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
