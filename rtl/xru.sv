@@ -163,18 +163,20 @@ module xru
   logic [LANES-1:0]       ev_truncated;
 
   // Payload reads and page returns of the record builder
-  logic         rd_req;
-  logic         rd_grant;
-  logic [8:0]   rd_page;
-  logic [1:0]   rd_pair;
-  logic         rd_valid;
-  logic [255:0] rd_data;
-  logic         next_req;
-  logic [8:0]   next_page_in;
-  logic         next_valid;
-  logic [8:0]   next_page_out;
-  logic         free_valid;
-  logic [8:0]   free_page;
+  logic [1:0]      rd_req;
+  logic [1:0]      rd_grant;
+  logic [1:0][8:0] rd_page;
+  logic [1:0][1:0] rd_pair;
+  logic [1:0]      rd_valid;
+  logic [255:0]    rd_data;
+  logic            next_req;
+  logic [8:0]      next_page_in;
+  logic            next_grant;
+  logic            next_valid;
+  logic [8:0]      next_page_out;
+  logic [1:0]      free_valid;
+  logic [1:0][8:0] free_page;
+  logic [5:0]      free_count;
 
   xru_payload u_payload (
     .clk          (core_clk),
@@ -193,10 +195,12 @@ module xru
     .rd_data      (rd_data),
     .next_req     (next_req),
     .next_page_in (next_page_in),
+    .next_grant   (next_grant),
     .next_valid   (next_valid),
     .next_page_out(next_page_out),
     .free_valid   (free_valid),
     .free_page    (free_page),
+    .free_count   (free_count),
     .free_pages   (free_pages),
     .ev_frame     (ev_frame),
     .ev_drop      (ev_drop),
@@ -335,10 +339,12 @@ module xru
     .rd_data      (rd_data),
     .next_req     (next_req),
     .next_page_in (next_page_in),
+    .next_grant   (next_grant),
     .next_valid   (next_valid),
     .next_page_out(next_page_out),
     .free_valid   (free_valid),
     .free_page    (free_page),
+    .free_count   (free_count),
     .rsp_valid    (rsp_valid),
     .rsp_ready    (rsp_ready),
     .rsp_data     (rsp_data),

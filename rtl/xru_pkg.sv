@@ -1,4 +1,4 @@
-// Shared sizes, codes and stage bundles
+// Common sizes, codes and stage bundles
 package xru_pkg;
 
   localparam int LANES = 4;
