@@ -86,8 +86,9 @@ the next EOF. Its last data word is the CRC. The CRC is the CRC-32 of IEEE
 802.3 over the header and payload bytes in link order, sent as four bytes with
 the least significant byte first, so the CRC-32 of the whole frame including
 its CRC word is the residue 0x2144DF1C. The receiver compares against that
-residue. Frames must be separated by at least two words, so an EOF and the
-next SOF may share one 128-bit beat.
+residue. An EOF and the next SOF must have at least one fill word between
+them, and they may share one 128-bit beat. The stamp and rate figures below
+assume the six fill words that Fibre Channel transmitters send.
 
 A frame ends early, as truncated (end code 4), when
 
@@ -96,7 +97,12 @@ A frame ends early, as truncated (end code 4), when
 * no word of it is read in the core domain for 64 core cycles,
 * its lane is reset.
 
-A truncated frame keeps every data word received, and its CRC is not judged.
+A truncated frame keeps every data word received (535 at the most), and its
+CRC is not judged. An SOF followed directly by an EOF gives a record of length
+0 with a CRC error, and an SOF followed by another SOF a truncated record of
+length 0. A frame is stamped at a fixed latency when its first four data
+words follow its SOF with no fill word or missing beat between them; such
+gaps delay its stamp.
 
 Stamps and order
 ----------------
