@@ -308,7 +308,9 @@ register is ignored. A read returns one beat on the output stream with
 ``out_tdata[63:0]`` = ``{8'h82, 8'h00, address, data}``; an unknown address
 reads as zero. Responses leave in command order. A response waiting at a
 record boundary goes out before the next record; a record that has started
-is never interrupted. ``cfg_tready`` falls while four responses wait.
+is never interrupted. ``cfg_tready`` falls while the configuration block's
+queue of four responses is full, so at most six reads are accepted and not
+yet answered at any time (four queued, two in the command pipeline).
 
 ==============  ====  ===========  ==============================================
 Address         Kind  Reset        Register

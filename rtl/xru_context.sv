@@ -515,13 +515,13 @@ module xru_context
   end
 
   // Checks
-  nine_cycle_rule: assert property (@(posedge clk) disable iff (rst)
+  nine_cycle_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $past(parsed.valid, 5) |-> s9_valid && s9_carried.stamp == $past(parsed.stamp, 5)
                                  && s9_carried.page == $past(parsed.page, 5));
 
-  bank_rule: assert property (@(posedge clk) disable iff (rst)
+  bank_rule: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(s5_read && s9_write && s5_carried.bank == s9_carried.bank && s5_carried.row != s9_carried.row));
 
-  tracker_in_step: assert property (@(posedge clk) disable iff (rst) track.valid == s7_valid);
+  tracker_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0) track.valid == s7_valid);
 
 endmodule

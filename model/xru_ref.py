@@ -1,0 +1,690 @@
+"""Reference model of the XRU as seen at its ports: lane words in, records and responses out."""
+
+import zlib
+from dataclasses import dataclass, field
+
+LANES = 4
+PAGES = 512
+CONTEXT_BANKS = 8
+CONTEXT_ROWS = 256
+TRACKER_ENTRIES = 48
+MAX_FRAME_WORDS = 535
+AGE_TICK = 1024
+AGE_LIMIT = 15
+IDENTITY = 0x58525531
+CRC_RESIDUE = 0x2144DF1C
+
+# Ordered sets
+K28_5 = 0xBC
+
+SOF_CODES = {
+    "SOFf": 0x58,
+    "SOFi2": 0x55,
+    "SOFn2": 0x35,
+    "SOFi3": 0x56,
+    "SOFn3": 0x36,
+    "SOFc1": 0x17,
+    "SOFi1": 0x57,
+    "SOFn1": 0x37,
+}
+SOF_ORDER = list(SOF_CODES)
+
+END_EOFN = 0
+END_EOFT = 1
+END_EOFNI = 2
+END_EOFA = 3
+END_TRUNCATED = 4
+
+EOF_CODES = {
+    "EOFn": (END_EOFN, (0x95, 0xB5), 0xD5),
+    "EOFt": (END_EOFT, (0x95, 0xB5), 0x75),
+    "EOFni": (END_EOFNI, (0x8A, 0xAA), 0xD5),
+    "EOFa": (END_EOFA, (0x95, 0xB5), 0xF5),
+}
+
+
+def ordered_set(byte1, code, byte0=K28_5, byte3=None):
+    if byte3 is None:
+        byte3 = code
+    return byte0 | (byte1 << 8) | (code << 16) | (byte3 << 24)
+
+
+def sof_word(name):
+    return ordered_set(0xB5, SOF_CODES[name])
+
+
+def eof_word(name, disparity=0):
+    _, byte1, code = EOF_CODES[name]
+    return ordered_set(byte1[disparity], code)
+
+
+IDLE = ordered_set(0x95, 0xB5)
+R_RDY = ordered_set(0x95, 0x4A)
+ARB_FF = ordered_set(0x94, 0xFF)
+NOS = ordered_set(0x55, 0xBF)
+FILL_WORDS = (IDLE, R_RDY, ARB_FF, NOS)
+
+
+def classify_ordered_set(word):
+    """Return ('sof', code), ('eof', end code) or ('fill', None) for a word flagged as control."""
+    byte0 = word & 0xFF
+    byte1 = (word >> 8) & 0xFF
+    byte2 = (word >> 16) & 0xFF
+    byte3 = (word >> 24) & 0xFF
+    if byte0 != K28_5 or byte2 != byte3:
+        return ("fill", None)
+    if byte1 == 0xB5:
+        for index, name in enumerate(SOF_ORDER):
+            if SOF_CODES[name] == byte2:
+                return ("sof", index)
+    for end, byte1_values, code in EOF_CODES.values():
+        if byte1 in byte1_values and byte2 == code:
+            return ("eof", end)
+    return ("fill", None)
+
+
+# CRC and words
+def fc_crc(data):
+    return zlib.crc32(bytes(data)) & 0xFFFFFFFF
+
+
+def crc_residue_ok(data_with_crc):
+    return fc_crc(data_with_crc) == CRC_RESIDUE
+
+
+def bytes_to_words(data):
+    assert len(data) % 4 == 0
+    return [int.from_bytes(data[i:i + 4], "little") for i in range(0, len(data), 4)]
+
+
+def words_to_bytes(words):
+    return b"".join(w.to_bytes(4, "little") for w in words)
+
+
+def frame_data_words(header, payload, corrupt_crc=False):
+    """Header and payload (a multiple of 4 bytes together) followed by the CRC word."""
+    body = bytes(header) + bytes(payload)
+    crc = fc_crc(body)
+    if corrupt_crc:
+        crc ^= 0x00010000
+    return bytes_to_words(body + crc.to_bytes(4, "little"))
+
+
+# Header fields
+F_CTL_EXCHANGE_CONTEXT = 1 << 23
+F_CTL_SEQUENCE_CONTEXT = 1 << 22
+F_CTL_FIRST_SEQUENCE = 1 << 21
+F_CTL_LAST_SEQUENCE = 1 << 20
+F_CTL_END_SEQUENCE = 1 << 19
+F_CTL_SEQUENCE_INITIATIVE = 1 << 16
+F_CTL_RELATIVE_OFFSET = 1 << 3
+
+TYPE_FCP = 0x08
+TYPE_NVME = 0x28
+
+R_CTL_DATA = 0x01
+R_CTL_XFER_RDY = 0x05
+R_CTL_COMMAND = 0x06
+R_CTL_RESPONSE = 0x07
+
+PROTO_FCP = 0
+PROTO_NVME = 1
+PROTO_OTHER = 2
+
+IU_OTHER = 0
+IU_COMMAND = 1
+IU_XFER_RDY = 2
+IU_DATA = 3
+IU_RESPONSE = 4
+
+STATE_EMPTY = 0
+STATE_OPEN = 1
+STATE_CLOSED = 2
+
+
+@dataclass
+class Header:
+    r_ctl: int = R_CTL_DATA
+    d_id: int = 0
+    cs_ctl: int = 0
+    s_id: int = 0
+    type: int = TYPE_FCP
+    f_ctl: int = 0
+    seq_id: int = 0
+    df_ctl: int = 0
+    seq_cnt: int = 0
+    ox_id: int = 0
+    rx_id: int = 0xFFFF
+    parameter: int = 0
+
+    def to_bytes(self):
+        return (bytes([self.r_ctl]) + self.d_id.to_bytes(3, "big") + bytes([self.cs_ctl])
+                + self.s_id.to_bytes(3, "big") + bytes([self.type]) + self.f_ctl.to_bytes(3, "big")
+                + bytes([self.seq_id, self.df_ctl]) + self.seq_cnt.to_bytes(2, "big")
+                + self.ox_id.to_bytes(2, "big") + self.rx_id.to_bytes(2, "big")
+                + self.parameter.to_bytes(4, "big"))
+
+    @classmethod
+    def from_bytes(cls, data):
+        data = bytes(data)
+        return cls(r_ctl=data[0], d_id=int.from_bytes(data[1:4], "big"), cs_ctl=data[4],
+                   s_id=int.from_bytes(data[5:8], "big"), type=data[8],
+                   f_ctl=int.from_bytes(data[9:12], "big"), seq_id=data[12], df_ctl=data[13],
+                   seq_cnt=int.from_bytes(data[14:16], "big"), ox_id=int.from_bytes(data[16:18], "big"),
+                   rx_id=int.from_bytes(data[18:20], "big"), parameter=int.from_bytes(data[20:24], "big"))
+
+
+def protocol_of(type_byte):
+    if type_byte == TYPE_FCP:
+        return PROTO_FCP
+    if type_byte == TYPE_NVME:
+        return PROTO_NVME
+    return PROTO_OTHER
+
+
+def iu_kind_of(r_ctl, protocol):
+    # R_CTL is compared whole, so routing bits other than device data give kind other
+    if protocol == PROTO_OTHER:
+        return IU_OTHER
+    return {R_CTL_COMMAND: IU_COMMAND, R_CTL_XFER_RDY: IU_XFER_RDY,
+            R_CTL_DATA: IU_DATA, R_CTL_RESPONSE: IU_RESPONSE}.get(r_ctl, IU_OTHER)
+
+
+# Exchange key and hash
+HASH_POLY = 0x04C11DB7
+
+
+def exchange_key(header):
+    if header.f_ctl & F_CTL_EXCHANGE_CONTEXT:
+        originator, responder = header.d_id, header.s_id
+    else:
+        originator, responder = header.s_id, header.d_id
+    return (originator << 40) | (responder << 16) | header.ox_id
+
+
+def key_hash(key, seed):
+    crc = seed & 0xFFFFFFFF
+    for bit in range(63, -1, -1):
+        feedback = ((crc >> 31) ^ (key >> bit)) & 1
+        crc = (crc << 1) & 0xFFFFFFFF
+        if feedback:
+            crc ^= HASH_POLY
+    return crc
+
+
+def hash_index(h):
+    return h & 0x7, (h >> 3) & 0xFF, h >> 11
+
+
+def command_fields(protocol, payload):
+    """Command tag and direction, which the context keeps but no port shows."""
+    payload = bytes(payload) + bytes(64)
+    if protocol == PROTO_FCP:
+        return (payload[12] << 8) | payload[8], payload[11] & 3
+    return (payload[26] << 8) | payload[27], payload[4] & 3
+
+
+# Lane frames
+@dataclass
+class Frame:
+    lane: int
+    sof_code: int
+    words: list = field(default_factory=list)
+    end_code: int = END_TRUNCATED
+    crc_error: bool = False
+    sof_beat: int = 0
+    end_beat: int = 0
+    first_word: int = 0
+    # Set when the words kept by a truncation are only known within a range
+    length_min: int = None
+    length_max: int = None
+    tag: dict = field(default_factory=dict)
+
+    @property
+    def length(self):
+        if self.end_code == END_TRUNCATED:
+            return 4 * len(self.words)
+        return 4 * max(len(self.words) - 1, 0)
+
+    @property
+    def data(self):
+        return words_to_bytes(self.words)[:self.length]
+
+
+class LaneReceiver:
+    """Delimits frames from one lane's words as the lane receiver and reader do."""
+
+    def __init__(self, lane):
+        self.lane = lane
+        self.open = None
+        self.data_words = 0
+        self.frames = []
+
+    def close(self, end_code, beat):
+        frame = self.open
+        frame.end_code = end_code
+        frame.end_beat = beat
+        if end_code != END_TRUNCATED:
+            frame.crc_error = len(frame.words) == 0 or not crc_residue_ok(words_to_bytes(frame.words))
+        self.frames.append(frame)
+        self.open = None
+        return frame
+
+    def word(self, beat, ctrl, value):
+        if not ctrl:
+            self.data_words += 1
+            if self.open is not None:
+                # The word after the 535th closes the frame, and the rest up to its EOF falls
+                # outside any frame.
+                if len(self.open.words) == MAX_FRAME_WORDS:
+                    self.close(END_TRUNCATED, beat)
+                else:
+                    self.open.words.append(value)
+            return
+        kind, code = classify_ordered_set(value)
+        if kind == "sof":
+            if self.open is not None:
+                self.close(END_TRUNCATED, beat)
+            self.open = Frame(lane=self.lane, sof_code=code, sof_beat=beat, first_word=self.data_words)
+        elif kind == "eof":
+            if self.open is not None:
+                self.close(code, beat)
+
+    def truncate(self, beat, length_min=None, length_max=None):
+        """Close the open frame from outside (lane reset, stopped clock, idle lane)."""
+        if self.open is None:
+            return None
+        frame = self.close(END_TRUNCATED, beat)
+        if length_min is not None:
+            frame.length_min = min(length_min, frame.length)
+            frame.length_max = max(length_max, frame.length)
+        return frame
+
+    def abandon(self):
+        """Forget the open frame without a record (core reset, lane out of service)."""
+        self.open = None
+
+
+# Metadata
+META_FIELDS = [
+    ("stamp", 0, 32), ("length", 32, 12), ("lane", 44, 2), ("end_code", 46, 3), ("sof_code", 49, 3),
+    ("iu", 52, 3), ("protocol", 55, 2), ("crc_error", 57, 1), ("no_update", 58, 1), ("hit", 59, 1),
+    ("new", 60, 1), ("collision", 61, 1), ("no_context", 62, 1), ("offset_error", 63, 1),
+    ("out_of_order", 64, 1), ("retransmitted", 65, 1), ("untracked", 66, 1), ("bank", 67, 3),
+    ("row", 70, 8), ("state", 78, 2), ("expected_seq_cnt", 80, 16), ("relative_offset", 96, 32),
+]
+META_FIELD_MAP = {name: (low, width) for name, low, width in META_FIELDS}
+
+
+def pack_meta(values):
+    meta = 0
+    for name, value in values.items():
+        low, width = META_FIELD_MAP[name]
+        assert 0 <= int(value) < (1 << width), (name, value)
+        meta |= int(value) << low
+    return meta
+
+
+def unpack_meta(meta):
+    return {name: (meta >> low) & ((1 << width) - 1) for name, low, width in META_FIELDS}
+
+
+def field_mask(*names):
+    mask = 0
+    for name in names:
+        low, width = META_FIELD_MAP[name]
+        mask |= ((1 << width) - 1) << low
+    return mask
+
+
+def error_flag(meta):
+    fields = unpack_meta(meta)
+    return int(fields["end_code"] in (END_EOFNI, END_EOFA, END_TRUNCATED) or fields["crc_error"] == 1)
+
+
+def record_beats(meta, frame_bytes):
+    """Output beats of one record: (tdata, tkeep, tuser, tlast); bytes past tkeep are zero here."""
+    fields = unpack_meta(meta)
+    tuser = (error_flag(meta) << 1) | (fields["lane"] << 2)
+    record = meta.to_bytes(16, "little") + bytes(frame_bytes)
+    count = (len(record) + 31) // 32
+    beats = []
+    for index in range(count):
+        chunk = record[32 * index:32 * index + 32]
+        tkeep = (1 << len(chunk)) - 1
+        beats.append((int.from_bytes(chunk, "little"), tkeep, tuser, int(index == count - 1)))
+    return beats
+
+
+def response_beat(address, data):
+    return ((0x82 << 56) | (address << 32) | (data & 0xFFFFFFFF), 0xFF, 1, 1)
+
+
+# Configuration
+OP_WRITE = 0x01
+OP_READ = 0x02
+
+REG_IDENTITY = 0x0000
+REG_SEED = 0x0001
+REG_FILTER = 0x0002
+REG_STATUS = 0x0003
+REG_FREE_PAGES = 0x0004
+REG_EPOCH = 0x0005
+REG_OFFSET = 0x0010
+REG_RECEIVED = 0x0020
+REG_DROPPED = 0x0024
+REG_CRC_ERRORS = 0x0028
+REG_TRUNCATED = 0x002C
+REG_COLLISIONS = 0x0030
+REG_UNTRACKED = 0x0031
+REG_FILTERED = 0x0032
+REG_BAD_COMMANDS = 0x0033
+
+STATUS_CONTEXTS_READY = 0x1
+STATUS_SCRUB_RUNNING = 0x2
+
+
+def config_command(opcode, address, data=0):
+    return (opcode << 56) | (address << 32) | (data & 0xFFFFFFFF)
+
+
+# Contexts and tracker
+@dataclass
+class Context:
+    state: int = STATE_EMPTY
+    epoch: int = 0
+    tag: int = 0
+    expected_seq_cnt: int = 0
+    seq_id: int = 0
+    relative_offset: int = 0
+    command_tag: int = 0
+    frame_count: int = 0
+    direction: int = 0
+
+
+@dataclass
+class TrackerEntry:
+    key: tuple
+    expected: int
+    bitmap: int
+    ended: bool
+    touched: float
+
+
+class AmbiguousAge(Exception):
+    pass
+
+
+class Tracker:
+    """Open-sequence tracker. Times are core cycles; ageing is judged only with a margin, because
+    the phase of the age tick is not visible at the ports."""
+
+    def __init__(self, entries=TRACKER_ENTRIES, age_margin=512):
+        self.size = entries
+        self.entries = [None] * entries
+        self.age_margin = age_margin
+        self.ghosts = set()
+
+    def _age_state(self, entry, now):
+        if now is None:
+            return "live"
+        idle = now - entry.touched
+        # An entry reaches age 15 between 14 and 15 ticks after its last match, and we also allow
+        # the free to follow one tick later.
+        if idle < (AGE_LIMIT - 1) * AGE_TICK - self.age_margin:
+            return "live"
+        if idle > (AGE_LIMIT + 1) * AGE_TICK + self.age_margin:
+            return "freed"
+        return "unsure"
+
+    def _expire(self, now):
+        unsure = []
+        for index, entry in enumerate(self.entries):
+            if entry is None:
+                continue
+            state = self._age_state(entry, now)
+            if state == "freed":
+                self.entries[index] = None
+            elif state == "unsure":
+                unsure.append(index)
+        return unsure
+
+    def frame(self, key, s, end_sequence, now=None):
+        """Return (out_of_order, retransmitted, untracked)."""
+        unsure = self._expire(now)
+        match = None
+        for index, entry in enumerate(self.entries):
+            if entry is not None and entry.key == key:
+                match = index
+        if match is not None and match in unsure:
+            raise AmbiguousAge(f"tracker entry {key} is matched while its age is uncertain")
+        if match is not None:
+            entry = self.entries[match]
+            entry.touched = now if now is not None else entry.touched
+            below = (entry.expected - s) & 0xFFFF
+            in_window = 1 <= below <= 64
+            if entry.ended and not in_window:
+                self.entries[match] = TrackerEntry(key, (s + 1) & 0xFFFF, 1 << (s % 64), end_sequence,
+                                                   entry.touched)
+                return False, False, False
+            ahead = (s - entry.expected) & 0xFFFF
+            out_of_order = retransmitted = False
+            if ahead < 0x8000:
+                out_of_order = ahead > 0
+                for count in range(entry.expected, entry.expected + min(ahead, 64)):
+                    entry.bitmap &= ~(1 << (count % 64))
+                entry.bitmap |= 1 << (s % 64)
+                entry.expected = (s + 1) & 0xFFFF
+            elif in_window:
+                if entry.bitmap >> (s % 64) & 1:
+                    retransmitted = True
+                else:
+                    out_of_order = True
+                entry.bitmap |= 1 << (s % 64)
+            else:
+                retransmitted = True
+            if end_sequence:
+                entry.ended = True
+            return out_of_order, retransmitted, False
+        if key in self.ghosts:
+            raise AmbiguousAge(f"tracker entry {key} may have been taken by another sequence")
+        free = [i for i, e in enumerate(self.entries) if e is None]
+        ended = [i for i, e in enumerate(self.entries) if e is not None and e.ended]
+        # An entry whose age is uncertain may already be free. With a certainly free entry the
+        # choice of slot cannot be seen. Without one, the frame may be untracked, or an ended
+        # entry may be kept, so that ended entry's key is remembered and must not come back.
+        if unsure and not free:
+            if not ended:
+                raise AmbiguousAge("whether a frame is untracked depends on an entry whose age is uncertain")
+            self.ghosts.add(self.entries[ended[0]].key)
+        if free:
+            slot = free[0]
+        elif ended:
+            slot = ended[0]
+        else:
+            return False, False, True
+        self.entries[slot] = TrackerEntry(key, (s + 1) & 0xFFFF, 1 << (s % 64), end_sequence,
+                                          now if now is not None else 0)
+        return False, False, False
+
+    def live(self):
+        return sum(1 for e in self.entries if e is not None)
+
+
+class Core:
+    """Core domain: contexts, tracker, counters and registers. Frames enter in release order."""
+
+    def __init__(self, tracker_entries=TRACKER_ENTRIES):
+        self.tracker_entries = tracker_entries
+        self.reset()
+
+    def reset(self):
+        self.seed = 0
+        self.epoch = 0
+        self.filter = 0x7
+        self.offsets = [0] * LANES
+        self.contexts = {}
+        self.tracker = Tracker(self.tracker_entries)
+        self.received = [0] * LANES
+        self.dropped = [0] * LANES
+        self.crc_errors = [0] * LANES
+        self.truncated = [0] * LANES
+        self.collisions = 0
+        self.untracked = 0
+        self.filtered = 0
+        self.bad_commands = 0
+        self.in_service = 0xF
+
+    # Lane counters, counted when a frame ends with pages
+    def frame_ended(self, frame):
+        self.received[frame.lane] += 1
+        if frame.end_code == END_TRUNCATED:
+            self.truncated[frame.lane] += 1
+        elif frame.crc_error:
+            self.crc_errors[frame.lane] += 1
+
+    def frame_dropped(self, lane):
+        self.dropped[lane] += 1
+
+    def index_of(self, header):
+        return hash_index(key_hash(exchange_key(header), self.seed))
+
+    def release(self, frame, now=None):
+        """Context and tracker outcome of one released frame. Returns the metadata (stamp 0), or
+        None when the filter removes the frame."""
+        data = frame.data
+        length = frame.length
+        complete = length >= 24
+        header = Header.from_bytes(data[:24]) if complete else None
+        type_byte = data[8] if length > 8 else None
+        protocol = protocol_of(type_byte) if type_byte is not None else PROTO_OTHER
+        if not (self.filter >> protocol) & 1:
+            self.filtered += 1
+            return None
+        iu = iu_kind_of(header.r_ctl, protocol) if complete else IU_OTHER
+        values = dict(length=length, lane=frame.lane, end_code=frame.end_code, sof_code=frame.sof_code,
+                      iu=iu, protocol=protocol, crc_error=int(frame.crc_error))
+        if complete:
+            bank, row, tag = self.index_of(header)
+            values.update(bank=bank, row=row)
+        good = (complete and not frame.crc_error and frame.end_code in (END_EOFN, END_EOFT))
+        if not good:
+            values["no_update"] = 1
+            return pack_meta(values)
+
+        payload_length = length - 24 - (header.f_ctl & 3)
+        context = self.contexts.get((bank, row), Context())
+        match = (context.state != STATE_EMPTY and context.epoch == self.epoch and context.tag == tag)
+        if iu == IU_COMMAND:
+            if match or context.state != STATE_OPEN or context.epoch != self.epoch:
+                command_tag, direction = command_fields(protocol, data[24:])
+                context = Context(state=STATE_OPEN, epoch=self.epoch, tag=tag,
+                                  expected_seq_cnt=(header.seq_cnt + 1) & 0xFFFF, seq_id=header.seq_id,
+                                  relative_offset=0, command_tag=command_tag, frame_count=1,
+                                  direction=direction)
+                self.contexts[(bank, row)] = context
+                values["new"] = 1
+            else:
+                values["collision"] = 1
+                self.collisions += 1
+        elif match:
+            values["hit"] = 1
+            context.frame_count = min(context.frame_count + 1, 255)
+            context.seq_id = header.seq_id
+            context.expected_seq_cnt = (header.seq_cnt + 1) & 0xFFFF
+            if iu == IU_DATA:
+                if header.parameter != context.relative_offset:
+                    values["offset_error"] = 1
+                context.relative_offset = (header.parameter + payload_length) & 0xFFFFFFFF
+            if iu == IU_RESPONSE:
+                context.state = STATE_CLOSED
+        else:
+            values["no_context"] = 1
+        if values.get("hit") or values.get("new"):
+            values.update(state=context.state, expected_seq_cnt=context.expected_seq_cnt,
+                          relative_offset=context.relative_offset)
+
+        end_sequence = bool(header.f_ctl & F_CTL_END_SEQUENCE)
+        out_of_order, retransmitted, untracked = self.tracker.frame(
+            (bank, row, tag, header.seq_id), header.seq_cnt, end_sequence, now)
+        values.update(out_of_order=int(out_of_order), retransmitted=int(retransmitted),
+                      untracked=int(untracked))
+        if untracked:
+            self.untracked += 1
+        return pack_meta(values)
+
+    # Registers
+    def read(self, address, free_pages=PAGES, scrub_running=False):
+        if address == REG_IDENTITY:
+            return IDENTITY
+        if address == REG_SEED:
+            return self.seed
+        if address == REG_FILTER:
+            return self.filter
+        if address == REG_STATUS:
+            return STATUS_CONTEXTS_READY | (STATUS_SCRUB_RUNNING if scrub_running else 0) | (self.in_service << 4)
+        if address == REG_FREE_PAGES:
+            return free_pages
+        if address == REG_EPOCH:
+            return self.epoch
+        if REG_OFFSET <= address < REG_OFFSET + LANES:
+            return self.offsets[address - REG_OFFSET]
+        for base, counters in ((REG_RECEIVED, self.received), (REG_DROPPED, self.dropped),
+                               (REG_CRC_ERRORS, self.crc_errors), (REG_TRUNCATED, self.truncated)):
+            if base <= address < base + LANES:
+                return counters[address - base] & 0xFFFFFFFF
+        return {REG_COLLISIONS: self.collisions, REG_UNTRACKED: self.untracked,
+                REG_FILTERED: self.filtered, REG_BAD_COMMANDS: self.bad_commands}.get(address, 0) & 0xFFFFFFFF
+
+    def write(self, address, data):
+        if address == REG_SEED:
+            self.seed = data & 0xFFFFFFFF
+            self.epoch = (self.epoch + 1) % 16
+        elif address == REG_FILTER:
+            self.filter = data & 0x7
+        elif REG_OFFSET <= address < REG_OFFSET + LANES:
+            self.offsets[address - REG_OFFSET] = data & 0x3F
+
+    def command(self, tdata, tkeep=0xFF, **read_state):
+        """One configuration beat. Returns the response tdata of a read, else None."""
+        opcode = tdata >> 56
+        address = (tdata >> 32) & 0xFFFF
+        data = tdata & 0xFFFFFFFF
+        if tkeep != 0xFF or opcode not in (OP_WRITE, OP_READ):
+            self.bad_commands += 1
+            return None
+        if opcode == OP_WRITE:
+            self.write(address, data)
+            return None
+        return response_beat(address, self.read(address, **read_state))[0]
+
+
+# Worked examples
+def self_test():
+    """The examples that the interface document works through, checked against this model."""
+    header = Header(r_ctl=0x06, d_id=0x123456, s_id=0x654321, type=TYPE_FCP, ox_id=0x1001)
+    raw = header.to_bytes()
+    assert int.from_bytes(raw[1:4], "big") == 0x123456
+    words = frame_data_words(raw, bytes(32))
+    assert fc_crc(words_to_bytes(words)) == CRC_RESIDUE
+
+    # Both directions of one exchange give one key
+    reply = Header(r_ctl=0x05, d_id=0x654321, s_id=0x123456, type=TYPE_FCP, ox_id=0x1001,
+                   f_ctl=F_CTL_EXCHANGE_CONTEXT)
+    assert exchange_key(header) == exchange_key(reply)
+
+    # 0, 1, 2, 3 ended, then 2 is retransmitted; 0, 1, 3 ended, then 2 is late
+    tracker = Tracker()
+    flags = [tracker.frame(("a",), s, s == 3) for s in (0, 1, 2, 3, 2)]
+    assert flags[-1] == (False, True, False) and not any(any(f) for f in flags[:-1])
+    flags = [tracker.frame(("b",), s, s == 3) for s in (0, 1, 3, 2)]
+    assert flags[2] == (True, False, False) and flags[3] == (True, False, False)
+
+    # A record of L frame bytes takes ceil((16 + L) / 32) beats, the last keeping the rest
+    beats = record_beats(pack_meta(dict(length=40, lane=2)), bytes(40))
+    assert len(beats) == 2 and beats[1][1] == 0xFFFFFF and beats[0][2] == 0b1000
+    return True
+
+
+if __name__ == "__main__":
+    print("model examples:", "pass" if self_test() else "fail")

@@ -1,0 +1,1061 @@
+// Self-checking top-level testbench of xru, driven by the cases in tests/cases/
+`timescale 1ns / 1ps
+
+module xru_tb;
+
+  localparam int LANES = 4;
+  localparam int MAX_LINES = 65536;
+  localparam int MAX_WORDS = 262144;
+  localparam int MAX_EXPECT = 40960;
+  localparam int MAX_EVENTS = 4096;
+  localparam int MAX_READS = 4096;
+  localparam int MAX_GROUPS = 256;
+  localparam int RECORD_BYTES = 2304;
+
+  // A stamp minus the cycle of its SOF beat moves by the phase of the beat in its core cycle and
+  // by the synchroniser, two cycles at most, and we allow one more. Frames entering together are
+  // stamped within 4 cycles. A read may be on its way to the response queue for a few cycles
+  // before it counts as waiting.
+  localparam int STAMP_SPREAD = 3;
+  localparam int ALIGN_SPREAD = 4;
+  localparam int READ_SLACK = 4;
+  localparam real LANE_NS = 2.352;
+
+  // Event codes, as tests/gen_cases.py writes them
+  localparam logic [7:0] EV_CFG = 8'h01;
+  localparam logic [7:0] EV_CORE_RESET = 8'h02;
+  localparam logic [7:0] EV_LANE_RESET = 8'h03;
+  localparam logic [7:0] EV_CLOCK_STOP = 8'h04;
+  localparam logic [7:0] EV_CLOCK_START = 8'h05;
+  localparam logic [7:0] EV_TREADY = 8'h06;
+  localparam logic [7:0] EV_LANE_RESET_LEVEL = 8'h07;
+  localparam logic [7:0] EV_DRAIN = 8'h08;
+  localparam logic [7:0] EV_FINISH = 8'h09;
+  localparam logic [7:0] EV_PPM = 8'h10;
+  localparam logic [7:0] EV_WATCHDOG = 8'h11;
+  localparam logic [7:0] EV_DEADLINE = 8'h12;
+  localparam logic [7:0] EV_PHASE = 8'h13;
+  localparam logic [7:0] EV_MIN_DROPS = 8'h14;
+  localparam logic [7:0] OP_COUNT = 8'hFF;
+
+  localparam int KIND_REQUIRED = 0;
+  localparam int KIND_DROP = 1;
+  localparam int KIND_SERVICE = 2;
+  localparam int KIND_RESET = 3;
+
+  // Run options
+  string test_name;
+  string case_dir;
+  real   core_period;
+  int    seed;
+
+  // Design ports
+  logic         core_clk;
+  logic         core_rst_n;
+  logic [3:0]   rx_clk;
+  logic [3:0]   rx_rst_n;
+  logic [127:0] rx_data [LANES];
+  logic [3:0]   rx_ctrl [LANES];
+  logic [3:0]   rx_valid;
+  logic [63:0]  cfg_tdata;
+  logic [7:0]   cfg_tkeep;
+  logic         cfg_tlast;
+  logic         cfg_tvalid;
+  logic         cfg_tready;
+  logic [255:0] out_tdata;
+  logic [31:0]  out_tkeep;
+  logic [3:0]   out_tuser;
+  logic         out_tlast;
+  logic         out_tvalid;
+  logic         out_tready;
+  logic [15:0]  scan_out;
+
+  xru dut (
+    .rx_clk0   (rx_clk[0]),
+    .rx_rst_n0 (rx_rst_n[0]),
+    .rx0_data  (rx_data[0]),
+    .rx0_ctrl  (rx_ctrl[0]),
+    .rx0_valid (rx_valid[0]),
+    .rx_clk1   (rx_clk[1]),
+    .rx_rst_n1 (rx_rst_n[1]),
+    .rx1_data  (rx_data[1]),
+    .rx1_ctrl  (rx_ctrl[1]),
+    .rx1_valid (rx_valid[1]),
+    .rx_clk2   (rx_clk[2]),
+    .rx_rst_n2 (rx_rst_n[2]),
+    .rx2_data  (rx_data[2]),
+    .rx2_ctrl  (rx_ctrl[2]),
+    .rx2_valid (rx_valid[2]),
+    .rx_clk3   (rx_clk[3]),
+    .rx_rst_n3 (rx_rst_n[3]),
+    .rx3_data  (rx_data[3]),
+    .rx3_ctrl  (rx_ctrl[3]),
+    .rx3_valid (rx_valid[3]),
+    .core_clk  (core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_tdata (cfg_tdata),
+    .cfg_tkeep (cfg_tkeep),
+    .cfg_tlast (cfg_tlast),
+    .cfg_tvalid(cfg_tvalid),
+    .cfg_tready(cfg_tready),
+    .out_tdata (out_tdata),
+    .out_tkeep (out_tkeep),
+    .out_tuser (out_tuser),
+    .out_tlast (out_tlast),
+    .out_tvalid(out_tvalid),
+    .out_tready(out_tready),
+    .scan_en   (1'b0),
+    .scan_in   (16'h0000),
+    .scan_out  (scan_out)
+  );
+
+  // Case files
+  logic [143:0] lane_file [LANES * MAX_LINES];
+  logic [127:0] expect_file [LANES * MAX_EXPECT];
+  logic [127:0] event_file [MAX_EVENTS];
+  logic [127:0] read_file [MAX_READS];
+  int           line_count [LANES];
+  int           expect_count [LANES];
+  int           event_count;
+  int           read_count;
+  logic [31:0]  lane_words [LANES * MAX_WORDS];
+  int           word_count [LANES];
+
+  // Run state. The flags that gate every process start from their values here, because a
+  // netlist run fills the bench's uninitialised variables at random.
+  int    errors = 0;
+  int    core_cycle = 0;
+  int    epoch = 0;
+  int    releases = 0;
+  bit    loaded = 1'b0;
+  int    watchdog;
+  int    deadline;
+  int    min_drops;
+  int    phase_window_ps;
+  int    ppm [LANES];
+  real   lane_period [LANES];
+  real   lane_phase [LANES];
+  bit    clock_stopped [LANES];
+  int    tready_mode;
+  int    tready_percent;
+  int    line_cycle [LANES * MAX_LINES];
+  real   line_time [LANES * MAX_LINES];
+  int    lane_line [LANES];
+  bit    first_sample [LANES];
+  int    run_left [LANES];
+  bit    lane_done [LANES];
+  int    last_lane_cycle;
+  int    core_reset_cycle = 0;
+  bit    in_core_reset = 1'b1;
+
+  function automatic void fail(string message);
+    errors++;
+    $error("%s (cycle %0d)", message, core_cycle);
+  endfunction
+
+  // Loading
+  task automatic load_case();
+    string path;
+    for (int n = 0; n < LANES; n++) begin
+      lane_file[n * MAX_LINES] = '0;
+      expect_file[n * MAX_EXPECT] = '0;
+      path = $sformatf("%s/lane%0d.hex", case_dir, n);
+      $readmemh(path, lane_file, n * MAX_LINES);
+      path = $sformatf("%s/expect%0d.hex", case_dir, n);
+      $readmemh(path, expect_file, n * MAX_EXPECT);
+    end
+    event_file[0] = '0;
+    read_file[0] = '0;
+    $readmemh({case_dir, "/events.hex"}, event_file);
+    $readmemh({case_dir, "/reads.hex"}, read_file);
+    for (int n = 0; n < LANES; n++) begin
+      if (lane_file[n * MAX_LINES][143:136] !== OP_COUNT || expect_file[n * MAX_EXPECT][127:120] !== OP_COUNT) begin
+        $fatal(1, "case files of test %s are missing or unreadable in %s", test_name, case_dir);
+      end
+      line_count[n] = int'(lane_file[n * MAX_LINES][31:0]);
+      expect_count[n] = int'(expect_file[n * MAX_EXPECT][31:0]) / 5;
+      if (line_count[n] >= MAX_LINES || expect_count[n] * 5 >= MAX_EXPECT) begin
+        $fatal(1, "case files of test %s exceed the bench's arrays", test_name);
+      end
+    end
+    if (event_file[0][127:120] !== OP_COUNT || read_file[0][127:120] !== OP_COUNT) begin
+      $fatal(1, "case files of test %s are missing or unreadable in %s", test_name, case_dir);
+    end
+    event_count = int'(event_file[0][31:0]);
+    read_count = int'(read_file[0][31:0]) / 2;
+
+    // Data words of each lane in order, to compare with the record bytes
+    for (int n = 0; n < LANES; n++) begin
+      word_count[n] = 0;
+      for (int line = 1; line <= line_count[n]; line++) begin
+        logic [143:0] entry;
+        entry = lane_file[n * MAX_LINES + line];
+        if (entry[143:136] == 8'h00 && entry[132]) begin
+          for (int i = 0; i < 4; i++) begin
+            if (!entry[128 + i]) begin
+              lane_words[n * MAX_WORDS + word_count[n]] = entry[32 * i +: 32];
+              word_count[n]++;
+            end
+          end
+        end
+      end
+      if (word_count[n] > MAX_WORDS) begin
+        $fatal(1, "case files of test %s exceed the bench's arrays", test_name);
+      end
+    end
+
+    // Parameters
+    watchdog = 200000;
+    deadline = 600;
+    min_drops = 0;
+    phase_window_ps = 0;
+    for (int n = 0; n < LANES; n++) begin
+      ppm[n] = 0;
+    end
+    for (int e = 1; e <= event_count; e++) begin
+      case (event_file[e][127:120])
+        EV_PPM: ppm[event_file[e][33:32]] = int'(signed'(event_file[e][31:0]));
+        EV_WATCHDOG: watchdog = int'(event_file[e][31:0]);
+        EV_DEADLINE: deadline = int'(event_file[e][31:0]);
+        EV_PHASE: phase_window_ps = int'(event_file[e][31:0]);
+        EV_MIN_DROPS: min_drops = int'(event_file[e][31:0]);
+        default: ;
+      endcase
+    end
+  endtask
+
+  // Clocks
+  initial begin
+    longint edges;
+    core_clk = 1'b0;
+    wait (loaded);
+    edges = 0;
+    forever begin
+      #((edges + 0.5) * core_period - $realtime);
+      core_edge_time = $realtime;
+      core_clk = 1'b1;
+      #((edges + 1.0) * core_period - $realtime);
+      core_clk = 1'b0;
+      edges++;
+    end
+  end
+
+  // Each lane edge is placed at its exact time and rounded to the time precision, so the
+  // +/-100 ppm survives the picosecond grid.
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_clock
+    initial begin
+      real start;
+      real next_rise;
+      longint edges;
+      rx_clk[n] = 1'b0;
+      wait (loaded);
+      start = lane_phase[n];
+      edges = 0;
+      forever begin
+        next_rise = start + edges * lane_period[n];
+        #(next_rise - $realtime);
+        if (clock_stopped[n]) begin
+          wait (!clock_stopped[n]);
+          start = $realtime + lane_period[n] / 2.0;
+          edges = 0;
+        end else begin
+          rx_clk[n] = 1'b1;
+          #(next_rise + lane_period[n] / 2.0 - $realtime);
+          rx_clk[n] = 1'b0;
+          edges++;
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // Lane drivers: one file line a beat, or a run of idle beats. A line's first beat is
+  // sampled on the edge after it is driven, and that cycle is kept for the stamp checks.
+  for (genvar n = 0; n < LANES; n++) begin : g_lane_driver
+    always @(posedge rx_clk[n]) begin
+      logic [143:0] entry;
+      if (loaded) begin
+        if (first_sample[n] && lane_line[n] >= 1 && lane_line[n] <= line_count[n]) begin
+          line_cycle[n * MAX_LINES + lane_line[n]] = core_cycle;
+          line_time[n * MAX_LINES + lane_line[n]] = $realtime;
+          first_sample[n] = 1'b0;
+        end
+        if (run_left[n] > 0) begin
+          run_left[n]--;
+        end else begin
+          lane_line[n]++;
+          first_sample[n] = 1'b1;
+          if (lane_line[n] <= line_count[n]) begin
+            entry = lane_file[n * MAX_LINES + lane_line[n]];
+            run_left[n] = entry[143:136] == 8'h01 ? int'(entry[31:0]) - 1 : 0;
+            rx_valid[n] <= entry[132];
+            rx_ctrl[n] <= entry[131:128];
+            rx_data[n] <= entry[143:136] == 8'h01 ? {4{entry[127:96]}} : entry[127:0];
+          end else begin
+            if (!lane_done[n]) begin
+              lane_done[n] = 1'b1;
+              last_lane_cycle = core_cycle;
+            end
+            lane_line[n] = line_count[n] + 1;
+            rx_valid[n] <= 1'b1;
+            rx_ctrl[n] <= 4'hF;
+            rx_data[n] <= {4{32'hB5B595BC}};
+          end
+        end
+      end
+    end
+  end
+
+  // Output stream ready
+  always @(posedge core_clk) begin
+    case (tready_mode)
+      0: out_tready <= 1'b1;
+      1: out_tready <= 1'b0;
+      default: out_tready <= ($urandom_range(99) < tready_percent);
+    endcase
+  end
+
+  // Configuration driver
+  typedef struct {
+    logic [63:0] data;
+    logic [7:0]  keep;
+    logic        last;
+    bit          after_reset;
+    int          release_target;
+  } cfg_beat_t;
+
+  cfg_beat_t cfg_queue [$];
+  int        cfg_accept_cycle [$];
+  int        reads_accepted;
+  int        reads_answered;
+  int        max_outstanding;
+  logic [63:0] expected_response [$];
+  logic [63:0] expected_mask [$];
+  int        expected_adjust [$];
+  int        response_accept [$];
+  int        cfg_seed_accept;
+  logic [5:0] lane_offset [LANES];
+
+  task automatic cfg_accepted(cfg_beat_t beat);
+    logic [15:0] address;
+    address = beat.data[47:32];
+    if (beat.keep != 8'hFF) begin
+      return;
+    end
+    if (beat.data[63:56] == 8'h02) begin
+      if (reads_accepted >= read_count) begin
+        fail($sformatf("read of %h has no expectation in reads.hex", address));
+      end else begin
+        expected_response.push_back(read_file[1 + 2 * reads_accepted][63:0]);
+        expected_mask.push_back(read_file[1 + 2 * reads_accepted][127:64]);
+        expected_adjust.push_back(int'(read_file[2 + 2 * reads_accepted][15:0]));
+      end
+      // Four responses may wait, and a few more reads may be on their way to the queue.
+      if (response_accept.size() >= 4 + READ_SLACK) begin
+        fail($sformatf("read of %h accepted while %0d reads are unanswered", address, response_accept.size()));
+      end
+      if (response_accept.size() + 1 > max_outstanding) begin
+        max_outstanding = response_accept.size() + 1;
+      end
+      response_accept.push_back(core_cycle);
+      reads_accepted++;
+    end else if (beat.data[63:56] == 8'h01) begin
+      if (address >= 16'h0010 && address < 16'h0014) begin
+        lane_offset[address - 16'h0010] = beat.data[5:0];
+      end
+    end
+  endtask
+
+  // The driver is a clocked block, not a waiting process, so that it samples cfg_tready
+  // before the edge's updates. It also wakes on the core reset's release to present a beat
+  // held for the first cycle after the reset.
+  cfg_beat_t cfg_current;
+  bit        cfg_presenting;
+  realtime   core_edge_time;
+
+  initial begin
+    cfg_tvalid = 1'b0;
+    cfg_tdata = '0;
+    cfg_tkeep = '0;
+    cfg_tlast = 1'b0;
+    cfg_presenting = 1'b0;
+  end
+
+  task automatic cfg_present();
+    if (cfg_queue.size() > 0) begin
+      if (cfg_queue[0].after_reset && releases < cfg_queue[0].release_target) begin
+        return;
+      end
+      cfg_current = cfg_queue.pop_front();
+      cfg_tdata <= cfg_current.data;
+      cfg_tkeep <= cfg_current.keep;
+      cfg_tlast <= cfg_current.last;
+      cfg_tvalid <= 1'b1;
+      cfg_presenting = 1'b1;
+    end
+  endtask
+
+  always @(posedge core_clk or posedge core_rst_n) begin
+    if (loaded) begin
+      if ($realtime == core_edge_time) begin
+        if (cfg_presenting && cfg_tready === 1'b1 && core_rst_n === 1'b1) begin
+          cfg_accepted(cfg_current);
+          cfg_presenting = 1'b0;
+          cfg_tvalid <= 1'b0;
+        end
+        if (!cfg_presenting) begin
+          cfg_present();
+        end
+      end else if (!cfg_presenting && cfg_queue.size() > 0 && cfg_queue[0].after_reset) begin
+        cfg_present();
+      end
+    end
+  end
+
+  // Record expectations, one lane at a time in arrival order
+  int   expect_next [LANES];
+  int   missing_drop [LANES];
+  int   missing_service [LANES];
+  int   records_seen;
+  int   rate_sent;
+  int   rate_in_time;
+  bit   seed_switched;
+  bit   have_previous;
+  longint previous_offset_stamp;
+  int   previous_lane;
+  int   delta_min;
+  int   delta_max;
+  bit   delta_seen;
+  int   group_stamp_min [MAX_GROUPS];
+  int   group_stamp_max [MAX_GROUPS];
+  real  group_time_min [MAX_GROUPS];
+  real  group_time_max [MAX_GROUPS];
+  int   group_members [MAX_GROUPS];
+
+  function automatic logic [127:0] exp_word(int lane, int index, int word);
+    return expect_file[lane * MAX_EXPECT + 1 + 5 * index + word];
+  endfunction
+
+  function automatic int exp_kind(int lane, int index);
+    return int'(exp_word(lane, index, 3)[123:121]);
+  endfunction
+
+  function automatic int exp_epoch(int lane, int index);
+    return int'(exp_word(lane, index, 3)[127:124]);
+  endfunction
+
+  // A record is taken for an expectation when its first bytes are the frame's first bytes.
+  function automatic bit header_matches(int lane, int index, ref logic [7:0] bytes [RECORD_BYTES], int length);
+    logic [127:0] control;
+    int first_word;
+    int count;
+    control = exp_word(lane, index, 3);
+    first_word = int'(control[63:32]);
+    count = length < 24 ? length : 24;
+    if (int'(control[107:96]) < count) begin
+      count = int'(control[107:96]);
+    end
+    for (int i = 0; i < count; i++) begin
+      if (first_word + i / 4 >= word_count[lane]) begin
+        return 1'b0;
+      end
+      if (bytes[16 + i] !== lane_words[lane * MAX_WORDS + first_word + i / 4][8 * (i % 4) +: 8]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic skip_expectation(int lane, string reason);
+    int index;
+    index = expect_next[lane];
+    case (exp_kind(lane, index))
+      KIND_REQUIRED: fail($sformatf("lane %0d record %0d (line %0d) missing: %s", lane, index,
+                                    int'(exp_word(lane, index, 3)[31:0]), reason));
+      KIND_DROP: if (exp_epoch(lane, index) == epoch) missing_drop[lane]++;
+      KIND_SERVICE: if (exp_epoch(lane, index) == epoch) missing_service[lane]++;
+      default: ;
+    endcase
+    if (exp_word(lane, index, 4)[16]) begin
+      rate_sent++;
+    end
+    expect_next[lane]++;
+  endtask
+
+  task automatic check_record(ref logic [7:0] bytes [RECORD_BYTES], input int length, input int first_beat_cycle,
+                              input int pending_accept);
+    logic [127:0] meta;
+    logic [127:0] expected;
+    logic [127:0] mask;
+    logic [127:0] alternate;
+    logic [127:0] control;
+    logic [127:0] extra;
+    int lane;
+    int index;
+    int found;
+    int sof_line;
+    int first_word;
+    int delta;
+    int group;
+    int latency;
+    bit content_ok;
+    longint offset_stamp;
+
+    for (int i = 0; i < 16; i++) begin
+      meta[8 * i +: 8] = bytes[i];
+    end
+    lane = int'(meta[45:44]);
+    records_seen++;
+
+    // Find the expectation, passing over frames that may be missing
+    found = -1;
+    while (expect_next[lane] < expect_count[lane]) begin
+      index = expect_next[lane];
+      if (exp_epoch(lane, index) < epoch) begin
+        skip_expectation(lane, "cut by a core reset");
+        continue;
+      end
+      if (header_matches(lane, index, bytes, length)) begin
+        found = index;
+        break;
+      end
+      if (exp_kind(lane, index) == KIND_REQUIRED) begin
+        break;
+      end
+      skip_expectation(lane, "");
+    end
+    if (found < 0) begin
+      for (int ahead = expect_next[lane]; ahead < expect_count[lane] && ahead < expect_next[lane] + 16; ahead++) begin
+        if (header_matches(lane, ahead, bytes, length)) begin
+          found = ahead;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("lane %0d record of %0d bytes matches no expected frame (next expected %0d of %0d, stamp %0d)",
+                       lane, length, expect_next[lane], expect_count[lane], meta[31:0]));
+        return;
+      end
+      while (expect_next[lane] < found) begin
+        skip_expectation(lane, "a later frame came first");
+      end
+    end
+
+    index = found;
+    expected = exp_word(lane, index, 0);
+    mask = exp_word(lane, index, 1);
+    alternate = exp_word(lane, index, 2);
+    control = exp_word(lane, index, 3);
+    extra = exp_word(lane, index, 4);
+    sof_line = int'(control[31:0]);
+    first_word = int'(control[63:32]);
+    expect_next[lane]++;
+    content_ok = 1'b1;
+
+    // Metadata
+    if (((meta ^ expected) & mask) != '0) begin
+      if (control[120] && ((meta ^ alternate) & mask) == '0) begin
+        if (seed_switched) begin
+          fail($sformatf("lane %0d line %0d took the old seed after a frame took the new one", lane, sof_line));
+          content_ok = 1'b0;
+        end
+      end else begin
+        fail($sformatf("lane %0d line %0d metadata %h, expected %h under mask %h (differs in %h)",
+                       lane, sof_line, meta, expected, mask, (meta ^ expected) & mask));
+        content_ok = 1'b0;
+      end
+    end else if (control[120]) begin
+      seed_switched = 1'b1;
+    end
+    if (length < int'(control[107:96]) || length > int'(control[119:108])) begin
+      fail($sformatf("lane %0d line %0d length %0d outside %0d to %0d", lane, sof_line, length,
+                     control[107:96], control[119:108]));
+      content_ok = 1'b0;
+    end
+
+    // Frame bytes
+    for (int i = 0; i < length; i++) begin
+      if (first_word + i / 4 >= word_count[lane]
+          || bytes[16 + i] !== lane_words[lane * MAX_WORDS + first_word + i / 4][8 * (i % 4) +: 8]) begin
+        fail($sformatf("lane %0d line %0d byte %0d is %h", lane, sof_line, i, bytes[16 + i]));
+        content_ok = 1'b0;
+        break;
+      end
+    end
+
+    // Stamp against the cycle in which the SOF beat was sampled
+    delta = int'(meta[31:0]) - line_cycle[lane * MAX_LINES + sof_line];
+    if (!delta_seen) begin
+      delta_min = delta;
+      delta_max = delta;
+      delta_seen = 1'b1;
+    end else begin
+      if (delta < delta_min) delta_min = delta;
+      if (delta > delta_max) delta_max = delta;
+      if (delta_max - delta_min > STAMP_SPREAD) begin
+        fail($sformatf("lane %0d line %0d stamp %0d is %0d cycles after its SOF beat, others %0d to %0d",
+                       lane, sof_line, meta[31:0], delta, delta_min, delta_max));
+        delta_min = delta;
+        delta_max = delta;
+      end
+    end
+    group = int'(extra[15:0]);
+    if (group > 0 && group < MAX_GROUPS) begin
+      if (group_members[group] == 0) begin
+        group_stamp_min[group] = int'(meta[31:0]);
+        group_stamp_max[group] = int'(meta[31:0]);
+        group_time_min[group] = line_time[lane * MAX_LINES + sof_line];
+        group_time_max[group] = line_time[lane * MAX_LINES + sof_line];
+      end
+      if (int'(meta[31:0]) < group_stamp_min[group]) group_stamp_min[group] = int'(meta[31:0]);
+      if (int'(meta[31:0]) > group_stamp_max[group]) group_stamp_max[group] = int'(meta[31:0]);
+      if (line_time[lane * MAX_LINES + sof_line] < group_time_min[group]) group_time_min[group] = line_time[lane * MAX_LINES + sof_line];
+      if (line_time[lane * MAX_LINES + sof_line] > group_time_max[group]) group_time_max[group] = line_time[lane * MAX_LINES + sof_line];
+      group_members[group]++;
+    end
+
+    // Release order
+    offset_stamp = longint'(meta[31:0]) + longint'(lane_offset[lane]);
+    if (have_previous) begin
+      if (offset_stamp < previous_offset_stamp) begin
+        fail($sformatf("lane %0d line %0d offset stamp %0d after offset stamp %0d of lane %0d", lane, sof_line,
+                       offset_stamp, previous_offset_stamp, previous_lane));
+      end else if (offset_stamp == previous_offset_stamp && lane < previous_lane) begin
+        fail($sformatf("lane %0d line %0d left after lane %0d at equal offset stamp %0d", lane, sof_line,
+                       previous_lane, offset_stamp));
+      end
+    end
+    have_previous = 1'b1;
+    previous_offset_stamp = offset_stamp;
+    previous_lane = lane;
+
+    // A response waiting long before this frame arrived must have gone out first.
+    if (pending_accept >= 0 && pending_accept + 64 < line_cycle[lane * MAX_LINES + sof_line]) begin
+      fail($sformatf("lane %0d line %0d record went out ahead of a response accepted in cycle %0d", lane, sof_line,
+                     pending_accept));
+    end
+
+    // Latency from the frame's last beat
+    latency = core_cycle - line_cycle[lane * MAX_LINES + int'(control[95:64])];
+    if (extra[16]) begin
+      rate_sent++;
+      if (content_ok && latency <= deadline) begin
+        rate_in_time++;
+      end
+    end
+    if (extra[17] && latency > deadline) begin
+      fail($sformatf("lane %0d line %0d record left %0d cycles after its frame ended", lane, sof_line, latency));
+    end
+  endtask
+
+  // Output monitor
+  logic [7:0] record_bytes [RECORD_BYTES];
+  int         record_beats;
+  logic [3:0] record_user;
+  int         record_first_cycle;
+  int         record_pending_accept;
+  bit         hold_check;
+  logic [255:0] held_data;
+  logic [31:0]  held_keep;
+  logic [3:0]   held_user;
+  logic         held_last;
+  int           held_epoch;
+
+  task automatic finish_record(int tail);
+    logic [127:0] meta;
+    int length;
+    int beats;
+    for (int i = 0; i < 16; i++) begin
+      meta[8 * i +: 8] = record_bytes[i];
+    end
+    length = int'(meta[43:32]);
+    beats = (16 + length + 31) / 32;
+    if (record_beats != beats) begin
+      fail($sformatf("record of %0d bytes took %0d beats", length, record_beats));
+    end else if (16 + length - 32 * (beats - 1) != tail) begin
+      fail($sformatf("last beat keeps %0d bytes of a %0d-byte record", tail, 16 + length));
+    end
+    if (record_user[0] !== 1'b0 || record_user[3:2] !== meta[45:44]) begin
+      fail($sformatf("record tuser %b for lane %0d", record_user, meta[45:44]));
+    end
+    if (record_user[1] !== (meta[48:46] >= 3'd2 || meta[57])) begin
+      fail($sformatf("record tuser %b with end code %0d and CRC error %b", record_user, meta[48:46], meta[57]));
+    end
+    if (record_beats == beats) begin
+      check_record(record_bytes, length, record_first_cycle, record_pending_accept);
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    int tail;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    int adjust;
+    int lane;
+    if (loaded && !in_core_reset) begin
+      if ($isunknown(out_tvalid) || $isunknown(cfg_tready)) begin
+        fail("out_tvalid or cfg_tready unknown");
+      end
+
+      // Stream rule: once valid, held with its data until taken
+      if (hold_check && held_epoch == epoch) begin
+        if (out_tvalid !== 1'b1 || out_tdata !== held_data || out_tkeep !== held_keep || out_tuser !== held_user
+            || out_tlast !== held_last) begin
+          fail("output beat changed or withdrawn before it was taken");
+        end
+      end
+      hold_check = out_tvalid === 1'b1 && out_tready !== 1'b1;
+      held_data = out_tdata;
+      held_keep = out_tkeep;
+      held_user = out_tuser;
+      held_last = out_tlast;
+      held_epoch = epoch;
+
+      if (out_tvalid === 1'b1 && out_tready === 1'b1) begin
+        if (out_tuser[0]) begin
+          // Read response
+          if (record_beats != 0) begin
+            fail("read response inside a record");
+          end
+          if (out_tuser !== 4'b0001 || out_tlast !== 1'b1 || out_tkeep !== 32'h000000FF) begin
+            fail($sformatf("read response with tuser %b, tlast %b, tkeep %h", out_tuser, out_tlast, out_tkeep));
+          end
+          if (expected_response.size() == 0) begin
+            fail($sformatf("read response %h with no read waiting", out_tdata[63:0]));
+          end else begin
+            expected = expected_response.pop_front();
+            mask = expected_mask.pop_front();
+            adjust = expected_adjust.pop_front();
+            void'(response_accept.pop_front());
+            lane = (adjust >> 8) & 3;
+            case (adjust & 8'hFF)
+              1: expected[31:0] = expected[31:0] - missing_drop[lane] - missing_service[lane];
+              2: expected[31:0] = expected[31:0] + missing_drop[lane];
+              default: ;
+            endcase
+            if (((out_tdata[63:0] ^ expected) & mask) != '0) begin
+              fail($sformatf("read response %h, expected %h under mask %h", out_tdata[63:0], expected & mask, mask));
+            end
+            reads_answered++;
+          end
+        end else begin
+          // Record beat
+          if (record_beats == 0) begin
+            record_user = out_tuser;
+            record_first_cycle = core_cycle;
+            record_pending_accept = -1;
+            if (response_accept.size() > 0) begin
+              record_pending_accept = response_accept[0];
+            end
+          end else if (out_tuser !== record_user) begin
+            fail("tuser changed inside a record");
+          end
+          if (record_beats * 32 + 32 <= RECORD_BYTES) begin
+            for (int i = 0; i < 32; i++) begin
+              record_bytes[record_beats * 32 + i] = out_tdata[8 * i +: 8];
+            end
+          end
+          record_beats++;
+          if (out_tlast) begin
+            tail = 0;
+            for (int i = 0; i < 32; i++) begin
+              if (out_tkeep[i]) tail = i + 1;
+            end
+            if (tail == 0 || out_tkeep !== (32'hFFFFFFFF >> (32 - tail))) begin
+              fail($sformatf("last beat tkeep %h", out_tkeep));
+            end
+            finish_record(tail);
+            record_beats = 0;
+          end else if (out_tkeep !== 32'hFFFFFFFF) begin
+            fail($sformatf("beat %0d of a record has tkeep %h", record_beats - 1, out_tkeep));
+          end
+        end
+      end
+    end
+  end
+
+  // Reset behaviour at the ports
+  int release_cycle;
+  bit ready_seen;
+  always @(posedge core_clk) begin
+    if (loaded) begin
+      // The reset passes a two-flop synchroniser and a register before it reaches the ports.
+      if (in_core_reset && core_cycle - core_reset_cycle >= 4) begin
+        if (out_tvalid !== 1'b0) fail("out_tvalid high during core reset");
+        if (cfg_tready !== 1'b0) fail("cfg_tready high during core reset");
+      end
+      if (!in_core_reset && !ready_seen && releases > 0) begin
+        if (cfg_tready === 1'b1) begin
+          ready_seen = 1'b1;
+        end else if (core_cycle - release_cycle > 4) begin
+          fail("cfg_tready not high within 4 cycles of the core reset's release");
+          ready_seen = 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic core_reset_pulse(int length_ps, int fine_ps);
+    #(fine_ps * 1ps);
+    if (expected_response.size() > 0) begin
+      fail($sformatf("%0d read responses still waiting at a core reset", expected_response.size()));
+      expected_response.delete();
+      expected_mask.delete();
+      expected_adjust.delete();
+      response_accept.delete();
+    end
+    core_rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    core_reset_cycle = core_cycle;
+    epoch++;
+    record_beats = 0;
+    have_previous = 1'b0;
+    delta_seen = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      lane_offset[n] = '0;
+      missing_drop[n] = 0;
+      missing_service[n] = 0;
+    end
+    #(length_ps * 1ps);
+    core_rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    releases++;
+    release_cycle = core_cycle;
+    ready_seen = 1'b0;
+  endtask
+
+  task automatic lane_reset_pulse(int lane, int length_ps, int fine_ps);
+    #(fine_ps * 1ps);
+    rx_rst_n[lane] = 1'b0;
+    #(length_ps * 1ps);
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
+  // End of the stimulus: every record out, every expectation settled
+  task automatic drain(int limit);
+    int quiet;
+    int start;
+    start = core_cycle;
+    tready_mode = 0;
+    quiet = 0;
+    while (!(lane_done[0] && lane_done[1] && lane_done[2] && lane_done[3]) || quiet < 1000
+           || core_cycle - last_lane_cycle < 1000) begin
+      @(posedge core_clk);
+      quiet = (out_tvalid === 1'b1) ? 0 : quiet + 1;
+      if (core_cycle - start > limit) begin
+        fail("output did not drain");
+        break;
+      end
+    end
+    for (int n = 0; n < LANES; n++) begin
+      while (expect_next[n] < expect_count[n]) begin
+        skip_expectation(n, "not seen by the end of the run");
+      end
+    end
+  endtask
+
+  task automatic finish_run(int limit);
+    int start;
+    start = core_cycle;
+    while (expected_response.size() > 0 || cfg_queue.size() > 0 || cfg_presenting) begin
+      @(posedge core_clk);
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%0d read responses never came", expected_response.size()));
+        break;
+      end
+    end
+    if (reads_accepted != read_count) begin
+      fail($sformatf("%0d reads issued, %0d expected", reads_accepted, read_count));
+    end
+    for (int g = 1; g < MAX_GROUPS; g++) begin
+      if (group_members[g] > 1 && group_time_max[g] - group_time_min[g] <= lane_period[0]) begin
+        if (group_stamp_max[g] - group_stamp_min[g] > ALIGN_SPREAD) begin
+          fail($sformatf("frames entering together (group %0d) stamped %0d cycles apart", g,
+                         group_stamp_max[g] - group_stamp_min[g]));
+        end
+      end
+    end
+    if (missing_drop[0] + missing_drop[1] + missing_drop[2] + missing_drop[3] < min_drops) begin
+      fail($sformatf("only %0d frames dropped, the run needs at least %0d", missing_drop[0] + missing_drop[1]
+                     + missing_drop[2] + missing_drop[3], min_drops));
+    end
+  endtask
+
+  // Event sequencer
+  initial begin
+    logic [127:0] entry;
+    logic [7:0] code;
+    int cycle;
+    int base;
+    cfg_beat_t beat;
+
+    // Every variable that a check reads starts from a known value.
+    errors = 0;
+    core_cycle = 0;
+    epoch = 0;
+    releases = 0;
+    loaded = 1'b0;
+    in_core_reset = 1'b1;
+    core_reset_cycle = 0;
+    release_cycle = 0;
+    ready_seen = 1'b1;
+    tready_mode = 0;
+    tready_percent = 100;
+    reads_accepted = 0;
+    reads_answered = 0;
+    max_outstanding = 0;
+    records_seen = 0;
+    rate_sent = 0;
+    rate_in_time = 0;
+    seed_switched = 1'b0;
+    have_previous = 1'b0;
+    delta_seen = 1'b0;
+    delta_min = 0;
+    delta_max = 0;
+    record_beats = 0;
+    hold_check = 1'b0;
+    last_lane_cycle = 0;
+    for (int n = 0; n < LANES; n++) begin
+      rx_rst_n[n] = 1'b0;
+      rx_valid[n] = 1'b0;
+      rx_ctrl[n] = '0;
+      rx_data[n] = '0;
+      clock_stopped[n] = 1'b0;
+      lane_line[n] = 0;
+      first_sample[n] = 1'b0;
+      run_left[n] = 0;
+      lane_done[n] = 1'b0;
+      expect_next[n] = 0;
+      missing_drop[n] = 0;
+      missing_service[n] = 0;
+      lane_offset[n] = '0;
+    end
+    for (int g = 0; g < MAX_GROUPS; g++) begin
+      group_members[g] = 0;
+    end
+    core_rst_n = 1'b0;
+    out_tready = 1'b1;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $fatal(1, "no +test=NAME given");
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 0.909;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    case_dir = {"tests/cases/", test_name};
+    load_case();
+    begin
+      int unused;
+      real common;
+      unused = $urandom(seed);
+      common = $urandom_range(999999) / 1000000.0 * LANE_NS;
+      for (int n = 0; n < LANES; n++) begin
+        lane_period[n] = LANE_NS * (1.0 - ppm[n] * 1.0e-6);
+        if (phase_window_ps > 0) begin
+          lane_phase[n] = common + $urandom_range(phase_window_ps) / 1000.0;
+        end else begin
+          lane_phase[n] = $urandom_range(999999) / 1000000.0 * lane_period[n];
+        end
+      end
+    end
+    $display("test %s: %0d events, %0d reads, lanes at %0d/%0d/%0d/%0d ppm", test_name, event_count, read_count,
+             ppm[0], ppm[1], ppm[2], ppm[3]);
+    loaded = 1'b1;
+
+    // Power-on reset: long enough for every clock, released together
+    repeat (32) @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    for (int n = 0; n < LANES; n++) begin
+      rx_rst_n[n] = 1'b1;
+    end
+    releases = 1;
+    release_cycle = core_cycle;
+    ready_seen = 1'b0;
+
+    base = 0;
+    for (int e = 1; e <= event_count; e++) begin
+      entry = event_file[e];
+      code = entry[127:120];
+      cycle = int'(entry[119:88]);
+      if (code >= EV_PPM) begin
+        continue;
+      end
+      while (core_cycle < base + cycle) begin
+        @(posedge core_clk);
+      end
+      case (code)
+        EV_CFG: begin
+          beat.data = entry[63:0];
+          beat.keep = entry[71:64];
+          beat.last = entry[72];
+          beat.after_reset = entry[73];
+          beat.release_target = releases + 1;
+          cfg_queue.push_back(beat);
+        end
+        EV_CORE_RESET: begin
+          automatic int length = int'(entry[31:0]);
+          automatic int fine = int'(entry[87:72]);
+          fork
+            core_reset_pulse(length, fine);
+          join_none
+        end
+        EV_LANE_RESET: begin
+          automatic int lane = int'(entry[33:32]);
+          automatic int length = int'(entry[31:0]);
+          automatic int fine = int'(entry[87:72]);
+          fork
+            lane_reset_pulse(lane, length, fine);
+          join_none
+        end
+        EV_LANE_RESET_LEVEL: rx_rst_n[entry[33:32]] = entry[0];
+        EV_CLOCK_STOP: clock_stopped[entry[33:32]] = 1'b1;
+        EV_CLOCK_START: clock_stopped[entry[33:32]] = 1'b0;
+        EV_TREADY: begin
+          tready_mode = int'(entry[7:0]);
+          tready_percent = int'(entry[15:8]);
+        end
+        EV_DRAIN: begin
+          drain(int'(entry[31:0]));
+          base = core_cycle;
+        end
+        EV_FINISH: begin
+          finish_run(int'(entry[31:0]));
+          break;
+        end
+        default: fail($sformatf("unknown event %h", code));
+      endcase
+    end
+
+    $display("test %s: %0d records, %0d reads (at most %0d unanswered), stamp minus SOF cycle %0d to %0d",
+             test_name, records_seen, reads_answered, max_outstanding, delta_min, delta_max);
+    if (rate_sent > 0) begin
+      // Records that left within the deadline after their frame's last beat, over frames sent
+      $display("FIGURE lane_rate_pct %0d", (100 * rate_in_time) / rate_sent);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    wait (loaded);
+    wait (core_cycle >= watchdog);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1850 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases/ from the reference model."""
+
+import copy
+import glob
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import xru_ref as ref  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+MADE_BY = "// Made by tests/gen_cases.py from model/xru_ref.py. Remake with: python3 tests/gen_cases.py"
+
+CORE_NS = 0.909
+LANE_NS = 2.352
+CONTEXT_INIT = 256
+SERVICE_WINDOW = 300
+START_CYCLE = 420
+POISON = ref.sof_word("SOFi3")
+
+# Bounds on the block's latencies, used only to keep the stimulus away from timing-dependent
+# outcomes. Release follows the frame's end within RELEASE_SLACK core cycles and its record
+# leaves within OUTPUT_SLACK more while out_tready is high.
+RELEASE_SLACK = 160
+OUTPUT_SLACK = 600
+# Lane words lost or kept around a reset or a stopped clock, in beats
+EDGE_BEATS = 3
+PIPELINE_BEATS = 10
+
+# Expectation kinds
+REQUIRED = 0
+DROP_OPTIONAL = 1
+SERVICE_OPTIONAL = 2
+RESET_OPTIONAL = 3
+
+# Event codes of the bench
+EV_CFG = 0x01
+EV_CORE_RESET = 0x02
+EV_LANE_RESET = 0x03
+EV_CLOCK_STOP = 0x04
+EV_CLOCK_START = 0x05
+EV_TREADY = 0x06
+EV_LANE_RESET_LEVEL = 0x07
+EV_DRAIN = 0x08
+EV_FINISH = 0x09
+EV_PPM = 0x10
+EV_WATCHDOG = 0x11
+EV_DEADLINE = 0x12
+EV_PHASE = 0x13
+EV_MIN_DROPS = 0x14
+
+TREADY_HIGH = 0
+TREADY_LOW = 1
+TREADY_RANDOM = 2
+
+ADJUST_NONE = 0
+ADJUST_RECEIVED = 1
+ADJUST_DROPPED = 2
+
+
+class StimulusError(Exception):
+    pass
+
+
+def cycles(ns):
+    return ns / CORE_NS
+
+
+# Lane streams
+class LaneStream:
+    """Beats of one lane, one file line per beat or per run of idle beats."""
+
+    def __init__(self, case, lane):
+        self.case = case
+        self.lane = lane
+        self.lines = []
+        self.partial = []
+        self.beats = 0
+        self.pauses = []
+        self.markers = {}
+
+    @property
+    def period(self):
+        return LANE_NS * (1 - self.case.ppm[self.lane] * 1e-6)
+
+    def time_of_beat(self, beat):
+        # Beat k is sampled on the clock's edge k + 1 after a random phase of up to one period.
+        t = (beat + 1.5) * self.period
+        for start_beat, duration in self.pauses:
+            if beat >= start_beat:
+                t += duration
+        return t
+
+    def cycle_of_beat(self, beat):
+        return cycles(self.time_of_beat(beat))
+
+    def beat_at_cycle(self, cycle):
+        beat = 0
+        while self.cycle_of_beat(beat) < cycle:
+            beat += 1
+        return beat
+
+    def _line(self, entry, count=1):
+        self.lines.append((self.beats, entry))
+        self.beats += count
+
+    def word(self, ctrl, value):
+        self.partial.append((ctrl, value))
+        if len(self.partial) == 4:
+            ctrl_bits = sum(c << i for i, (c, _) in enumerate(self.partial))
+            self._line(("beat", 1, ctrl_bits, [v for _, v in self.partial]))
+            self.partial = []
+
+    def fill(self, count, rng=None):
+        for _ in range(count):
+            value = ref.IDLE
+            if rng is not None and rng.random() < 0.1:
+                value = rng.choice(ref.FILL_WORDS)
+            self.word(1, value)
+
+    def flush(self):
+        while self.partial:
+            self.word(1, ref.IDLE)
+
+    def pad_to_position(self, position):
+        if len(self.partial) > position:
+            self.flush()
+        while len(self.partial) < position:
+            self.word(1, ref.IDLE)
+
+    def idle(self, count, valid=1):
+        self.flush()
+        if count > 0:
+            self._line(("idle", valid, ref.IDLE if valid else POISON, count), count)
+
+    def idle_to_beat(self, beat, valid=1):
+        self.flush()
+        if beat > self.beats:
+            self.idle(beat - self.beats, valid)
+
+    def idle_to_cycle(self, cycle, valid=1):
+        self.idle_to_beat(self.beat_at_cycle(cycle), valid)
+
+    def raw_beat(self, valid, ctrl, words):
+        self.flush()
+        self._line(("beat", valid, ctrl, list(words)))
+
+    def mark(self, name, beat=None, **values):
+        """A note to the lane model, taken before the beat (by default the next one)."""
+        if beat is None:
+            self.flush()
+            beat = self.beats
+        self.markers.setdefault(beat, []).append((name, values))
+
+    def send(self, words, sof="SOFi3", eof="EOFt", position=None, gap=6, rng=None, disparity=0,
+             gaps=None, extra=None):
+        """One frame: SOF, data words, EOF and fill words. Returns the SOF's line. gaps holds
+        runs of beats without valid before given words, and the frame is then closed by the
+        idle timeout. extra holds ordered sets to put before given words."""
+        if position is not None:
+            self.pad_to_position(position)
+        sof_line = len(self.lines)
+        self.word(1, ref.sof_word(sof) if isinstance(sof, str) else sof)
+        for index, value in enumerate(words):
+            if gaps and index in gaps:
+                self.flush()
+                self.mark("truncate", self.beats, required=True)
+                self._line(("idle", 0, POISON, gaps[index]), gaps[index])
+            for ordered in (extra or {}).get(index, ()):
+                self.word(1, ordered)
+            self.word(0, value)
+        if eof is not None:
+            self.word(1, ref.eof_word(eof, disparity) if isinstance(eof, str) else eof)
+        self.fill(gap, rng)
+        return sof_line
+
+
+# Exchanges
+class Exchange:
+    def __init__(self, case, type_byte, originator, responder, ox_id):
+        self.case = case
+        self.type = type_byte
+        self.originator = originator
+        self.responder = responder
+        self.ox_id = ox_id
+        self.rx_id = 0xFFFF
+        self.next_seq_id = 0
+        self.offset = 0
+
+    @property
+    def key(self):
+        return (self.originator << 40) | (self.responder << 16) | self.ox_id
+
+    def index(self, seed=None):
+        return ref.hash_index(ref.key_hash(self.key, self.case.seed if seed is None else seed))
+
+    def seq_id(self):
+        value = self.next_seq_id
+        self.next_seq_id = (self.next_seq_id + 1) & 0xFF
+        return value
+
+    def header(self, r_ctl, from_responder=False, seq_id=0, seq_cnt=0, end_sequence=True, parameter=0,
+               f_ctl=0, type_byte=None):
+        f_ctl |= ref.F_CTL_END_SEQUENCE if end_sequence else 0
+        if from_responder:
+            f_ctl |= ref.F_CTL_EXCHANGE_CONTEXT
+            s_id, d_id = self.responder, self.originator
+        else:
+            s_id, d_id = self.originator, self.responder
+        return ref.Header(r_ctl=r_ctl, d_id=d_id, s_id=s_id, type=self.type if type_byte is None else type_byte,
+                          f_ctl=f_ctl, seq_id=seq_id, seq_cnt=seq_cnt, ox_id=self.ox_id, rx_id=self.rx_id,
+                          parameter=parameter)
+
+    def command_payload(self, rng, write=True):
+        if self.type == ref.TYPE_NVME:
+            payload = bytearray(rng.randbytes(64))
+            payload[4] = (payload[4] & 0xFC) | (1 if write else 2)
+            return bytes(payload)
+        payload = bytearray(rng.randbytes(32))
+        payload[11] = (payload[11] & 0xFC) | (1 if write else 2)
+        return bytes(payload)
+
+    def command(self, rng, write=True, seq_id=None, seq_cnt=0):
+        header = self.header(ref.R_CTL_COMMAND, False, self.seq_id() if seq_id is None else seq_id, seq_cnt,
+                             f_ctl=ref.F_CTL_SEQUENCE_INITIATIVE | ref.F_CTL_FIRST_SEQUENCE)
+        self.offset = 0
+        return header, self.command_payload(rng, write)
+
+    def xfer_rdy(self, rng, length=4096, seq_id=None, seq_cnt=0):
+        header = self.header(ref.R_CTL_XFER_RDY, True, self.seq_id() if seq_id is None else seq_id, seq_cnt,
+                             f_ctl=ref.F_CTL_SEQUENCE_INITIATIVE)
+        payload = self.offset.to_bytes(4, "big") + length.to_bytes(4, "big") + bytes(4)
+        return header, payload
+
+    def data(self, rng, size, from_responder, seq_id, seq_cnt, end_sequence, parameter=None):
+        header = self.header(ref.R_CTL_DATA, from_responder, seq_id, seq_cnt, end_sequence,
+                             self.offset if parameter is None else parameter, f_ctl=ref.F_CTL_RELATIVE_OFFSET)
+        self.offset = (header.parameter + size) & 0xFFFFFFFF
+        return header, rng.randbytes(size)
+
+    def response(self, rng, seq_id=None, seq_cnt=0):
+        header = self.header(ref.R_CTL_RESPONSE, True, self.seq_id() if seq_id is None else seq_id, seq_cnt,
+                             f_ctl=ref.F_CTL_LAST_SEQUENCE)
+        return header, rng.randbytes(32 if self.type == ref.TYPE_NVME else 24)
+
+
+def frame_words(header, payload, corrupt=False):
+    fill = (-len(payload)) % 4
+    header = copy.copy(header)
+    header.f_ctl = (header.f_ctl & ~3) | fill
+    return ref.frame_data_words(header.to_bytes(), bytes(payload) + bytes(fill), corrupt)
+
+
+# Cases
+class Event:
+    def __init__(self, cycle, code, data=0, arg=0, keep=0, info=None, after_drain=False):
+        self.cycle = cycle
+        self.code = code
+        self.data = data
+        self.arg = arg
+        self.keep = keep
+        self.info = info or {}
+        self.after_drain = after_drain
+
+
+class Case:
+    def __init__(self, name, seed, ppm=(100, -100, -100, 100), tracker_entries=ref.TRACKER_ENTRIES):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.ppm = ppm
+        self.seed = 0
+        self.tracker_entries = tracker_entries
+        self.lanes = [LaneStream(self, lane) for lane in range(ref.LANES)]
+        self.events = []
+        self.notes = {}
+        self.busy_rows = {}
+        self.next_ox = 0x100 + 0x1000 * (seed % 13)
+        self.params = {}
+        self.offsets = [0] * ref.LANES
+        self.drained = False
+        self.core_releases = []
+        for lane in range(ref.LANES):
+            self.lanes[lane].idle_to_cycle(START_CYCLE)
+
+    # Exchanges and frames
+    def exchange(self, type_byte, originator, responder, avoid=True, bank=None, row=None, exclude=(),
+                 seeds=(), at=None):
+        """A new exchange whose context row is free of every open exchange of this case. A row
+        freed by a response is taken again only well after that response."""
+        for _ in range(1 << 20):
+            ox_id = self.next_ox & 0xFFFF
+            self.next_ox += 1
+            if ox_id == 0xFFFF:
+                continue
+            candidate = Exchange(self, type_byte, originator, responder, ox_id)
+            rows = [candidate.index()[:2]] + [candidate.index(seed)[:2] for seed in seeds]
+            if bank is not None and rows[0][0] != bank:
+                continue
+            if row is not None and rows[0][1] != row:
+                continue
+            if rows[0] in exclude:
+                continue
+            if avoid and any(self.row_busy(r, at) for r in rows):
+                continue
+            if avoid:
+                for r in rows:
+                    self.busy_rows[r] = [candidate, None]
+            return candidate
+        raise StimulusError("no exchange identifier fits")
+
+    def row_busy(self, row, at):
+        if row not in self.busy_rows:
+            return False
+        free_at = self.busy_rows[row][1]
+        return free_at is None or at is None or at < free_at + 4 * SEP
+
+    def close(self, exchange, at=0):
+        for entry in self.busy_rows.values():
+            if entry[0] is exchange:
+                entry[1] = at
+
+    def send(self, lane, header, payload, corrupt=False, note=None, words=None, **options):
+        """One frame. Class 3 delimiters follow the header unless given: SOFi3 opens a sequence,
+        EOFt ends one."""
+        if words is None:
+            words = frame_words(header, payload, corrupt)
+        if header is not None:
+            options.setdefault("sof", "SOFi3" if header.seq_cnt == 0 else "SOFn3")
+            options.setdefault("eof", "EOFt" if header.f_ctl & ref.F_CTL_END_SEQUENCE else "EOFn")
+        if "keep_words" in options:
+            words = words[:options.pop("keep_words")]
+        line = self.lanes[lane].send(words, rng=self.rng, disparity=self.rng.randrange(2), **options)
+        if note:
+            self.note(lane, line, **note)
+        return line
+
+    def note(self, lane, line, **values):
+        self.notes.setdefault((lane, line), {}).update(values)
+
+    def other_frame(self, lane, size, originator=0x0F0000, **options):
+        """A frame of protocol other with a key of its own, so it touches no context."""
+        exchange = self.exchange(0x01, originator + lane, 0x0E0000, avoid=False)
+        header = exchange.header(0x22, seq_id=self.rng.randrange(256), seq_cnt=self.rng.randrange(4))
+        return self.send(lane, header, self.rng.randbytes(size), **options)
+
+    # Events
+    def event(self, cycle, code, data=0, arg=0, keep=0, info=None):
+        event = Event(int(math.ceil(cycle)), code, data, arg, keep, info, self.drained)
+        self.events.append(event)
+        return event
+
+    def write(self, cycle, address, data, last=1):
+        self.event(cycle, EV_CFG, ref.config_command(ref.OP_WRITE, address, data), last, 0xFF)
+
+    def read(self, cycle, address, mask=None, adjust=ADJUST_NONE, lane=0, last=1, after_reset=False):
+        arg = last | (2 if after_reset else 0)
+        self.event(cycle, EV_CFG, ref.config_command(ref.OP_READ, address), arg, 0xFF,
+                   dict(mask=mask, adjust=adjust, lane=lane))
+
+    def raw_command(self, cycle, tdata, keep=0xFF, last=1):
+        self.event(cycle, EV_CFG, tdata, last, keep)
+
+    def drain(self, limit=20000):
+        self.event(self.now_cycle() + 100, EV_DRAIN, limit)
+        self.drained = True
+
+    def final_reads(self):
+        """Every counter and register, read after the output has drained."""
+        cycle = 10
+        for address in (ref.REG_IDENTITY, ref.REG_SEED, ref.REG_FILTER, ref.REG_STATUS, ref.REG_FREE_PAGES,
+                        ref.REG_EPOCH):
+            self.read(cycle, address)
+            cycle += 3
+        for lane in range(ref.LANES):
+            self.read(cycle, ref.REG_OFFSET + lane)
+            self.read(cycle, ref.REG_RECEIVED + lane, adjust=ADJUST_RECEIVED, lane=lane)
+            self.read(cycle, ref.REG_DROPPED + lane, adjust=ADJUST_DROPPED, lane=lane)
+            self.read(cycle, ref.REG_CRC_ERRORS + lane)
+            self.read(cycle, ref.REG_TRUNCATED + lane)
+            cycle += 3
+        for address in (ref.REG_COLLISIONS, ref.REG_UNTRACKED, ref.REG_FILTERED, ref.REG_BAD_COMMANDS):
+            self.read(cycle, address)
+        self.event(cycle + 200, EV_FINISH, 4000)
+
+    def now_cycle(self):
+        return max(lane.cycle_of_beat(lane.beats) for lane in self.lanes)
+
+    def sync_lanes(self, cycle=None):
+        """Idle every lane up to one time, by default the latest lane's."""
+        cycle = self.now_cycle() if cycle is None else cycle
+        for lane in self.lanes:
+            lane.idle_to_cycle(cycle)
+        return cycle
+
+    # Resets and clocks
+    def lane_reset_ps(self, lane):
+        return int(math.ceil(8 * self.lanes[lane].period * 1000)) + 5
+
+    def core_reset_ps(self, running=(0, 1, 2, 3)):
+        longest = max([self.lanes[lane].period for lane in running] + [CORE_NS])
+        return int(math.ceil(8 * longest * 1000)) + 5
+
+    def lane_reset(self, lane, cycle, length_ps=None, fine_ps=0, mid_frame=True):
+        """Pulse rx_rst_nN at its minimum length. Returns the release cycle."""
+        length_ps = self.lane_reset_ps(lane) if length_ps is None else length_ps
+        self.event(cycle, EV_LANE_RESET, (lane << 32) | length_ps, fine_ps)
+        stream = self.lanes[lane]
+        at = math.ceil(cycle) + fine_ps / 1000 / CORE_NS
+        beat = stream.beat_at_cycle(at)
+        if mid_frame:
+            stream.mark("truncate", beat, required=True)
+        stream.mark("discard", beat + EDGE_BEATS, on=True)
+        return at + length_ps / 1000 / CORE_NS
+
+    def lane_reset_level(self, lane, cycle, level):
+        self.event(cycle, EV_LANE_RESET_LEVEL, (lane << 32) | level)
+
+    def core_reset(self, cycle, length_ps=None, fine_ps=0, running=(0, 1, 2, 3)):
+        """Pulse core_rst_n. Words are taken again from 256 cycles after the release, and frames
+        that start in the next SERVICE_WINDOW cycles may still be discarded. Returns the release
+        cycle."""
+        length_ps = self.core_reset_ps(running) if length_ps is None else length_ps
+        self.event(cycle, EV_CORE_RESET, length_ps, fine_ps)
+        at = math.ceil(cycle) + fine_ps / 1000 / CORE_NS
+        for stream in self.lanes:
+            beat = max(stream.beat_at_cycle(at) - EDGE_BEATS, 0)
+            # A lane stopped at the reset has taken every word up to its stop
+            for start_beat, duration in stream.pauses:
+                if stream.cycle_of_beat(start_beat - 1) < at < stream.cycle_of_beat(start_beat):
+                    beat = start_beat + EDGE_BEATS + 1
+            stream.mark("abandon", beat)
+            stream.mark("discard", beat, on=True)
+        release = at + length_ps / 1000 / CORE_NS
+        self.core_releases.append(release)
+        for stream in self.lanes:
+            stream.mark("discard", max(stream.beat_at_cycle(release + CONTEXT_INIT), beat + 1), on=False)
+        return release
+
+    def service(self, lane, cycle):
+        """Words from this time on are taken again."""
+        stream = self.lanes[lane]
+        stream.idle_to_cycle(cycle)
+        stream.mark("discard", on=False)
+
+    def stop_clock(self, lane, beat, duration_ns, mid_frame=True):
+        stream = self.lanes[lane]
+        cycle = stream.cycle_of_beat(beat)
+        self.event(cycle, EV_CLOCK_STOP, lane << 32)
+        self.event(cycle + cycles(duration_ns), EV_CLOCK_START, lane << 32)
+        if mid_frame:
+            stream.mark("truncate", beat, required=True)
+        stream.pauses.append((beat, duration_ns))
+        return math.ceil(cycle), math.ceil(cycle) + cycles(duration_ns)
+
+    def tready(self, cycle, mode, percent=50):
+        self.event(cycle, EV_TREADY, mode | (percent << 8))
+
+
+# Lane model
+def lane_frames(case, lane):
+    """Frames of one lane as its receiver delimits them, with the truncations that resets and
+    stopped clocks cause."""
+    stream = case.lanes[lane]
+    receiver = ref.LaneReceiver(lane)
+    discarding = False
+    pending = None
+    history = []
+    marker_beats = sorted(stream.markers)
+    next_marker = 0
+
+    def apply(beat):
+        nonlocal discarding, pending, next_marker
+        while next_marker < len(marker_beats) and marker_beats[next_marker] <= beat:
+            at = marker_beats[next_marker]
+            for name, values in stream.markers[at]:
+                if name == "truncate":
+                    if receiver.open is None:
+                        if values.get("required"):
+                            raise StimulusError(f"{case.name}: lane {lane} has no open frame at beat {at}")
+                    else:
+                        pending = at
+                elif name == "abandon":
+                    if pending is not None:
+                        raise StimulusError(f"{case.name}: lane {lane} core reset lands on a truncation")
+                    receiver.abandon()
+                elif name == "discard":
+                    discarding = values["on"]
+            next_marker += 1
+
+    def close_pending(beat):
+        nonlocal pending
+        if pending is None or beat < pending + EDGE_BEATS:
+            return
+        if receiver.open is None:
+            raise StimulusError(f"{case.name}: lane {lane} frame ends within {EDGE_BEATS} beats of a truncation")
+        shortest = 0
+        for at, count in history:
+            if at < pending - EDGE_BEATS - PIPELINE_BEATS:
+                shortest = count
+        frame = receiver.truncate(receiver.open.sof_beat, 4 * shortest, 4 * len(receiver.open.words))
+        frame.end_beat = line
+        frame.tag["flexible"] = True
+        pending = None
+
+    line = 0
+    for line, (start, entry) in enumerate(stream.lines):
+        count = entry[3] if entry[0] == "idle" else 1
+        apply(start + count - 1)
+        close_pending(start)
+        if entry[0] != "beat" or not entry[1]:
+            continue
+        _, _, ctrl, words = entry
+        for index, value in enumerate(words):
+            is_ctrl = (ctrl >> index) & 1
+            if discarding:
+                if not is_ctrl:
+                    receiver.data_words += 1
+                continue
+            before = receiver.open
+            receiver.word(line, is_ctrl, value)
+            if receiver.open is not before:
+                history = []
+        if receiver.open is not None:
+            history.append((start, len(receiver.open.words)))
+    if pending is not None or receiver.open is not None:
+        raise StimulusError(f"{case.name}: lane {lane} ends inside a frame")
+    return receiver.frames
+
+
+# Prediction
+class Planned:
+    """A frame as a lane delivers it, with its estimated times in core cycles."""
+
+    def __init__(self, case, frame):
+        stream = case.lanes[frame.lane]
+        self.frame = frame
+        self.lane = frame.lane
+        self.sof_line = frame.sof_beat
+        self.end_line = frame.end_beat
+        self.sof_cycle = stream.cycle_of_beat(stream.lines[frame.sof_beat][0])
+        self.end_cycle = stream.cycle_of_beat(stream.lines[frame.end_beat][0])
+        self.note = case.notes.get((frame.lane, frame.sof_beat), {})
+        self.kind = self.note.get("optional", REQUIRED)
+        self.epoch = sum(1 for cycle in core_reset_cycles(case) if cycle <= self.sof_cycle)
+        self.offset = offset_at(case, frame.lane, self.sof_cycle)
+        self.offset_stamp = self.sof_cycle + self.offset
+        self.release = None
+        self.meta = None
+        self.alternate = None
+
+
+def core_reset_cycles(case):
+    return sorted(event.cycle for event in case.events if event.code == EV_CORE_RESET)
+
+
+def offset_at(case, lane, cycle):
+    offset = 0
+    for event in sorted(case.events, key=lambda e: (e.after_drain, e.cycle)):
+        if event.after_drain or event.cycle > cycle:
+            break
+        if event.code == EV_CORE_RESET:
+            offset = 0
+        elif event.code == EV_CFG and event.keep == 0xFF and event.data >> 56 == ref.OP_WRITE:
+            if (event.data >> 32) & 0xFFFF == ref.REG_OFFSET + lane:
+                offset = event.data & 0x3F
+    return offset
+
+
+def plan(case):
+    planned = []
+    for lane in range(ref.LANES):
+        planned += [Planned(case, frame) for frame in lane_frames(case, lane)]
+
+    # A frame leaves once every frame of a smaller offset stamp has ended.
+    for epoch in sorted({p.epoch for p in planned}):
+        latest = 0
+        for p in sorted((p for p in planned if p.epoch == epoch), key=lambda p: (p.offset_stamp, p.lane)):
+            latest = max(latest, p.end_cycle)
+            p.release = latest + 20
+    resets = core_reset_cycles(case)
+    for p in planned:
+        if p.kind == REQUIRED and any(r + CONTEXT_INIT <= p.sof_cycle < r + CONTEXT_INIT + SERVICE_WINDOW
+                                      for r in case.core_releases):
+            p.kind = SERVICE_OPTIONAL
+        later = [r for r in resets if r > p.sof_cycle]
+        if later and p.release + OUTPUT_SLACK > later[0] and p.kind == REQUIRED:
+            p.kind = RESET_OPTIONAL
+    return planned
+
+
+DRAIN_BASE = 1 << 40
+
+
+def timeline(case):
+    items = []
+    for order, event in enumerate(case.events):
+        cycle = DRAIN_BASE + event.cycle if event.after_drain else event.cycle
+        if event.code in (EV_CFG, EV_CORE_RESET, EV_LANE_RESET, EV_LANE_RESET_LEVEL, EV_CLOCK_STOP,
+                          EV_CLOCK_START):
+            items.append((cycle, order, event))
+    return sorted(items, key=lambda item: (item[0], item[1]))
+
+
+def check_margins(case, planned, items):
+    """Seed writes may meet frames in flight, which then have two outcomes. Other writes must not."""
+    ambiguous = {}
+    for index, (cycle, _, event) in enumerate(items):
+        if event.code != EV_CFG or event.keep != 0xFF or event.data >> 56 != ref.OP_WRITE:
+            continue
+        address = (event.data >> 32) & 0xFFFF
+        near = [p for p in planned if p.release - 40 <= cycle + 12 and p.release + RELEASE_SLACK >= cycle - 12]
+        if address == ref.REG_SEED:
+            if near:
+                ambiguous[index] = near
+        elif address == ref.REG_FILTER or ref.REG_OFFSET <= address < ref.REG_OFFSET + ref.LANES:
+            near += [p for p in planned if abs(p.sof_cycle - cycle) < 200]
+            if near:
+                raise StimulusError(f"{case.name}: write of {address:#x} at cycle {cycle} meets frame "
+                                    f"lane {near[0].lane} line {near[0].sof_line} (SOF {near[0].sof_cycle:.0f}, "
+                                    f"released about {near[0].release:.0f})")
+    return ambiguous
+
+
+def quiescent(case, planned, cycle):
+    for p in planned:
+        if p.sof_cycle <= cycle + 20 and p.release + OUTPUT_SLACK > cycle:
+            return False
+    return True
+
+
+def run_model(case, planned, items, ambiguous, jitter=None, omit=(), split=None):
+    """Feed the model in one release order. split gives, for each seed write, how many of its
+    frames in flight still see the old seed."""
+    core = ref.Core(case.tracker_entries)
+    prediction = Prediction()
+    rng = random.Random(jitter)
+    lane_phase = [rng.uniform(0, 3.0) if jitter is not None else 0 for _ in range(ref.LANES)]
+
+    def key(p):
+        noise = rng.uniform(0, 2.5) if jitter is not None else 0
+        return (p.epoch, p.offset_stamp + lane_phase[p.lane] + noise, p.lane)
+
+    order = sorted((p for p in planned if id(p) not in omit), key=key)
+    for lane in range(ref.LANES):
+        lines = [p.sof_line for p in order if p.lane == lane]
+        if lines != sorted(lines):
+            raise StimulusError(f"{case.name}: lane {lane} frames swap under the stamp uncertainty")
+    held = {id(p) for group in ambiguous.values() for p in group}
+    position = 0
+    epoch = 0
+
+    def release(p):
+        core.frame_ended(p.frame)
+        meta = core.release(p.frame, now=p.release)
+        prediction.metas[id(p)] = meta
+        prediction.order.append(id(p))
+
+    def release_until(cycle):
+        nonlocal position
+        while position < len(order):
+            p = order[position]
+            if p.epoch > epoch or p.release >= cycle:
+                break
+            if id(p) not in held:
+                release(p)
+            position += 1
+
+    for index, (cycle, _, event) in enumerate(items):
+        release_until(cycle)
+        if event.code == EV_CORE_RESET:
+            while position < len(order) and order[position].epoch == epoch:
+                if id(order[position]) not in held:
+                    release(order[position])
+                position += 1
+            core.reset()
+            epoch += 1
+            continue
+        if event.code != EV_CFG:
+            continue
+        group = [p for p in order if id(p) in {id(q) for q in ambiguous.get(index, [])}]
+        cut = 0 if split is None else min(split.get(index, 0), len(group))
+        for p in group[:cut]:
+            release(p)
+        response = core.command(event.data, event.keep)
+        for p in group[cut:]:
+            release(p)
+        if response is not None:
+            prediction.reads.append((index, response))
+    release_until(float("inf"))
+    if position < len(order):
+        for p in order[position:]:
+            release(p)
+    prediction.counters = (core.collisions, core.untracked, core.filtered, core.bad_commands)
+    prediction.core = core
+    return prediction
+
+
+class Prediction:
+    def __init__(self):
+        self.metas = {}
+        self.order = []
+        self.reads = []
+        self.counters = None
+        self.core = None
+
+
+def predict(case, permutations=16):
+    planned = plan(case)
+    items = timeline(case)
+    ambiguous = check_margins(case, planned, items)
+    nominal = run_model(case, planned, items, ambiguous)
+    for p in planned:
+        p.meta = nominal.metas[id(p)]
+
+    # Frames in flight at a seed write see the old seed or the new one, in release order.
+    if ambiguous:
+        old = run_model(case, planned, items, ambiguous, split={i: 1 << 30 for i in ambiguous})
+        for p in planned:
+            if any(p in group for group in ambiguous.values()):
+                if (p.meta is None) != (old.metas[id(p)] is None):
+                    raise StimulusError(f"{case.name}: lane {p.lane} line {p.sof_line} is filtered under one "
+                                        "seed only")
+                p.alternate = old.metas[id(p)] if old.metas[id(p)] != p.meta else None
+        for index, group in ambiguous.items():
+            for cut in range(len(group) + 1):
+                mixed = run_model(case, planned, items, ambiguous, split={index: cut})
+                for p in planned:
+                    if mixed.metas[id(p)] not in (p.meta, p.alternate):
+                        raise StimulusError(f"{case.name}: lane {p.lane} line {p.sof_line} depends on when "
+                                            "the seed write lands")
+                if mixed.counters != nominal.counters:
+                    raise StimulusError(f"{case.name}: counters depend on when the seed write lands")
+
+    # The same outcome under every order that the unknown clock phases allow, and without any
+    # of the frames that may be dropped.
+    rng = random.Random(case.name)
+    optional = [p for p in planned if p.kind in (DROP_OPTIONAL, SERVICE_OPTIONAL)]
+    for trial in range(permutations):
+        omit = {id(p) for p in optional if rng.random() < 0.3} if trial % 2 else set()
+        other = run_model(case, planned, items, ambiguous, jitter=trial + 1, omit=omit)
+        for p in planned:
+            if id(p) not in omit and other.metas[id(p)] != p.meta:
+                raise StimulusError(f"{case.name}: lane {p.lane} line {p.sof_line} depends on the order of "
+                                    f"frames or on an optional frame (trial {trial})")
+        if other.counters != nominal.counters:
+            raise StimulusError(f"{case.name}: counters depend on the order of frames (trial {trial})")
+    return planned, nominal, items
+
+
+# Files
+OP_COUNT = 0xFF
+
+
+def hex_line(value, digits):
+    return f"{value:0{digits}x}"
+
+
+def write_file(path, lines, digits):
+    with open(path, "w") as handle:
+        handle.write(MADE_BY + "\n")
+        handle.write(hex_line((OP_COUNT << (4 * digits - 8)) | len(lines), digits) + "\n")
+        for value in lines:
+            handle.write(hex_line(value, digits) + "\n")
+
+
+def lane_lines(stream):
+    lines = []
+    for _, entry in stream.lines:
+        if entry[0] == "beat":
+            _, valid, ctrl, words = entry
+            data = sum(w << (32 * i) for i, w in enumerate(words))
+            lines.append((valid << 132) | (ctrl << 128) | data)
+        else:
+            _, valid, fill, count = entry
+            lines.append((0x01 << 136) | (valid << 132) | (0xF << 128) | (fill << 96) | count)
+    return lines
+
+
+def service_bits(case, cycle):
+    """Lane service bits that are known at a cycle: (known mask, value)."""
+    known = value = 0xF
+    events = [e for e in case.events if not e.after_drain]
+    for lane in range(ref.LANES):
+        bit = 1 << lane
+        resets = [e.cycle for e in events if e.code == EV_CORE_RESET
+                  or (e.code in (EV_LANE_RESET, EV_LANE_RESET_LEVEL) and (e.data >> 32) & 3 == lane)]
+        if any(r <= cycle < r + 900 for r in resets + [0]):
+            known &= ~bit
+        stops = [e.cycle for e in events if e.code == EV_CLOCK_STOP and (e.data >> 32) & 3 == lane]
+        starts = [e.cycle for e in events if e.code == EV_CLOCK_START and (e.data >> 32) & 3 == lane]
+        for stop, start in zip(stops, starts):
+            if stop <= cycle < start + 900:
+                if cycle < start and any(stop < r and r + 900 <= cycle for r in resets):
+                    value &= ~bit
+                else:
+                    known &= ~bit
+    return known, value
+
+
+def read_expectations(case, planned, prediction, items):
+    responses = dict(prediction.reads)
+    lines = []
+    seed_writes = [cycle for cycle, _, e in items if e.code == EV_CFG and e.keep == 0xFF
+                   and e.data >> 56 == ref.OP_WRITE and (e.data >> 32) & 0xFFFF == ref.REG_SEED]
+    # The power-on reset counts as a core reset at cycle 0
+    resets = [0] + [cycle for cycle, _, e in items if e.code == EV_CORE_RESET]
+    for index, (cycle, _, event) in enumerate(items):
+        if event.code != EV_CFG or index not in responses:
+            continue
+        value = responses[index]
+        address = (event.data >> 32) & 0xFFFF
+        info = event.info
+        mask = (1 << 64) - 1
+        settled = event.after_drain or quiescent(case, planned, cycle)
+        if event.after_drain:
+            # The drain takes at least its quiet time, so the stimulus end is a safe lower bound.
+            cycle = max(e.cycle for e in case.events if not e.after_drain)
+        epoch_start = max([r for r in resets if r <= cycle], default=0)
+        optional_before = {p.lane for p in planned if p.kind in (DROP_OPTIONAL, SERVICE_OPTIONAL)
+                           and epoch_start <= p.sof_cycle <= cycle}
+        if address == ref.REG_STATUS:
+            mask &= ~0xFFFFFFFF
+            mask |= 0xFFFFFF0C
+            last_reset = max((r for r in resets if r <= cycle), default=None)
+            if last_reset is None or cycle > last_reset + 600:
+                mask |= ref.STATUS_CONTEXTS_READY
+            # A scrub pass runs from its seed write until it has covered every row.
+            if not any(0 < cycle - s < 3000 for s in seed_writes):
+                mask |= ref.STATUS_SCRUB_RUNNING
+            elif any(0 < cycle - s <= 100 for s in seed_writes):
+                mask |= ref.STATUS_SCRUB_RUNNING
+                value |= ref.STATUS_SCRUB_RUNNING
+            if event.after_drain:
+                mask |= 0xF0
+            else:
+                known, service = service_bits(case, cycle)
+                mask |= known << 4
+                value = (value & ~0xF0) | (service << 4)
+        elif address == ref.REG_FREE_PAGES or (ref.REG_RECEIVED <= address <= ref.REG_FILTERED):
+            if not settled:
+                mask &= ~0xFFFFFFFF
+            lane = address & 3
+            if (ref.REG_RECEIVED <= address < ref.REG_RECEIVED + 8 and lane in optional_before
+                    and info.get("adjust", ADJUST_NONE) == ADJUST_NONE):
+                mask &= ~0xFFFFFFFF
+        if info.get("mask") is not None:
+            mask &= (0xFFFFFFFF << 32) | info["mask"]
+        lines.append((mask << 64) | (value & mask))
+        lines.append((info.get("lane", 0) << 8) | info.get("adjust", ADJUST_NONE))
+    return lines
+
+
+def record_expectations(case, planned, lane):
+    lines = []
+    for p in sorted((p for p in planned if p.lane == lane), key=lambda p: p.sof_line):
+        if p.meta is None:
+            continue
+        frame = p.frame
+        mask = ((1 << 128) - 1) & ~0xFFFFFFFF
+        length_min = length_max = frame.length
+        if frame.tag.get("flexible"):
+            length_min, length_max = frame.length_min, frame.length_max
+            mask &= ~ref.field_mask("length")
+            if length_min < 24:
+                raise StimulusError(f"{case.name}: lane {lane} line {p.sof_line} may lose its header")
+        if frame.length < 24:
+            mask &= ~ref.field_mask("bank", "row")
+        note = p.note
+        # Lines count from 1 in the bench, after the count line
+        control = ((p.sof_line + 1) | (frame.first_word << 32) | ((p.end_line + 1) << 64) | (length_min << 96)
+                   | (length_max << 108) | ((p.alternate is not None) << 120) | (p.kind << 121)
+                   | (p.epoch << 124))
+        extra = (note.get("group", 0) | (int(note.get("rate", False)) << 16)
+                 | (int(note.get("deadline", False)) << 17))
+        lines += [p.meta, mask, p.alternate or 0, control, extra]
+    return lines
+
+
+def write_case(case, permutations=16):
+    planned, prediction, items = predict(case, permutations)
+    directory = os.path.join(CASES, case.name)
+    os.makedirs(directory, exist_ok=True)
+    for name in os.listdir(directory):
+        os.remove(os.path.join(directory, name))
+    for lane in range(ref.LANES):
+        write_file(os.path.join(directory, f"lane{lane}.hex"), lane_lines(case.lanes[lane]), 36)
+        write_file(os.path.join(directory, f"expect{lane}.hex"), record_expectations(case, planned, lane), 32)
+
+    events = []
+    for lane in range(ref.LANES):
+        events.append((EV_PPM, 0, 0, 0, (lane << 32) | (case.ppm[lane] & 0xFFFFFFFF)))
+    last = max(stream.cycle_of_beat(stream.beats) for stream in case.lanes)
+    events.append((EV_WATCHDOG, 0, 0, 0, int(case.params.get("watchdog", last + 60000))))
+    events.append((EV_DEADLINE, 0, 0, 0, case.params.get("deadline", OUTPUT_SLACK)))
+    events.append((EV_PHASE, 0, 0, 0, case.params.get("phase_ps", 0)))
+    events.append((EV_MIN_DROPS, 0, 0, 0, case.params.get("min_drops", 0)))
+    ordered = sorted(enumerate(case.events), key=lambda pair: (pair[1].after_drain, pair[1].cycle, pair[0]))
+    for _, event in ordered:
+        events.append((event.code, event.cycle, event.arg, event.keep, event.data))
+    event_lines = [(code << 120) | ((cycle & 0xFFFFFFFF) << 88) | ((arg & 0xFFFF) << 72) | (keep << 64)
+                   | (data & ((1 << 64) - 1)) for code, cycle, arg, keep, data in events]
+    write_file(os.path.join(directory, "events.hex"), event_lines, 32)
+    write_file(os.path.join(directory, "reads.hex"), read_expectations(case, planned, prediction, items), 32)
+    records = sum(1 for p in planned if p.meta is not None)
+    print(f"{case.name}: {records} records, {len(prediction.reads)} reads, "
+          f"{max(s.beats for s in case.lanes)} lane cycles")
+    return planned, prediction
+
+
+# Runs
+SWEEP = list(range(65))
+LONG_SIZES = (128, 256, 512, 1024, 2048, 2112)
+LINK_PORTS = {0: ((0x010100, 0x010200), (0x020100,)), 1: ((0x030100,), (0x040100, 0x040200))}
+SEP = 24
+
+
+class Flow:
+    """One exchange of a workload as the frames that it still has to send."""
+
+    def __init__(self, case, link, rng, sizes, at):
+        initiators, targets = LINK_PORTS[link]
+        type_byte = rng.choice((ref.TYPE_FCP, ref.TYPE_NVME))
+        self.exchange = case.exchange(type_byte, rng.choice(initiators), rng.choice(targets), at=at)
+        self.write = rng.random() < 0.5
+        init_lane, target_lane = 2 * link, 2 * link + 1
+        count = rng.randrange(2, 7)
+        steps = [("command", init_lane)]
+        if self.write:
+            steps.append(("xfer_rdy", target_lane))
+            steps += [("data", init_lane)] * count
+        else:
+            steps += [("data", target_lane)] * count
+        steps.append(("response", target_lane))
+        self.steps = steps
+        self.ready = 0
+        self.data_seq = None
+        self.data_cnt = 0
+        self.sizes = sizes
+
+    def next_lane(self):
+        return self.steps[0][1] if self.steps else None
+
+    def frame(self, rng):
+        kind, _ = self.steps.pop(0)
+        exchange = self.exchange
+        if kind == "command":
+            return exchange.command(rng, self.write)
+        if kind == "xfer_rdy":
+            return exchange.xfer_rdy(rng)
+        if kind == "response":
+            return exchange.response(rng)
+        if self.data_seq is None:
+            self.data_seq = exchange.seq_id()
+        last = not self.steps or self.steps[0][0] != "data"
+        header, payload = exchange.data(rng, next(self.sizes), not self.write, self.data_seq, self.data_cnt, last)
+        self.data_cnt += 1
+        return header, payload
+
+
+def sizes(rng, long_every=7):
+    count = 0
+    while True:
+        for size in SWEEP:
+            count += 1
+            yield rng.choice(LONG_SIZES) if count % long_every == 0 else size
+
+
+def traffic(case, until_cycle, flows_per_link=10, rate=False, deadline=False, gap=6, sizes_source=None,
+            links=(0, 1), background=True):
+    """Exchanges on the given links at line rate until a cycle. A lane with no exchange frame
+    ready sends a frame of protocol other."""
+    rng = case.rng
+    size_iter = sizes_source or sizes(rng)
+    flows = {link: [] for link in links}
+    lanes = [lane for link in links for lane in (2 * link, 2 * link + 1)]
+    note = dict(rate=rate, deadline=deadline)
+    while True:
+        lane = min(lanes, key=lambda n: case.lanes[n].cycle_of_beat(case.lanes[n].beats))
+        stream = case.lanes[lane]
+        now = stream.cycle_of_beat(stream.beats)
+        if now >= until_cycle:
+            break
+        link = lane // 2
+        while len(flows[link]) < flows_per_link:
+            flows[link].append(Flow(case, link, rng, size_iter, now))
+        ready = [f for f in flows[link] if f.next_lane() == lane and f.ready <= now]
+        if not ready:
+            if background:
+                case.other_frame(lane, next(size_iter) % 65, gap=gap, note=note)
+            else:
+                stream.idle(1)
+            continue
+        flow = rng.choice(ready)
+        header, payload = flow.frame(rng)
+        case.send(lane, header, payload, gap=gap, note=note)
+        stamp = now + case.offsets[lane]
+        if flow.next_lane() is None:
+            case.close(flow.exchange, stamp)
+            flows[link].remove(flow)
+        elif flow.next_lane() != lane:
+            flow.ready = stamp + SEP - case.offsets[flow.next_lane()] + 8
+    return flows
+
+
+def set_offsets(case, offsets, cycle=60):
+    case.offsets = list(offsets)
+    for lane, offset in enumerate(offsets):
+        case.write(cycle, ref.REG_OFFSET + lane, offset)
+
+
+def finish(case, drain_limit=20000):
+    case.sync_lanes()
+    case.drain(drain_limit)
+    case.final_reads()
+
+
+def case_workload():
+    case = Case("workload", seed=11, ppm=(100, -100, -100, 100))
+    set_offsets(case, (0, 6, 13, 21))
+    traffic(case, START_CYCLE + 9000, rate=True)
+    finish(case)
+    return case
+
+
+HOST_A = 0x010100
+TARGET_A = 0x020100
+HOST_B = 0x030100
+TARGET_B = 0x040100
+
+
+class Steps:
+    """Directed frames, each alone in time unless sent as a burst."""
+
+    def __init__(self, case, gap=60):
+        self.case = case
+        self.gap = gap
+
+    def frame(self, lane, header, payload, gap=None, **options):
+        line = self.case.send(lane, header, payload, **options)
+        self.case.sync_lanes(self.case.now_cycle() + (self.gap if gap is None else gap))
+        return line
+
+    def wait(self, cycles):
+        return self.case.sync_lanes(self.case.now_cycle() + cycles)
+
+    def burst(self, frames, lane=0, holder_lane=3):
+        """Frames on one lane that leave back to back: they wait behind a maximum frame of
+        another lane with an earlier stamp."""
+        case = self.case
+        start = case.sync_lanes()
+        case.other_frame(holder_lane, 2112, gap=6)
+        holder_end = case.lanes[holder_lane].beats
+        case.lanes[lane].idle_to_cycle(start + 30)
+        for header, payload in frames:
+            case.send(lane, header, payload, gap=2)
+        case.lanes[lane].flush()
+        if case.lanes[lane].beats + EDGE_BEATS + 4 >= holder_end:
+            raise StimulusError(f"{case.name}: burst of {len(frames)} frames outlasts its holder")
+        self.wait(self.gap)
+
+
+def case_align():
+    """Frames entering all lanes in the same beat, with the SOF in every word position."""
+    case = Case("align", seed=3, ppm=(100, -100, 100, -100))
+    case.params["phase_ps"] = 1000
+    rng = case.rng
+    beat = case.lanes[0].beats + 8
+    group = 1
+    patterns = [[(g + lane) % 4 for lane in range(4)] for g in range(4)]
+    patterns += [[position] * 4 for position in range(4)]
+    patterns += [[3 - (g + lane) % 4 for lane in range(4)] for g in range(4)]
+    for round_index in range(3):
+        for positions in patterns:
+            for lane in range(ref.LANES):
+                case.lanes[lane].idle_to_beat(beat)
+                type_byte = (ref.TYPE_FCP, ref.TYPE_NVME, 0x01)[(group + lane) % 3]
+                exchange = case.exchange(type_byte, HOST_A + lane, TARGET_A)
+                if (group + lane) % 2:
+                    header, payload = exchange.command(rng)
+                else:
+                    header, payload = exchange.data(rng, rng.choice((0, 4, 28, 60, 200)), lane % 2, 1, 0, True)
+                sof = ref.SOF_ORDER[(group + lane + round_index) % 8]
+                case.send(lane, header, payload, position=positions[lane], sof=sof, note=dict(group=group))
+            group += 1
+            beat += 37 + (group % 5)
+    finish(case)
+    return case
+
+
+def case_exchanges():
+    case = Case("exchanges", seed=5)
+    rng = case.rng
+    steps = Steps(case)
+
+    # Both directions of FCP and FC-NVMe exchanges reach one context
+    for type_byte, init_lane, target_lane in ((ref.TYPE_FCP, 0, 1), (ref.TYPE_FCP, 2, 3), (ref.TYPE_NVME, 1, 0),
+                                              (ref.TYPE_NVME, 3, 2)):
+        for write in (True, False):
+            exchange = case.exchange(type_byte, HOST_A + init_lane, TARGET_A + target_lane)
+            steps.frame(init_lane, *exchange.command(rng, write))
+            if write:
+                steps.frame(target_lane, *exchange.xfer_rdy(rng, 3000))
+                data_lane, from_responder = init_lane, False
+            else:
+                data_lane, from_responder = target_lane, True
+            seq_id = exchange.seq_id()
+            for count, size in enumerate((2048, 900, 52)):
+                steps.frame(data_lane, *exchange.data(rng, size, from_responder, seq_id, count, count == 2))
+            steps.frame(target_lane, *exchange.response(rng))
+            # After the response the context stays closed
+            steps.frame(data_lane, *exchange.data(rng, 16, from_responder, seq_id, 3, True))
+            # The same identifiers start again
+            steps.frame(init_lane, *exchange.command(rng, write))
+            steps.frame(target_lane, *exchange.response(rng))
+            case.close(exchange)
+
+    # Relative offsets: a gap, a repeat, fill bytes, and a data frame of another information unit
+    exchange = case.exchange(ref.TYPE_FCP, HOST_B, TARGET_B)
+    steps.frame(2, *exchange.command(rng, True))
+    seq_id = exchange.seq_id()
+    steps.frame(2, *exchange.data(rng, 64, False, seq_id, 0, False))
+    steps.frame(2, *exchange.data(rng, 64, False, seq_id, 1, False, parameter=exchange.offset + 128))
+    steps.frame(2, *exchange.data(rng, 13, False, seq_id, 2, False))
+    steps.frame(2, *exchange.data(rng, 7, False, seq_id, 3, False))
+    steps.frame(2, *exchange.data(rng, 40, False, seq_id, 4, False, parameter=0))
+    steps.frame(2, *exchange.data(rng, 40, False, seq_id, 5, True))
+    for r_ctl in (0x02, 0x03, 0x04, 0x00):
+        header = exchange.header(r_ctl, True, exchange.seq_id(), 0)
+        steps.frame(3, header, rng.randbytes(12))
+    # A basic link service frame of the exchange is protocol other and still finds the context
+    header = exchange.header(0x81, False, exchange.seq_id(), 0, type_byte=0x00)
+    steps.frame(2, header, rng.randbytes(12))
+    # A command of an open exchange starts it again
+    steps.frame(2, *exchange.command(rng, False))
+    steps.frame(3, *exchange.data(rng, 100, True, exchange.seq_id(), 0, True))
+    steps.frame(3, *exchange.response(rng))
+    case.close(exchange)
+
+    # Two open exchanges on one row: the second command collides, and its frames find no context
+    first = case.exchange(ref.TYPE_FCP, HOST_A, TARGET_A)
+    bank, row, _ = first.index()
+    second = case.exchange(ref.TYPE_NVME, HOST_B, TARGET_B, avoid=False, bank=bank, row=row)
+    steps.frame(0, *first.command(rng, True))
+    steps.frame(2, *second.command(rng, True))
+    steps.frame(3, *second.xfer_rdy(rng))
+    steps.frame(2, *second.data(rng, 32, False, second.seq_id(), 0, True))
+    steps.frame(1, *first.xfer_rdy(rng))
+    steps.frame(0, *first.data(rng, 32, False, first.seq_id(), 0, True))
+    steps.frame(1, *first.response(rng))
+    # The row is closed now, so the second exchange takes it and the first one no longer finds it
+    steps.frame(2, *second.command(rng, False))
+    steps.frame(0, *first.data(rng, 32, False, first.seq_id(), 0, True))
+    steps.frame(3, *second.data(rng, 32, True, second.seq_id(), 0, True))
+    steps.frame(3, *second.response(rng))
+    case.close(first)
+
+    # Same-exchange headers at distances 1 to 6, back to back, without and with bank conflicts
+    for conflict in (False, True):
+        pairs = []
+        for distance in range(1, 7):
+            main = case.exchange(ref.TYPE_FCP, HOST_A, TARGET_A)
+            bank = main.index()[0]
+            fillers = [case.exchange(ref.TYPE_NVME, HOST_B, TARGET_B, bank=bank if conflict else None,
+                                     exclude=() if conflict else tuple((bank, r) for r in range(256)))
+                       for _ in range(distance - 1)]
+            for exchange in [main] + fillers:
+                steps.frame(0, *exchange.command(rng, True), gap=20)
+                exchange.data_seq = exchange.seq_id()
+                exchange.data_cnt = 0
+            pairs.append((main, fillers))
+        steps.wait(200)
+        frames = []
+        for main, fillers in pairs:
+            frames.append(main.data(rng, 8, False, main.data_seq, main.data_cnt, False))
+            main.data_cnt += 1
+            for filler in fillers:
+                frames.append(filler.data(rng, 4, False, filler.data_seq, filler.data_cnt, False))
+                filler.data_cnt += 1
+            frames.append(main.data(rng, 8, False, main.data_seq, main.data_cnt, False))
+            main.data_cnt += 1
+        steps.burst(frames)
+        # Each exchange once more, alone, to show what its context holds
+        for main, fillers in pairs:
+            for exchange in [main] + fillers:
+                steps.frame(1, *exchange.data(rng, 4, True, exchange.data_seq, exchange.data_cnt, True), gap=20)
+                steps.frame(1, *exchange.response(rng), gap=20)
+                case.close(exchange)
+
+    # A command and its response back to back, then the next command on the same identifiers
+    exchange = case.exchange(ref.TYPE_FCP, HOST_A, TARGET_A)
+    frames = [exchange.command(rng, True), exchange.response(rng), exchange.command(rng, False),
+              exchange.data(rng, 12, True, exchange.seq_id(), 0, True), exchange.response(rng)]
+    steps.burst(frames)
+    finish(case)
+    return case
+
+
+def case_tracker():
+    case = Case("tracker", seed=7)
+    rng = case.rng
+    steps = Steps(case)
+    exchange = case.exchange(ref.TYPE_FCP, HOST_A, TARGET_A)
+    steps.frame(0, *exchange.command(rng, True))
+
+    def data(seq_id, count, end=False, lane=0, **options):
+        header, payload = exchange.data(rng, 8, False, seq_id, count, end, parameter=0)
+        return steps.frame(lane, header, payload, **options)
+
+    # 0, 1, 2, 3 ended, then 2 again is retransmitted
+    for count in range(4):
+        data(10, count, count == 3)
+    data(10, 2)
+    # 0, 1, 3 ended, then the late 2
+    for count in (0, 1, 3):
+        data(11, count, count == 3)
+    data(11, 2)
+    data(11, 2)
+    # Gaps past the bitmap, and far below the window
+    data(12, 0)
+    data(12, 100)
+    data(12, 37)
+    data(12, 99)
+    data(12, 101)
+    data(12, 40000)
+    data(12, 100, True)
+    # A new sequence on the same identifier after an ended one
+    for count in range(200, 204):
+        data(13, count, count == 203)
+    data(13, 0)
+    data(13, 1)
+    data(13, 0, True)
+    # The count wraps
+    data(14, 0xFFFE)
+    data(14, 0xFFFF)
+    data(14, 0)
+    data(14, 0xFFFF, True)
+
+    # A full tracker: 48 open sequences, then the 49th is untracked. Every entry before this is
+    # ended, so the 48 take all of them.
+    for seq_id in range(100, 148):
+        data(seq_id, 0, gap=12)
+    data(200, 0)
+    data(200, 1)
+    data(120, 1)
+    data(120, 1)
+    # An ended entry is taken again by the next new sequence, and its old sequence is then lost
+    data(130, 1, True)
+    data(201, 0)
+    data(130, 1)
+    data(202, 0)
+
+    # R3: one sequence at distances 1 to 4 behind an allocation, with a full tracker
+    for distance in range(1, 5):
+        closing = 100 + distance
+        data(closing, 1, True)
+        steps.wait(100)
+        new_seq = 210 + distance
+        frames = [exchange.data(rng, 4, False, new_seq, 0, False, parameter=0)]
+        frames += [exchange.data(rng, 4, False, 140 + k, 1 + distance, False, parameter=0)
+                   for k in range(distance - 1)]
+        frames.append(exchange.data(rng, 4, False, 230 + distance, 0, False, parameter=0))
+        frames.append(exchange.data(rng, 4, False, new_seq, 1, False, parameter=0))
+        frames.append(exchange.data(rng, 4, False, new_seq, 1, False, parameter=0))
+        steps.burst(frames)
+        data(new_seq, 0)
+        data(230 + distance, 1)
+
+    # One sequence at distances 1 to 4 while it allocates, in a tracker with room
+    for seq_id in range(100, 148):
+        data(seq_id, 9, True, gap=12)
+    for distance in range(1, 5):
+        seq_id = 240 + distance
+        frames = [exchange.data(rng, 4, False, seq_id, 0, False, parameter=0)]
+        frames += [exchange.data(rng, 4, False, 150 + distance * 4 + k, 0, True, parameter=0)
+                   for k in range(distance - 1)]
+        frames.append(exchange.data(rng, 4, False, seq_id, 1, False, parameter=0))
+        frames.append(exchange.data(rng, 4, False, seq_id, 0, False, parameter=0))
+        steps.burst(frames)
+        data(seq_id, 1)
+
+    # Ageing: an entry left alone for 15 ticks is freed, one touched every 8,000 cycles is kept
+    data(30, 0)
+    data(30, 1)
+    data(31, 0)
+    data(31, 1)
+    for _ in range(2):
+        steps.wait(8600)
+        data(31, 2 + _)
+    data(30, 1)
+    data(31, 1)
+    finish(case)
+    return case
+
+
+def case_errors():
+    case = Case("errors", seed=9)
+    rng = case.rng
+    steps = Steps(case)
+    first = case.exchange(ref.TYPE_FCP, HOST_A, TARGET_A)
+    for _ in range(1000):
+        second = Exchange(case, ref.TYPE_FCP, HOST_A, TARGET_A, first.ox_id ^ 0x0001)
+        if second.index()[:2] != first.index()[:2]:
+            break
+        first = case.exchange(ref.TYPE_FCP, HOST_A, TARGET_A)
+    steps.frame(0, *first.command(rng, True))
+    steps.frame(0, *second.command(rng, True))
+    seq_a, seq_b = first.seq_id(), second.seq_id()
+    count = {"a": 0, "b": 0}
+
+    def both():
+        steps.frame(0, *first.data(rng, 32, False, seq_a, count["a"], False))
+        count["a"] += 1
+        steps.frame(1, *second.data(rng, 32, False, seq_b, count["b"], False))
+        count["b"] += 1
+
+    both()
+    # CRC error: a bit error turns the OX_ID of the first exchange into the second's
+    header, payload = first.data(rng, 32, False, seq_a, count["a"], False)
+    first.offset -= 32
+    words = frame_words(header, payload)
+    words[4] ^= 0x00000100
+    steps.frame(0, None, None, words=words, sof="SOFn3", eof="EOFn")
+    both()
+    # Aborted and invalidated frames
+    for eof in ("EOFa", "EOFni"):
+        header, payload = first.data(rng, 32, False, seq_a, count["a"], False)
+        first.offset -= 32
+        steps.frame(0, header, payload, eof=eof)
+        both()
+    # Cut short by the next SOF, which starts its own frame normally
+    header, payload = first.data(rng, 32, False, seq_a, count["a"], False)
+    first.offset -= 32
+    case.send(0, header, payload, eof=None, gap=0)
+    both()
+    # Longer than 535 words: cut at 535, the rest up to the EOF is dropped
+    header, payload = first.data(rng, 2132, False, seq_a, count["a"], False)
+    first.offset -= 2132
+    steps.frame(0, header, payload)
+    both()
+    # The largest legal frame
+    steps.frame(0, *first.data(rng, 2112, False, seq_a, count["a"], False))
+    count["a"] += 1
+    both()
+    # A lane with no word for 64 core cycles closes its frame
+    header, payload = first.data(rng, 600, False, seq_a, count["a"], False)
+    first.offset -= 600
+    steps.frame(0, header, payload, gaps={120: 120})
+    both()
+    # A lane reset in mid-frame
+    header, payload = second.data(rng, 1500, False, seq_b, count["b"], False)
+    second.offset -= 1500
+    line = case.send(1, header, payload)
+    stream = case.lanes[1]
+    release = case.lane_reset(1, stream.cycle_of_beat(stream.lines[line][0] + 40))
+    case.service(1, release + 200)
+    steps.wait(100)
+    both()
+    # Headers shorter than 24 bytes
+    for words in (3, 5):
+        header, _ = first.data(rng, 0, False, seq_a, count["a"], False)
+        body = header.to_bytes()[:4 * words]
+        steps.frame(2, None, None, words=ref.bytes_to_words(body + ref.fc_crc(body).to_bytes(4, "little")))
+    both()
+    # Fill words and broken ordered sets inside a frame, none of which ends it
+    broken = [ref.R_RDY, ref.ordered_set(0xB5, 0x56, byte0=0xBD), ref.ordered_set(0xB5, 0x56, byte3=0x57),
+              ref.ordered_set(0xB5, 0x12), ref.ordered_set(0x95, 0xD5, byte3=0xD4), ref.ARB_FF]
+    steps.frame(0, *first.data(rng, 64, False, seq_a, count["a"], False),
+                extra={2: broken[:3], 7: broken[3:], 12: [ref.IDLE]})
+    count["a"] += 1
+    both()
+    # Words outside frames, an EOF alone and beats without valid
+    stream = case.lanes[0]
+    stream.raw_beat(1, 0x0, [0x11111111, 0x22222222, 0x33333333, 0x44444444])
+    stream.raw_beat(1, 0xF, [ref.eof_word("EOFt"), ref.IDLE, ref.eof_word("EOFn"), ref.IDLE])
+    stream.raw_beat(0, 0xF, [ref.sof_word("SOFi3")] * 4)
+    stream.raw_beat(0, 0x0, [0x55555555] * 4)
+    stream.raw_beat(1, 0x0, [0x66666666] * 4)
+    both()
+    # Frames two words apart
+    for _ in range(3):
+        case.send(0, *first.data(rng, 12, False, seq_a, count["a"], False), gap=2)
+        count["a"] += 1
+    steps.wait(60)
+    both()
+    # CRC errors on other lanes and protocols, for the counters
+    other = case.exchange(ref.TYPE_NVME, HOST_B, TARGET_B)
+    steps.frame(3, *other.command(rng), corrupt=True)
+    steps.frame(2, *other.command(rng))
+    steps.frame(3, *other.xfer_rdy(rng), corrupt=True)
+    steps.frame(3, *other.xfer_rdy(rng))
+    both()
+    finish(case)
+    return case
+
+
+def background(case, lanes, until_cycle, sizes_list=(0, 12, 28, 60), note=None, gap=6):
+    """Frames of protocol other on some lanes up to a cycle."""
+    rng = case.rng
+    while True:
+        lane = min(lanes, key=lambda n: case.lanes[n].cycle_of_beat(case.lanes[n].beats))
+        stream = case.lanes[lane]
+        if stream.cycle_of_beat(stream.beats) >= until_cycle:
+            break
+        case.other_frame(lane, rng.choice(sizes_list), gap=gap, note=note)
+
+
+def long_frame(case, lane, size=1500, note=None):
+    """A frame of protocol other long enough to be cut in its middle. Returns its SOF line and the
+    beats of its middle."""
+    line = case.other_frame(lane, size, note=note)
+    stream = case.lanes[lane]
+    start = stream.lines[line][0]
+    if stream.beats - start < 40:
+        raise StimulusError(f"{case.name}: frame of {size} bytes is too short to cut")
+    return line, start + 16, stream.beats - 16
+
+
+def case_resets():
+    case = Case("resets", seed=13)
+    rng = case.rng
+
+    # An exchange open before a core reset
+    exchange = case.exchange(ref.TYPE_FCP, HOST_A, TARGET_A)
+    case.send(0, *exchange.command(rng, True))
+    case.sync_lanes(case.now_cycle() + 100)
+    case.send(1, *exchange.xfer_rdy(rng))
+    case.sync_lanes(case.now_cycle() + 100)
+    seq_id = exchange.seq_id()
+    case.send(0, *exchange.data(rng, 64, False, seq_id, 0, False))
+    case.sync_lanes(case.now_cycle() + 100)
+
+    # Each lane reset alone, in mid-frame, with traffic on the other lanes, then a frame in the
+    # first lane cycle after the reset
+    for lane in range(ref.LANES):
+        others = [n for n in range(ref.LANES) if n != lane]
+        case.sync_lanes()
+        line, middle, _ = long_frame(case, lane)
+        stream = case.lanes[lane]
+        release = case.lane_reset(lane, stream.cycle_of_beat(middle))
+        background(case, others, release + 400)
+        stream.idle_to_cycle(release + 0.5)
+        stream.mark("discard", on=False)
+        case.other_frame(lane, 28, note=dict(optional=SERVICE_OPTIONAL))
+        case.service(lane, release + 200)
+        case.other_frame(lane, 28)
+        background(case, range(ref.LANES), case.now_cycle() + 200)
+
+    # Core reset alone in mid-traffic, then a read in the first cycle after it
+    cycle = case.sync_lanes() + 200
+    background(case, range(ref.LANES), cycle + 400)
+    release = case.core_reset(cycle)
+    case.read(cycle + 1, ref.REG_IDENTITY, after_reset=True)
+    case.read(cycle + 2, ref.REG_RECEIVED + 0)
+    case.read(cycle + 3, ref.REG_STATUS)
+    # Frames while the lanes are out of service get no record
+    background(case, range(ref.LANES), release + 560)
+    case.read(release + 600, ref.REG_STATUS)
+    # The exchange opened before the reset is gone: its data finds no context, and its command is new
+    case.send(0, *exchange.data(rng, 64, False, seq_id, 1, False))
+    case.sync_lanes(case.now_cycle() + 100)
+    case.send(0, *exchange.command(rng, True))
+    case.sync_lanes(case.now_cycle() + 100)
+    case.send(1, *exchange.response(rng))
+    background(case, range(ref.LANES), case.now_cycle() + 300)
+
+    # Every reset at once, in mid-traffic
+    cycle = case.sync_lanes() + 100
+    lines = [long_frame(case, lane) for lane in range(ref.LANES)]
+    cycle = max(case.lanes[lane].cycle_of_beat(lines[lane][1]) for lane in range(ref.LANES))
+    release = case.core_reset(cycle)
+    for lane in range(ref.LANES):
+        case.event(cycle, EV_LANE_RESET, (lane << 32) | case.lane_reset_ps(lane), 0)
+    case.read(cycle + 1, ref.REG_IDENTITY, after_reset=True)
+    background(case, range(ref.LANES), release + 1200)
+    finish(case)
+    return case
+
+
+def case_reset_cdc():
+    """Lane resets stepped across a pointer transfer, and core resets at several phases, each
+    at its minimum length."""
+    case = Case("reset_cdc", seed=17, ppm=(-100, 100, -100, 100))
+    step_ps = 450
+    for round_index in range(12):
+        case.sync_lanes()
+        releases = []
+        for lane in range(ref.LANES):
+            line, middle, _ = long_frame(case, lane, size=700)
+            stream = case.lanes[lane]
+            fine = (round_index * step_ps + lane * 113) % 5400
+            releases.append(case.lane_reset(lane, int(stream.cycle_of_beat(middle)), fine_ps=fine,
+                                            length_ps=case.lane_reset_ps(lane) + (round_index % 3) * 300))
+        for lane in range(ref.LANES):
+            case.service(lane, max(releases) + 200)
+        background(case, range(ref.LANES), case.now_cycle() + 60)
+    for round_index in range(3):
+        cycle = case.sync_lanes() + 20
+        background(case, range(ref.LANES), cycle + 100)
+        release = case.core_reset(cycle, fine_ps=round_index * 227,
+                                  length_ps=case.core_reset_ps() + round_index * 311)
+        background(case, range(ref.LANES), release + 700)
+    finish(case)
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", seed=19)
+    case.params["min_drops"] = 20
+
+    # A maximum frame on lane 0 with minimum frames behind it on the other lanes: nothing dropped
+    case.sync_lanes()
+    line, _, _ = long_frame(case, 0, size=2112)
+    background(case, [1, 2, 3], case.lanes[0].cycle_of_beat(case.lanes[0].beats), sizes_list=(0,))
+    background(case, range(ref.LANES), case.now_cycle() + 300)
+
+    # The output stalls for 2 us at full load: frames may be dropped, records never lost
+    stall = case.sync_lanes() + 50
+    case.tready(stall, TREADY_LOW)
+    case.tready(stall + 2200, TREADY_HIGH)
+    background(case, range(ref.LANES), stall + 2600, sizes_list=(0, 8, 28, 60, 64),
+               note=dict(optional=DROP_OPTIONAL))
+    background(case, range(ref.LANES), case.now_cycle() + 2000, sizes_list=(0, 28, 64))
+    case.sync_lanes(case.now_cycle() + 1500)
+    case.read(case.now_cycle(), ref.REG_FREE_PAGES)
+
+    # A ragged ready at moderate load
+    cycle = case.sync_lanes() + 20
+    case.tready(cycle, TREADY_RANDOM, 60)
+    background(case, [0, 2], cycle + 2500, sizes_list=(0, 28, 200, 1000))
+    case.tready(case.now_cycle(), TREADY_HIGH)
+    finish(case)
+    return case
+
+
+def case_rate_sweep():
+    """Every payload size on all four lanes at line rate, a train of frames for each size."""
+    case = Case("rate_sweep", seed=23)
+    rng = case.rng
+    exchanges = []
+    for link in (0, 1):
+        for _ in range(4):
+            exchange = case.exchange(ref.TYPE_FCP if link == 0 else ref.TYPE_NVME, LINK_PORTS[link][0][0],
+                                     LINK_PORTS[link][1][0])
+            exchanges.append(exchange)
+    steps = Steps(case, gap=30)
+    for exchange in exchanges:
+        lane = 0 if exchange.originator == LINK_PORTS[0][0][0] else 2
+        steps.frame(lane, *exchange.command(rng, True))
+        exchange.data_seq = exchange.seq_id()
+        exchange.data_cnt = 0
+    case.sync_lanes(case.now_cycle() + 100)
+    note = dict(deadline=True, rate=True)
+    sizes_list = list(range(0, 65, 4)) + [25, 26, 27, 29, 30, 31]
+    for size in sizes_list:
+        for repeat in range(10):
+            for lane in range(ref.LANES):
+                if (repeat + lane) % 2:
+                    exchange = exchanges[lane * 2 + repeat % 2]
+                    header, payload = exchange.data(rng, size, lane % 2 == 1, exchange.data_seq, exchange.data_cnt,
+                                                    False)
+                    exchange.data_cnt += 1
+                    case.send(lane, header, payload, note=note)
+                else:
+                    case.other_frame(lane, size, note=note)
+    finish(case)
+    return case
+
+
+def case_stop_clock():
+    case = Case("stop_clock", seed=29)
+    note = dict(deadline=True)
+
+    # rx_clk2 stops in mid-frame: the frame is closed by the idle timeout, the other lanes go on
+    case.sync_lanes()
+    line, middle, _ = long_frame(case, 2, size=1024)
+    stop, start = case.stop_clock(2, middle, 1500)
+    background(case, [0, 1, 3], start + 100, note=note)
+    case.lanes[2].idle_to_cycle(start + 200)
+    case.other_frame(2, 28)
+    background(case, range(ref.LANES), case.now_cycle() + 300)
+
+    # It stops again and the core resets meanwhile: the lane stays out of service until its
+    # clock runs, and replays nothing
+    case.sync_lanes()
+    line, middle, _ = long_frame(case, 2, size=1024)
+    stop, start = case.stop_clock(2, middle, 2500)
+    background(case, [0, 1, 3], stop + 900, note=note)
+    case.core_reset(stop + 1000, running=(0, 1, 3))
+    background(case, [0, 1, 3], start - 50)
+    case.read(start - 100, ref.REG_STATUS)
+    case.lanes[2].idle_to_cycle(start + 300)
+    case.lanes[2].mark("discard", on=False)
+    background(case, range(ref.LANES), start + 900)
+    case.read(case.now_cycle() + 100, ref.REG_STATUS)
+
+    # A lane reset while its clock is stopped, held until the clock has run 8 cycles
+    case.sync_lanes(case.now_cycle() + 200)
+    line, middle, _ = long_frame(case, 2, size=1024)
+    stop, start = case.stop_clock(2, middle, 1500)
+    background(case, [0, 1, 3], start + 100, note=note)
+    case.lane_reset_level(2, stop + 400, 0)
+    case.lane_reset_level(2, start + 8 * LANE_NS * 1.0002 / CORE_NS + 2, 1)
+    case.lanes[2].mark("discard", beat=middle + EDGE_BEATS, on=True)
+    case.lanes[2].idle_to_cycle(start + 300)
+    case.lanes[2].mark("discard", on=False)
+    background(case, range(ref.LANES), case.now_cycle() + 400)
+    finish(case)
+    return case
+
+
+def case_config():
+    case = Case("config", seed=31)
+    rng = case.rng
+    cycle = 60
+
+    # Register map after reset, unknown addresses, and writes that must not stick
+    addresses = [0x0000, 0x0001, 0x0002, 0x0003, 0x0004, 0x0005, 0x0006, 0x000F, 0x0010, 0x0011, 0x0012,
+                 0x0013, 0x0014, 0x001F] + list(range(0x0020, 0x0034)) + [0x0034, 0x0100, 0x1234, 0xFFFF]
+    for address in addresses:
+        case.read(cycle, address, last=rng.randrange(2))
+        cycle += 2
+    for address in (0x0000, 0x0003, 0x0004, 0x0005, 0x0020, 0x0030, 0x0033, 0x0006, 0x00FF):
+        case.write(cycle, address, 0xA5A5A5A5, last=rng.randrange(2))
+        cycle += 1
+    for address in (0x0000, 0x0003, 0x0004, 0x0005, 0x0020, 0x0030, 0x0006, 0x00FF):
+        case.read(cycle, address)
+        cycle += 1
+    case.write(cycle, ref.REG_FILTER, 0xFFFFFFF8)
+    case.read(cycle + 1, ref.REG_FILTER)
+    case.write(cycle + 2, ref.REG_FILTER, 0xFFFFFFFF)
+    case.read(cycle + 3, ref.REG_FILTER)
+    for lane in range(ref.LANES):
+        case.write(cycle + 4, ref.REG_OFFSET + lane, 0xFFFFFFC0 | (lane * 21))
+        case.read(cycle + 5, ref.REG_OFFSET + lane)
+    cycle += 10
+    # Bad commands: ignored, counted, no response
+    case.raw_command(cycle, ref.config_command(ref.OP_WRITE, ref.REG_FILTER, 0), keep=0x7F)
+    case.raw_command(cycle, ref.config_command(ref.OP_READ, ref.REG_IDENTITY), keep=0xFE)
+    case.raw_command(cycle, ref.config_command(ref.OP_WRITE, ref.REG_SEED, 5), keep=0x00)
+    for opcode in (0x00, 0x03, 0x82, 0xFF):
+        case.raw_command(cycle, (opcode << 56) | (ref.REG_SEED << 32) | 0x1234)
+    case.read(cycle + 1, ref.REG_BAD_COMMANDS)
+    case.read(cycle + 1, ref.REG_FILTER)
+    case.read(cycle + 1, ref.REG_SEED)
+    case.read(cycle + 1, ref.REG_EPOCH)
+    for lane in range(ref.LANES):
+        case.write(cycle + 2, ref.REG_OFFSET + lane, 0)
+    case.offsets = [0] * ref.LANES
+
+    # Four responses waiting hold the configuration stream
+    stall = 330
+    case.tready(stall, TREADY_LOW)
+    for index in range(12):
+        case.read(stall + 2 + index, ref.REG_IDENTITY if index % 2 else ref.REG_FILTER)
+    case.tready(stall + 150, TREADY_HIGH)
+
+    # Offsets order frames that enter together
+    offsets = (63, 0, 40, 17)
+    case.offsets = list(offsets)
+    for lane, offset in enumerate(offsets):
+        case.write(700, ref.REG_OFFSET + lane, offset)
+    steps = Steps(case)
+    steps.wait(600)
+    for round_index in range(8):
+        beat = case.lanes[0].beats + 4
+        for lane in range(ref.LANES):
+            case.lanes[lane].idle_to_beat(beat + round_index % 3 * lane)
+            case.other_frame(lane, 8 * round_index)
+        steps.wait(40)
+    background(case, range(ref.LANES), case.now_cycle() + 400)
+    steps.wait(400)
+    case.offsets = [0] * ref.LANES
+    for lane in range(ref.LANES):
+        case.write(case.now_cycle(), ref.REG_OFFSET + lane, 0)
+    steps.wait(400)
+
+    # Reads between records
+    exchanges = [case.exchange(ref.TYPE_FCP, HOST_A, TARGET_A) for _ in range(4)]
+    for lane, exchange in enumerate(exchanges):
+        steps.frame(lane, *exchange.command(rng, True), gap=20)
+    start = case.now_cycle()
+    for index in range(60):
+        case.read(start + 13 * index, (ref.REG_IDENTITY, ref.REG_FILTER, ref.REG_EPOCH)[index % 3])
+    background(case, range(ref.LANES), start + 800, sizes_list=(0, 28, 300, 2000))
+    # The same with records queued behind a ragged ready, so that responses meet a backlog
+    start = case.sync_lanes() + 20
+    case.tready(start, TREADY_RANDOM, 40)
+    for index in range(40):
+        case.read(start + 100 + 23 * index, ref.REG_IDENTITY)
+    background(case, range(ref.LANES), start + 1100, sizes_list=(0, 28, 60))
+    case.tready(case.now_cycle(), TREADY_HIGH)
+
+    # Filter: each protocol off in turn. Filtered frames change no context.
+    steps.wait(300)
+    for mask in (0x6, 0x5, 0x3, 0x0, 0x7):
+        case.write(case.now_cycle(), ref.REG_FILTER, mask)
+        steps.wait(300)
+        for lane, exchange in enumerate(exchanges):
+            exchange.data_seq = getattr(exchange, "data_seq", exchange.seq_id())
+            exchange.data_cnt = getattr(exchange, "data_cnt", 0)
+            header, payload = exchange.data(rng, 16, False, exchange.data_seq, exchange.data_cnt, False,
+                                            parameter=exchange.offset)
+            exchange.data_cnt += 1
+            steps.frame(lane, header, payload, gap=20)
+            nvme = case.exchange(ref.TYPE_NVME, HOST_B, TARGET_B)
+            steps.frame(lane, *nvme.command(rng), gap=20)
+            case.other_frame(lane, 20)
+        steps.wait(300)
+        case.read(case.now_cycle(), ref.REG_FILTERED)
+        steps.wait(300)
+
+    # A seed change with headers in flight: frames near the write take either seed, frames after
+    # it the new one. Exchanges opened before it find no context afterwards.
+    old_exchanges = exchanges
+    new_seed = 0x1EE7C0DE
+    seeds = (0, new_seed)
+    steps.wait(300)
+    flight = [case.exchange(ref.TYPE_FCP, HOST_B + k, TARGET_B, seeds=seeds) for k in range(12)]
+    write_cycle = case.now_cycle() + 60
+    for index, exchange in enumerate(flight):
+        case.send(index % 4, *exchange.command(rng, True))
+    for lane, exchange in enumerate(old_exchanges):
+        header, payload = exchange.data(rng, 16, False, exchange.data_seq, exchange.data_cnt, False,
+                                        parameter=exchange.offset)
+        exchange.data_cnt += 1
+        case.send(lane, header, payload)
+    case.write(write_cycle, ref.REG_SEED, new_seed)
+    case.read(write_cycle + 20, ref.REG_STATUS)
+    case.seed = new_seed
+    steps.wait(400)
+    for lane, exchange in enumerate(old_exchanges):
+        header, payload = exchange.data(rng, 16, False, exchange.data_seq, exchange.data_cnt, True,
+                                        parameter=exchange.offset)
+        steps.frame(lane, header, payload, gap=20)
+    fresh = [case.exchange(ref.TYPE_FCP, HOST_A + 9, TARGET_A, seeds=seeds) for _ in range(4)]
+    for lane, exchange in enumerate(fresh):
+        steps.frame(lane, *exchange.command(rng, False), gap=20)
+        steps.frame(lane, *exchange.data(rng, 16, True, exchange.seq_id(), 0, True), gap=20)
+        steps.frame(lane, *exchange.response(rng), gap=20)
+    case.read(case.now_cycle(), ref.REG_SEED)
+    case.read(case.now_cycle(), ref.REG_EPOCH)
+    steps.wait(3200)
+    case.read(case.now_cycle(), ref.REG_STATUS)
+    # Back to seed 0, a new epoch: the first exchanges still find nothing
+    case.write(case.now_cycle(), ref.REG_SEED, 0)
+    case.seed = 0
+    steps.wait(400)
+    for lane, exchange in enumerate(old_exchanges):
+        steps.frame(lane, *exchange.response(rng), gap=20)
+        steps.frame(lane, *exchange.command(rng, True), gap=20)
+    steps.wait(3200)
+    finish(case)
+    return case
+
+
+MODEL_TRACES = os.path.join(CASES, "model_*.txt")
+MODEL_IU = {"command": ref.R_CTL_COMMAND, "xfer_rdy": ref.R_CTL_XFER_RDY, "data": ref.R_CTL_DATA,
+            "response": ref.R_CTL_RESPONSE, "other": 0x02}
+MODEL_TYPES = {"fcp": ref.TYPE_FCP, "nvme": ref.TYPE_NVME, "other": 0x01}
+
+
+def case_models():
+    """Replays of the traces that the protocol models write, one after another. Each line of a
+    trace is one of:
+
+        exchange NAME fcp|nvme|other [row=NAME] [bank=NAME]
+        frame LANE command|xfer_rdy|data|response|other NAME SEQ_ID SEQ_CNT [responder] [end]
+              [param=N] [size=N]
+        burst ... end_burst    frames on lane 0 that leave back to back, in their order
+        wait CYCLES
+    """
+    case = Case("models", seed=37)
+    rng = case.rng
+    steps = Steps(case)
+    for path in sorted(glob.glob(MODEL_TRACES)):
+        exchanges = {}
+        burst = None
+        with open(path) as handle:
+            for number, text in enumerate(handle, 1):
+                words = text.split("#")[0].split()
+                if not words:
+                    continue
+                where = f"{os.path.basename(path)} line {number}"
+                options = dict(w.split("=", 1) for w in words if "=" in w)
+                flags = {w for w in words if "=" not in w}
+                if words[0] == "exchange":
+                    same = options.get("row") or options.get("bank")
+                    bank = row = None
+                    if same:
+                        bank, same_row, _ = exchanges[same].index()
+                        row = same_row if "row" in options else None
+                    exchanges[words[1]] = case.exchange(MODEL_TYPES[words[2]], HOST_A, TARGET_A,
+                                                        avoid=same is None, bank=bank, row=row)
+                elif words[0] == "frame":
+                    exchange = exchanges[words[3]]
+                    header = exchange.header(MODEL_IU[words[2]], "responder" in flags, int(words[4]),
+                                             int(words[5]), "end" in flags, int(options.get("param", 0)))
+                    frame = (header, rng.randbytes(int(options.get("size", 8))))
+                    if burst is None:
+                        steps.frame(int(words[1]), *frame)
+                    else:
+                        burst.append(frame)
+                elif words[0] == "burst":
+                    burst = []
+                elif words[0] == "end_burst":
+                    steps.burst(burst)
+                    burst = None
+                elif words[0] == "wait":
+                    steps.wait(int(words[1]))
+                else:
+                    raise StimulusError(f"{where}: cannot read {text.strip()!r}")
+        steps.wait(1000)
+    finish(case)
+    return case
+
+
+BUILDERS = {
+    "workload": case_workload,
+    "align": case_align,
+    "exchanges": case_exchanges,
+    "tracker": case_tracker,
+    "errors": case_errors,
+    "resets": case_resets,
+    "reset_cdc": case_reset_cdc,
+    "backpressure": case_backpressure,
+    "rate_sweep": case_rate_sweep,
+    "stop_clock": case_stop_clock,
+    "config": case_config,
+    "models": case_models,
+}
+
+
+def main(argv):
+    ref.self_test()
+    names = argv[1:] or list(BUILDERS)
+    for name in names:
+        if name == "models" and not glob.glob(MODEL_TRACES):
+            print("models: no tests/cases/model_*.txt, so the run has no case")
+            continue
+        write_case(BUILDERS[name]())
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
