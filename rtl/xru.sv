@@ -166,7 +166,8 @@ module xru
   logic [1:0]      rd_req;
   logic [1:0]      rd_grant;
   logic [1:0][8:0] rd_page;
-  logic [1:0][1:0] rd_pair;
+  logic            rd_first;
+  logic [1:0][3:0] rd_bank;
   logic [1:0]      rd_valid;
   logic [255:0]    rd_data;
   logic            next_req;
@@ -190,7 +191,8 @@ module xru
     .rd_req       (rd_req),
     .rd_grant     (rd_grant),
     .rd_page      (rd_page),
-    .rd_pair      (rd_pair),
+    .rd_first     (rd_first),
+    .rd_bank      (rd_bank),
     .rd_valid     (rd_valid),
     .rd_data      (rd_data),
     .next_req     (next_req),
@@ -334,7 +336,8 @@ module xru
     .rd_req       (rd_req),
     .rd_grant     (rd_grant),
     .rd_page      (rd_page),
-    .rd_pair      (rd_pair),
+    .rd_first     (rd_first),
+    .rd_bank      (rd_bank),
     .rd_valid     (rd_valid),
     .rd_data      (rd_data),
     .next_req     (next_req),

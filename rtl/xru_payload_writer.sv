@@ -1,0 +1,433 @@
+// Lane page writer: accepts one lane's entries, reserves pages and writes the frame into its page chain
+//
+// Entries are accepted or dropped as they arrive and wait in a four-deep queue. The head of the queue
+// is chosen in a cycle in which its bank group belongs to this lane (group slot + LANE) and written
+// from registers in the next cycle, when no other lane writes that group. A first entry or a page
+// crossing takes a fresh page from the class that puts its word in this cycle's group, so only words
+// inside a page ever wait for their group. When that class has no page, a first entry may use the
+// group and class of a lane whose queue is empty.
+//
+// Queue depth
+// An entry that arrives in cycle a is chosen by cycle a + 4, so with at most one entry a cycle the
+// queue never holds more than four. An element is chosen in the first cycle in which it is at the
+// head, its predecessor has gone and its group is this lane's. Page starts, closes and the CRC-only
+// last entry need no particular group and go at once. A word inside a page uses the group after its
+// predecessor's, which is ours one cycle after the predecessor was chosen and every four cycles after
+// that. If it was already queued it goes in that next cycle, at most one cycle after the
+// predecessor's own limit, which is within the limit of its own later arrival. If it came later it
+// waits at most three cycles for the group. The argument needs two ready pages in the class a page
+// start asks for (otherwise a first entry borrows an idle lane's group or waits for the next class a
+// cycle later), and room in the lane queue's link queue and in the first-page row register at a frame
+// end. The assertion below reports any overflow.
+module xru_payload_writer
+  import xru_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [1:0]   slot,
+
+  // Lane entries
+  input  lane_entry_t  entry,
+  input  logic         lane_reset,
+
+  // Reservation
+  output logic         reserve_req,
+  input  logic         reserve_grant,
+
+  // Page takes
+  output logic         take_first,
+  output logic         take_cross,
+  input  logic         take_ok,
+  input  logic [8:0]   take_page,
+
+  // Bank write, in this lane's group or one lent by an idle lane
+  output logic         idle,
+  output logic [3:0]   wr_group,
+  output logic [1:0]   wr_quad,
+  output logic [7:0]   wr_row,
+  output logic [127:0] wr_data,
+
+  // Frame end
+  output logic         done_valid,
+  input  logic         done_ready,
+  output logic [8:0]   done_page,
+  output logic [8:0]   done_last,
+  output logic [31:0]  done_stamp,
+  output logic [11:0]  done_length,
+  output logic         done_crc_ok,
+  output logic [2:0]   done_end,
+  output logic [2:0]   done_sof,
+  output logic         return_valid,
+  output logic [4:0]   return_count,
+
+  // Descriptor rows: next page of a middle page, and the first page of a frame of several pages
+  output logic         chain_valid,
+  output logic [8:0]   chain_page,
+  output logic [8:0]   chain_next,
+  input  logic         chain_grant,
+  output logic         first_valid,
+  output logic [8:0]   first_page,
+  output logic [8:0]   first_next,
+  output logic [8:0]   first_last,
+  input  logic         first_grant,
+
+  // Oldest frame not yet complete
+  output logic         open_valid,
+  output logic [31:0]  open_stamp,
+
+  // Events
+  output logic         ev_drop,
+  output logic         ev_frame,
+  output logic         ev_crc_error,
+  output logic         ev_truncated
+);
+
+  localparam int DEPTH = 4;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [2:0]   words;
+    logic         first;
+    logic         last;
+    logic         nodata;
+    logic         close_prev;
+    logic         crc_ok;
+    logic [2:0]   end_code;
+    logic [2:0]   sof_code;
+    logic [31:0]  stamp;
+  } element_t;
+
+  element_t [DEPTH-1:0] queue;
+  logic [1:0]           queue_head;
+  logic [1:0]           queue_tail;
+  logic [2:0]           queue_count;
+  logic                 arrival_open;
+
+  // Arrival
+  logic     push;
+  element_t push_element;
+  logic     arrival_open_next;
+  logic     drop;
+
+  always_comb begin
+    reserve_req = 1'b0;
+    push = 1'b0;
+    drop = 1'b0;
+    arrival_open_next = arrival_open;
+
+    push_element.data = entry.data;
+    push_element.words = entry.words;
+    push_element.first = 1'b0;
+    push_element.last = entry.last;
+    push_element.nodata = 1'b0;
+    push_element.close_prev = 1'b0;
+    push_element.crc_ok = entry.crc_ok;
+    push_element.end_code = entry.end_code;
+    push_element.sof_code = entry.sof_code;
+    push_element.stamp = entry.stamp;
+
+    if (lane_reset || (entry.valid && entry.close)) begin
+      push = arrival_open;
+      push_element.nodata = 1'b1;
+      push_element.last = 1'b1;
+      push_element.crc_ok = 1'b0;
+      push_element.end_code = END_TRUNC;
+      arrival_open_next = 1'b0;
+    end else if (entry.valid && entry.first) begin
+      reserve_req = 1'b1;
+      if (reserve_grant) begin
+        push = 1'b1;
+        push_element.first = 1'b1;
+        push_element.close_prev = arrival_open;
+        arrival_open_next = !entry.last;
+      end else begin
+        // Refused: the open frame, if any, still ends here
+        drop = 1'b1;
+        push = arrival_open;
+        push_element.nodata = 1'b1;
+        push_element.last = 1'b1;
+        push_element.crc_ok = 1'b0;
+        push_element.end_code = END_TRUNC;
+        arrival_open_next = 1'b0;
+      end
+    end else if (entry.valid && arrival_open) begin
+      push = 1'b1;
+      if (entry.last) begin
+        arrival_open_next = 1'b0;
+      end
+    end
+  end
+
+  // Write side state
+  logic        frame_active;
+  logic [8:0]  frame_first;
+  logic [8:0]  frame_second;
+  logic [8:0]  frame_page;
+  logic [2:0]  frame_word;
+  logic [4:0]  frame_taken;
+  logic [11:0] frame_bytes;
+  logic [31:0] frame_stamp;
+  logic [2:0]  frame_sof;
+
+  element_t head;
+  logic     have;
+  logic     head_skip;
+  logic     aligned;
+
+  assign head = queue[queue_head];
+  assign have = queue_count != 3'd0;
+
+  // A last entry of an EOF frame that holds only the CRC adds no record bytes and is not written
+  assign head_skip = !head.first && !head.nodata && head.last && head.end_code != END_TRUNC && head.words == 3'd1;
+
+  assign aligned = (frame_word[1:0] + frame_page[2:1]) == (slot + 2'(LANE));
+
+  // Step of the head element
+  logic       step_close;
+  logic       step_end;
+  logic       step_start;
+  logic       step_cross;
+  logic       step_inside;
+  logic       finish;
+  logic       multi;
+  logic       need_chain;
+  logic       blocked;
+  logic       write;
+  logic       pop;
+  logic [4:0] taken_after;
+
+  always_comb begin
+    step_close = have && head.close_prev && frame_active;
+    step_end = have && !step_close && (head.nodata || head_skip);
+    step_start = have && !step_close && !head.nodata && head.first;
+    step_cross = have && !step_close && !head.nodata && !head.first && !head_skip && frame_word == 3'd0;
+    step_inside = have && !step_close && !head.nodata && !head.first && !head_skip && frame_word != 3'd0;
+
+    finish = step_close || (step_end && frame_active) || ((step_start || step_cross || step_inside) && head.last);
+    taken_after = step_start ? 5'd1 : frame_taken + 5'(step_cross);
+    multi = taken_after >= 5'd2;
+    need_chain = step_cross && frame_page != frame_first;
+
+    // The frame end needs room in the queue and, for several pages, the first-page row register
+    blocked = (finish && ((done_valid && !done_ready) || (multi && first_valid))) || (need_chain && chain_valid);
+
+    take_first = step_start && !blocked;
+    take_cross = step_cross && !blocked;
+    write = ((step_start || step_cross) && take_ok) || (step_inside && aligned && !blocked);
+    pop = write || (step_end && !blocked);
+    if (!write && !step_close && !step_end) begin
+      finish = 1'b0;
+    end
+    if (blocked) begin
+      finish = 1'b0;
+    end
+  end
+
+  // Bank write
+  logic [8:0] write_page;
+  logic [2:0] write_word;
+  logic [3:0] write_bank;
+
+  always_comb begin
+    write_page = (step_start || step_cross) ? take_page : frame_page;
+    write_word = step_start ? 3'd1 : frame_word;
+    write_bank = 4'({write_page[0], write_word} + {1'b0, write_page[4:1]});
+  end
+
+  assign idle = !have;
+
+  // The write goes to the bank in the next cycle, from registers, with its group one-hot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_group <= '0;
+    end else begin
+      wr_group <= {4{write}} & (4'd1 << write_bank[1:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      wr_quad <= write_bank[3:2];
+      wr_row <= write_page[8:1];
+      wr_data <= head.data;
+    end
+  end
+
+  // Frame end
+  logic [11:0] bytes_before;
+  logic [11:0] bytes_total;
+  logic [8:0]  end_page;
+  logic [8:0]  end_last;
+  logic [31:0] end_stamp;
+  logic [2:0]  end_sof;
+  logic [2:0]  end_code;
+  logic        end_crc_ok;
+  logic [11:0] end_length;
+
+  always_comb begin
+    bytes_before = step_start ? 12'd0 : frame_bytes;
+    bytes_total = bytes_before + ((write || head_skip) ? {7'd0, head.words, 2'd0} : 12'd0);
+
+    end_page = step_start ? take_page : frame_first;
+    end_last = write ? write_page : frame_page;
+    end_stamp = step_start ? head.stamp : frame_stamp;
+    end_sof = step_start ? head.sof_code : frame_sof;
+    end_code = step_close ? END_TRUNC : head.end_code;
+    end_crc_ok = !step_close && head.crc_ok;
+    end_length = (end_code == END_TRUNC) ? bytes_total : bytes_total - 12'd4;
+  end
+
+  // The unused reservation goes back to the count a cycle after the frame end
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= finish;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      return_count <= 5'(FRAME_PAGES) - taken_after;
+    end
+  end
+
+  // The ended frame waits a cycle in registers on its way to the lane queue, and counts as open
+  // until the queue has it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid <= 1'b0;
+    end else if (finish) begin
+      done_valid <= 1'b1;
+    end else if (done_ready) begin
+      done_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      done_page <= end_page;
+      done_last <= end_last;
+      done_stamp <= end_stamp;
+      done_sof <= end_sof;
+      done_end <= end_code;
+      done_crc_ok <= end_crc_ok;
+      done_length <= end_length;
+    end
+  end
+
+  // Oldest frame not yet in the lane queue
+  assign open_valid = done_valid || frame_active || (have && head.first);
+  assign open_stamp = done_valid ? done_stamp : (frame_active ? frame_stamp : head.stamp);
+
+  // Queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      arrival_open <= 1'b0;
+    end else begin
+      queue_head <= queue_head + 2'(pop);
+      queue_tail <= queue_tail + 2'(push);
+      queue_count <= queue_count + 3'(push) - 3'(pop);
+      arrival_open <= arrival_open_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue[queue_tail] <= push_element;
+    end
+  end
+
+  // Frame state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_active <= 1'b0;
+    end else if (finish) begin
+      frame_active <= 1'b0;
+    end else if (step_start && write) begin
+      frame_active <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      frame_page <= write_page;
+      frame_word <= write_word + 3'd1;
+      frame_taken <= taken_after;
+      frame_bytes <= bytes_total;
+    end
+    if (step_start && write) begin
+      frame_first <= take_page;
+      frame_stamp <= head.stamp;
+      frame_sof <= head.sof_code;
+    end
+    if (step_cross && write && frame_page == frame_first) begin
+      frame_second <= take_page;
+    end
+  end
+
+  // Descriptor row registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chain_valid <= 1'b0;
+      first_valid <= 1'b0;
+    end else begin
+      if (need_chain && write) begin
+        chain_valid <= 1'b1;
+      end else if (chain_grant) begin
+        chain_valid <= 1'b0;
+      end
+      if (finish && multi) begin
+        first_valid <= 1'b1;
+      end else if (first_grant) begin
+        first_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (need_chain && write) begin
+      chain_page <= frame_page;
+      chain_next <= take_page;
+    end
+    if (finish && multi) begin
+      first_page <= frame_first;
+      first_next <= (step_cross && frame_page == frame_first) ? take_page : frame_second;
+      first_last <= end_last;
+    end
+  end
+
+  // Events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_drop <= 1'b0;
+      ev_frame <= 1'b0;
+      ev_crc_error <= 1'b0;
+      ev_truncated <= 1'b0;
+    end else begin
+      ev_drop <= drop;
+      ev_frame <= finish;
+      ev_crc_error <= finish && end_code != END_TRUNC && !end_crc_ok;
+      ev_truncated <= finish && end_code == END_TRUNC;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push && !pop && queue_count == 3'(DEPTH)))
+        else $error("lane %0d entry queue overflow", LANE);
+      assert (!(write && (step_inside || step_cross) && write_bank[1:0] != slot + 2'(LANE)))
+        else $error("lane %0d write outside its bank group", LANE);
+      assert (!(step_cross && take_cross && frame_taken == 5'(FRAME_PAGES)))
+        else $error("lane %0d frame above %0d pages", LANE, FRAME_PAGES);
+    end
+  end
+`endif
+
+endmodule
