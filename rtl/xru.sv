@@ -2,7 +2,7 @@
 module xru
   import xru_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 48
+  parameter int TRACKER_ENTRIES = 8
 ) (
   // Lane 0
   input  logic         rx_clk0,
