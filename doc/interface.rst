@@ -339,7 +339,8 @@ the write's beat is accepted. Frames already released finish under the old
 seed and epoch, so their contexts belong to the old epoch. The epoch counts
 modulo 16. After each seed write a scrub pass rewrites every row of an older
 epoch as EMPTY, using bank cycles that no header needs, and clears status bit
-1 when it has covered all 2,048 rows. Software must not write the seed again
+1 when it has covered all 2,048 rows. It takes one row every second cycle, so
+with no frames arriving a pass ends within 4,200 core cycles of the write. Software must not write the seed again
 before the pass ends, because after 16 writes an old context could match
 again. An offset write takes effect from the next cycle, and the order of a
 frame released in the same cycle as the write is free. A seed write during the

@@ -486,6 +486,9 @@ module xru_context
   logic        scrub_restart;
   logic        scrub_last_done;
 
+  // The merge registers its ack, so an ack in the cycle after a restart belongs to the old pass
+  logic        scrub_restart_q;
+
   assign scrub_restart   = seed_write || epoch != scrub_epoch;
   assign scrub_last_done = s9_valid && s9_carried.scrub && {s9_carried.row, s9_carried.bank} == 11'h7FF;
 
@@ -495,6 +498,7 @@ module xru_context
 
   always_ff @(posedge clk) begin
     scrub_epoch <= epoch;
+    scrub_restart_q <= scrub_restart;
     if (rst) begin
       scrub_busy   <= 1'b0;
       scrub_issued <= 1'b0;
@@ -504,7 +508,7 @@ module xru_context
       scrub_issued <= 1'b0;
       scrub_next   <= '0;
     end else begin
-      if (scrub_req && scrub_ack) begin
+      if (scrub_ack && !scrub_restart_q) begin
         scrub_next   <= scrub_next + 11'd1;
         scrub_issued <= scrub_next == 11'h7FF;
       end

@@ -58,6 +58,7 @@ module xru_merge
   logic [LANES-1:0][5:0] offset_q;
   logic [3:0]            epoch_q;
   logic                  offset_moved;
+  logic                  ready_q;
   logic                  epoch_moved;
 
   always_ff @(posedge clk) begin
@@ -222,11 +223,17 @@ module xru_merge
     && scrub_row != past_row_q[BANK_GAP-1];
   assign credit = rec_free > {1'b0, in_flight_q};
 
-  assign head_pop = eligible & ~clash & {LANES{credit && ready && !offset_moved}};
+  assign head_pop = eligible & ~clash & {LANES{credit && ready_q && !offset_moved}};
   assign release_any = |head_pop;
 
-  // A scrub waits while the epoch change of a seed write has not yet reached the releases
-  assign scrub_ack = scrub_req && ready && !release_any && !scrub_clash && !epoch_moved;
+  // A scrub waits while the epoch change of a seed write has not yet reached the releases.
+  // The ack is registered, because the context engine stands far away, so no scrub is taken in
+  // the cycle after one while the request still shows the row just taken.
+  logic scrub_take;
+  logic scrub_ack_q;
+
+  assign scrub_take = scrub_req && ready_q && !release_any && !scrub_clash && !epoch_moved && !scrub_ack_q;
+  assign scrub_ack = scrub_ack_q;
 
   // Release history
   // merged holds the release of one cycle ago, and the shift behind it the three before.
@@ -252,9 +259,13 @@ module xru_merge
     if (rst) begin
       merged.valid <= 1'b0;
       merged.scrub <= 1'b0;
+      scrub_ack_q <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      merged.valid <= release_any || scrub_ack;
-      merged.scrub <= scrub_ack;
+      scrub_ack_q <= scrub_take;
+      ready_q <= ready;
+      merged.valid <= release_any || scrub_take;
+      merged.scrub <= scrub_take;
     end
   end
 

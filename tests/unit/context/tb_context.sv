@@ -180,6 +180,8 @@ module tb_context;
 
   // Scrub pass expectations
   int scrub_acks = 0;
+  bit scrub_take_q = 1'b0;
+  bit scrub_restart_q = 1'b0;
   int scrub_done_cycle = -1;
   bit scrub_expect_busy = 1'b0;
   bit scrub_restart_now = 1'b0;
@@ -620,7 +622,18 @@ module tb_context;
       end
     end
 
-    if (!released && scrub_req && scrub_allowed) begin
+    // The merge registers its ack and takes no scrub in the ack's cycle
+    scrub_ack = scrub_take_q;
+    if (scrub_take_q && !scrub_restart_now && !scrub_restart_q) begin
+      scrub_acks++;
+      if (scrub_acks == 2048) begin
+        scrub_done_cycle = cycle + 8;
+      end
+    end
+    scrub_take_q = 1'b0;
+    scrub_restart_q = scrub_restart_now;
+
+    if (!released && scrub_req && scrub_allowed && !scrub_ack) begin
       h       = '0;
       h.valid = 1'b1;
       h.scrub = 1'b1;
@@ -629,15 +642,9 @@ module tb_context;
       h.tag   = 21'(random32());
       h.epoch = epoch;
       if (!conflicts(h) || break_bank_rule) begin
-        scrub_ack = 1'b1;
-        released  = 1'b1;
+        scrub_take_q = 1'b1;
+        released     = 1'b1;
         void'(model_header(h, cycle));
-        if (!scrub_restart_now) begin
-          scrub_acks++;
-          if (scrub_acks == 2048) begin
-            scrub_done_cycle = cycle + 9;
-          end
-        end
       end else begin
         h = '0;
       end

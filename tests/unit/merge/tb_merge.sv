@@ -277,6 +277,10 @@ module tb_merge;
     scrub_row = scrub_index[10:3];
   endtask
 
+  // The merge registers ready and its scrub ack
+  logic scrub_taken;
+  logic ready_seen;
+
   // Check the outputs of this cycle against the reference and advance the model
   task automatic check();
     logic [LANES-1:0][31:0] bound;
@@ -390,7 +394,7 @@ module tb_merge;
     for (int l = 0; l < LANES; l++) begin
       logic clash;
       clash = past_valid[4] && candidate_hash[l][2:0] == past_bank[4] && candidate_hash[l][10:3] != past_row[4];
-      if (candidate[l] && ready && offset == offset_before && credit && !clash) begin
+      if (candidate[l] && ready_seen && offset == offset_before && credit && !clash) begin
         expect_pop[l] = 1'b1;
       end
       if (candidate[l] && ready && clash) begin
@@ -408,7 +412,7 @@ module tb_merge;
     end
     any_pop = |expect_pop;
     scrub_clash = past_valid[4] && scrub_bank == past_bank[4] && scrub_row != past_row[4];
-    expect_scrub_ack = scrub_req && ready && !any_pop && !scrub_clash && epoch == epoch_before;
+    expect_scrub_ack = scrub_req && ready_seen && !any_pop && !scrub_clash && epoch == epoch_before && !scrub_taken;
     if (scrub_req && ready && !any_pop && scrub_clash) begin
       cover_scrub_clash++;
     end
@@ -416,9 +420,11 @@ module tb_merge;
     if (head_pop !== expect_pop) begin
       fail($sformatf("head_pop %b, expected %b", head_pop, expect_pop));
     end
-    if (scrub_ack !== expect_scrub_ack) begin
-      fail($sformatf("scrub_ack %b, expected %b", scrub_ack, expect_scrub_ack));
+    if (scrub_ack !== scrub_taken) begin
+      fail($sformatf("scrub_ack %b, expected %b", scrub_ack, scrub_taken));
     end
+    scrub_taken = expect_scrub_ack;
+    ready_seen = ready;
 
     // Advance the model
     lane_popped = -1;
@@ -583,6 +589,8 @@ module tb_merge;
     scrub_percent = 0;
     scrub_pending = 1'b0;
     scrub_index = '0;
+    scrub_taken = 1'b0;
+    ready_seen = 1'b0;
     load_delay_max = 2;
     for (int i = 0; i < HISTORY; i++) begin
       past_valid[i] = 1'b0;
