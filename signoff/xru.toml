@@ -3,10 +3,13 @@ include = "signoff/xru.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/xru.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "$flow/synth/xru.v"
+def = "$flow/results/6_final.def"
+gds = "$flow/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -40,3 +43,26 @@ reason = "mux-scan flops and the 16 chains are put in by the layout flow; the RT
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.wr_gray_q*", "u_lane*.rd_gray_q*"]
+reason = "Gray write and read pointers of the four lane buffers, one bit changing a write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.rst_req_q*", "u_lane*.rst_ack_q*"]
+reason = "request and acknowledge of the lane buffer reset, each held until the other side answers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+modes = ["func"]
+reason = "raw resets, synchronised into every domain they clear"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
+modes = ["shift"]
+reason = "raw resets, synchronised into every domain they clear; in shift every root runs on the tester clock"

@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+"""Holds the routed layout's slack, placement, grid, wiring and router violations against the open items.
+
+Unconstrained endpoints and constraints that match nothing are judged by the early sign-off run
+on the placed layout, in every mode with the committed constraints.
+"""
+
+import argparse
+import fnmatch
+import re
+import sys
+from pathlib import Path
+
+
+def read_pending(path):
+    keys = []
+    if not path.exists():
+        return keys
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def listed(pending, key):
+    # A row lists an item when its key covers the item's key, or the item's whole check
+    for row in pending:
+        if fnmatch.fnmatchcase(key, row) or fnmatch.fnmatchcase(key, row + ":*"):
+            return row
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--reports", type=Path, required=True)
+    parser.add_argument("--pending", type=Path, required=True)
+    parser.add_argument("--stage", default="5_route")
+    args = parser.parse_args()
+
+    pending = read_pending(args.pending)
+    faults = []
+    figures = {}
+
+    # Gate figures of the report step
+    gate = args.reports / f"{args.stage}_gate.rpt"
+    if not gate.exists():
+        print(f"flow_gate: {gate} is missing")
+        return 1
+    for line in gate.read_text().splitlines():
+        parts = line.split()
+        if len(parts) != 2:
+            print(f"flow_gate: unreadable line in {gate}: {line!r}")
+            return 1
+        try:
+            figures[parts[0]] = float(parts[1])
+        except ValueError:
+            print(f"flow_gate: unreadable figure in {gate}: {line!r}")
+            return 1
+    needed = ["setup_wns_ps", "hold_wns_ps", "placement_faults", "grid_faults_VDD", "grid_faults_VSS", "wiring_faults"]
+    for name in needed:
+        if name not in figures:
+            print(f"flow_gate: {gate} has no {name}")
+            return 1
+
+    # Router violations
+    drc = args.reports / f"{args.stage}_drc.rpt"
+    if not drc.exists():
+        print(f"flow_gate: {drc} is missing")
+        return 1
+    figures["router_violations"] = float(drc.read_text().count("violation type:"))
+
+    checks = [
+        ("setup_wns_ps", figures["setup_wns_ps"] < 0, "xru:slack:setup"),
+        ("hold_wns_ps", figures["hold_wns_ps"] < 0, "xru:slack:hold"),
+        ("placement_faults", figures["placement_faults"] > 0, "xru:placement"),
+        ("grid_faults_VDD", figures["grid_faults_VDD"] > 0, "xru:grid:VDD"),
+        ("grid_faults_VSS", figures["grid_faults_VSS"] > 0, "xru:grid:VSS"),
+        ("wiring_faults", figures["wiring_faults"] > 0, "xru:routing:opens"),
+        ("router_violations", figures["router_violations"] > 0, "xru:routing:rules"),
+    ]
+    for name, bad, key in checks:
+        if not bad:
+            state = "ok"
+        else:
+            row = listed(pending, key)
+            state = f"open, listed as {row}" if row else "FAIL"
+            if not row:
+                faults.append(name)
+        print(f"{name:24s} {figures[name]:12.1f}  {state}")
+
+    if faults:
+        print("FLOW GATE FAIL: " + ", ".join(faults))
+        return 1
+    print("FLOW GATE PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,44 @@
+# Verification, sign-off and continuous integration of xru, included by the root Makefile
+
+include tests/bench.mk
+include tests/unit/lane/Makefile
+include tests/unit/merge/Makefile
+include tests/unit/context/Makefile
+include tests/unit/payload/Makefile
+include scripts/checks.mk
+include scripts/netcheck.mk
+
+SIGNOFF = signoff run signoff/xru.toml
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: unit model signoff-ci early floorplan-check flow-gate ci signoff
+
+# Unit testbenches
+unit: test-lane unit-merge test-context payload-sim
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+# Sign-off of the sources, every landing
+signoff-ci:
+	$(SIGNOFF) --only $(SIGNOFF_CI_CHECKS)
+
+# Constraints and taps on the placed layout
+early: place
+	$(SIGNOFF) --early $(BUILD)/results/3_place.def
+
+# Floorplan and scan targets on the placed layout
+floorplan-check: place
+	python3 scripts/check_floorplan.py --floorplan $(BUILD)/results/2_floorplan.def --placed $(BUILD)/results/3_place.def --config flow/config.mk
+
+# Flow reports against the open items
+flow-gate: route
+	python3 scripts/flow_gate.py --reports $(BUILD)/reports --pending signoff/pending
+
+ci: unit bench signoff-ci route early floorplan-check flow-gate equiv
+
+# Whole sign-off from a clean build: the command, then our own checks
+signoff: final
+	$(SIGNOFF)
+	$(MAKE) own-checks netcheck
