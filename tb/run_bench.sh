@@ -1,11 +1,37 @@
 #!/bin/sh
-# Builds the testbench with Verilator into build/tb/ and runs the named tests, or every test
+# Builds the testbench with Verilator and runs the named tests, or every test
 set -u
 cd "$(dirname "$0")/.."
 
+random_seed=""
+if [ "${1:-}" = "-r" ]; then
+    if [ $# -lt 2 ]; then
+        echo "usage: tb/run_bench.sh [-r SEED] [TEST ...]"
+        exit 1
+    fi
+    random_seed=$2
+    shift 2
+fi
+
 files=${XRU_FILES:-rtl/files.f}
-build=${XRU_TB_BUILD:-build/tb/verilator}
-all="workload align resets reset_cdc exchanges tracker errors backpressure rate_sweep stop_clock config models"
+# Random starts: every flop and variable without a reset value starts from the seed
+if [ -n "$random_seed" ]; then
+    build=${XRU_TB_BUILD:-build/tb/verilator_random}
+    build_flags="--x-initial unique"
+    run_flags="+verilator+rand+reset+2 +verilator+seed+$random_seed"
+    suffix=".seed$random_seed"
+else
+    build=${XRU_TB_BUILD:-build/tb/verilator}
+    build_flags=""
+    run_flags=""
+    suffix=""
+fi
+
+# The models run joins the default list once the protocol models have written a trace.
+all="workload align resets reset_cdc exchanges tracker errors backpressure rate_sweep stop_clock config"
+if ls tests/cases/model_*.txt > /dev/null 2>&1; then
+    all="$all models"
+fi
 tests=${*:-$all}
 
 if [ ! -f "$files" ]; then
@@ -19,18 +45,20 @@ for model in tb/models/*.sv; do
     grep -q "$model" "$files" || models="$models $model"
 done
 
-# Build again only when a source is newer than the binary
+# Build again when a source, the tool or a flag has changed. Dates are never looked at.
 mkdir -p "$build"
 sources="$files $(cat "$files") $models tb/xru_tb.sv"
-stale=1
-if [ -x "$build/xru_tb" ]; then
-    stale=0
-    for source in $sources; do
-        [ "$source" -nt "$build/xru_tb" ] && stale=1
-    done
-fi
-if [ $stale -eq 1 ]; then
-    verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+for source in $sources; do
+    if [ ! -f "$source" ]; then
+        echo "run_bench: source $source not found"
+        exit 1
+    fi
+done
+hash=$( { verilator --version; echo "$build_flags"; sha256sum $sources; } | sha256sum | cut -c1-64 )
+if [ ! -x "$build/xru_tb" ] || [ "$hash" != "$(cat "$build/sources.sha256" 2>/dev/null)" ]; then
+    # Verilator's own skip of identical inputs starts from file dates, so it is cleared too.
+    rm -f "$build/sources.sha256" "$build/Vxru_tb__verFiles.dat"
+    verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $build_flags \
         --top-module xru_tb -f "$files" $models tb/xru_tb.sv --Mdir "$build" -o xru_tb \
         > "$build/build.log" 2>&1
     if [ $? -ne 0 ]; then
@@ -38,23 +66,32 @@ if [ $stale -eq 1 ]; then
         echo "run_bench: build failed, see $build/build.log"
         exit 1
     fi
+    echo "$hash" > "$build/sources.sha256"
 fi
 
 # Verilator stops at the first $error unless told otherwise, and we want every failure listed.
 passed=0
 failed=0
 for test in $tests; do
-    if [ "$test" = models ] && [ ! -d tests/cases/models ]; then
-        printf '%-12s %-10s %s\n' "$test" "NOT RUN" "no tests/cases/model_*.txt to replay"
+    log="$build/$test$suffix.log"
+    if [ ! -f "tests/cases/$test/events.hex" ]; then
+        failed=$((failed + 1))
+        if [ "$test" = models ]; then
+            reason="no case: no tests/cases/model_*.txt was replayed"
+        else
+            reason="no case in tests/cases/$test"
+        fi
+        echo "$reason" > "$log"
+        printf '%-12s %-10s %s\n' "$test" "BENCH FAIL" "$reason"
         continue
     fi
     start=$(date +%s.%N)
-    "$build/xru_tb" +test="$test" +period_ns=0.909 +verilator+error+limit+1000 > "$build/$test.log" 2>&1
+    "$build/xru_tb" +test="$test" +period_ns=0.909 +verilator+error+limit+1000 $run_flags > "$log" 2>&1
     status=$?
     end=$(date +%s.%N)
     # Verilator's own lines after $finish start with "- "
-    verdict=$(grep -v '^- ' "$build/$test.log" | tail -1)
-    if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error\|%Fatal" "$build/$test.log"; then
+    verdict=$(grep -v '^- ' "$log" | tail -1)
+    if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL\|%Error\|%Fatal" "$log"; then
         failed=$((failed + 1))
         verdict="BENCH FAIL"
     else

@@ -21,6 +21,12 @@ module xru_tb;
   localparam int READ_SLACK = 4;
   localparam real LANE_NS = 2.352;
 
+  // Payload buffer
+  localparam int PAGES = 512;
+  localparam int FRAME_PAGES = 17;
+  localparam int PAGE_BYTES = 128;
+  localparam int PAGE_MARGIN = 32;
+
   // Event codes, as tests/gen_cases.py writes them
   localparam logic [7:0] EV_CFG = 8'h01;
   localparam logic [7:0] EV_CORE_RESET = 8'h02;
@@ -469,13 +475,22 @@ module xru_tb;
     return 1'b1;
   endfunction
 
+  // Cycle in which each expected record's last beat was taken, -1 while it has not been seen
+  int record_taken [LANES * MAX_EXPECT];
+  int dropped_lane [$];
+  int dropped_index [$];
+
   task automatic skip_expectation(int lane, string reason);
     int index;
     index = expect_next[lane];
     case (exp_kind(lane, index))
       KIND_REQUIRED: fail($sformatf("lane %0d record %0d (line %0d) missing: %s", lane, index,
                                     int'(exp_word(lane, index, 3)[31:0]), reason));
-      KIND_DROP: if (exp_epoch(lane, index) == epoch) missing_drop[lane]++;
+      KIND_DROP: if (exp_epoch(lane, index) == epoch) begin
+        missing_drop[lane]++;
+        dropped_lane.push_back(lane);
+        dropped_index.push_back(index);
+      end
       KIND_SERVICE: if (exp_epoch(lane, index) == epoch) missing_service[lane]++;
       default: ;
     endcase
@@ -553,6 +568,7 @@ module xru_tb;
     sof_line = int'(control[31:0]);
     first_word = int'(control[63:32]);
     expect_next[lane]++;
+    record_taken[lane * MAX_EXPECT + index] = core_cycle;
     content_ok = 1'b1;
 
     // Metadata
@@ -834,6 +850,53 @@ module xru_tb;
     rx_rst_n[lane] = 1'b1;
   endtask
 
+  // Page rule
+  // A frame may be dropped only while fewer than FRAME_PAGES pages can be free at its first entry.
+  // The pages in use there are bounded from above by every recorded frame of the epoch that
+  // started by PAGE_MARGIN cycles after the dropped frame's SOF beat and whose last beat was
+  // taken no earlier than PAGE_MARGIN cycles before it. Such a frame counts its whole reservation
+  // while it may still be open, and ceil((L + 20) / 128) pages after that, which covers both the
+  // metadata word and the CRC. The margin also covers the entry latency, which the bound takes
+  // as zero.
+  task automatic check_drop_pages();
+    for (int d = 0; d < dropped_lane.size(); d++) begin
+      int lane;
+      int index;
+      int at;
+      int in_use;
+      lane = dropped_lane[d];
+      index = dropped_index[d];
+      at = line_cycle[lane * MAX_LINES + int'(exp_word(lane, index, 3)[31:0])];
+      in_use = 0;
+      for (int n = 0; n < LANES; n++) begin
+        for (int g = 0; g < expect_count[n]; g++) begin
+          logic [127:0] control;
+          int taken;
+          int start;
+          int finish;
+          taken = record_taken[n * MAX_EXPECT + g];
+          if (taken < 0 || exp_epoch(n, g) != exp_epoch(lane, index)) begin
+            continue;
+          end
+          control = exp_word(n, g, 3);
+          start = line_cycle[n * MAX_LINES + int'(control[31:0])];
+          finish = line_cycle[n * MAX_LINES + int'(control[95:64])];
+          if (start <= at + PAGE_MARGIN && taken + PAGE_MARGIN >= at) begin
+            if (finish + PAGE_MARGIN >= at) begin
+              in_use += FRAME_PAGES;
+            end else begin
+              in_use += (int'(control[119:108]) + 20 + PAGE_BYTES - 1) / PAGE_BYTES;
+            end
+          end
+        end
+      end
+      if (PAGES - in_use >= FRAME_PAGES) begin
+        fail($sformatf("lane %0d line %0d (SOF beat in cycle %0d) dropped with at least %0d pages free", lane,
+                       int'(exp_word(lane, index, 3)[31:0]), at, PAGES - in_use));
+      end
+    end
+  endtask
+
   // End of the stimulus: every record out, every expectation settled
   task automatic drain(int limit);
     int quiet;
@@ -855,6 +918,7 @@ module xru_tb;
         skip_expectation(n, "not seen by the end of the run");
       end
     end
+    check_drop_pages();
   endtask
 
   task automatic finish_run(int limit);
@@ -935,6 +999,9 @@ module xru_tb;
     end
     for (int g = 0; g < MAX_GROUPS; g++) begin
       group_members[g] = 0;
+    end
+    for (int r = 0; r < LANES * MAX_EXPECT; r++) begin
+      record_taken[r] = -1;
     end
     core_rst_n = 1'b0;
     out_tready = 1'b1;

@@ -6,6 +6,7 @@ import glob
 import math
 import os
 import random
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -284,6 +285,7 @@ class Case:
         self.offsets = [0] * ref.LANES
         self.drained = False
         self.core_releases = []
+        self.sequence_spans = []
         for lane in range(ref.LANES):
             self.lanes[lane].idle_to_cycle(START_CYCLE)
 
@@ -829,8 +831,8 @@ def read_expectations(case, planned, prediction, items):
             last_reset = max((r for r in resets if r <= cycle), default=None)
             if last_reset is None or cycle > last_reset + 600:
                 mask |= ref.STATUS_CONTEXTS_READY
-            # A scrub pass runs from its seed write until it has covered every row.
-            if not any(0 < cycle - s < 3000 for s in seed_writes):
+            # A scrub pass covers one row every second cycle, 4,200 cycles at the most while idle.
+            if not any(0 < cycle - s < 4200 for s in seed_writes):
                 mask |= ref.STATUS_SCRUB_RUNNING
             elif any(0 < cycle - s <= 100 for s in seed_writes):
                 mask |= ref.STATUS_SCRUB_RUNNING
@@ -941,9 +943,13 @@ class Flow:
         self.data_seq = None
         self.data_cnt = 0
         self.sizes = sizes
+        self.span = None
 
     def next_lane(self):
         return self.steps[0][1] if self.steps else None
+
+    def opens_sequence(self):
+        return bool(self.steps) and self.steps[0][0] == "data" and self.data_seq is None
 
     def frame(self, rng):
         kind, _ = self.steps.pop(0)
@@ -988,7 +994,13 @@ def traffic(case, until_cycle, flows_per_link=10, rate=False, deadline=False, ga
         link = lane // 2
         while len(flows[link]) < flows_per_link:
             flows[link].append(Flow(case, link, rng, size_iter, now))
-        ready = [f for f in flows[link] if f.next_lane() == lane and f.ready <= now]
+        stamp = now + case.offsets[lane]
+        # A new sequence waits while TRACKER_ENTRIES - 1 may be open, so that every release finds
+        # a free or ended entry. With the tracker full, whether a frame is untracked would depend
+        # on the order between lanes.
+        room = open_sequences(case, stamp) < case.tracker_entries - 1
+        ready = [f for f in flows[link] if f.next_lane() == lane and f.ready <= now
+                 and (room or not f.opens_sequence())]
         if not ready:
             if background:
                 case.other_frame(lane, next(size_iter) % 65, gap=gap, note=note)
@@ -996,15 +1008,26 @@ def traffic(case, until_cycle, flows_per_link=10, rate=False, deadline=False, ga
                 stream.idle(1)
             continue
         flow = rng.choice(ready)
+        opening = flow.opens_sequence()
         header, payload = flow.frame(rng)
         case.send(lane, header, payload, gap=gap, note=note)
-        stamp = now + case.offsets[lane]
+        if opening:
+            flow.span = [stamp, None]
+            case.sequence_spans.append(flow.span)
+        elif header.r_ctl == ref.R_CTL_DATA and header.f_ctl & ref.F_CTL_END_SEQUENCE:
+            flow.span[1] = stamp
         if flow.next_lane() is None:
             case.close(flow.exchange, stamp)
             flows[link].remove(flow)
         elif flow.next_lane() != lane:
             flow.ready = stamp + SEP - case.offsets[flow.next_lane()] + 8
     return flows
+
+
+def open_sequences(case, stamp):
+    """Sequences that may be open within SEP of a new one that starts at this offset stamp. A
+    sequence counts from its first data frame to SEP after its last."""
+    return sum(1 for start, end in case.sequence_spans if end is None or end + 2 * SEP > stamp)
 
 
 def set_offsets(case, offsets, cycle=60):
@@ -1240,28 +1263,35 @@ def case_tracker():
     data(14, 0)
     data(14, 0xFFFF, True)
 
-    # A full tracker: 48 open sequences, then the 49th is untracked. Every entry before this is
-    # ended, so the 48 take all of them.
-    for seq_id in range(100, 148):
+    # A full tracker: one open sequence an entry, then one more is untracked. Every entry before
+    # this is ended, so the open sequences take all of them.
+    entries = case.tracker_entries
+    if not 8 <= entries <= 64:
+        raise StimulusError(f"tracker: {entries} entries is outside the 8 to 64 that the block allows")
+    full = [100 + index for index in range(entries)]
+    probe, reused = full[-1], full[-2]
+    for seq_id in full:
         data(seq_id, 0, gap=12)
     data(200, 0)
     data(200, 1)
-    data(120, 1)
-    data(120, 1)
+    data(probe, 1)
+    data(probe, 1)
     # An ended entry is taken again by the next new sequence, and its old sequence is then lost
-    data(130, 1, True)
+    data(reused, 1, True)
     data(201, 0)
-    data(130, 1)
+    data(reused, 1)
     data(202, 0)
 
-    # R3: one sequence at distances 1 to 4 behind an allocation, with a full tracker
+    # One sequence at distances 1 to 4 behind an allocation, with a full tracker. Each round
+    # ends one entry, which the allocation takes, so the frame after it is untracked.
+    # Open entries that no round ends
+    fillers = ([full[0]] + full[5:-2] + [probe])[:3]
     for distance in range(1, 5):
-        closing = 100 + distance
-        data(closing, 1, True)
+        data(full[distance], 1, True)
         steps.wait(100)
         new_seq = 210 + distance
         frames = [exchange.data(rng, 4, False, new_seq, 0, False, parameter=0)]
-        frames += [exchange.data(rng, 4, False, 140 + k, 1 + distance, False, parameter=0)
+        frames += [exchange.data(rng, 4, False, fillers[k], 1 + distance, False, parameter=0)
                    for k in range(distance - 1)]
         frames.append(exchange.data(rng, 4, False, 230 + distance, 0, False, parameter=0))
         frames.append(exchange.data(rng, 4, False, new_seq, 1, False, parameter=0))
@@ -1270,13 +1300,13 @@ def case_tracker():
         data(new_seq, 0)
         data(230 + distance, 1)
 
-    # One sequence at distances 1 to 4 while it allocates, in a tracker with room
-    for seq_id in range(100, 148):
+    # The same in a tracker with room: every open entry is ended first
+    for seq_id in full + [201] + [210 + distance for distance in range(1, 5)]:
         data(seq_id, 9, True, gap=12)
     for distance in range(1, 5):
         seq_id = 240 + distance
         frames = [exchange.data(rng, 4, False, seq_id, 0, False, parameter=0)]
-        frames += [exchange.data(rng, 4, False, 150 + distance * 4 + k, 0, True, parameter=0)
+        frames += [exchange.data(rng, 4, False, 170 + distance * 4 + k, 0, True, parameter=0)
                    for k in range(distance - 1)]
         frames.append(exchange.data(rng, 4, False, seq_id, 1, False, parameter=0))
         frames.append(exchange.data(rng, 4, False, seq_id, 0, False, parameter=0))
@@ -1518,14 +1548,20 @@ def case_backpressure():
     background(case, [1, 2, 3], case.lanes[0].cycle_of_beat(case.lanes[0].beats), sizes_list=(0,))
     background(case, range(ref.LANES), case.now_cycle() + 300)
 
-    # The output stalls for 2 us at full load: frames may be dropped, records never lost
+    # The output stalls for 2 us at full load: frames may be dropped, records never lost.
+    # The block only has to keep up with line rate, so the backlog left by the stall need not
+    # shrink while the full load goes on, and every frame up to the end of that load may be
+    # dropped. The bench checks each drop against the page rule instead.
     stall = case.sync_lanes() + 50
     case.tready(stall, TREADY_LOW)
     case.tready(stall + 2200, TREADY_HIGH)
     background(case, range(ref.LANES), stall + 2600, sizes_list=(0, 8, 28, 60, 64),
                note=dict(optional=DROP_OPTIONAL))
-    background(case, range(ref.LANES), case.now_cycle() + 2000, sizes_list=(0, 28, 64))
-    case.sync_lanes(case.now_cycle() + 1500)
+    background(case, range(ref.LANES), case.now_cycle() + 2000, sizes_list=(0, 28, 64),
+               note=dict(optional=DROP_OPTIONAL))
+
+    # All pages back once the stream drains: up to 512 pages of four beats each
+    case.sync_lanes(case.now_cycle() + 3000)
     case.read(case.now_cycle(), ref.REG_FREE_PAGES)
 
     # A ragged ready at moderate load
@@ -1835,8 +1871,21 @@ BUILDERS = {
 }
 
 
+def rtl_tracker_entries():
+    """The tracker size that rtl/xru.sv gives by default."""
+    with open(os.path.join(ROOT, "rtl", "xru.sv")) as handle:
+        match = re.search(r"parameter\s+int\s+TRACKER_ENTRIES\s*=\s*(\d+)", handle.read())
+    if match is None:
+        raise StimulusError("rtl/xru.sv: no default for TRACKER_ENTRIES")
+    return int(match.group(1))
+
+
 def main(argv):
     ref.self_test()
+    # The cases hold tracker outcomes, so they are made for the size the block is built with.
+    if rtl_tracker_entries() != ref.TRACKER_ENTRIES:
+        raise StimulusError(f"the model has {ref.TRACKER_ENTRIES} tracker entries and rtl/xru.sv "
+                            f"{rtl_tracker_entries()}")
     names = argv[1:] or list(BUILDERS)
     for name in names:
         if name == "models" and not glob.glob(MODEL_TRACES):
