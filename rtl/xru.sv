@@ -168,7 +168,6 @@ module xru
   logic [1:0][8:0] rd_page;
   logic            rd_first;
   logic [1:0][3:0] rd_bank;
-  logic [1:0]      rd_valid;
   logic [255:0]    rd_data;
   logic            next_req;
   logic [8:0]      next_page_in;
@@ -193,7 +192,6 @@ module xru
     .rd_page      (rd_page),
     .rd_first     (rd_first),
     .rd_bank      (rd_bank),
-    .rd_valid     (rd_valid),
     .rd_data      (rd_data),
     .next_req     (next_req),
     .next_page_in (next_page_in),
@@ -338,7 +336,6 @@ module xru
     .rd_page      (rd_page),
     .rd_first     (rd_first),
     .rd_bank      (rd_bank),
-    .rd_valid     (rd_valid),
     .rd_data      (rd_data),
     .next_req     (next_req),
     .next_page_in (next_page_in),

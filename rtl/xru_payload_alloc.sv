@@ -1,10 +1,11 @@
-// Page allocator: free bitmap, per-class page pools and the reservation count
+// Page allocator: free bitmap, per-class page pools, page offers to the lanes and the reservation count
 //
-// A page's class is p[2:1], which fixes the bank group of each of its words, so a lane can pick
-// the class whose first word lands in the group it owns in the current cycle. Each class keeps four
-// pages ready. A class meets at most two takes a cycle, and the slots emptied in one cycle are
-// refilled in the next with the lowest and highest free page of the class, so two pages are ready
-// at the start of every cycle while the class has pages left.
+// A page's class is p[2:1], which fixes the bank group of each of its words, so a lane takes the
+// class whose first word lands in the group it owns in the current cycle. Each class keeps four
+// pages in two pairs, and the pairs take turns by cycle: the pair of the next cycle is offered to the
+// lanes from registers, one page for a first entry and one for a page crossing. A lane reports its
+// take a cycle later, which is in time, because that pair is offered again only in the cycle after.
+// Emptied slots are refilled with the lowest and highest free page of the class.
 module xru_payload_alloc
   import xru_pkg::*;
 (
@@ -20,12 +21,14 @@ module xru_payload_alloc
   input  logic [LANES-1:0]      return_valid,
   input  logic [LANES-1:0][4:0] return_count,
 
-  // Page takes; a lane with an empty queue lends its group for another lane's first page
-  input  logic [LANES-1:0]      idle,
-  input  logic [LANES-1:0]      take_first,
-  input  logic [LANES-1:0]      take_cross,
-  output logic [LANES-1:0]      take_ok,
-  output logic [LANES-1:0][8:0] take_page,
+  // Page offers for this cycle, and the takes of the cycle before
+  input  logic [LANES-1:0]      idle_next,
+  output logic [LANES-1:0]      first_ok,
+  output logic [LANES-1:0][8:0] first_page,
+  output logic [LANES-1:0]      cross_ok,
+  output logic [LANES-1:0][8:0] cross_page,
+  input  logic [LANES-1:0]      took_first,
+  input  logic [LANES-1:0]      took_cross,
 
   // Pages back from the record builder
   input  logic [1:0]            free_valid,
@@ -39,19 +42,13 @@ module xru_payload_alloc
   localparam int CLASS_PAGES = PAGES / CLASSES;
   localparam int READY = 4;
 
-  logic [PAGES-1:0]                 free_map;
-  logic [CLASSES-1:0][READY-1:0]    pool_valid;
+  logic [PAGES-1:0]                   free_map;
+  logic [CLASSES-1:0][READY-1:0]      pool_valid;
   logic [CLASSES-1:0][READY-1:0][8:0] pool_page;
 
-  // Reservations, granted in lane order
+  // Reservations, granted in lane order against thresholds prepared a cycle ahead
   logic [4:1] enough;
   logic [2:0] granted;
-
-  always_comb begin
-    for (int k = 1; k <= 4; k++) begin
-      enough[k] = free_pages >= 10'(FRAME_PAGES * k);
-    end
-  end
 
   always_comb begin
     granted = '0;
@@ -61,86 +58,22 @@ module xru_payload_alloc
     end
   end
 
-  // Ready pages: a first-page take gets the lowest ready page of its class, a crossing the second
-  // lowest, so neither depends on the other's request.
-  logic [CLASSES-1:0][READY-1:0] first_hot;
-  logic [CLASSES-1:0][READY-1:0] second_hot;
-  logic [CLASSES-1:0][8:0]       first_page;
-  logic [CLASSES-1:0][8:0]       second_page;
+  // Takes of the last cycle, from the pair offered then
+  logic [LANES-1:0][1:0]         offer_class;
+  logic [LANES-1:0][1:0]         took_class;
+  logic [CLASSES-1:0][READY-1:0] cleared;
 
   always_comb begin
-    for (int c = 0; c < CLASSES; c++) begin
-      logic [READY-1:0] rest;
-
-      first_hot[c] = pool_valid[c] & (~pool_valid[c] + 1'b1);
-      rest = pool_valid[c] & ~first_hot[c];
-      second_hot[c] = rest & (~rest + 1'b1);
-      first_page[c] = '0;
-      second_page[c] = '0;
-      for (int r = 0; r < READY; r++) begin
-        first_page[c] = first_page[c] | ({9{first_hot[c][r]}} & pool_page[c][r]);
-        second_page[c] = second_page[c] | ({9{second_hot[c][r]}} & pool_page[c][r]);
-      end
-    end
-  end
-
-  // Lent groups
-  // A lane whose own first-page class is empty may take the class of an idle lane, whose group then
-  // carries its word 1. Idle lanes write nothing in the cycle, so the group is free. The lenders are
-  // matched from registered state alone, before any request is known.
-  logic [LANES-1:0]      lend_ok;
-  logic [LANES-1:0][1:0] lend_class;
-
-  always_comb begin
-    logic [CLASSES-1:0] lent;
-
-    lent = '0;
-    lend_ok = '0;
-    lend_class = '0;
+    cleared = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [1:0] own_class;
-
-      own_class = slot + 2'(lane) - 2'd1;
-      for (int other = LANES - 1; other >= 0; other--) begin
-        logic [1:0] other_class;
-
-        other_class = slot + 2'(other) - 2'd1;
-        if (pool_valid[own_class] == '0 && idle[other] && pool_valid[other_class] != '0 && !lent[other_class]) begin
-          lend_ok[lane] = 1'b1;
-          lend_class[lane] = other_class;
-        end
-      end
-      if (lend_ok[lane]) begin
-        lent[lend_class[lane]] = 1'b1;
-      end
-    end
-  end
-
-  // Takes
-  logic [CLASSES-1:0][READY-1:0] pool_used;
-
-  always_comb begin
-    pool_used = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [1:0] own_class;
-      logic [1:0] first_class;
       logic [1:0] cross_class;
 
-      own_class = slot + 2'(lane) - 2'd1;
-      first_class = (pool_valid[own_class] == '0) ? lend_class[lane] : own_class;
-      cross_class = slot + 2'(lane);
-      if (take_first[lane]) begin
-        take_ok[lane] = pool_valid[own_class] != '0 || lend_ok[lane];
-        take_page[lane] = first_page[first_class];
-        if (take_ok[lane]) begin
-          pool_used[first_class] = pool_used[first_class] | first_hot[first_class];
-        end
-      end else begin
-        take_ok[lane] = take_cross[lane] && second_hot[cross_class] != '0;
-        take_page[lane] = second_page[cross_class];
-        if (take_ok[lane]) begin
-          pool_used[cross_class] = pool_used[cross_class] | second_hot[cross_class];
-        end
+      cross_class = slot + 2'(lane) - 2'd1;
+      if (took_first[lane]) begin
+        cleared[took_class[lane]][{!slot[0], 1'b0}] = 1'b1;
+      end
+      if (took_cross[lane]) begin
+        cleared[cross_class][{!slot[0], 1'b1}] = 1'b1;
       end
     end
   end
@@ -203,7 +136,7 @@ module xru_payload_alloc
     end
   end
 
-  // Pool refill, from the slots empty at the start of the cycle
+  // Pool refill, into the slots that are empty once the takes are cleared
   logic [CLASSES-1:0][READY-1:0]      pool_valid_next;
   logic [CLASSES-1:0][READY-1:0][8:0] pool_page_next;
   logic [PAGES-1:0]                   taken_map;
@@ -211,6 +144,7 @@ module xru_payload_alloc
   always_comb begin
     taken_map = '0;
     for (int c = 0; c < CLASSES; c++) begin
+      logic [READY-1:0] kept;
       logic [READY-1:0] empty;
       logic [READY-1:0] low_slot;
       logic [READY-1:0] high_slot;
@@ -219,7 +153,8 @@ module xru_payload_alloc
       logic             use_low;
       logic             use_high;
 
-      empty = ~pool_valid[c];
+      kept = pool_valid[c] & ~cleared[c];
+      empty = ~kept;
       low_slot = empty & (~empty + 1'b1);
       high_slot = (empty & ~low_slot) & (~(empty & ~low_slot) + 1'b1);
       low_page = {low_index[c][6:1], 2'(c), low_index[c][0]};
@@ -228,9 +163,8 @@ module xru_payload_alloc
       use_high = class_two[c] && high_slot != '0;
 
       for (int r = 0; r < READY; r++) begin
-        pool_valid_next[c][r] = (pool_valid[c][r] && !pool_used[c][r]) || (use_low && low_slot[r]) ||
-                                (use_high && high_slot[r]);
-        pool_page_next[c][r] = pool_valid[c][r] ? pool_page[c][r] : (low_slot[r] ? low_page : high_page);
+        pool_valid_next[c][r] = kept[r] || (use_low && low_slot[r]) || (use_high && high_slot[r]);
+        pool_page_next[c][r] = kept[r] ? pool_page[c][r] : (low_slot[r] ? low_page : high_page);
       end
 
       for (int i = 0; i < CLASS_PAGES; i++) begin
@@ -239,18 +173,53 @@ module xru_payload_alloc
     end
   end
 
-  // Pages back from the builder
-  logic [PAGES-1:0] returned_map;
+  // Offers of the next cycle
+  // A busy lane whose own first-page class has no page may take the first page of a lane that will
+  // be idle, whose group then carries its word 1. An idle lane writes nothing in the cycle, so the group
+  // and the page are free. The lenders are matched in lane order.
+  logic [1:0]            next_pair;
+  logic [LANES-1:0]      first_ok_next;
+  logic [LANES-1:0][8:0] first_page_next;
+  logic [LANES-1:0][1:0] offer_class_next;
+  logic [LANES-1:0]      cross_ok_next;
+  logic [LANES-1:0][8:0] cross_page_next;
+
+  assign next_pair = {!slot[0], 1'b0};
 
   always_comb begin
-    for (int page = 0; page < PAGES; page++) begin
-      returned_map[page] = (free_valid[0] && free_page[0] == 9'(page)) || (free_valid[1] && free_page[1] == 9'(page));
+    logic [CLASSES-1:0] lent;
+
+    lent = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0] own_class;
+      logic [1:0] cross_class;
+
+      own_class = slot + 2'(lane);
+      cross_class = slot + 2'(lane) + 2'd1;
+      first_ok_next[lane] = pool_valid_next[own_class][next_pair];
+      offer_class_next[lane] = own_class;
+      for (int other = LANES - 1; other >= 0; other--) begin
+        logic [1:0] other_class;
+
+        other_class = slot + 2'(other);
+        if (!pool_valid_next[own_class][next_pair] && !idle_next[lane] && idle_next[other] &&
+            pool_valid_next[other_class][next_pair] && !lent[other_class]) begin
+          first_ok_next[lane] = 1'b1;
+          offer_class_next[lane] = other_class;
+        end
+      end
+      if (offer_class_next[lane] != own_class) begin
+        lent[offer_class_next[lane]] = 1'b1;
+      end
+      first_page_next[lane] = pool_page_next[offer_class_next[lane]][next_pair];
+      cross_ok_next[lane] = pool_valid_next[cross_class][next_pair + 2'd1];
+      cross_page_next[lane] = pool_page_next[cross_class][next_pair + 2'd1];
     end
   end
 
   // Page count
-  // The returns are summed from registers while the grants settle; the grant count then picks one
-  // of five precomputed results.
+  // The returns are summed from registers while the grants settle. The grant count then picks one of
+  // five results, and the thresholds of the next cycle's grants are compared on the chosen count.
   logic [9:0]      free_base;
   logic [4:0][9:0] free_after;
   logic [9:0]      free_next;
@@ -271,15 +240,36 @@ module xru_payload_alloc
       free_map <= '1;
       pool_valid <= '0;
       free_pages <= 10'(PAGES);
+      enough <= '1;
+      first_ok <= '0;
+      cross_ok <= '0;
     end else begin
       free_map <= (free_map & ~taken_map) | returned_map;
       pool_valid <= pool_valid_next;
       free_pages <= free_next;
+      for (int k = 1; k <= 4; k++) begin
+        enough[k] <= free_next >= 10'(FRAME_PAGES * k);
+      end
+      first_ok <= first_ok_next;
+      cross_ok <= cross_ok_next;
     end
   end
 
   always_ff @(posedge clk) begin
     pool_page <= pool_page_next;
+    first_page <= first_page_next;
+    cross_page <= cross_page_next;
+    offer_class <= offer_class_next;
+    took_class <= offer_class;
+  end
+
+  // Pages back from the builder
+  logic [PAGES-1:0] returned_map;
+
+  always_comb begin
+    for (int page = 0; page < PAGES; page++) begin
+      returned_map[page] = (free_valid[0] && free_page[0] == 9'(page)) || (free_valid[1] && free_page[1] == 9'(page));
+    end
   end
 
 `ifndef SYNTHESIS
@@ -290,7 +280,7 @@ module xru_payload_alloc
         assert (!free_map[free_page[port]])
           else $error("page %0d freed twice", free_page[port]);
         for (int c = 0; c < CLASSES; c++) begin
-          for (int s = 0; s < 2; s++) begin
+          for (int s = 0; s < READY; s++) begin
             assert (!(pool_valid[c][s] && pool_page[c][s] == free_page[port]))
               else $error("page %0d freed while in a pool", free_page[port]);
           end
@@ -300,10 +290,12 @@ module xru_payload_alloc
     if (!rst) begin
       assert (!(free_valid == 2'b11 && free_page[0] == free_page[1]))
         else $error("page %0d freed on both ports", free_page[0]);
-    end
-    if (!rst) begin
       assert (free_pages <= 10'(PAGES))
         else $error("free page count %0d above %0d", free_pages, PAGES);
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!(took_first[lane] && !pool_valid[took_class[lane]][{!slot[0], 1'b0}]))
+          else $error("lane %0d took a first page from an empty pool slot", lane);
+      end
     end
   end
 `endif

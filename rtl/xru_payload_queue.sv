@@ -2,8 +2,9 @@
 //
 // The two oldest frames sit in registers (head and next); any later ones are linked through the
 // descriptor of each frame's last page, which holds the following frame's first page, stamp and
-// frame information. The head shows as valid once its words 1 to 4 are loaded and the next frame's
-// stamp is in the registers, so after a pop the merge always sees the new oldest stamp at once.
+// frame information. The head shows as valid once the payload buffer has loaded its words 1 to 4 and
+// the next frame's stamp is in the registers, so after a pop the merge always sees the new oldest
+// stamp at once. Descriptor grants come a cycle after the request and read data three cycles after.
 module xru_payload_queue
   import xru_pkg::*;
 (
@@ -27,22 +28,24 @@ module xru_payload_queue
   output logic                 busy,
   output logic [31:0]          busy_stamp,
 
-  // Header word reads: port 0 carries word 1 or 3, port 1 word 2 or 4
-  output logic [1:0]           load_req,
+  // Header loads: a new head asks for the words its length covers in the cycle it is chosen (port 0
+  // carries words 1 and 3, port 1 words 2 and 4), and each word arrives with its capture strobe
+  output logic                 load_start,
   output logic [8:0]           load_page,
-  output logic [1:0][2:0]      load_word,
-  input  logic [1:0]           load_grant,
+  output logic [3:0]           load_mask,
+  input  logic [3:0]           load_capture,
   input  logic [255:0]         load_data,
+  input  logic                 load_done,
 
   // Descriptors
-  output logic                 link_valid,
-  output logic                 link_full,
-  output logic [8:0]           link_page,
-  output logic [63:0]          link_data,
+  output logic [1:0]           link_queued,
+  output logic [1:0][8:0]      link_row,
+  output logic [1:0][63:0]     link_row_data,
   input  logic                 link_grant,
   output logic                 dread_valid,
   output logic [8:0]           dread_page,
   input  logic                 dread_grant,
+  input  logic                 dread_done,
   input  logic [1:0][63:0]     desc_rdata
 );
 
@@ -72,9 +75,8 @@ module xru_payload_queue
   logic              head_busy;
   frame_t            head_frame;
   logic [3:0][127:0] head_words;
-  logic [3:0]        head_need;
-  logic [1:0]        head_wait;
-  logic [1:0]        head_wait_high;
+  logic              head_loaded;
+  logic              head_valid;
   logic              next_valid;
   frame_t            next_frame;
   logic              linked;
@@ -83,8 +85,11 @@ module xru_payload_queue
   logic              read_wait;
   logic              read_link;
   logic              read_bank;
+  logic              request_link;
+  logic              request_bank;
 
   frame_t done_frame;
+  logic   done_take;
 
   always_comb begin
     done_frame.page = done_page;
@@ -98,18 +103,12 @@ module xru_payload_queue
   end
 
   // Head
-  logic head_ready;
   logic pop;
 
-  // Words beyond the frame's length are never read
-  logic [3:0] head_missing;
-
-  assign head_missing = head_need & word_mask(head_frame.length);
-  assign head_ready = head_busy && head_missing == 4'd0 && head_wait == 2'd0 && (next_valid || !linked);
-  assign pop = head_pop && head_ready;
+  assign pop = head_pop && head_valid;
 
   always_comb begin
-    head.valid = head_ready;
+    head.valid = head_valid;
     head.page = head_frame.page;
     head.stamp = head_frame.stamp;
     head.length = head_frame.length;
@@ -122,36 +121,13 @@ module xru_payload_queue
   assign busy = head_busy;
   assign busy_stamp = head_frame.stamp;
 
-  // Header word reads
-  logic [1:0] load_high;
-
-  always_comb begin
-    load_high[0] = !head_missing[0];
-    load_high[1] = !head_missing[1];
-    load_req[0] = head_busy && (head_missing[0] || head_missing[2]);
-    load_req[1] = head_busy && (head_missing[1] || head_missing[3]);
-    load_word[0] = load_high[0] ? 3'd3 : 3'd1;
-    load_word[1] = load_high[1] ? 3'd4 : 3'd2;
-    load_page = head_frame.page;
-  end
 
   // Descriptor reads: the head's last page from its first-page row, then the next frame from the
   // head's link row, once no queued link write is aimed at that row.
   logic read_last;
   logic read_next;
+  logic link_hazard;
 
-  // Link writes wait in a two-entry queue
-  localparam int LINKS = 2;
-
-  logic [LINKS-1:0]       link_queued;
-  logic [LINKS-1:0][8:0]  link_row;
-  logic [LINKS-1:0][63:0] link_row_data;
-  logic                   link_hazard;
-
-  assign link_valid = link_queued[0];
-  assign link_full = link_queued[LINKS-1];
-  assign link_page = link_row[0];
-  assign link_data = link_row_data[0];
   assign link_hazard = (link_queued[0] && link_row[0] == head_frame.last) ||
                        (link_queued[1] && link_row[1] == head_frame.last);
 
@@ -177,7 +153,8 @@ module xru_payload_queue
     read_frame.last_known = single_page(read_frame.length);
   end
 
-  // Queue update: pop, then a returning link read, then the frame end
+  // Queue update: pop, then a returning link read, then the frame end. A pop never meets a
+  // returning read, because a read is only made while the head waits for its next frame.
   logic   head_busy_next;
   frame_t head_frame_next;
   logic   head_load;
@@ -186,7 +163,9 @@ module xru_payload_queue
   logic   linked_next;
   logic   link_post;
 
-  assign done_ready = !link_queued[LINKS-1];
+  // A granted link leaves the queue in this cycle, so a frame end can take its place
+  assign done_ready = !link_queued[1] || link_grant;
+  assign done_take = done_valid && done_ready;
 
   always_comb begin
     head_busy_next = head_busy;
@@ -204,18 +183,18 @@ module xru_payload_queue
       next_valid_next = 1'b0;
     end
 
-    if (read_wait && read_link) begin
+    if (dread_done && read_link) begin
       next_valid_next = 1'b1;
       next_frame_next = read_frame;
       linked_next = read_frame.page != tail_page;
     end
 
-    if (read_wait && !read_link) begin
+    if (dread_done && !read_link) begin
       head_frame_next.last = read_row[17:9];
       head_frame_next.last_known = 1'b1;
     end
 
-    if (done_valid && done_ready) begin
+    if (done_take) begin
       if (!head_busy_next) begin
         head_busy_next = 1'b1;
         head_frame_next = done_frame;
@@ -230,19 +209,45 @@ module xru_payload_queue
     end
   end
 
-  // Link queue: a granted head leaves, a new link joins behind what stays
-  logic [LINKS-1:0]       link_queued_next;
-  logic [LINKS-1:0][8:0]  link_row_next;
-  logic [LINKS-1:0][63:0] link_row_data_next;
+  // A new head asks for its words in the cycle it is chosen
+  assign load_start = head_load;
+  assign load_page = head_frame_next.page;
+  assign load_mask = word_mask(head_frame_next.length);
+
+  // Head valid of the next cycle, without a pop; a popped head is replaced by one still to load
+  logic head_ready_next;
 
   always_comb begin
-    logic [LINKS-1:0] kept;
+    logic held_busy;
+    logic held_next;
+    logic held_linked;
+    logic held_loaded;
+
+    held_next = next_valid || (dread_done && read_link);
+    held_linked = (dread_done && read_link) ? read_frame.page != tail_page : linked;
+    held_busy = head_busy || done_take;
+    held_loaded = head_busy ? (head_loaded || load_done) : word_mask(done_length) == 4'd0;
+    if (done_take && head_busy && (held_next || held_linked)) begin
+      held_linked = 1'b1;
+    end else if (done_take && head_busy) begin
+      held_next = 1'b1;
+    end
+    head_ready_next = held_busy && held_loaded && (held_next || !held_linked);
+  end
+
+  // Link queue: a granted head leaves, a new link joins behind what stays
+  logic [1:0]       link_queued_next;
+  logic [1:0][8:0]  link_row_next;
+  logic [1:0][63:0] link_row_data_next;
+
+  always_comb begin
+    logic [1:0] kept;
 
     link_row_next = link_row;
     link_row_data_next = link_row_data;
     kept = link_queued;
     if (link_grant) begin
-      kept = {1'b0, link_queued[LINKS-1:1]};
+      kept = {1'b0, link_queued[1]};
       link_row_next[0] = link_row[1];
       link_row_data_next[0] = link_row_data[1];
     end
@@ -263,19 +268,27 @@ module xru_payload_queue
   always_ff @(posedge clk) begin
     if (rst) begin
       head_busy <= 1'b0;
-      head_need <= '0;
-      head_wait <= '0;
+      head_loaded <= 1'b0;
+      head_valid <= 1'b0;
       next_valid <= 1'b0;
       linked <= 1'b0;
       read_wait <= 1'b0;
       link_queued <= '0;
     end else begin
       head_busy <= head_busy_next;
-      head_need <= head_load ? 4'hF : head_need & ~{load_grant[1] && load_high[1], load_grant[0] && load_high[0], load_grant[1] && !load_high[1], load_grant[0] && !load_high[0]};
-      head_wait <= load_req & load_grant;
+      if (head_load) begin
+        head_loaded <= word_mask(head_frame_next.length) == 4'd0;
+      end else if (load_done) begin
+        head_loaded <= 1'b1;
+      end
+      head_valid <= !pop && head_ready_next;
       next_valid <= next_valid_next;
       linked <= linked_next;
-      read_wait <= dread_valid && dread_grant;
+      if (dread_grant) begin
+        read_wait <= 1'b1;
+      end else if (dread_done) begin
+        read_wait <= 1'b0;
+      end
       link_queued <= link_queued_next;
     end
   end
@@ -283,32 +296,36 @@ module xru_payload_queue
   always_ff @(posedge clk) begin
     head_frame <= head_frame_next;
     next_frame <= next_frame_next;
-    head_wait_high <= load_high;
-    if (dread_valid && dread_grant) begin
-      read_link <= read_next;
-      read_bank <= dread_page[0];
+    request_link <= read_next;
+    request_bank <= dread_page[0];
+    if (dread_grant) begin
+      read_link <= request_link;
+      read_bank <= request_bank;
     end
-    if (done_valid && done_ready) begin
+    if (done_take) begin
       tail_page <= done_page;
       tail_last <= done_last;
     end
     link_row <= link_row_next;
     link_row_data <= link_row_data_next;
-    if (head_wait[0]) begin
-      head_words[head_wait_high[0] ? 2 : 0] <= load_data[127:0];
-    end
-    if (head_wait[1]) begin
-      head_words[head_wait_high[1] ? 3 : 1] <= load_data[255:128];
+    for (int word = 0; word < 4; word++) begin
+      if (load_capture[word]) begin
+        head_words[word] <= load_data[128*(word % 2) +: 128];
+      end
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(head_pop && !head_ready))
+      assert (!(head_pop && !head_valid))
         else $error("pop of a head that is not valid");
-      assert (!(link_post && link_queued[LINKS-1] && !link_grant))
+      assert (!(link_post && link_queued[1] && !link_grant))
         else $error("link write lost");
+      assert (!(pop && dread_done))
+        else $error("pop while a descriptor read returns");
+      assert (!(head_load && load_capture != '0))
+        else $error("new head while header words still arrive");
     end
   end
 `endif

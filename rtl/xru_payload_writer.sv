@@ -3,9 +3,9 @@
 // Entries are accepted or dropped as they arrive and wait in a four-deep queue. The head of the queue
 // is chosen in a cycle in which its bank group belongs to this lane (group slot + LANE) and written
 // from registers in the next cycle, when no other lane writes that group. A first entry or a page
-// crossing takes a fresh page from the class that puts its word in this cycle's group, so only words
-// inside a page ever wait for their group. When that class has no page, a first entry may use the
-// group and class of a lane whose queue is empty.
+// crossing takes the page that the allocator offers for this cycle's group, so only words inside a
+// page ever wait for their group. When that class has no page, the offer may be the page and group
+// of a lane whose queue is empty. The take is reported to the allocator from a register.
 //
 // Queue depth
 // An entry that arrives in cycle a is chosen by cycle a + 4, so with at most one entry a cycle the
@@ -15,7 +15,7 @@
 // predecessor's, which is ours one cycle after the predecessor was chosen and every four cycles after
 // that. If it was already queued it goes in that next cycle, at most one cycle after the
 // predecessor's own limit, which is within the limit of its own later arrival. If it came later it
-// waits at most three cycles for the group. The argument needs two ready pages in the class a page
+// waits at most three cycles for the group. The argument needs an offered page in the class a page
 // start asks for (otherwise a first entry borrows an idle lane's group or waits for the next class a
 // cycle later), and room in the lane queue's link queue and in the first-page row register at a frame
 // end. The assertion below reports any overflow.
@@ -36,14 +36,16 @@ module xru_payload_writer
   output logic         reserve_req,
   input  logic         reserve_grant,
 
-  // Page takes
-  output logic         take_first,
-  output logic         take_cross,
-  input  logic         take_ok,
-  input  logic [8:0]   take_page,
+  // Page offers for this cycle, and the takes reported a cycle later
+  input  logic         first_ok,
+  input  logic [8:0]   first_offer,
+  input  logic         cross_ok,
+  input  logic [8:0]   cross_offer,
+  output logic         took_first,
+  output logic         took_cross,
+  output logic         idle_next,
 
   // Bank write, in this lane's group or one lent by an idle lane
-  output logic         idle,
   output logic [3:0]   wr_group,
   output logic [1:0]   wr_quad,
   output logic [7:0]   wr_row,
@@ -62,7 +64,8 @@ module xru_payload_writer
   output logic         return_valid,
   output logic [4:0]   return_count,
 
-  // Descriptor rows: next page of a middle page, and the first page of a frame of several pages
+  // Descriptor rows: next page of a middle page, and the first page of a frame of several pages. A
+  // grant arrives a cycle after the write it answers.
   output logic         chain_valid,
   output logic [8:0]   chain_page,
   output logic [8:0]   chain_next,
@@ -73,7 +76,7 @@ module xru_payload_writer
   output logic [8:0]   first_last,
   input  logic         first_grant,
 
-  // Oldest frame not yet complete
+  // Oldest frame not yet in the lane queue, from registers
   output logic         open_valid,
   output logic [31:0]  open_stamp,
 
@@ -194,9 +197,12 @@ module xru_payload_writer
   logic       multi;
   logic       need_chain;
   logic       blocked;
+  logic       take_first;
+  logic       take_cross;
   logic       write;
   logic       pop;
   logic [4:0] taken_after;
+  logic [8:0] take_page;
 
   always_comb begin
     step_close = have && head.close_prev && frame_active;
@@ -213,9 +219,9 @@ module xru_payload_writer
     // The frame end needs room in the queue and, for several pages, the first-page row register
     blocked = (finish && ((done_valid && !done_ready) || (multi && first_valid))) || (need_chain && chain_valid);
 
-    take_first = step_start && !blocked;
-    take_cross = step_cross && !blocked;
-    write = ((step_start || step_cross) && take_ok) || (step_inside && aligned && !blocked);
+    take_first = step_start && !blocked && first_ok;
+    take_cross = step_cross && !blocked && cross_ok;
+    write = take_first || take_cross || (step_inside && aligned && !blocked);
     pop = write || (step_end && !blocked);
     if (!write && !step_close && !step_end) begin
       finish = 1'b0;
@@ -231,28 +237,33 @@ module xru_payload_writer
   logic [3:0] write_bank;
 
   always_comb begin
+    take_page = step_start ? first_offer : cross_offer;
     write_page = (step_start || step_cross) ? take_page : frame_page;
     write_word = step_start ? 3'd1 : frame_word;
     write_bank = 4'({write_page[0], write_word} + {1'b0, write_page[4:1]});
   end
 
-  assign idle = !have;
+  // Empty in the next cycle for certain, so the allocator may lend our group
+  assign idle_next = !have && !entry.valid && !lane_reset;
 
-  // The write goes to the bank in the next cycle, from registers, with its group one-hot
+  // The write goes to the bank in the next cycle, from registers, with its group one-hot. Only the
+  // group depends on the decision, so the row and data registers load every cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_group <= '0;
+      took_first <= 1'b0;
+      took_cross <= 1'b0;
     end else begin
       wr_group <= {4{write}} & (4'd1 << write_bank[1:0]);
+      took_first <= take_first;
+      took_cross <= take_cross;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write) begin
-      wr_quad <= write_bank[3:2];
-      wr_row <= write_page[8:1];
-      wr_data <= head.data;
-    end
+    wr_quad <= write_bank[3:2];
+    wr_row <= write_page[8:1];
+    wr_data <= head.data;
   end
 
   // Frame end
@@ -318,9 +329,52 @@ module xru_payload_writer
     end
   end
 
-  // Oldest frame not yet in the lane queue
-  assign open_valid = done_valid || frame_active || (have && head.first);
-  assign open_stamp = done_valid ? done_stamp : (frame_active ? frame_stamp : head.stamp);
+  // Oldest frame not yet in the lane queue, worked out for the next cycle
+  logic        done_valid_next;
+  logic        frame_active_next;
+  logic        have_next;
+  logic        next_first;
+  logic [31:0] next_stamp;
+
+  always_comb begin
+    logic [1:0] head_index;
+    logic [2:0] count_next;
+
+    done_valid_next = finish || (done_valid && !done_ready);
+    frame_active_next = !finish && (frame_active || (step_start && write));
+    count_next = queue_count + 3'(push) - 3'(pop);
+    have_next = count_next != 3'd0;
+    head_index = queue_head + 2'(pop);
+    if (queue_count == 3'(pop)) begin
+      next_first = push_element.first;
+      next_stamp = push_element.stamp;
+    end else begin
+      next_first = queue[head_index].first;
+      next_stamp = queue[head_index].stamp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_valid <= 1'b0;
+    end else begin
+      open_valid <= done_valid_next || frame_active_next || (have_next && next_first);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      open_stamp <= end_stamp;
+    end else if (done_valid_next) begin
+      open_stamp <= done_stamp;
+    end else if (step_start && write) begin
+      open_stamp <= head.stamp;
+    end else if (frame_active_next) begin
+      open_stamp <= frame_stamp;
+    end else begin
+      open_stamp <= next_stamp;
+    end
+  end
 
   // Queue
   always_ff @(posedge clk) begin
@@ -424,7 +478,7 @@ module xru_payload_writer
         else $error("lane %0d entry queue overflow", LANE);
       assert (!(write && (step_inside || step_cross) && write_bank[1:0] != slot + 2'(LANE)))
         else $error("lane %0d write outside its bank group", LANE);
-      assert (!(step_cross && take_cross && frame_taken == 5'(FRAME_PAGES)))
+      assert (!(take_cross && frame_taken == 5'(FRAME_PAGES)))
         else $error("lane %0d frame above %0d pages", LANE, FRAME_PAGES);
     end
   end

@@ -3,8 +3,9 @@
 // Records wait in a 16-entry queue in release order. An allocator walks the head record's page chain,
 // reserving a beat slot for each pair of page words and fetching every next page from the
 // descriptors while the current page is read. Each cycle the oldest slot still missing its even word
-// and the oldest missing its odd word ask the payload buffer for them, so a word that loses its bank
-// holds up neither the other word nor later beats. A record without keep walks its chain only to give
+// and the oldest missing its odd word ask the payload buffer for them from registers, so a word that
+// loses its bank holds up neither the other word nor later beats; its request is answered a cycle
+// later and its data three cycles after that. A record without keep walks its chain only to give
 // the pages back. A waiting configuration response goes out between records.
 module xru_record
   import xru_pkg::*;
@@ -16,13 +17,12 @@ module xru_record
   input  record_t         record,
   output logic [4:0]      rec_free,
 
-  // Word reads (port 0 the even word of a pair, port 1 the odd word)
+  // Word reads (port 0 the even word of a pair, port 1 the odd word), from registers
   output logic [1:0]      rd_req,
   output logic [1:0][8:0] rd_page,
   output logic            rd_first,
   output logic [1:0][3:0] rd_bank,
   input  logic [1:0]      rd_grant,
-  input  logic [1:0]      rd_valid,
   input  logic [255:0]    rd_data,
 
   // Next page of the chain
@@ -52,7 +52,7 @@ module xru_record
 );
 
   localparam int RECORDS = 16;
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 8;
 
   // Record queue
   typedef struct packed {
@@ -160,13 +160,13 @@ module xru_record
   logic       walk_next_need;
   logic       walk_next_known;
 
-  // Beat slots
+  // Beat slots; need marks a word not yet asked for, got a word in the slot
   logic [SLOTS-1:0]             slot_valid;
   logic [SLOTS-1:0][8:0]        slot_page;
   logic [SLOTS-1:0]             slot_first;
   logic [SLOTS-1:0][1:0][3:0]   slot_bank;
-  logic [SLOTS-1:0][1:0]        slot_want;
-  logic [SLOTS-1:0][1:0]        slot_wait;
+  logic [SLOTS-1:0][1:0]        slot_need;
+  logic [SLOTS-1:0][1:0]        slot_got;
   logic [SLOTS-1:0]             slot_last;
   logic [SLOTS-1:0]             slot_end;
   logic [SLOTS-1:0][2:0]        slot_keep_bytes;
@@ -176,7 +176,7 @@ module xru_record
   logic [SLOTS-1:0][1:0][127:0] slot_word;
   logic [SLOTS-1:0]             slot_head;
   logic [SLOTS-1:0]             slot_tail;
-  logic [2:0]                   slot_count;
+  logic [3:0]                   slot_count;
 
   // Slot pointers are one-hot, so every slot read is an AND-OR
   function automatic logic [SLOTS-1:0] rotate(input logic [SLOTS-1:0] hot);
@@ -188,23 +188,21 @@ module xru_record
   endfunction
 
   // Oldest slot
-  logic             head_valid;
-  logic [8:0]       head_page;
-  logic [1:0]       head_want;
-  logic [1:0]       head_wait;
-  logic             head_last;
-  logic             head_end;
-  logic [2:0]       head_keep_bytes;
-  logic [1:0]       head_lane;
-  logic             head_error;
-  logic [4:0]       head_pages;
+  logic              head_valid;
+  logic [8:0]        head_page;
+  logic [1:0]        head_got;
+  logic              head_last;
+  logic              head_end;
+  logic [2:0]        head_keep_bytes;
+  logic [1:0]        head_lane;
+  logic              head_error;
+  logic [4:0]        head_pages;
   logic [1:0][127:0] head_word;
 
   always_comb begin
     head_valid = 1'b0;
     head_page = '0;
-    head_want = '0;
-    head_wait = '0;
+    head_got = '0;
     head_last = 1'b0;
     head_end = 1'b0;
     head_keep_bytes = '0;
@@ -215,8 +213,7 @@ module xru_record
     for (int i = 0; i < SLOTS; i++) begin
       head_valid = head_valid | (slot_head[i] & slot_valid[i]);
       head_page = head_page | ({9{slot_head[i]}} & slot_page[i]);
-      head_want = head_want | ({2{slot_head[i]}} & slot_want[i]);
-      head_wait = head_wait | ({2{slot_head[i]}} & slot_wait[i]);
+      head_got = head_got | ({2{slot_head[i]}} & slot_got[i]);
       head_last = head_last | (slot_head[i] & slot_last[i]);
       head_end = head_end | (slot_head[i] & slot_end[i]);
       head_keep_bytes = head_keep_bytes | ({3{slot_head[i]}} & slot_keep_bytes[i]);
@@ -241,7 +238,7 @@ module xru_record
     beat_last = walk_last;
     page_has_next = walk_more;
 
-    allocate = walk_active && walk_keep && slot_count != 3'(SLOTS) &&
+    allocate = walk_active && walk_keep && slot_count != 4'(SLOTS) &&
                (beat_pair != 2'd3 || !page_has_next || walk_next_known);
     walk_free = walk_active && !walk_keep && (!page_has_next || walk_next_known);
     walk_done = (allocate && beat_last) || (walk_free && !page_has_next);
@@ -267,7 +264,7 @@ module xru_record
         walk_next_need <= walk_pages_left > 5'd2;
         walk_next_known <= 1'b0;
       end else begin
-        if (next_req && next_grant) begin
+        if (next_grant) begin
           walk_next_need <= 1'b0;
         end
         if (next_valid) begin
@@ -313,17 +310,13 @@ module xru_record
   assign next_req = walk_active && walk_next_need;
   assign next_page_in = walk_page;
 
-  // Word requests: the oldest slot missing each word
+  // Word requests: the oldest slot missing each word, registered for the payload buffer. The word is
+  // taken off need when asked for and put back if the grant does not come.
   logic [1:0][SLOTS-1:0] request_hot;
-  logic [1:0][SLOTS-1:0] wait_hot;
-
-  // The even word of a record's first beat is the metadata word
-  always_comb begin
-    rd_first = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      rd_first = rd_first | (request_hot[0][i] & slot_first[i]);
-    end
-  end
+  logic [1:0][SLOTS-1:0] asked_hot;
+  logic [1:0][SLOTS-1:0] answer_hot;
+  logic [1:0][SLOTS-1:0] flight_hot;
+  logic [1:0][SLOTS-1:0] arrive_hot;
 
   always_comb begin
     logic [SLOTS-1:0] from_head;
@@ -340,97 +333,118 @@ module xru_record
       logic [SLOTS-1:0] later;
 
       for (int i = 0; i < SLOTS; i++) begin
-        wanting[i] = slot_valid[i] && slot_want[i][port];
+        wanting[i] = slot_valid[i] && slot_need[i][port];
       end
       later = wanting & from_head;
       request_hot[port] = (later != '0) ? lowest(later) : lowest(wanting);
+    end
+  end
 
-      rd_req[port] = wanting != '0;
-      rd_page[port] = '0;
-      rd_bank[port] = '0;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_req <= '0;
+      asked_hot <= '0;
+      answer_hot <= '0;
+      flight_hot <= '0;
+      arrive_hot <= '0;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        rd_req[port] <= request_hot[port] != '0;
+        answer_hot[port] <= asked_hot[port];
+        flight_hot[port] <= rd_grant[port] ? answer_hot[port] : '0;
+      end
+      asked_hot <= request_hot;
+      arrive_hot <= flight_hot;
+    end
+  end
+
+  logic [1:0][8:0] request_page;
+  logic [1:0][3:0] request_bank;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      request_page[port] = '0;
+      request_bank[port] = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        rd_page[port] = rd_page[port] | ({9{request_hot[port][i]}} & slot_page[i]);
-        rd_bank[port] = rd_bank[port] | ({4{request_hot[port][i]}} & slot_bank[i][port]);
+        request_page[port] = request_page[port] | ({9{request_hot[port][i]}} & slot_page[i]);
+        request_bank[port] = request_bank[port] | ({4{request_hot[port][i]}} & slot_bank[i][port]);
       end
     end
   end
 
-  // Output stage
-  // out_tready comes late in the cycle, so each register it steers has both next values ready and
-  // out_tready only chooses between them.
-  logic        rsp_held;
-  logic [63:0] rsp_word;
-  logic        out_valid;
-  logic        out_response;
-  logic [4:0]  out_record_pages;
-  logic        in_record;
-  logic        head_complete;
-  logic        pick_response;
-  logic        pick_beat;
-  logic        load;
-  logic        send_beat;
+  always_ff @(posedge clk) begin
+    rd_first <= (request_hot[0] & slot_first) != '0;
+    rd_page <= request_page;
+    rd_bank <= request_bank;
+  end
 
-  assign head_complete = head_valid && head_want == 2'b00 && head_wait == 2'b00;
+  // Output stage
+  // Two beat registers take turns, and out_tready moves only the read pointer, the two valid bits
+  // and the page count. A beat is written into the register that the pointer does not show, so the
+  // wide registers load on registered conditions alone, and the shown beat holds still until taken.
+  logic              rsp_held;
+  logic [63:0]       rsp_word;
+  logic              in_record;
+  logic              head_complete;
+  logic              pick_response;
+  logic              pick_beat;
+  logic              push;
+  logic              send_beat;
+  logic [1:0]        beat_valid;
+  logic              beat_write;
+  logic              beat_read;
+  logic [1:0][255:0] beat_data;
+  logic [1:0][31:0]  beat_keep;
+  logic [1:0][3:0]   beat_user;
+  logic [1:0]        beat_last_flag;
+  logic [1:0]        beat_response;
+  logic [1:0][4:0]   beat_pages;
+  logic              take;
+
+  assign head_complete = head_valid && head_got == 2'b11;
   assign pick_response = !in_record && rsp_held;
   assign pick_beat = !pick_response && head_complete;
-  assign load = !out_valid || out_tready;
-  assign send_beat = load && pick_beat;
+  assign push = !beat_valid[beat_write] && (pick_response || pick_beat);
+  assign send_beat = push && pick_beat;
   assign rsp_ready = !rsp_held;
+  assign take = beat_valid[beat_read] && out_tready;
 
-  logic [SLOTS-1:0] valid_kept;
-  logic [SLOTS-1:0] valid_sent;
-  logic [SLOTS-1:0] head_sent;
-  logic [2:0]       count_kept;
-  logic [2:0]       count_sent;
+  logic [SLOTS-1:0] valid_next;
+  logic [3:0]       count_next;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      valid_kept[i] = slot_valid[i] || (allocate && slot_tail[i]);
-      valid_sent[i] = valid_kept[i] && !(pick_beat && slot_head[i]);
+      valid_next[i] = (slot_valid[i] || (allocate && slot_tail[i])) && !(send_beat && slot_head[i]);
     end
-    head_sent = pick_beat ? rotate(slot_head) : slot_head;
-    count_kept = slot_count + 3'(allocate);
-    count_sent = count_kept - 3'(pick_beat);
+    count_next = slot_count + 4'(allocate) - 4'(send_beat);
   end
 
   // Slot state
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= '0;
-      slot_wait <= '0;
       slot_head <= SLOTS'(1);
       slot_tail <= SLOTS'(1);
       slot_count <= '0;
     end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        for (int port = 0; port < 2; port++) begin
-          if (rd_grant[port] && request_hot[port][i]) begin
-            slot_wait[i][port] <= 1'b1;
-          end else if (rd_valid[port] && wait_hot[port][i]) begin
-            slot_wait[i][port] <= 1'b0;
-          end
-        end
-      end
-      slot_valid <= load ? valid_sent : valid_kept;
-      slot_head <= load ? head_sent : slot_head;
+      slot_valid <= valid_next;
+      slot_head <= send_beat ? rotate(slot_head) : slot_head;
       slot_tail <= allocate ? rotate(slot_tail) : slot_tail;
-      slot_count <= load ? count_sent : count_kept;
+      slot_count <= count_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int port = 0; port < 2; port++) begin
-      if (rd_grant[port]) begin
-        wait_hot[port] <= request_hot[port];
-      end
-    end
     for (int i = 0; i < SLOTS; i++) begin
       for (int port = 0; port < 2; port++) begin
-        if (rd_grant[port] && request_hot[port][i]) begin
-          slot_want[i][port] <= 1'b0;
+        if (request_hot[port][i]) begin
+          slot_need[i][port] <= 1'b0;
+        end else if (answer_hot[port][i] && !rd_grant[port]) begin
+          slot_need[i][port] <= 1'b1;
         end
-        if (rd_valid[port] && wait_hot[port][i]) begin
+        if (arrive_hot[port][i]) begin
           slot_word[i][port] <= rd_data[128*port +: 128];
+          slot_got[i][port] <= 1'b1;
         end
       end
       if (allocate && slot_tail[i]) begin
@@ -438,7 +452,8 @@ module xru_record
         slot_first[i] <= walk_first;
         slot_bank[i][0] <= 4'({walk_page[0], beat_pair, 1'b0} + {1'b0, walk_page[4:1]});
         slot_bank[i][1] <= 4'({walk_page[0], beat_pair, 1'b1} + {1'b0, walk_page[4:1]});
-        slot_want[i] <= {!beat_last || walk_even, 1'b1};
+        slot_need[i] <= {!beat_last || walk_even, 1'b1};
+        slot_got[i] <= {beat_last && !walk_even, 1'b0};
         slot_last[i] <= beat_last;
         slot_end[i] <= beat_pair == 2'd3 || beat_last;
         slot_keep_bytes[i] <= walk_keep_bytes;
@@ -449,20 +464,28 @@ module xru_record
     end
   end
 
-  // Output register
+  // Beat registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
+      beat_valid <= '0;
+      beat_write <= 1'b0;
+      beat_read <= 1'b0;
       in_record <= 1'b0;
       rsp_held <= 1'b0;
     end else begin
-      if (load) begin
-        out_valid <= pick_response || pick_beat;
-        in_record <= pick_beat ? !head_last : in_record;
-        rsp_held <= !pick_response && (rsp_held || rsp_valid);
-      end else begin
-        rsp_held <= rsp_held || rsp_valid;
+      for (int index = 0; index < 2; index++) begin
+        if (push && beat_write == 1'(index)) begin
+          beat_valid[index] <= 1'b1;
+        end else if (take && beat_read == 1'(index)) begin
+          beat_valid[index] <= 1'b0;
+        end
       end
+      beat_write <= beat_write ^ push;
+      beat_read <= beat_read ^ take;
+      if (push) begin
+        in_record <= pick_beat ? !head_last : in_record;
+      end
+      rsp_held <= (rsp_held && !(push && pick_response)) || (rsp_valid && rsp_ready);
     end
   end
 
@@ -470,37 +493,46 @@ module xru_record
     if (rsp_valid && rsp_ready) begin
       rsp_word <= rsp_data;
     end
-    if (load) begin
-      if (pick_response) begin
-        out_tdata <= {192'd0, rsp_word};
-        out_tkeep <= 32'h0000_00FF;
-        out_tuser <= 4'b0001;
-        out_tlast <= 1'b1;
-      end else begin
-        out_tdata <= {head_word[1], head_word[0]};
-        for (int group = 0; group < 8; group++) begin
-          out_tkeep[4*group +: 4] <= {4{!head_last || 3'(group) <= head_keep_bytes}};
+    for (int index = 0; index < 2; index++) begin
+      if (push && beat_write == 1'(index)) begin
+        if (pick_response) begin
+          beat_data[index] <= {192'd0, rsp_word};
+          beat_keep[index] <= 32'h0000_00FF;
+          beat_user[index] <= 4'b0001;
+          beat_last_flag[index] <= 1'b1;
+        end else begin
+          beat_data[index] <= {head_word[1], head_word[0]};
+          for (int group = 0; group < 8; group++) begin
+            beat_keep[index][4*group +: 4] <= {4{!head_last || 3'(group) <= head_keep_bytes}};
+          end
+          beat_user[index] <= {head_lane, head_error, 1'b0};
+          beat_last_flag[index] <= head_last;
         end
-        out_tuser <= {head_lane, head_error, 1'b0};
-        out_tlast <= head_last;
+        beat_response[index] <= pick_response;
+        beat_pages[index] <= head_pages;
       end
-      out_response <= pick_response;
-      out_record_pages <= head_pages;
     end
   end
 
-  // During reset the stream shows no beat, whatever the output register holds
-  assign out_tvalid = out_valid && !rst;
+  assign out_tdata = beat_data[beat_read];
+  assign out_tkeep = beat_keep[beat_read];
+  assign out_tuser = beat_user[beat_read];
+  assign out_tlast = beat_last_flag[beat_read];
 
-  // Page returns: a record's count once its last beat is taken, a record without keep at its end
+  // During reset the stream shows no beat, whatever the beat registers hold
+  assign out_tvalid = beat_valid[beat_read] && !rst;
+
+  // Page returns: a record's count once its last beat is taken, a record without keep at its end.
+  // Both sums are ready before out_tready, which only chooses between them.
   logic [5:0] count_walked;
   logic [5:0] count_taken;
-  logic       record_taken;
 
   always_comb begin
     count_walked = (walk_free && !page_has_next) ? 6'(walk_pages) : 6'd0;
-    count_taken = count_walked + 6'(out_record_pages);
-    record_taken = out_valid && out_tlast && !out_response;
+    count_taken = count_walked;
+    if (beat_valid[beat_read] && beat_last_flag[beat_read] && !beat_response[beat_read]) begin
+      count_taken = count_walked + 6'(beat_pages[beat_read]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -509,7 +541,7 @@ module xru_record
       free_count <= '0;
     end else begin
       free_valid <= {walk_free, send_beat && head_end};
-      free_count <= (record_taken && out_tready) ? count_taken : count_walked;
+      free_count <= out_tready ? count_taken : count_walked;
     end
   end
 
@@ -523,6 +555,10 @@ module xru_record
     if (!rst) begin
       assert (!(record.valid && record_count == 5'(RECORDS) && !record_pull))
         else $error("record queue overflow");
+      for (int port = 0; port < 2; port++) begin
+        assert ((arrive_hot[port] & ~slot_valid) == '0)
+          else $error("port %0d word for a free slot", port);
+      end
     end
   end
 `endif
