@@ -56,6 +56,19 @@ set_output_delay {*}$core_clock -min 0 $out_outputs
 set_input_delay {*}$core_clock -max 500 [get_ports out_tready]
 set_input_delay {*}$core_clock -min 0 [get_ports out_tready]
 
+# Scan ports
+# scan_en is held low here, so scan_in reaches no register and scan_out only shows the last flop
+# of its chain. Each gets a delay against its own chain's clock, chains 0 to 3 being the lane
+# chains, so that every port is constrained and the chain ends keep their hold checks.
+for {set chain 0} {$chain < 16} {incr chain} {
+    set chain_clock [expr {$chain < 4 ? "rx_clk$chain" : "core_clk"}]
+    set scan_clock [at_mean_arrival $chain_clock]
+    set_input_delay {*}$scan_clock -max 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$scan_clock -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$scan_clock -max 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
 # Raw resets
 # core_rst_n and rx_rst_nN are asynchronous to every clock and enter only two-flop
 # synchronisers, so they get a bound in place of a budget and no hold check.

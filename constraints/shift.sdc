@@ -31,6 +31,25 @@ set_input_delay {*}$test_clock -min 0 $scan_inputs
 set_output_delay {*}$test_clock -max 3000 [get_ports scan_out*]
 set_output_delay {*}$test_clock -min 0 [get_ports scan_out*]
 
+# Functional ports
+# The lanes, the configuration stream and the output stream are idle in shift. They keep their
+# functional budgets against the tester clock, so every port is constrained in this mode too.
+foreach lane {0 1 2 3} {
+    set lane_inputs [get_ports [list rx${lane}_data* rx${lane}_ctrl* rx${lane}_valid]]
+    set_input_delay {*}$test_clock -max 940 $lane_inputs
+    set_input_delay {*}$test_clock -min 0 $lane_inputs
+}
+set cfg_inputs [get_ports {cfg_tdata* cfg_tkeep* cfg_tlast cfg_tvalid}]
+set_input_delay {*}$test_clock -max 410 $cfg_inputs
+set_input_delay {*}$test_clock -min 0 $cfg_inputs
+set_output_delay {*}$test_clock -max 410 [get_ports cfg_tready]
+set_output_delay {*}$test_clock -min 0 [get_ports cfg_tready]
+set out_outputs [get_ports {out_tdata* out_tkeep* out_tuser* out_tlast out_tvalid}]
+set_output_delay {*}$test_clock -max 500 $out_outputs
+set_output_delay {*}$test_clock -min 0 $out_outputs
+set_input_delay {*}$test_clock -max 500 [get_ports out_tready]
+set_input_delay {*}$test_clock -min 0 [get_ports out_tready]
+
 # Raw resets
 # core_rst_n and rx_rst_nN enter only two-flop synchronisers, as in the functional mode, so they
 # keep the same bound and no hold check.

@@ -892,7 +892,9 @@ stack-up sets the outline and the utilization falls under 62%.
 
 The first synthesis fixes the outline from its cell area.
 
-.. The first synthesis gave N cells and A um2; see the run records.
+The first synthesis gave 101,590 cells and 15,531 um2 of cells at 48 tracker
+entries, so the core was set to 365.85 by 228.69 um (run record "First
+placement of the full RTL").
 
 Core clock
 ~~~~~~~~~~
@@ -964,17 +966,15 @@ and given in the run records. Cells are LVT, with SLVT on critical paths up to
 Size
 ----
 
-The tracker moves the cell count most, at about 480 cells an entry (126 flops
-with the key compare and the update logic). The planned size is 48 entries,
-and ``TRACKER_ENTRIES`` may be set from 8 to 64. The first synthesis counts
-cells at 48 entries, N48, and ``TRACKER_ENTRIES`` is then set to
-48 + (85,000 - N48) / 480, rounded and kept within 8 to 64. For example, a first synthesis of
-90,000 cells gives 48 - 10 = 38 entries. Sign-off on this machine fits about
-110,000 synthesized cells in one level. If the count at 8 entries is still
-above that, the entry count goes below 8 as the requirements allow, and the
-planned size is corrected instead of cutting function.
-
-.. TRACKER_ENTRIES was set to E from the first synthesis; see the run records.
+The tracker moves the cell count most. The planned size is 48 entries, and
+``TRACKER_ENTRIES`` may be set from 8 to 64 to bring the cell count nearest
+85,000. The plan's estimate of 480 cells an entry was high: synthesis of the
+tracker alone gives about 265 cells an entry and 1,540 fixed. The whole block
+synthesized to 103,649 cells at 48 entries and to 89,341 at 8 (run record
+"First placement of the full RTL"), so ``TRACKER_ENTRIES`` is 8. The payload
+buffer's registers, not the tracker, carry the excess over the plan. Eight
+entries follow eight sequences at once; further sequences pass flagged
+untracked and are counted, and throughput does not change.
 
 
 Known limits

@@ -141,9 +141,11 @@ $output_stage setRegionType INCLUSIVE
 odb::dbBox_create $output_stage [expr {int($region_x0 * $dbu)}] [expr {int($core_y0 * $dbu)}] \
     [expr {int($region_x1 * $dbu)}] [expr {int($region_y1 * $dbu)}]
 set output_group [odb::dbGroup_create $output_stage output_stage]
+# The ports are driven through the output buffer's two-way mux, so the registers lie three cells
+# back: the two beat registers of each bit and the flags beside them.
 set out_ports [get_ports {out_tdata* out_tkeep* out_tuser* out_tlast out_tvalid}]
 set output_registers 0
-foreach cell [get_fanin -to $out_ports -startpoints_only -only_cells -levels 2] {
+foreach cell [get_fanin -to $out_ports -startpoints_only -only_cells -levels 3] {
     if {[get_full_name $cell] eq ""} continue
     $output_group addInst [sta::sta_to_db_inst $cell]
     incr output_registers

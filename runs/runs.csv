@@ -1,0 +1,9 @@
+run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,cells
+2026-12-24-trial-placement,2026-12-24,place,-412.7,-847923.5,-4.7,not routed,not routed,18911.7,124158
+2026-12-24-trial-placement cts lvt-branch,2026-12-24,cts,-238.5,-447825.2,0.9,not routed,not routed,19704.5,130912
+2026-12-24-trial-placement cts slvt,2026-12-24,cts,-148.0,-299084.2,2.3,not routed,not routed,19653.8,130534
+2026-12-24-trial-placement grt,2026-12-24,global route,-159.5,-288102.0,2.3,1547 tracks on 1498 edges over adjusted capacity,not run,19918.1,132849
+2026-12-24-trial-placement second run,2026-12-24,place,-463.7,-422510.5,-12.7,not routed,not routed,16272.2,108970
+2026-12-24-trial-placement second run cts,2026-12-24,cts,-7.0,-65.5,8.9,not routed,not routed,16465.8,109478
+2026-12-24-trial-placement second run grt,2026-12-24,global route,-44.0,-5846.8,6.8,12863 tracks on 12691 edges over adjusted capacity,not run,16730.2,110668
+2026-12-24-trial-placement third run grt,2026-12-24,global route,-713.7,-13205682.2,-6.6,2136 tracks on 2103 edges over adjusted capacity,not run,20270.5,127087
