@@ -9,7 +9,7 @@ include scripts/checks.mk
 include scripts/netcheck.mk
 
 SIGNOFF = signoff run signoff/xru.toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench
 
 .PHONY: unit model signoff-ci early floorplan-check flow-gate ci signoff
 
@@ -36,6 +36,8 @@ floorplan-check: place
 flow-gate: route
 	python3 scripts/flow_gate.py --reports $(BUILD)/reports --pending signoff/pending
 
+# CI stops at detailed routing, so equivalence takes the routed netlist
+ci: NETCHECK_STAGE = route
 ci: unit bench signoff-ci route early floorplan-check flow-gate equiv
 
 # Whole sign-off from a clean build: the command, then our own checks

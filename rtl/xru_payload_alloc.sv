@@ -217,6 +217,15 @@ module xru_payload_alloc
     end
   end
 
+  // Pages back from the builder
+  logic [PAGES-1:0] returned_map;
+
+  always_comb begin
+    for (int page = 0; page < PAGES; page++) begin
+      returned_map[page] = (free_valid[0] && free_page[0] == 9'(page)) || (free_valid[1] && free_page[1] == 9'(page));
+    end
+  end
+
   // Page count
   // The returns are summed from registers while the grants settle. The grant count then picks one of
   // five results, and the thresholds of the next cycle's grants are compared on the chosen count.
@@ -261,15 +270,6 @@ module xru_payload_alloc
     cross_page <= cross_page_next;
     offer_class <= offer_class_next;
     took_class <= offer_class;
-  end
-
-  // Pages back from the builder
-  logic [PAGES-1:0] returned_map;
-
-  always_comb begin
-    for (int page = 0; page < PAGES; page++) begin
-      returned_map[page] = (free_valid[0] && free_page[0] == 9'(page)) || (free_valid[1] && free_page[1] == 9'(page));
-    end
   end
 
 `ifndef SYNTHESIS

@@ -1,10 +1,11 @@
 // Lane frame queue: complete frames of one lane, oldest first, with the head's first header words loaded
 //
-// The two oldest frames sit in registers (head and next); any later ones are linked through the
-// descriptor of each frame's last page, which holds the following frame's first page, stamp and
-// frame information. The head shows as valid once the payload buffer has loaded its words 1 to 4 and
-// the next frame's stamp is in the registers, so after a pop the merge always sees the new oldest
-// stamp at once. Descriptor grants come a cycle after the request and read data three cycles after.
+// The three oldest frames sit in registers; any later ones are linked through the descriptor of each
+// frame's last page, which holds the following frame's first page, stamp and frame information, and
+// are read back into the registers ahead of need. The head shows as valid once the payload buffer has
+// loaded its words 1 to 4 and the next frame's stamp is in the registers, so after a pop the merge
+// always sees the new oldest stamp at once. Descriptor grants come a cycle after the request and read
+// data three cycles after.
 module xru_payload_queue
   import xru_pkg::*;
 (
@@ -72,14 +73,28 @@ module xru_payload_queue
     return {words >= 9'd4, words >= 9'd3, words >= 9'd2, words >= 9'd1};
   endfunction
 
-  logic              head_busy;
-  frame_t            head_frame;
+  // Frames in registers, oldest first; slot 0 is the head
+  localparam int HELD = 3;
+
+  typedef struct packed {
+    logic [HELD-1:0]   valid;
+    frame_t [HELD-1:0] frames;
+    logic              linked;
+    logic              head_load;
+    logic              link_post;
+  } state_t;
+
+  logic [HELD-1:0]   held_valid;
+  frame_t [HELD-1:0] held_frames;
+  logic              linked;
+  state_t            state;
+  state_t            state_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  state_t            state_held;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][127:0] head_words;
   logic              head_loaded;
   logic              head_valid;
-  logic              next_valid;
-  frame_t            next_frame;
-  logic              linked;
   logic [8:0]        tail_page;
   logic [8:0]        tail_last;
   logic              read_wait;
@@ -90,6 +105,7 @@ module xru_payload_queue
 
   frame_t done_frame;
   logic   done_take;
+  logic   head_busy;
 
   always_comb begin
     done_frame.page = done_page;
@@ -102,6 +118,16 @@ module xru_payload_queue
     done_frame.sof_code = done_sof;
   end
 
+  always_comb begin
+    state.valid = held_valid;
+    state.frames = held_frames;
+    state.linked = linked;
+    state.head_load = 1'b0;
+    state.link_post = 1'b0;
+  end
+
+  assign head_busy = held_valid[0];
+
   // Head
   logic pop;
 
@@ -109,33 +135,53 @@ module xru_payload_queue
 
   always_comb begin
     head.valid = head_valid;
-    head.page = head_frame.page;
-    head.stamp = head_frame.stamp;
-    head.length = head_frame.length;
-    head.crc_ok = head_frame.crc_ok;
-    head.end_code = head_frame.end_code;
-    head.sof_code = head_frame.sof_code;
+    head.page = held_frames[0].page;
+    head.stamp = held_frames[0].stamp;
+    head.length = held_frames[0].length;
+    head.crc_ok = held_frames[0].crc_ok;
+    head.end_code = held_frames[0].end_code;
+    head.sof_code = held_frames[0].sof_code;
     head.words = head_words;
   end
 
   assign busy = head_busy;
-  assign busy_stamp = head_frame.stamp;
+  assign busy_stamp = held_frames[0].stamp;
 
-
-  // Descriptor reads: the head's last page from its first-page row, then the next frame from the
-  // head's link row, once no queued link write is aimed at that row.
-  logic read_last;
-  logic read_next;
-  logic link_hazard;
-
-  assign link_hazard = (link_queued[0] && link_row[0] == head_frame.last) ||
-                       (link_queued[1] && link_row[1] == head_frame.last);
+  // Descriptor reads, for the newest frame in the registers while more are linked behind it and a
+  // register is free: its last page from its first-page row if not known, then the following frame
+  // from its link row, once no queued link write is aimed at that row. The head is therefore never
+  // left waiting for a read once a later frame is in the registers.
+  logic       read_last;
+  logic       read_next;
+  logic       link_hazard;
+  logic [8:0] newest_page;
+  logic [8:0] newest_last;
+  logic       newest_known;
 
   always_comb begin
-    read_last = head_busy && linked && !next_valid && !head_frame.last_known && !read_wait;
-    read_next = head_busy && linked && !next_valid && head_frame.last_known && !read_wait && !link_hazard;
+    newest_page = held_frames[0].page;
+    newest_last = held_frames[0].last;
+    newest_known = held_frames[0].last_known;
+    for (int i = 1; i < HELD; i++) begin
+      if (held_valid[i]) begin
+        newest_page = held_frames[i].page;
+        newest_last = held_frames[i].last;
+        newest_known = held_frames[i].last_known;
+      end
+    end
+  end
+
+  assign link_hazard = (link_queued[0] && link_row[0] == newest_last) ||
+                       (link_queued[1] && link_row[1] == newest_last);
+
+  always_comb begin
+    logic room;
+
+    room = head_busy && linked && !held_valid[HELD-1] && !read_wait;
+    read_last = room && !newest_known;
+    read_next = room && newest_known && !link_hazard;
     dread_valid = read_last || read_next;
-    dread_page = read_last ? head_frame.page : head_frame.last;
+    dread_page = read_last ? newest_page : newest_last;
   end
 
   logic [57:0] read_row;
@@ -153,86 +199,90 @@ module xru_payload_queue
     read_frame.last_known = single_page(read_frame.length);
   end
 
-  // Queue update: pop, then a returning link read, then the frame end. A pop never meets a
-  // returning read, because a read is only made while the head waits for its next frame.
-  logic   head_busy_next;
-  frame_t head_frame_next;
-  logic   head_load;
-  logic   next_valid_next;
-  frame_t next_frame_next;
-  logic   linked_next;
-  logic   link_post;
+  // Queue update: pop, then a returning read, then the frame end, which joins the registers while
+  // none is linked and one is free, and is linked behind the tail otherwise
+  function automatic state_t advance(input state_t current, input logic popped, input logic returned,
+                                     input logic returned_link, input frame_t returned_frame,
+                                     input logic [8:0] returned_last, input logic [8:0] last_page,
+                                     input logic ended, input frame_t ended_frame);
+    state_t next;
+    int     count;
+
+    next = current;
+    next.head_load = 1'b0;
+    next.link_post = 1'b0;
+
+    if (popped) begin
+      for (int i = 0; i < HELD - 1; i++) begin
+        next.frames[i] = current.frames[i + 1];
+        next.valid[i] = current.valid[i + 1];
+      end
+      next.valid[HELD-1] = 1'b0;
+      next.head_load = current.valid[1];
+    end
+
+    count = 0;
+    for (int i = 0; i < HELD; i++) begin
+      count = count + int'(next.valid[i]);
+    end
+
+    // A read is only made with a register free, and a pop never empties the frame a last-page read
+    // is for, so the two bounds below always hold
+    if (returned && returned_link && count < HELD) begin
+      next.valid[count] = 1'b1;
+      next.frames[count] = returned_frame;
+      next.linked = returned_frame.page != last_page;
+      count = count + 1;
+    end
+
+    if (returned && !returned_link && count > 0) begin
+      next.frames[count - 1].last = returned_last;
+      next.frames[count - 1].last_known = 1'b1;
+    end
+
+    if (ended) begin
+      if (!next.linked && count < HELD) begin
+        next.valid[count] = 1'b1;
+        next.frames[count] = ended_frame;
+        if (count == 0) begin
+          next.head_load = 1'b1;
+        end
+      end else begin
+        next.link_post = 1'b1;
+        next.linked = 1'b1;
+      end
+    end
+    return next;
+  endfunction
+
+  logic head_load;
+  logic link_post;
 
   // A granted link leaves the queue in this cycle, so a frame end can take its place
   assign done_ready = !link_queued[1] || link_grant;
   assign done_take = done_valid && done_ready;
 
   always_comb begin
-    head_busy_next = head_busy;
-    head_frame_next = head_frame;
-    head_load = 1'b0;
-    next_valid_next = next_valid;
-    next_frame_next = next_frame;
-    linked_next = linked;
-    link_post = 1'b0;
-
-    if (pop) begin
-      head_busy_next = next_valid;
-      head_frame_next = next_frame;
-      head_load = next_valid;
-      next_valid_next = 1'b0;
-    end
-
-    if (dread_done && read_link) begin
-      next_valid_next = 1'b1;
-      next_frame_next = read_frame;
-      linked_next = read_frame.page != tail_page;
-    end
-
-    if (dread_done && !read_link) begin
-      head_frame_next.last = read_row[17:9];
-      head_frame_next.last_known = 1'b1;
-    end
-
-    if (done_take) begin
-      if (!head_busy_next) begin
-        head_busy_next = 1'b1;
-        head_frame_next = done_frame;
-        head_load = 1'b1;
-      end else if (!next_valid_next && !linked_next) begin
-        next_valid_next = 1'b1;
-        next_frame_next = done_frame;
-      end else begin
-        link_post = 1'b1;
-        linked_next = 1'b1;
-      end
-    end
+    state_next = advance(state, pop, dread_done, read_link, read_frame, read_row[17:9], tail_page, done_take, done_frame);
+    state_held = advance(state, 1'b0, dread_done, read_link, read_frame, read_row[17:9], tail_page, done_take, done_frame);
+    head_load = state_next.head_load;
+    link_post = state_next.link_post;
   end
 
   // A new head asks for its words in the cycle it is chosen
   assign load_start = head_load;
-  assign load_page = head_frame_next.page;
-  assign load_mask = word_mask(head_frame_next.length);
+  assign load_page = state_next.frames[0].page;
+  assign load_mask = word_mask(state_next.frames[0].length);
 
-  // Head valid of the next cycle, without a pop; a popped head is replaced by one still to load
+  // Head valid of the next cycle, worked out without the pop; a popped head is replaced by one
+  // still to load
   logic head_ready_next;
 
   always_comb begin
-    logic held_busy;
-    logic held_next;
-    logic held_linked;
     logic held_loaded;
 
-    held_next = next_valid || (dread_done && read_link);
-    held_linked = (dread_done && read_link) ? read_frame.page != tail_page : linked;
-    held_busy = head_busy || done_take;
-    held_loaded = head_busy ? (head_loaded || load_done) : word_mask(done_length) == 4'd0;
-    if (done_take && head_busy && (held_next || held_linked)) begin
-      held_linked = 1'b1;
-    end else if (done_take && head_busy) begin
-      held_next = 1'b1;
-    end
-    head_ready_next = held_busy && held_loaded && (held_next || !held_linked);
+    held_loaded = state_held.head_load ? word_mask(state_held.frames[0].length) == 4'd0 : (head_loaded || load_done);
+    head_ready_next = state_held.valid[0] && held_loaded && (state_held.valid[1] || !state_held.linked);
   end
 
   // Link queue: a granted head leaves, a new link joins behind what stays
@@ -267,23 +317,21 @@ module xru_payload_queue
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_busy <= 1'b0;
+      held_valid <= '0;
+      linked <= 1'b0;
       head_loaded <= 1'b0;
       head_valid <= 1'b0;
-      next_valid <= 1'b0;
-      linked <= 1'b0;
       read_wait <= 1'b0;
       link_queued <= '0;
     end else begin
-      head_busy <= head_busy_next;
+      held_valid <= state_next.valid;
+      linked <= state_next.linked;
       if (head_load) begin
-        head_loaded <= word_mask(head_frame_next.length) == 4'd0;
+        head_loaded <= load_mask == 4'd0;
       end else if (load_done) begin
         head_loaded <= 1'b1;
       end
       head_valid <= !pop && head_ready_next;
-      next_valid <= next_valid_next;
-      linked <= linked_next;
       if (dread_grant) begin
         read_wait <= 1'b1;
       end else if (dread_done) begin
@@ -294,8 +342,7 @@ module xru_payload_queue
   end
 
   always_ff @(posedge clk) begin
-    head_frame <= head_frame_next;
-    next_frame <= next_frame_next;
+    held_frames <= state_next.frames;
     request_link <= read_next;
     request_bank <= dread_page[0];
     if (dread_grant) begin
@@ -322,8 +369,8 @@ module xru_payload_queue
         else $error("pop of a head that is not valid");
       assert (!(link_post && link_queued[1] && !link_grant))
         else $error("link write lost");
-      assert (!(pop && dread_done))
-        else $error("pop while a descriptor read returns");
+      assert (!(dread_done && !read_link && state_next.valid == '0))
+        else $error("last-page read with no frame to take it");
       assert (!(head_load && load_capture != '0))
         else $error("new head while header words still arrive");
     end

@@ -79,8 +79,8 @@ if {![info exists ::env(CLOCK_REPORT_RUN)]} {
             say "  parasitics  $parasitics"
         }
         say "  insertion   late arrival of the active edge at each sink, from the clock port, with the SDC's derates"
-        say "  limits      at SS in func, core_clk and rx_clk0..3: insertion <= $insertion_limit ps, skew <= $skew_limit ps;\
-            output-stream registers <= $output_limit ps"
+        say "  limits      at SS in func, core_clk and rx_clk0..3: insertion <= $insertion_limit ps, skew <= $skew_limit ps,\
+            and output-stream registers <= $output_limit ps"
         foreach run $runs {
             set name [string map {/ _} $run]
             set result [file join $work clock_$name.result]
@@ -182,7 +182,7 @@ proc clock_arrivals {pin} {
     return $found
 }
 
-# Sinks: register clock pins and SRAM clock pins; clock gates are part of the tree
+# Register and SRAM clock pins, leaving out the clock gates of the tree
 set sinks {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property [$pin instance] is_clock_gate]} continue

@@ -71,13 +71,13 @@ def main():
     figures["router_violations"] = float(drc.read_text().count("violation type:"))
 
     checks = [
-        ("setup_wns_ps", figures["setup_wns_ps"] < 0, "xru:slack:setup"),
-        ("hold_wns_ps", figures["hold_wns_ps"] < 0, "xru:slack:hold"),
-        ("placement_faults", figures["placement_faults"] > 0, "xru:placement"),
-        ("grid_faults_VDD", figures["grid_faults_VDD"] > 0, "xru:grid:VDD"),
-        ("grid_faults_VSS", figures["grid_faults_VSS"] > 0, "xru:grid:VSS"),
-        ("wiring_faults", figures["wiring_faults"] > 0, "xru:routing:opens"),
-        ("router_violations", figures["router_violations"] > 0, "xru:routing:rules"),
+        ("setup_wns_ps", figures["setup_wns_ps"] < 0, "flow_setup"),
+        ("hold_wns_ps", figures["hold_wns_ps"] < 0, "flow_hold"),
+        ("placement_faults", figures["placement_faults"] > 0, "flow_placement"),
+        ("grid_faults_VDD", figures["grid_faults_VDD"] > 0, "flow_grid"),
+        ("grid_faults_VSS", figures["grid_faults_VSS"] > 0, "flow_grid"),
+        ("wiring_faults", figures["wiring_faults"] > 0, "flow_wiring"),
+        ("router_violations", figures["router_violations"] > 0, "flow_drc"),
     ]
     for name, bad, key in checks:
         if not bad:

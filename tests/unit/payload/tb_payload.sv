@@ -3,8 +3,9 @@
 // Four scripted lanes drive entries at the line's word rate, a merge model pops heads in stamp order,
 // a write-back model returns each popped frame as a record nine cycles later, and a checker compares
 // every output byte, the order, the events and the page accounting. The test is chosen by +test=NAME
-// (basic, r5, stall, mixed, rate, queue, tiny) and drawn from +seed=N. +mutate=N breaks one expectation
-// or one input on purpose, so that each check can be seen to fail.
+// (basic, r5, stall, mixed, rate, queue, tiny, short) and drawn from +seed=N. +mutate=N breaks one expectation
+// or one input on purpose, so that each check can be seen to fail. Mutant 1 changes byte 20 of the
+// first record long enough to have one, so that it does not depend on which frames the draw keeps.
 `timescale 1ns / 1ps
 
 module tb_payload;
@@ -36,7 +37,6 @@ module tb_payload;
   logic [1:0][8:0]         rd_page;
   logic                    rd_first;
   logic [1:0][3:0]         rd_bank;
-  logic [1:0]              rd_valid;
   logic [255:0]            rd_data;
   logic                    next_req;
   logic [8:0]              next_page_in;
@@ -71,7 +71,6 @@ module tb_payload;
     .rd_page      (rd_page),
     .rd_first     (rd_first),
     .rd_bank      (rd_bank),
-    .rd_valid     (rd_valid),
     .rd_data      (rd_data),
     .next_req     (next_req),
     .next_page_in (next_page_in),
@@ -98,7 +97,6 @@ module tb_payload;
     .rd_page      (rd_page),
     .rd_first     (rd_first),
     .rd_bank      (rd_bank),
-    .rd_valid     (rd_valid),
     .rd_data      (rd_data),
     .next_req     (next_req),
     .next_page_in (next_page_in),
@@ -124,6 +122,7 @@ module tb_payload;
   int    seed;
   int    errors;
   int    mutate;
+  bit    mutant_spent;
 
   // Random numbers, the same in every simulator
   int unsigned rand_state;
@@ -287,6 +286,11 @@ module tb_payload;
   int reset_left [LANES];
   int lane_first_frame [LANES];
   int entry_frame [LANES];
+  int seen_frame [LANES];
+
+  // The device registers its lane inputs, so it decides on each entry a cycle after it is driven
+  lane_entry_t [LANES-1:0] entry_seen;
+  logic [LANES-1:0]        reset_seen;
 
   function automatic lane_entry_t make_entry(input event_t ev);
     lane_entry_t en;
@@ -409,6 +413,13 @@ module tb_payload;
   logic [15:0] response_address;
   logic [31:0] response_value;
 
+  // Read requests of the last cycle, which rd_grant answers
+  logic [1:0] rd_req_before;
+
+  always @(posedge clk) begin
+    rd_req_before <= rst ? 2'b00 : rd_req;
+  end
+
   // Output hold check
   logic         hold_check;
   logic [292:0] hold_data;
@@ -455,6 +466,33 @@ module tb_payload;
         crc_seen += int'(ev_crc_error[lane]);
         trunc_seen += int'(ev_truncated[lane]);
       end
+
+      // What the device decided on the entry it registered a cycle ago
+      begin
+        int granted;
+        granted = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          expect_drop_valid[lane] = 1'b0;
+          if (entry_seen[lane].valid && entry_seen[lane].first && !reset_seen[lane]) begin
+            int frame;
+            frame = seen_frame[lane];
+            expect_drop_valid[lane] = 1'b1;
+            expect_drop_frame[lane] = frame;
+            expect_drop[lane] = int'(free_pages) < (FRAME_PAGES + ((mutate == 4) ? 1 : 0)) * (granted + 1);
+            if (!expect_drop[lane]) begin
+              granted++;
+              f_accepted[frame] = 1'b1;
+              lane_pending[lane].push_back(frame);
+              frames_expected++;
+              crc_expected += int'(f_end[frame] < 4 && !f_crc_ok[frame]);
+              trunc_expected += int'(f_end[frame] == 4);
+            end else begin
+              drops_expected++;
+            end
+          end
+        end
+      end
+
 
       // Open stamps must name the oldest frame not yet popped
       for (int lane = 0; lane < LANES; lane++) begin
@@ -578,8 +616,9 @@ module tb_payload;
             for (int i = 0; i < count; i++) begin
               logic [7:0] want;
               want = record_byte(frame, out_position + i);
-              if (mutate == 1 && frame == 5 && out_position + i == 20) begin
+              if (mutate == 1 && !mutant_spent && out_position + i == 20) begin
                 want = ~want;
+                mutant_spent = 1'b1;
               end
               if (out_tdata[8*i +: 8] != want) begin
                 fail($sformatf("frame %0d record byte %0d is %h, expected %h", frame, out_position + i, out_tdata[8*i +: 8], want));
@@ -626,9 +665,17 @@ module tb_payload;
 
       // Pages
       for (int lane = 0; lane < LANES; lane++) begin
-        if (u_payload.u_alloc.take_ok[lane] && (u_payload.u_alloc.take_first[lane] || u_payload.u_alloc.take_cross[lane])) begin
+        logic       took;
+        logic [8:0] took_page;
+        case (lane)
+          0: begin took = u_payload.g_lane[0].u_writer.take_first || u_payload.g_lane[0].u_writer.take_cross; took_page = u_payload.g_lane[0].u_writer.take_page; end
+          1: begin took = u_payload.g_lane[1].u_writer.take_first || u_payload.g_lane[1].u_writer.take_cross; took_page = u_payload.g_lane[1].u_writer.take_page; end
+          2: begin took = u_payload.g_lane[2].u_writer.take_first || u_payload.g_lane[2].u_writer.take_cross; took_page = u_payload.g_lane[2].u_writer.take_page; end
+          default: begin took = u_payload.g_lane[3].u_writer.take_first || u_payload.g_lane[3].u_writer.take_cross; took_page = u_payload.g_lane[3].u_writer.take_page; end
+        endcase
+        if (took) begin
           int page;
-          page = int'(u_payload.u_alloc.take_page[lane]);
+          page = int'(took_page);
           if (page_used[page]) begin
             fail($sformatf("page %0d taken twice", page));
           end
@@ -647,21 +694,27 @@ module tb_payload;
       begin
         int pending;
         pending = 0;
-        cov_read_blocked += $countones(rd_req & ~rd_grant);
+        cov_read_blocked += $countones(rd_req_before & ~rd_grant);
         cov_meta_wait += $countones(u_payload.meta_valid & ~u_payload.meta_written);
         cov_meta_two += int'($countones(u_payload.meta_written) >= 2);
         if ($countones(u_payload.meta_valid) > cov_meta_max) begin
           cov_meta_max = $countones(u_payload.meta_valid);
         end
-        cov_first_wait += $countones(u_payload.take_first & ~u_payload.take_ok);
-        cov_cross_wait += $countones(u_payload.take_cross & ~u_payload.take_ok);
+        cov_first_wait += int'(u_payload.g_lane[0].u_writer.step_start && !u_payload.first_ok[0]) +
+                          int'(u_payload.g_lane[1].u_writer.step_start && !u_payload.first_ok[1]) +
+                          int'(u_payload.g_lane[2].u_writer.step_start && !u_payload.first_ok[2]) +
+                          int'(u_payload.g_lane[3].u_writer.step_start && !u_payload.first_ok[3]);
+        cov_cross_wait += int'(u_payload.g_lane[0].u_writer.step_cross && !u_payload.cross_ok[0]) +
+                          int'(u_payload.g_lane[1].u_writer.step_cross && !u_payload.cross_ok[1]) +
+                          int'(u_payload.g_lane[2].u_writer.step_cross && !u_payload.cross_ok[2]) +
+                          int'(u_payload.g_lane[3].u_writer.step_cross && !u_payload.cross_ok[3]);
         cov_links += $countones(u_payload.link_grant);
         cov_next_reads += int'(next_grant);
         cov_silent_steps += int'(u_record.walk_free && u_record.page_has_next);
         for (int lane = 0; lane < LANES; lane++) begin
-          cov_load_blocked += $countones(u_payload.load_req[lane] & ~u_payload.load_grant[lane]);
           pending += lane_pending[lane].size();
         end
+        cov_load_blocked += int'(u_payload.load_any && u_payload.load_ok == 2'b00);
         if (pending > cov_pending_max) begin
           cov_pending_max = pending;
         end
@@ -695,46 +748,23 @@ module tb_payload;
       if (int'(u_payload.g_lane[1].u_writer.queue_count) > cov_queue_max) cov_queue_max = int'(u_payload.g_lane[1].u_writer.queue_count);
       if (int'(u_payload.g_lane[2].u_writer.queue_count) > cov_queue_max) cov_queue_max = int'(u_payload.g_lane[2].u_writer.queue_count);
       if (int'(u_payload.g_lane[3].u_writer.queue_count) > cov_queue_max) cov_queue_max = int'(u_payload.g_lane[3].u_writer.queue_count);
-      cov_last_reads += int'(u_payload.g_lane[0].u_queue.read_last && u_payload.dread_grant[0]) +
-                        int'(u_payload.g_lane[1].u_queue.read_last && u_payload.dread_grant[1]) +
-                        int'(u_payload.g_lane[2].u_queue.read_last && u_payload.dread_grant[2]) +
-                        int'(u_payload.g_lane[3].u_queue.read_last && u_payload.dread_grant[3]);
-      cov_link_reads += int'(u_payload.g_lane[0].u_queue.read_next && u_payload.dread_grant[0]) +
-                        int'(u_payload.g_lane[1].u_queue.read_next && u_payload.dread_grant[1]) +
-                        int'(u_payload.g_lane[2].u_queue.read_next && u_payload.dread_grant[2]) +
-                        int'(u_payload.g_lane[3].u_queue.read_next && u_payload.dread_grant[3]);
+      cov_last_reads += int'(u_payload.g_lane[0].u_queue.read_last && u_payload.dread_grant_now[0]) +
+                        int'(u_payload.g_lane[1].u_queue.read_last && u_payload.dread_grant_now[1]) +
+                        int'(u_payload.g_lane[2].u_queue.read_last && u_payload.dread_grant_now[2]) +
+                        int'(u_payload.g_lane[3].u_queue.read_last && u_payload.dread_grant_now[3]);
+      cov_link_reads += int'(u_payload.g_lane[0].u_queue.read_next && u_payload.dread_grant_now[0]) +
+                        int'(u_payload.g_lane[1].u_queue.read_next && u_payload.dread_grant_now[1]) +
+                        int'(u_payload.g_lane[2].u_queue.read_next && u_payload.dread_grant_now[2]) +
+                        int'(u_payload.g_lane[3].u_queue.read_next && u_payload.dread_grant_now[3]);
 
       if (int'(free_pages) < min_free) begin
         min_free = int'(free_pages);
       end
 
       // Lane entries for the next cycle
-      begin
-        int granted;
-        granted = 0;
-        for (int lane = 0; lane < LANES; lane++) begin
-          expect_drop_valid[lane] = 1'b0;
-          // What the device decided on this cycle's entry
-          if (entry[lane].valid && entry[lane].first && !lane_reset[lane]) begin
-            int frame;
-            frame = entry_frame[lane];
-            expect_drop_valid[lane] = 1'b1;
-            expect_drop_frame[lane] = frame;
-            expect_drop[lane] = int'(free_pages) < (FRAME_PAGES + ((mutate == 4) ? 1 : 0)) * (granted + 1);
-            if (!expect_drop[lane]) begin
-              granted++;
-              f_accepted[frame] = 1'b1;
-              lane_pending[lane].push_back(frame);
-              frames_expected++;
-              crc_expected += int'(f_end[frame] < 4 && !f_crc_ok[frame]);
-              trunc_expected += int'(f_end[frame] == 4);
-            end else begin
-              drops_expected++;
-            end
-          end
-        end
+      for (int lane = 0; lane < LANES; lane++) begin
+        seen_frame[lane] = entry_frame[lane];
       end
-
       for (int lane = 0; lane < LANES; lane++) begin
         lane_entry_t next_entry;
         next_entry = '0;
@@ -762,6 +792,8 @@ module tb_payload;
         entry[lane] <= next_entry;
       end
     end
+    entry_seen <= entry;
+    reset_seen <= lane_reset;
     now <= now + 1;
     rst <= now < 12;
   end
@@ -811,6 +843,7 @@ module tb_payload;
     if (!$value$plusargs("mutate=%d", mutate)) begin
       mutate = 0;
     end
+    mutant_spent = 1'b0;
     rand_state = 32'(seed) * 32'h2545F491 + 32'h1234567;
     if (rand_state == 0) begin
       rand_state = 1;
@@ -914,6 +947,18 @@ module tb_payload;
         response_percent = 10;
         run_cycles = 20000;
       end
+      "short": begin
+        // Two-word frames with six fill words on all lanes, every header load and release at full
+        // rate; nothing may drop
+        for (int lane = 0; lane < LANES; lane++) begin
+          cursor[lane] = lane;
+          for (int i = 0; i < 2000; i++) begin
+            plan_frame(lane, 2, 0, 1'b1, 6, 0, 0);
+          end
+        end
+        response_percent = 0;
+        run_cycles = 20000;
+      end
       "tiny": begin
         // One-entry frames back to back on every lane: the output cannot keep up and frames drop
         for (int lane = 0; lane < LANES; lane++) begin
@@ -948,7 +993,8 @@ module tb_payload;
     wait (!rst);
     @(posedge clk);
     if (mutate == 7) begin
-      force u_payload.take_ok = 4'b0000;
+      force u_payload.first_ok = 4'b0000;
+      force u_payload.cross_ok = 4'b0000;
     end
     if (free_pages != 10'(PAGES)) begin
       fail($sformatf("free pages %0d after reset", free_pages));
