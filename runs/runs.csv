@@ -7,3 +7,7 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-24-trial-placement second run cts,2026-12-24,cts,-7.0,-65.5,8.9,not routed,not routed,16465.8,109478
 2026-12-24-trial-placement second run grt,2026-12-24,global route,-44.0,-5846.8,6.8,12863 tracks on 12691 edges over adjusted capacity,not run,16730.2,110668
 2026-12-24-trial-placement third run grt,2026-12-24,global route,-713.7,-13205682.2,-6.6,2136 tracks on 2103 edges over adjusted capacity,not run,20270.5,127087
+2026-12-24-first-full-pass,2026-12-24,place,29.4,0.0,-7.4,not routed,not routed,18443.5,120512
+2026-12-24-first-full-pass cts,2026-12-24,cts,15.1,0.0,9.9,not routed,not routed,18984.7,124428
+2026-12-24-first-full-pass grt,2026-12-24,global route,-4.2,-4.2,7.3,3039 tracks on 2975 edges over adjusted capacity,not run,19307.5,127011
+2026-12-24-first-full-pass route,2026-12-24,detailed route,76.8,0.0,-29.2,none,1,19307.5,127011
