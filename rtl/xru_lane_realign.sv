@@ -71,25 +71,29 @@ module xru_lane_realign (
     result.first = first;
     result.empty = (fill == 3'd0);
     result.sof_code = sof_code;
-    result.last_word = (fill == 3'd0) ? 2'd0 : 2'(fill - 3'd1);
+    result.last_word = (fill == 3'd0) ? 2'd0 : fill[1:0] - 2'd1;
     result.end_code = end_code;
     return result;
   endfunction
 
   // A third entry in one beat is dropped. Only a frame that opens and ends inside the
   // beat can come third, so that frame is lost whole.
-  function automatic void add_push(
-    inout push_t [1:0] list,
-    inout logic [1:0]  count,
-    inout logic        lost,
-    input push_t       item
-  );
-    if (count == 2'd2) begin
-      lost = 1'b1;
+  typedef struct packed {
+    push_t [1:0] list;
+    logic [1:0]  count;
+    logic        lost;
+  } push_list_t;
+
+  function automatic push_list_t add_push(input push_list_t pushes, input push_t item);
+    push_list_t result;
+    result = pushes;
+    if (pushes.count == 2'd2) begin
+      result.lost = 1'b1;
     end else begin
-      list[count[0]] = item;
-      count = count + 2'd1;
+      result.list[pushes.count[0]] = item;
+      result.count = pushes.count + 2'd1;
     end
+    return result;
   endfunction
 
   function automatic logic [127:0] gather(
@@ -124,6 +128,7 @@ module xru_lane_realign (
   push_t [1:0]      push;
   logic [1:0]       push_count;
   logic             push_lost;
+  push_list_t       pushes;
 
   // A frame that opens in this beat is far from the limit, so only the frame carried
   // in from the last beat is compared, against the limit less its words so far.
@@ -141,15 +146,13 @@ module xru_lane_realign (
     taken = 3'd0;
     fill = fill_q;
     source = {4{FROM_PENDING}};
-    push = '0;
-    push_count = 2'd0;
-    push_lost = 1'b0;
+    pushes = '0;
 
     // Words of the beat in link order
     for (int slot = 0; slot < 4; slot++) begin
       if (slot_sof[slot]) begin
         if (open) begin
-          add_push(push, push_count, push_lost, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC));
+          pushes = add_push(pushes, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC));
         end
         open = 1'b1;
         first = 1'b1;
@@ -158,15 +161,15 @@ module xru_lane_realign (
         taken = 3'd0;
         fill = 3'd0;
       end else if (slot_eof[slot] && open) begin
-        add_push(push, push_count, push_lost, make_push(source, first, sof_code, fill, slot_code[slot]));
+        pushes = add_push(pushes, make_push(source, first, sof_code, fill, slot_code[slot]));
         open = 1'b0;
       end else if (slot_data[slot] && open) begin
         if (!fresh && at_limit[taken[1:0]]) begin
-          add_push(push, push_count, push_lost, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC));
+          pushes = add_push(pushes, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC));
           open = 1'b0;
         end else begin
           if (fill == 3'd4) begin
-            add_push(push, push_count, push_lost, make_push(source, first, sof_code, fill, END_OPEN));
+            pushes = add_push(pushes, make_push(source, first, sof_code, fill, END_OPEN));
             first = 1'b0;
             fill = 3'd0;
           end
@@ -180,19 +183,22 @@ module xru_lane_realign (
     // A full entry at the end of the beat is settled by the next beat's first event
     if (open && fill == 3'd4) begin
       if (next_data) begin
-        add_push(push, push_count, push_lost, make_push(source, first, sof_code, fill, END_OPEN));
+        pushes = add_push(pushes, make_push(source, first, sof_code, fill, END_OPEN));
         first = 1'b0;
         fill = 3'd0;
       end else if (next_sof) begin
-        add_push(push, push_count, push_lost, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC));
+        pushes = add_push(pushes, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC));
         open = 1'b0;
       end else if (next_eof) begin
-        add_push(push, push_count, push_lost, make_push(source, first, sof_code, fill, next_code));
+        pushes = add_push(pushes, make_push(source, first, sof_code, fill, next_code));
         open = 1'b0;
       end
     end
 
     count = fresh ? {7'd0, taken} : count_q + {7'd0, taken};
+    push = pushes.list;
+    push_count = pushes.count;
+    push_lost = pushes.lost;
   end
 
   // Write queue admission
