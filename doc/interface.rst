@@ -201,7 +201,9 @@ hash seed. The context bank is ``h[2:0]``, the row ``h[10:3]`` and the tag
 
 Each of the 2,048 contexts has a state (EMPTY, OPEN or CLOSED), a 4-bit epoch,
 the tag, the expected SEQ_CNT, the current SEQ_ID, the relative offset (the
-data bytes expected next), the command tag, a frame count and the direction.
+data bytes expected next), the command tag, a frame count, the direction and
+the time of its last frame. That time is bits 31:16 of the frame's stamp, so
+it counts in units of 65,536 core cycles (about 59.6 us).
 A context matches a frame when it is not EMPTY, its epoch is the current one
 and its tag is the frame's.
 
@@ -210,10 +212,19 @@ CRC is correct, it ended with EOFn or EOFt, its header is complete and its
 protocol passes the filter. For a good frame:
 
 * A command with no matching context takes the row if the row is EMPTY, CLOSED or of another epoch. The context becomes OPEN with relative offset 0, expected SEQ_CNT one past the frame's, the frame's SEQ_ID, command tag and direction, and a frame count of 1. The record is flagged *new*.
-* A command whose row holds another exchange that is OPEN in the current epoch does not take the row. The record is flagged *collision* and the collision counter counts it.
+* A command whose row holds another exchange that is OPEN in the current epoch takes the row as above when that context has been idle for the idle limit, that is when the idle limit is not 0 and the command's stamp bits 31:16 less the context's last-frame time, modulo 65,536, is at least the idle limit and is not 65,535. A difference of 65,535 means that the command's stamp lies one unit behind the last frame's, which the lane offsets can cause near a unit boundary. The record is flagged *new* and the idle takeover counter counts it.
+* Otherwise such a command does not take the row. The record is flagged *collision* and the collision counter counts it.
 * A command matching its own context restarts it as above, flagged *new*.
 * Any other frame with a matching context is flagged *hit*. The frame count rises by one (it stops at 255), the SEQ_ID becomes the frame's and the expected SEQ_CNT becomes one past the frame's. A data frame whose PARAMETER differs from the context's relative offset is flagged *offset error*, and the relative offset becomes PARAMETER plus the payload length. A response closes the context.
 * Any other frame without a match is flagged *no context*.
+
+Every frame flagged *new* or *hit* writes its stamp bits 31:16 as the
+context's last-frame time. The idle limit lets a row whose exchange lost its
+response, or was aborted, serve a new exchange. It must be longer than any gap
+between two frames of a live exchange, because a live exchange idle for that
+long loses its row to the next command that hashes there. Its reset value,
+0x4000, is about 0.98 s. The time wraps after about 3.9 s, so a row idle for
+longer can read as recently used again until it comes round.
 
 A frame that is not good leaves contexts and tracker as they are and its record
 is flagged *no update*. A frame whose protocol is disabled in the filter gets
@@ -226,8 +237,10 @@ Open-sequence tracker
 ---------------------
 
 The tracker follows up to ``TRACKER_ENTRIES`` sequences at once (a parameter
-from 8 to 64, fixed at synthesis), keyed by the exchange's bank,
-row and tag and by SEQ_ID. Each entry holds the expected SEQ_CNT and a
+from 8 to 64, fixed at synthesis), keyed by the Exchange Context bit of F_CTL,
+the exchange's bank, row and tag, and SEQ_ID. The Exchange Context bit is in
+the key because the originator and the responder choose their SEQ_IDs each on
+its own, and both often start at 0. Each entry holds the expected SEQ_CNT and a
 received bitmap of the 64 counts below it, indexed by SEQ_CNT modulo 64. For a
 good frame with SEQ_CNT s on a matching entry:
 
@@ -235,13 +248,23 @@ good frame with SEQ_CNT s on a matching entry:
 * If s is within the 64 counts below the expected count, the frame is retransmitted when its slot is already set, and otherwise out of order (late), and its slot is set.
 * If s is further below, the frame is flagged retransmitted.
 
+A first frame of a sequence is one that starts with SOFi1, SOFi2, SOFi3 or
+SOFc1. Each entry records whether the first frame of its sequence has arrived.
+A first frame that matches an entry whose first frame has already arrived
+starts a new sequence with the same SEQ_ID: the entry restarts as a new entry
+would, and the frame is not flagged. This is the usual case when a sender
+reuses a SEQ_ID, for example a target that begins every data sequence with
+SEQ_ID 0. A first frame that arrives twice therefore reads as a new sequence
+and is not flagged retransmitted. A first frame on an entry that was opened by
+a later frame of its sequence is checked against the window as below.
+
 A frame with End_Sequence marks its entry ended. An ended entry is kept, so a
 late or repeated frame of that sequence is still flagged. A frame that matches
 an ended entry with s outside its window starts a new sequence with the same
 SEQ_ID and restarts the entry. When nothing matches, the lowest free entry is
 taken, else the lowest ended entry, else the frame is flagged *untracked* and
-counted. A new entry expects s plus 1 and has only slot s set, and its first
-frame is not flagged. Every 1,024 core cycles each entry ages by one, a
+counted. A new entry expects s plus 1 and has only slot s set, records whether its
+frame is a first frame, and its first frame is not flagged. Every 1,024 core cycles each entry ages by one, a
 matching frame clears its age, and an entry of age 15 is freed.
 
 Records
@@ -301,8 +324,8 @@ Bits        Field
 31:0        write data
 ==========  =================================
 
-A beat whose ``cfg_tkeep`` is not 0xFF, or whose opcode is neither, is ignored
-and counted as a bad command. A write to an address that has no writable
+A beat whose ``cfg_tkeep`` is not 0xFF, whose opcode is neither, or whose
+bits 55:48 are not zero is ignored and counted as a bad command. A write to an address that has no writable
 register is ignored. A read returns one beat on the output stream with
 ``out_tuser`` 1, ``out_tlast`` 1, ``out_tkeep`` 0x000000FF and
 ``out_tdata[63:0]`` = ``{8'h82, 8'h00, address, data}``; an unknown address
@@ -321,6 +344,7 @@ Address         Kind  Reset        Register
 0x0003          RO                 status: bit 0 contexts ready, bit 1 scrub running, bits 7:4 lanes in service
 0x0004          RO    512          free pages (not reserved and not in use)
 0x0005          RO    0            epoch
+0x0006          RW    0x4000       idle limit, 16 bits, in units of 65,536 core cycles; 0 never takes over a row
 0x0010 + N      RW    0            lane N offset, 6 bits, in core cycles
 0x0020 + N      RO    0            lane N frames received (complete frames with pages)
 0x0024 + N      RO    0            lane N frames dropped for lack of pages
@@ -330,6 +354,7 @@ Address         Kind  Reset        Register
 0x0031          RO    0            untracked frames
 0x0032          RO    0            filtered frames
 0x0033          RO    0            bad commands
+0x0034          RO    0            idle contexts taken over
 ==============  ====  ===========  ==============================================
 
 Counters are 32 bits, wrap, and clear only at core reset.

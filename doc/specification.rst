@@ -431,6 +431,7 @@ relative offset      32
 command tag          16
 frame count          8
 direction            2
+last-frame time      16
 ===================  ======
 
 Its update rules are those of *Laburnum-XRU interface*, section "Exchanges
@@ -494,6 +495,15 @@ there is no write queue. For example, if H0 goes to bank 3 row 17 and H4 to
 bank 3 row 90, H4 is held one cycle, reads one cycle after H0's write, and
 reaches write-back 9 cycles after its release.
 
+A hold can repeat. The rule looks at the header released 4 cycles earlier in
+each cycle, and while a header waits, the headers released in the four cycles
+before it come up in turn. Four headers to bank 0 row 1 released in
+successive cycles, followed at once by a header to bank 0 row 0, hold that
+header in each of the next four cycles, so it enters stage 1 four cycles
+late. A header is held at most 4 cycles in a row, because after four held
+cycles the header 4 cycles back is no header at all. The pipeline model
+found this case.
+
 The capacity of the engine follows from the rule. With hashed exchanges the
 header four cycles back has the same bank in about 1 case in 8, so a header
 is held 1/8 of the time and the engine sustains 1 / (1 + 1/8) = 0.89 headers
@@ -525,10 +535,10 @@ Tracker pipeline
 ~~~~~~~~~~~~~~~~
 
 The tracker runs beside the context engine on the same parsed header. Each
-of its ``TRACKER_ENTRIES`` entries, held in flops, has a 40-bit key (bank,
-row, tag and SEQ_ID), the expected SEQ_CNT, a 64-bit received bitmap indexed
-by SEQ_CNT modulo 64, an ended bit, a 4-bit age and a valid bit, which is
-126 flops. Its rules are those of *Laburnum-XRU interface*, section
+of its ``TRACKER_ENTRIES`` entries, held in flops, has a 41-bit key (Exchange Context bit,
+bank, row, tag and SEQ_ID), the expected SEQ_CNT, a 64-bit received bitmap indexed
+by SEQ_CNT modulo 64, an ended bit, a 4-bit age, a valid bit and
+a first-frame bit, 128 flops in all. Its rules are those of *Laburnum-XRU interface*, section
 "Open-sequence tracker".
 
 =======  ==============================================================

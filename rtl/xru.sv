@@ -214,11 +214,13 @@ module xru
   logic [3:0]      epoch;
   logic [2:0]      filter;
   logic [LANES-1:0][5:0] offset;
+  logic [15:0]     idle_limit;
   logic            scrub_busy;
   logic            rsp_valid;
   logic            rsp_ready;
   logic [63:0]     rsp_data;
   logic            ev_collision;
+  logic            ev_takeover;
   logic            ev_untracked;
   logic            ev_filtered;
   events_t         events;
@@ -228,6 +230,7 @@ module xru
   assign events.crc_error = ev_crc_error;
   assign events.truncated = ev_truncated;
   assign events.collision = ev_collision;
+  assign events.takeover  = ev_takeover;
   assign events.untracked = ev_untracked;
   assign events.filtered  = ev_filtered;
 
@@ -244,6 +247,7 @@ module xru
     .epoch      (epoch),
     .filter     (filter),
     .offset     (offset),
+    .idle_limit (idle_limit),
     .ctx_ready  (ctx_ready),
     .scrub_busy (scrub_busy),
     .in_service (in_service),
@@ -313,6 +317,7 @@ module xru
     .parsed      (parsed),
     .track       (track),
     .epoch       (epoch),
+    .idle_limit  (idle_limit),
     .seed_write  (seed_write),
     .ready       (ctx_ready),
     .scrub_busy  (scrub_busy),
@@ -322,6 +327,7 @@ module xru
     .scrub_ack   (scrub_ack),
     .record      (record),
     .ev_collision(ev_collision),
+    .ev_takeover (ev_takeover),
     .ev_filtered (ev_filtered)
   );
 

@@ -7,9 +7,9 @@ module xru_config
 (
   input  logic                  clk,
   input  logic                  rst,
-  // Packet end and command bits 55:48 are not interpreted
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]           cfg_tdata,
+  // Packet end is not interpreted
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  cfg_tlast,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]            cfg_tkeep,
@@ -20,6 +20,7 @@ module xru_config
   output logic [3:0]            epoch,
   output logic [2:0]            filter,
   output logic [LANES-1:0][5:0] offset,
+  output logic [15:0]           idle_limit,
   input  logic                  ctx_ready,
   input  logic                  scrub_busy,
   input  logic [LANES-1:0]      in_service,
@@ -41,16 +42,18 @@ module xru_config
   localparam logic [15:0] ADDR_STATUS = 16'h0003;
   localparam logic [15:0] ADDR_FREE = 16'h0004;
   localparam logic [15:0] ADDR_EPOCH = 16'h0005;
+  localparam logic [15:0] ADDR_IDLE_LIMIT = 16'h0006;
   localparam logic [15:0] ADDR_OFFSET = 16'h0010;
   localparam logic [15:0] ADDR_COUNTER = 16'h0020;
 
-  // Counters 0x0020 to 0x0033, in address order
-  localparam int COUNTERS = 20;
+  // Counters 0x0020 to 0x0034, in address order
+  localparam int COUNTERS = 21;
   localparam int QUEUE = 4;
 
   // Command input
   logic        accept;
   logic        keep_ok;
+  logic        command_ok;
   logic [7:0]  opcode;
   logic        write_q;
   logic        read_q;
@@ -60,6 +63,7 @@ module xru_config
 
   assign accept = cfg_tvalid && cfg_tready;
   assign keep_ok = cfg_tkeep == 8'hFF;
+  assign command_ok = keep_ok && cfg_tdata[55:48] == 8'h00;
   assign opcode = cfg_tdata[63:56];
 
   always_ff @(posedge clk) begin
@@ -68,9 +72,9 @@ module xru_config
       read_q <= 1'b0;
       bad_q <= 1'b0;
     end else begin
-      write_q <= accept && keep_ok && opcode == OP_WRITE;
-      read_q <= accept && keep_ok && opcode == OP_READ;
-      bad_q <= accept && !(keep_ok && (opcode == OP_WRITE || opcode == OP_READ));
+      write_q <= accept && command_ok && opcode == OP_WRITE;
+      read_q <= accept && command_ok && opcode == OP_READ;
+      bad_q <= accept && !(command_ok && (opcode == OP_WRITE || opcode == OP_READ));
     end
   end
 
@@ -89,6 +93,7 @@ module xru_config
       epoch <= '0;
       filter <= 3'h7;
       offset <= '0;
+      idle_limit <= 16'h4000;
     end else begin
       seed_write <= write_q && address_q == ADDR_SEED;
       if (write_q && address_q == ADDR_SEED) begin
@@ -97,6 +102,9 @@ module xru_config
       end
       if (write_q && address_q == ADDR_FILTER) begin
         filter <= data_q[2:0];
+      end
+      if (write_q && address_q == ADDR_IDLE_LIMIT) begin
+        idle_limit <= data_q[15:0];
       end
       for (int n = 0; n < LANES; n++) begin
         if (write_q && address_q == ADDR_OFFSET + 16'(n)) begin
@@ -111,6 +119,7 @@ module xru_config
   logic [COUNTERS-1:0][31:0] counter;
 
   assign count_event = {
+    events.takeover,
     bad_q,
     events.filtered,
     events.untracked,
@@ -158,6 +167,9 @@ module xru_config
     end
     if (address_q == ADDR_EPOCH) begin
       read_data = 32'(epoch);
+    end
+    if (address_q == ADDR_IDLE_LIMIT) begin
+      read_data = 32'(idle_limit);
     end
     for (int n = 0; n < LANES; n++) begin
       if (address_q == ADDR_OFFSET + 16'(n)) begin
@@ -209,7 +221,7 @@ module xru_config
   // A read is counted from its acceptance, so the queue never takes a fifth response.
   logic [2:0] occupied_next;
 
-  assign occupied_next = queued + 3'(push) - 3'(pop) + 3'(accept && keep_ok && opcode == OP_READ);
+  assign occupied_next = queued + 3'(push) - 3'(pop) + 3'(accept && command_ok && opcode == OP_READ);
 
   always_ff @(posedge clk) begin
     if (rst) begin

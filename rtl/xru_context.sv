@@ -11,6 +11,8 @@ module xru_context
   input  parsed_hdr_t   parsed,
   input  track_result_t track,
   input  logic [3:0]    epoch,
+  // Left open, the idle limit is 0 and no row is ever taken over
+  input  logic [15:0]   idle_limit = '0,
   input  logic          seed_write,
   output logic          ready,
   output logic          scrub_busy,
@@ -20,13 +22,13 @@ module xru_context
   input  logic          scrub_ack,
   output record_t       record,
   output logic          ev_collision,
+  output logic          ev_takeover,
   output logic          ev_filtered
 );
 
   localparam int BANKS = 8;
 
-  // Context, the low bits of a bank row. Expected SEQ_CNT and SEQ_ID are only ever written, so
-  // they sit above the copy that stage 7 reads.
+  // Context. Expected SEQ_CNT and SEQ_ID are only ever written, so stage 7 reads just the copy.
   typedef struct packed {
     logic [1:0]  proto;
     logic [31:0] offset;
@@ -36,6 +38,7 @@ module xru_context
   } kept_t;
 
   typedef struct packed {
+    logic [15:0] last;
     logic [3:0]  epoch;
     logic [1:0]  state;
     logic [20:0] tag;
@@ -48,7 +51,23 @@ module xru_context
     copy_t       copy;
   } context_t;
 
-  localparam int CONTEXT_BITS = $bits(context_t);
+  // Row layout, from the top: a spare bit, last-frame time, expected SEQ_CNT, SEQ_ID and the rest
+  // of the copy. The last-frame time belongs to the copy but is stored in the spare bits on top.
+  localparam int BODY_BITS = $bits(copy_t) - 16;
+  localparam int LAST_LSB = BODY_BITS + 24;
+
+  function automatic logic [127:0] row_of(context_t value);
+    return {1'b0, value.copy.last, value.expected, value.seq_id, value.copy[BODY_BITS-1:0]};
+  endfunction
+
+  // Idle for the limit, in stamp bits 31:16 modulo 2^16. Headers leave the merge in order of their
+  // offset stamps, so a command's raw stamp can lie one unit behind the row's last frame. That gap
+  // reads as 65,535 and must not count as idle.
+  function automatic logic idle(logic [15:0] now, logic [15:0] last, logic [15:0] limit);
+    logic [15:0] gap;
+    gap = now - last;
+    return limit != 16'd0 && gap >= limit && gap != 16'hFFFF;
+  endfunction
 
   // Header fields carried to the record
   typedef struct packed {
@@ -140,6 +159,8 @@ module xru_context
   kept_t       s8_kept;
   logic        s8_copy_match;
   logic        s8_copy_open;
+  logic        s8_copy_held;
+  logic        s8_forward_held;
   logic        s8_copy_stale;
   logic        s8_out_of_order;
   logic        s8_retransmit;
@@ -148,6 +169,7 @@ module xru_context
   logic     s9_valid;
   carried_t s9_carried;
   flags_t   s9_flags;
+  logic     s9_takeover;
   logic     s9_write;
   context_t s9_context;
 
@@ -243,7 +265,7 @@ module xru_context
     end
   end
 
-  assign bank_wdata = {{(128 - CONTEXT_BITS){1'b0}}, write_context};
+  assign bank_wdata = row_of(write_context);
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic         bank_write;
@@ -269,7 +291,7 @@ module xru_context
       .rdata(rdata)
     );
 
-    assign bank_rdata[bank] = rdata[$bits(copy_t)-1:0];
+    assign bank_rdata[bank] = {rdata[LAST_LSB +: 16], rdata[BODY_BITS-1:0]};
   end
 
   // Stage 6: bank mux
@@ -321,6 +343,10 @@ module xru_context
     end
   end
 
+  // A row holds off another exchange's command while it is OPEN in the current epoch and not idle
+  // for the limit. The 16-bit idle test stays here, out of the loop through stage 9. A header
+  // writes its own stamp whenever it writes, so the row forwarded from stage 9 is tested against
+  // the stamp of the header one ahead, which is in stage 8 now.
   always_ff @(posedge clk) begin
     if (rst) begin
       s8_valid <= 1'b0;
@@ -345,6 +371,10 @@ module xru_context
     s8_copy_match   <= s7_copy.state != CTX_EMPTY && s7_copy.epoch == s7_update.epoch
                        && s7_copy.tag == s7_update.tag;
     s8_copy_open    <= s7_copy.state == CTX_OPEN && s7_copy.epoch == s7_update.epoch;
+    s8_copy_held    <= s7_copy.state == CTX_OPEN && s7_copy.epoch == s7_update.epoch
+                       && !idle(s7_carried.stamp[31:16], s7_copy.last, idle_limit);
+    s8_forward_held <= s7_same_epoch
+                       && !idle(s7_carried.stamp[31:16], s8_carried.stamp[31:16], idle_limit);
     s8_copy_stale   <= s7_copy.epoch != s7_update.epoch;
     s8_out_of_order <= track.out_of_order;
     s8_retransmit   <= track.retransmit;
@@ -359,6 +389,7 @@ module xru_context
   kept_t      s8_current;
   logic       s8_match;
   logic       s8_row_open;
+  logic       s8_row_held;
   logic       s8_row_stale;
   logic       s8_command;
   logic       s8_data;
@@ -366,6 +397,7 @@ module xru_context
   logic       s8_new;
   logic       s8_hit;
   logic       s8_collision;
+  logic       s8_takeover;
   logic       s8_no_context;
   logic       s8_rewrite;
   logic [7:0] s8_count;
@@ -377,14 +409,16 @@ module xru_context
 
   assign s8_match     = s8_forward ? s8_same_key && s9_context.copy.state != CTX_EMPTY : s8_copy_match;
   assign s8_row_open  = s8_forward ? s8_same_epoch && s9_context.copy.state == CTX_OPEN : s8_copy_open;
+  assign s8_row_held  = s8_forward ? s8_forward_held && s9_context.copy.state == CTX_OPEN : s8_copy_held;
   assign s8_row_stale = s8_forward ? !s8_same_epoch : s8_copy_stale;
 
   assign s8_command  = s8_carried.iu == IU_COMMAND;
   assign s8_data     = s8_carried.iu == IU_DATA;
   assign s8_response = s8_carried.iu == IU_RESPONSE;
 
-  assign s8_new        = s8_good && s8_command && (s8_match || !s8_row_open);
-  assign s8_collision  = s8_good && s8_command && !s8_match && s8_row_open;
+  assign s8_new        = s8_good && s8_command && (s8_match || !s8_row_held);
+  assign s8_collision  = s8_good && s8_command && !s8_match && s8_row_held;
+  assign s8_takeover   = s8_good && s8_command && !s8_match && s8_row_open && !s8_row_held;
   assign s8_hit        = s8_good && !s8_command && s8_match;
   assign s8_no_context = s8_good && !s8_command && !s8_match;
   assign s8_rewrite    = s8_carried.scrub && s8_row_stale;
@@ -408,6 +442,7 @@ module xru_context
   always_comb begin
     s8_next.expected            = '0;
     s8_next.seq_id              = s8_seq_id;
+    s8_next.copy.last           = s8_carried.stamp[31:16];
     s8_next.copy.epoch          = s8_epoch;
     s8_next.copy.state          = CTX_EMPTY;
     s8_next.copy.tag            = s8_tag;
@@ -437,9 +472,10 @@ module xru_context
       s9_valid <= s8_valid;
       s9_write <= s8_write;
     end
-    s9_carried <= s8_carried;
-    s9_flags   <= s8_flags;
-    s9_context <= s8_next;
+    s9_carried  <= s8_carried;
+    s9_flags    <= s8_flags;
+    s9_takeover <= s8_takeover;
+    s9_context  <= s8_next;
   end
 
   // Stage 9: write-back and record
@@ -464,6 +500,7 @@ module xru_context
                           s9_carried.stamp};
 
   assign ev_collision = s9_valid && s9_flags.collision;
+  assign ev_takeover  = s9_valid && s9_takeover;
   assign ev_filtered  = s9_valid && !s9_carried.scrub && !s9_carried.keep;
 
   // Reset init

@@ -27,6 +27,7 @@ module xru_parser
   logic [7:0]  r_ctl;
   logic [7:0]  data_type;
   logic        end_sequence;
+  logic        exchange_context;
   logic [1:0]  fill;
   logic [7:0]  seq_id;
   logic [15:0] seq_cnt;
@@ -35,6 +36,7 @@ module xru_parser
   assign r_ctl = frame_byte(words, length, 0);
   assign data_type = frame_byte(words, length, 8);
   assign end_sequence = length > 12'd9 && words[8*9+3];
+  assign exchange_context = length > 12'd9 && words[8*9+7];
   assign fill = 2'(frame_byte(words, length, 11));
   assign seq_id = frame_byte(words, length, 12);
   assign seq_cnt = {frame_byte(words, length, 14), frame_byte(words, length, 15)};
@@ -106,6 +108,7 @@ module xru_parser
     logic [7:0]   seq_id;
     logic [15:0]  seq_cnt;
     logic         end_seq;
+    logic         exchange_context;
     logic [31:0]  rel_offset;
     logic [1:0]   fill;
     logic [15:0]  cmd_tag;
@@ -141,6 +144,7 @@ module xru_parser
     stage2.seq_id <= seq_id;
     stage2.seq_cnt <= seq_cnt;
     stage2.end_seq <= end_sequence;
+    stage2.exchange_context <= exchange_context;
     stage2.rel_offset <= rel_offset;
     if (proto == PROTO_NVME) begin
       stage2.cmd_tag <= nvme_tag;
@@ -194,6 +198,7 @@ module xru_parser
     parsed.seq_id <= stage2.seq_id;
     parsed.seq_cnt <= stage2.seq_cnt;
     parsed.end_seq <= stage2.end_seq;
+    parsed.exchange_context <= stage2.exchange_context;
     parsed.rel_offset <= stage2.rel_offset;
     parsed.payload_bytes <= payload_signed[12] ? 12'd0 : payload_signed[11:0];
     parsed.cmd_tag <= stage2.cmd_tag;

@@ -15,6 +15,12 @@ package xru_pkg;
   localparam logic [2:0] END_EOFA = 3'd3;
   localparam logic [2:0] END_TRUNC = 3'd4;
 
+  // SOF codes that open a sequence (SOFi2, SOFi3, SOFc1, SOFi1)
+  localparam logic [2:0] SOF_I2 = 3'd1;
+  localparam logic [2:0] SOF_I3 = 3'd3;
+  localparam logic [2:0] SOF_C1 = 3'd5;
+  localparam logic [2:0] SOF_I1 = 3'd6;
+
   // Information unit kinds
   localparam logic [2:0] IU_OTHER = 3'd0;
   localparam logic [2:0] IU_COMMAND = 3'd1;
@@ -104,6 +110,7 @@ package xru_pkg;
     logic [7:0]   seq_id;
     logic [15:0]  seq_cnt;
     logic         end_seq;
+    logic         exchange_context;
     logic [31:0]  rel_offset;
     logic [11:0]  payload_bytes;
     logic [15:0]  cmd_tag;
@@ -134,6 +141,7 @@ package xru_pkg;
     logic [3:0] crc_error;
     logic [3:0] truncated;
     logic       collision;
+    logic       takeover;
     logic       untracked;
     logic       filtered;
   } events_t;

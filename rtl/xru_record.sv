@@ -288,7 +288,6 @@ module xru_record
       walk_pages_left <= next_pages;
       walk_last <= next_beats == 7'd1;
       walk_more <= next_pages != 5'd1;
-      walk_page <= next_page;
     end else begin
       if (allocate) begin
         walk_pair <= walk_pair + 2'd1;
@@ -299,11 +298,21 @@ module xru_record
       if (step_page) begin
         walk_pages_left <= walk_pages_left - 5'd1;
         walk_more <= walk_pages_left != 5'd2;
-        walk_page <= walk_next;
       end
     end
     if (next_valid) begin
       walk_next <= next_page_out;
+    end
+  end
+
+  // The walked page is reset because it leaves the block as next_page_in
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_page <= '0;
+    end else if (record_take) begin
+      walk_page <= next_page;
+    end else if (step_page) begin
+      walk_page <= walk_next;
     end
   end
 
@@ -514,13 +523,20 @@ module xru_record
     end
   end
 
-  assign out_tdata = beat_data[beat_read];
-  assign out_tkeep = beat_keep[beat_read];
-  assign out_tuser = beat_user[beat_read];
-  assign out_tlast = beat_last_flag[beat_read];
+  // The valid bits go into the beat selects, so the stream shows zeros between beats and the
+  // unreset beat registers never reach the outputs.
+  logic [1:0] beat_shown;
+
+  assign beat_shown[0] = beat_valid[0] && !beat_read;
+  assign beat_shown[1] = beat_valid[1] && beat_read;
+
+  assign out_tdata = ({256{beat_shown[0]}} & beat_data[0]) | ({256{beat_shown[1]}} & beat_data[1]);
+  assign out_tkeep = ({32{beat_shown[0]}} & beat_keep[0]) | ({32{beat_shown[1]}} & beat_keep[1]);
+  assign out_tuser = ({4{beat_shown[0]}} & beat_user[0]) | ({4{beat_shown[1]}} & beat_user[1]);
+  assign out_tlast = (beat_shown[0] && beat_last_flag[0]) || (beat_shown[1] && beat_last_flag[1]);
 
   // During reset the stream shows no beat, whatever the beat registers hold
-  assign out_tvalid = beat_valid[beat_read] && !rst;
+  assign out_tvalid = |beat_shown && !rst;
 
   // Page returns: a record's count once its last beat is taken, a record without keep at its end.
   // Both sums are ready before out_tready, which only chooses between them.
@@ -545,9 +561,10 @@ module xru_record
     end
   end
 
+  // Pages read zero between returns, so none is unknown after reset
   always_ff @(posedge clk) begin
-    free_page[0] <= head_page;
-    free_page[1] <= walk_page;
+    free_page[0] <= (send_beat && head_end) ? head_page : '0;
+    free_page[1] <= walk_free ? walk_page : '0;
   end
 
 `ifndef SYNTHESIS

@@ -15,7 +15,7 @@ module xru_tracker
   output logic          ev_untracked
 );
 
-  localparam int KEY_BITS = 40;
+  localparam int KEY_BITS = 41;
 
   typedef logic [KEY_BITS-1:0] key_t;
   typedef logic [ENTRIES-1:0]  entry_set_t;
@@ -30,6 +30,7 @@ module xru_tracker
   logic [63:0] entry_bitmap   [ENTRIES];
   entry_set_t  entry_valid;
   entry_set_t  entry_ended;
+  entry_set_t  entry_first;
   entry_set_t  entry_expire;
 
   // Age tick
@@ -52,6 +53,7 @@ module xru_tracker
   key_t        s5_key;
   logic [15:0] s5_seq_cnt;
   logic        s5_end_seq;
+  logic        s5_first;
   entry_set_t  s5_match;
   logic        s5_same_as_one_ahead;
   logic        s5_same_as_two_ahead;
@@ -64,6 +66,7 @@ module xru_tracker
   logic [63:0] s6_slot;
   logic [63:0] s6_below_slot;
   logic        s6_end_seq;
+  logic        s6_first;
   entry_set_t  s6_chosen;
   logic        s6_matched;
   logic        s6_untracked;
@@ -73,8 +76,11 @@ module xru_tracker
   // Stage 4: key compare
   key_t       s4_key;
   entry_set_t s4_match;
+  logic       s4_first;
 
-  assign s4_key = {parsed.bank, parsed.row, parsed.tag, parsed.seq_id};
+  assign s4_key = {parsed.exchange_context, parsed.bank, parsed.row, parsed.tag, parsed.seq_id};
+
+  assign s4_first = parsed.sof_code inside {SOF_I1, SOF_I2, SOF_I3, SOF_C1};
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
     assign s4_match[entry] = entry_valid[entry] && entry_key[entry] == s4_key;
@@ -91,6 +97,7 @@ module xru_tracker
     s5_key               <= s4_key;
     s5_seq_cnt           <= parsed.seq_cnt;
     s5_end_seq           <= parsed.end_seq;
+    s5_first             <= s4_first;
     s5_match             <= s4_match;
     s5_same_as_one_ahead <= s4_key == s5_key;
     s5_same_as_two_ahead <= s4_key == s6_key;
@@ -158,6 +165,7 @@ module xru_tracker
     s6_slot       <= 64'd1 << s5_seq_cnt[5:0];
     s6_below_slot <= (64'd1 << s5_seq_cnt[5:0]) - 64'd1;
     s6_end_seq    <= s5_end_seq;
+    s6_first      <= s5_first;
     s6_matched    <= |s5_hits;
     s6_untracked  <= s5_track && s5_chosen == '0;
   end
@@ -166,15 +174,18 @@ module xru_tracker
   logic [15:0] read_expected;
   logic [63:0] read_bitmap;
   logic        read_ended;
+  logic        read_first;
 
   always_comb begin
     read_expected = '0;
     read_bitmap   = '0;
     read_ended    = 1'b0;
+    read_first    = 1'b0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       read_expected = read_expected | (entry_expected[entry] & {16{s6_chosen[entry]}});
       read_bitmap   = read_bitmap | (entry_bitmap[entry] & {64{s6_chosen[entry]}});
       read_ended    = read_ended | (entry_ended[entry] & s6_chosen[entry]);
+      read_first    = read_first | (entry_first[entry] & s6_chosen[entry]);
     end
   end
 
@@ -191,13 +202,16 @@ module xru_tracker
   logic        retransmit;
   logic [15:0] write_expected;
   logic [63:0] write_bitmap;
+  logic        write_first;
 
   assign distance  = s6_seq_cnt - read_expected;
   assign ahead     = !distance[15];
   assign in_window = &distance[15:6];
   assign far_ahead = ahead && |distance[14:6];
-  assign restart   = !s6_matched || (read_ended && !in_window);
   assign slot_seen = |(read_bitmap & s6_slot);
+
+  // A first frame on an entry that has already seen one opens a new sequence on the same SEQ_ID
+  assign restart = !s6_matched || (read_ended && !in_window) || (s6_first && read_first);
 
   // Slots from the expected count up to SEQ_CNT - 1, wrapping at 64
   assign from_expected = ~((64'd1 << read_expected[5:0]) - 64'd1);
@@ -229,15 +243,18 @@ module xru_tracker
 
   assign write_expected = restart || ahead ? s6_seq_next : read_expected;
   assign write_ended = restart ? s6_end_seq : read_ended || s6_end_seq;
+  assign write_first = restart ? s6_first : read_first || s6_first;
 
   // Entry state
-  // Key, expected count and bitmap only change when the entry is written, so they sit behind the
-  // entry's clock gate. Valid and age also change on an ageing tick, so the state bits stay on clk.
+  // Key, expected count, bitmap and first-frame bit only change when the entry is written, so they
+  // sit behind the entry's clock gate. Valid and age also change on an ageing tick, so the state
+  // bits stay on clk.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic        entry_clk;
     key_t        key_q;
     logic [15:0] expected_q;
     logic [63:0] bitmap_q;
+    logic        first_q;
     logic        valid_q;
     logic        ended_q;
     logic [3:0]  age_q;
@@ -247,6 +264,7 @@ module xru_tracker
     assign entry_bitmap[entry]   = bitmap_q;
     assign entry_valid[entry]    = valid_q;
     assign entry_ended[entry]    = ended_q;
+    assign entry_first[entry]    = first_q;
     assign entry_expire[entry]   = age_tick && valid_q && age_q == 4'd14;
 
     xru_clock_gate u_gate (
@@ -260,6 +278,7 @@ module xru_tracker
       key_q      <= s6_key;
       expected_q <= write_expected;
       bitmap_q   <= write_bitmap;
+      first_q    <= write_first;
     end
 
     // A frame written in a tick cycle counts as before the tick
