@@ -102,7 +102,8 @@
       "+test=backpressure",
       "+test=rate_sweep",
       "+test=stop_clock",
-      "+test=config"
+      "+test=config",
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

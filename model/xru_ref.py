@@ -29,6 +29,9 @@ SOF_CODES = {
 }
 SOF_ORDER = list(SOF_CODES)
 
+# SOFi1, SOFi2, SOFi3 and SOFc1 open a sequence
+FIRST_SOF_CODES = frozenset(SOF_ORDER.index(name) for name in ("SOFi1", "SOFi2", "SOFi3", "SOFc1"))
+
 END_EOFN = 0
 END_EOFT = 1
 END_EOFNI = 2
@@ -370,6 +373,7 @@ REG_FILTER = 0x0002
 REG_STATUS = 0x0003
 REG_FREE_PAGES = 0x0004
 REG_EPOCH = 0x0005
+REG_IDLE_LIMIT = 0x0006
 REG_OFFSET = 0x0010
 REG_RECEIVED = 0x0020
 REG_DROPPED = 0x0024
@@ -379,6 +383,10 @@ REG_COLLISIONS = 0x0030
 REG_UNTRACKED = 0x0031
 REG_FILTERED = 0x0032
 REG_BAD_COMMANDS = 0x0033
+REG_IDLE_TAKEOVERS = 0x0034
+
+IDLE_LIMIT_RESET = 0x4000
+IDLE_UNIT_SHIFT = 16
 
 STATUS_CONTEXTS_READY = 0x1
 STATUS_SCRUB_RUNNING = 0x2
@@ -400,6 +408,10 @@ class Context:
     command_tag: int = 0
     frame_count: int = 0
     direction: int = 0
+    # Stamp bits 31:16 of the last frame that took or updated the context
+    last_frame: int = 0
+    # The whole stamp behind last_frame, kept only to judge how well it is known
+    last_stamp: int = 0
 
 
 @dataclass
@@ -409,9 +421,14 @@ class TrackerEntry:
     bitmap: int
     ended: bool
     touched: float
+    first_seen: bool = False
 
 
 class AmbiguousAge(Exception):
+    pass
+
+
+class AmbiguousIdle(Exception):
     pass
 
 
@@ -449,8 +466,9 @@ class Tracker:
                 unsure.append(index)
         return unsure
 
-    def frame(self, key, s, end_sequence, now=None):
-        """Return (out_of_order, retransmitted, untracked)."""
+    def frame(self, key, s, end_sequence, now=None, first=False):
+        """Return (out_of_order, retransmitted, untracked). first is set for a frame whose SOF
+        opens a sequence."""
         unsure = self._expire(now)
         match = None
         for index, entry in enumerate(self.entries):
@@ -461,11 +479,18 @@ class Tracker:
         if match is not None:
             entry = self.entries[match]
             entry.touched = now if now is not None else entry.touched
+
+            # A second first frame is a new sequence on the same SEQ_ID
+            if first and entry.first_seen:
+                self.entries[match] = TrackerEntry(key, (s + 1) & 0xFFFF, 1 << (s % 64), end_sequence,
+                                                   entry.touched, True)
+                return False, False, False
+
             below = (entry.expected - s) & 0xFFFF
             in_window = 1 <= below <= 64
             if entry.ended and not in_window:
                 self.entries[match] = TrackerEntry(key, (s + 1) & 0xFFFF, 1 << (s % 64), end_sequence,
-                                                   entry.touched)
+                                                   entry.touched, first)
                 return False, False, False
             ahead = (s - entry.expected) & 0xFFFF
             out_of_order = retransmitted = False
@@ -485,6 +510,8 @@ class Tracker:
                 retransmitted = True
             if end_sequence:
                 entry.ended = True
+            if first:
+                entry.first_seen = True
             return out_of_order, retransmitted, False
         if key in self.ghosts:
             raise AmbiguousAge(f"tracker entry {key} may have been taken by another sequence")
@@ -504,7 +531,7 @@ class Tracker:
         else:
             return False, False, True
         self.entries[slot] = TrackerEntry(key, (s + 1) & 0xFFFF, 1 << (s % 64), end_sequence,
-                                          now if now is not None else 0)
+                                          now if now is not None else 0, first)
         return False, False, False
 
     def live(self):
@@ -514,14 +541,17 @@ class Tracker:
 class Core:
     """Core domain: contexts, tracker, counters and registers. Frames enter in release order."""
 
-    def __init__(self, tracker_entries=TRACKER_ENTRIES):
+    def __init__(self, tracker_entries=TRACKER_ENTRIES, stamp_margin=0):
         self.tracker_entries = tracker_entries
+        # How far a stamp given to release() may be from the block's own, in core cycles
+        self.stamp_margin = stamp_margin
         self.reset()
 
     def reset(self):
         self.seed = 0
         self.epoch = 0
         self.filter = 0x7
+        self.idle_limit = IDLE_LIMIT_RESET
         self.offsets = [0] * LANES
         self.contexts = {}
         self.tracker = Tracker(self.tracker_entries)
@@ -533,6 +563,7 @@ class Core:
         self.untracked = 0
         self.filtered = 0
         self.bad_commands = 0
+        self.idle_takeovers = 0
         self.in_service = 0xF
 
     # Lane counters, counted when a frame ends with pages
@@ -549,7 +580,25 @@ class Core:
     def index_of(self, header):
         return hash_index(key_hash(exchange_key(header), self.seed))
 
-    def release(self, frame, now=None):
+    def idle(self, context, stamp):
+        """Whether an OPEN context of another exchange has been idle for the idle limit."""
+        if self.idle_limit == 0:
+            return False
+        elapsed = ((stamp >> IDLE_UNIT_SHIFT) - context.last_frame) & 0xFFFF
+        taken = elapsed >= self.idle_limit
+
+        # With stamps known only within a margin, the outcome must be the same at both ends.
+        if self.stamp_margin:
+            margin = self.stamp_margin
+            last = context.last_stamp
+            least = max(((stamp - margin) >> IDLE_UNIT_SHIFT) - ((last + margin) >> IDLE_UNIT_SHIFT), 0)
+            most = ((stamp + margin) >> IDLE_UNIT_SHIFT) - ((last - margin) >> IDLE_UNIT_SHIFT)
+            if (least >= self.idle_limit) != (most >= self.idle_limit):
+                raise AmbiguousIdle(f"a command at stamp {stamp} may or may not take a row last used at stamp "
+                                    f"{context.last_stamp} (idle limit {self.idle_limit}, stamps within {margin})")
+        return taken
+
+    def release(self, frame, now=None, stamp=0):
         """Context and tracker outcome of one released frame. Returns the metadata (stamp 0), or
         None when the filter removes the frame."""
         data = frame.data
@@ -575,20 +624,27 @@ class Core:
         payload_length = length - 24 - (header.f_ctl & 3)
         context = self.contexts.get((bank, row), Context())
         match = (context.state != STATE_EMPTY and context.epoch == self.epoch and context.tag == tag)
+        stamp &= 0xFFFFFFFF
         if iu == IU_COMMAND:
-            if match or context.state != STATE_OPEN or context.epoch != self.epoch:
+            occupied = not match and context.state == STATE_OPEN and context.epoch == self.epoch
+            takeover = occupied and self.idle(context, stamp)
+            if not occupied or takeover:
                 command_tag, direction = command_fields(protocol, data[24:])
                 context = Context(state=STATE_OPEN, epoch=self.epoch, tag=tag,
                                   expected_seq_cnt=(header.seq_cnt + 1) & 0xFFFF, seq_id=header.seq_id,
                                   relative_offset=0, command_tag=command_tag, frame_count=1,
-                                  direction=direction)
+                                  direction=direction, last_frame=stamp >> IDLE_UNIT_SHIFT, last_stamp=stamp)
                 self.contexts[(bank, row)] = context
                 values["new"] = 1
+                if takeover:
+                    self.idle_takeovers += 1
             else:
                 values["collision"] = 1
                 self.collisions += 1
         elif match:
             values["hit"] = 1
+            context.last_frame = stamp >> IDLE_UNIT_SHIFT
+            context.last_stamp = stamp
             context.frame_count = min(context.frame_count + 1, 255)
             context.seq_id = header.seq_id
             context.expected_seq_cnt = (header.seq_cnt + 1) & 0xFFFF
@@ -604,9 +660,12 @@ class Core:
             values.update(state=context.state, expected_seq_cnt=context.expected_seq_cnt,
                           relative_offset=context.relative_offset)
 
+        # Both directions of an exchange have sequences of their own.
         end_sequence = bool(header.f_ctl & F_CTL_END_SEQUENCE)
+        exchange_context = int(bool(header.f_ctl & F_CTL_EXCHANGE_CONTEXT))
         out_of_order, retransmitted, untracked = self.tracker.frame(
-            (bank, row, tag, header.seq_id), header.seq_cnt, end_sequence, now)
+            (exchange_context, bank, row, tag, header.seq_id), header.seq_cnt, end_sequence, now,
+            frame.sof_code in FIRST_SOF_CODES)
         values.update(out_of_order=int(out_of_order), retransmitted=int(retransmitted),
                       untracked=int(untracked))
         if untracked:
@@ -627,6 +686,8 @@ class Core:
             return free_pages
         if address == REG_EPOCH:
             return self.epoch
+        if address == REG_IDLE_LIMIT:
+            return self.idle_limit
         if REG_OFFSET <= address < REG_OFFSET + LANES:
             return self.offsets[address - REG_OFFSET]
         for base, counters in ((REG_RECEIVED, self.received), (REG_DROPPED, self.dropped),
@@ -634,7 +695,8 @@ class Core:
             if base <= address < base + LANES:
                 return counters[address - base] & 0xFFFFFFFF
         return {REG_COLLISIONS: self.collisions, REG_UNTRACKED: self.untracked,
-                REG_FILTERED: self.filtered, REG_BAD_COMMANDS: self.bad_commands}.get(address, 0) & 0xFFFFFFFF
+                REG_FILTERED: self.filtered, REG_BAD_COMMANDS: self.bad_commands,
+                REG_IDLE_TAKEOVERS: self.idle_takeovers}.get(address, 0) & 0xFFFFFFFF
 
     def write(self, address, data):
         if address == REG_SEED:
@@ -642,6 +704,8 @@ class Core:
             self.epoch = (self.epoch + 1) % 16
         elif address == REG_FILTER:
             self.filter = data & 0x7
+        elif address == REG_IDLE_LIMIT:
+            self.idle_limit = data & 0xFFFF
         elif REG_OFFSET <= address < REG_OFFSET + LANES:
             self.offsets[address - REG_OFFSET] = data & 0x3F
 
@@ -683,6 +747,58 @@ def self_test():
     # A record of L frame bytes takes ceil((16 + L) / 32) beats, the last keeping the rest
     beats = record_beats(pack_meta(dict(length=40, lane=2)), bytes(40))
     assert len(beats) == 2 and beats[1][1] == 0xFFFFFF and beats[0][2] == 0b1000
+
+    def frame(header, sof="SOFi3", payload=bytes(32)):
+        return Frame(lane=0, sof_code=SOF_ORDER.index(sof), words=frame_data_words(header.to_bytes(), payload),
+                     end_code=END_EOFT)
+
+    def flags(meta, *names):
+        fields = unpack_meta(meta)
+        return tuple(fields[name] for name in names)
+
+    # Both directions on SEQ_ID 0: the responder's SOFn3 frame with SEQ_CNT 0 is not a repeat
+    core = Core()
+    command = Header(r_ctl=R_CTL_COMMAND, d_id=0x020200, s_id=0x010100, ox_id=0x0001,
+                     f_ctl=F_CTL_END_SEQUENCE | F_CTL_SEQUENCE_INITIATIVE)
+    ready = Header(r_ctl=R_CTL_XFER_RDY, d_id=0x010100, s_id=0x020200, ox_id=0x0001,
+                   f_ctl=F_CTL_EXCHANGE_CONTEXT | F_CTL_END_SEQUENCE)
+    assert flags(core.release(frame(command)), "new", "retransmitted") == (1, 0)
+    outcome = flags(core.release(frame(ready, "SOFn3", bytes(12))), "hit", "retransmitted", "out_of_order")
+    assert outcome == (1, 0, 0)
+
+    # SEQ_ID reuse: a second first frame restarts the entry, a repeated SOFn frame is still flagged
+    tracker = Tracker()
+    for s, first in ((0, True), (1, False), (2, False)):
+        assert tracker.frame(("c",), s, s == 2, first=first) == (False, False, False)
+    assert tracker.frame(("c",), 0, False, first=True) == (False, False, False)
+    assert tracker.frame(("c",), 1, False) == (False, False, False)
+    assert tracker.frame(("c",), 1, False) == (False, True, False)
+    # An entry that never saw its first frame flags a late one, and restarts on the next
+    assert tracker.frame(("d",), 5, False) == (False, False, False)
+    assert tracker.frame(("d",), 0, False, first=True) == (True, False, False)
+    assert tracker.frame(("d",), 0, False, first=True) == (False, False, False)
+    # An ended entry restarted by a SOFn frame outside its window has not seen its first frame
+    for s in (0, 1):
+        tracker.frame(("e",), s, s == 1, first=s == 0)
+    assert tracker.frame(("e",), 300, False) == (False, False, False)
+    assert tracker.frame(("e",), 0, False, first=True) == (False, True, False)
+
+    # Idle takeover: OX_ID 0x0001 and 0x0827 share a row at seed 0
+    other = Header(r_ctl=R_CTL_COMMAND, d_id=0x020200, s_id=0x010100, ox_id=0x0827, f_ctl=F_CTL_END_SEQUENCE)
+    assert core.index_of(command)[:2] == core.index_of(other)[:2]
+    core = Core()
+    core.write(REG_IDLE_LIMIT, 0xFFFF0002)
+    assert core.read(REG_IDLE_LIMIT) == 2
+    unit = 1 << IDLE_UNIT_SHIFT
+    start = 7 * unit + 100
+    assert flags(core.release(frame(command), stamp=start), "new") == (1,)
+    assert flags(core.release(frame(other), stamp=start + 2 * unit - 200), "collision", "new") == (1, 0)
+    core.write(REG_IDLE_LIMIT, 0)
+    assert flags(core.release(frame(other), stamp=start + 2 * unit), "collision", "new") == (1, 0)
+    core.write(REG_IDLE_LIMIT, 2)
+    assert flags(core.release(frame(other), stamp=start + 2 * unit), "collision", "new") == (0, 1)
+    assert (core.collisions, core.idle_takeovers) == (2, 1)
+    assert core.read(REG_IDLE_TAKEOVERS) == 1
     return True
 
 

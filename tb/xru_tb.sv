@@ -1103,6 +1103,10 @@ module xru_tb;
 
     $display("test %s: %0d records, %0d reads (at most %0d unanswered), stamp minus SOF cycle %0d to %0d",
              test_name, records_seen, reads_answered, max_outstanding, delta_min, delta_max);
+    // A case without records checks nothing, so it must not pass.
+    if (expect_count[0] + expect_count[1] + expect_count[2] + expect_count[3] == 0 || records_seen == 0) begin
+      fail("the case expects no record or none was seen");
+    end
     if (rate_sent > 0) begin
       // Records that left within the deadline after their frame's last beat, over frames sent
       $display("FIGURE lane_rate_pct %0d", (100 * rate_in_time) / rate_sent);

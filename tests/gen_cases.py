@@ -7,6 +7,7 @@ import math
 import os
 import random
 import re
+import shutil
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -32,6 +33,12 @@ OUTPUT_SLACK = 600
 # Lane words lost or kept around a reset or a stopped clock, in beats
 EDGE_BEATS = 3
 PIPELINE_BEATS = 10
+# The block's cycle count starts at the core reset's release, and a stamp is about 10 cycles more
+# than the estimated cycle of the SOF beat since then. The idle takeover compares stamp bits
+# 31:16, so its outcome must hold for any stamp within STAMP_MARGIN of the estimate.
+POWER_ON_RELEASE = 32
+STAMP_AFTER_RELEASE = 10
+STAMP_MARGIN = 1000
 
 # Expectation kinds
 REQUIRED = 0
@@ -101,7 +108,9 @@ class LaneStream:
         return cycles(self.time_of_beat(beat))
 
     def beat_at_cycle(self, cycle):
-        beat = 0
+        # Start below the answer: pauses only delay a beat, so no beat before this one is late.
+        paused = sum(duration for _, duration in self.pauses)
+        beat = max(int((cycle * CORE_NS - paused) / self.period - 1.5) - 1, 0)
         while self.cycle_of_beat(beat) < cycle:
             beat += 1
         return beat
@@ -286,6 +295,8 @@ class Case:
         self.drained = False
         self.core_releases = []
         self.sequence_spans = []
+        # Checks on the prediction, run before any file is written
+        self.checks = []
         for lane in range(ref.LANES):
             self.lanes[lane].idle_to_cycle(START_CYCLE)
 
@@ -385,7 +396,8 @@ class Case:
             self.read(cycle, ref.REG_CRC_ERRORS + lane)
             self.read(cycle, ref.REG_TRUNCATED + lane)
             cycle += 3
-        for address in (ref.REG_COLLISIONS, ref.REG_UNTRACKED, ref.REG_FILTERED, ref.REG_BAD_COMMANDS):
+        for address in (ref.REG_COLLISIONS, ref.REG_UNTRACKED, ref.REG_FILTERED, ref.REG_BAD_COMMANDS,
+                        ref.REG_IDLE_TAKEOVERS):
             self.read(cycle, address)
         self.event(cycle + 200, EV_FINISH, 4000)
 
@@ -551,6 +563,8 @@ class Planned:
         self.epoch = sum(1 for cycle in core_reset_cycles(case) if cycle <= self.sof_cycle)
         self.offset = offset_at(case, frame.lane, self.sof_cycle)
         self.offset_stamp = self.sof_cycle + self.offset
+        releases = [POWER_ON_RELEASE] + sorted(case.core_releases)
+        self.stamp = int(round(self.sof_cycle - releases[self.epoch])) + STAMP_AFTER_RELEASE
         self.release = None
         self.meta = None
         self.alternate = None
@@ -619,7 +633,8 @@ def check_margins(case, planned, items):
         if address == ref.REG_SEED:
             if near:
                 ambiguous[index] = near
-        elif address == ref.REG_FILTER or ref.REG_OFFSET <= address < ref.REG_OFFSET + ref.LANES:
+        elif (address in (ref.REG_FILTER, ref.REG_IDLE_LIMIT)
+              or ref.REG_OFFSET <= address < ref.REG_OFFSET + ref.LANES):
             near += [p for p in planned if abs(p.sof_cycle - cycle) < 200]
             if near:
                 raise StimulusError(f"{case.name}: write of {address:#x} at cycle {cycle} meets frame "
@@ -638,7 +653,7 @@ def quiescent(case, planned, cycle):
 def run_model(case, planned, items, ambiguous, jitter=None, omit=(), split=None):
     """Feed the model in one release order. split gives, for each seed write, how many of its
     frames in flight still see the old seed."""
-    core = ref.Core(case.tracker_entries)
+    core = ref.Core(case.tracker_entries, stamp_margin=STAMP_MARGIN)
     prediction = Prediction()
     rng = random.Random(jitter)
     lane_phase = [rng.uniform(0, 3.0) if jitter is not None else 0 for _ in range(ref.LANES)]
@@ -658,7 +673,10 @@ def run_model(case, planned, items, ambiguous, jitter=None, omit=(), split=None)
 
     def release(p):
         core.frame_ended(p.frame)
-        meta = core.release(p.frame, now=p.release)
+        try:
+            meta = core.release(p.frame, now=p.release, stamp=p.stamp)
+        except ref.AmbiguousIdle as error:
+            raise StimulusError(f"{case.name}: lane {p.lane} line {p.sof_line}: {error}") from None
         prediction.metas[id(p)] = meta
         prediction.order.append(id(p))
 
@@ -697,7 +715,7 @@ def run_model(case, planned, items, ambiguous, jitter=None, omit=(), split=None)
     if position < len(order):
         for p in order[position:]:
             release(p)
-    prediction.counters = (core.collisions, core.untracked, core.filtered, core.bad_commands)
+    prediction.counters = (core.collisions, core.untracked, core.filtered, core.bad_commands, core.idle_takeovers)
     prediction.core = core
     return prediction
 
@@ -843,7 +861,8 @@ def read_expectations(case, planned, prediction, items):
                 known, service = service_bits(case, cycle)
                 mask |= known << 4
                 value = (value & ~0xF0) | (service << 4)
-        elif address == ref.REG_FREE_PAGES or (ref.REG_RECEIVED <= address <= ref.REG_FILTERED):
+        elif (address in (ref.REG_FREE_PAGES, ref.REG_IDLE_TAKEOVERS)
+              or ref.REG_RECEIVED <= address <= ref.REG_FILTERED):
             if not settled:
                 mask &= ~0xFFFFFFFF
             lane = address & 3
@@ -885,6 +904,8 @@ def record_expectations(case, planned, lane):
 
 def write_case(case, permutations=16):
     planned, prediction, items = predict(case, permutations)
+    for check in case.checks:
+        check(planned)
     directory = os.path.join(CASES, case.name)
     os.makedirs(directory, exist_ok=True)
     for name in os.listdir(directory):
@@ -1120,6 +1141,22 @@ def case_exchanges():
     rng = case.rng
     steps = Steps(case)
 
+    # Idle takeover, first part. Six exchanges open their rows early in the first unit of the
+    # idle field (stamps below 65,536), the fifth is closed, and a command of another exchange
+    # on the first row collides under an idle limit of 1.
+    case.write(100, ref.REG_IDLE_LIMIT, 1)
+    case.read(102, ref.REG_IDLE_LIMIT)
+    holders = [case.exchange(ref.TYPE_FCP, HOST_A + 0x10, TARGET_A) for _ in range(6)]
+    rivals = []
+    for holder in holders:
+        bank, row, _ = holder.index()
+        rivals.append(case.exchange(ref.TYPE_NVME, HOST_B + 0x10, TARGET_B, avoid=False, bank=bank, row=row))
+    case.sync_lanes(POWER_ON_RELEASE + STAMP_MARGIN + 500)
+    for holder in holders:
+        steps.frame(0, *holder.command(rng, True))
+    steps.frame(1, *holders[4].response(rng))
+    steps.frame(2, *rivals[0].command(rng, True))
+
     # Both directions of FCP and FC-NVMe exchanges reach one context
     for type_byte, init_lane, target_lane in ((ref.TYPE_FCP, 0, 1), (ref.TYPE_FCP, 2, 3), (ref.TYPE_NVME, 1, 0),
                                               (ref.TYPE_NVME, 3, 2)):
@@ -1219,6 +1256,39 @@ def case_exchanges():
     frames = [exchange.command(rng, True), exchange.response(rng), exchange.command(rng, False),
               exchange.data(rng, 12, True, exchange.seq_id(), 0, True), exchange.response(rng)]
     steps.burst(frames)
+
+    # Idle takeover, second part, in the second unit. A data frame renews the second row, and a
+    # frame with a CRC error does not renew the third.
+    unit_start = POWER_ON_RELEASE - STAMP_AFTER_RELEASE + (1 << ref.IDLE_UNIT_SHIFT)
+    case.sync_lanes(unit_start + STAMP_MARGIN + 500)
+    steps.frame(0, *holders[1].data(rng, 16, False, holders[1].seq_id(), 0, True))
+    steps.frame(0, *holders[2].data(rng, 16, False, holders[2].seq_id(), 0, True), corrupt=True)
+
+    def idle_limit(value):
+        steps.wait(300)
+        case.write(case.now_cycle(), ref.REG_IDLE_LIMIT, value)
+        case.read(case.now_cycle() + 2, ref.REG_IDLE_LIMIT)
+        steps.wait(300)
+
+    # Limit 0 never takes a row, and limit 2 is not reached after one unit
+    idle_limit(0)
+    steps.frame(2, *rivals[0].command(rng, True))
+    idle_limit(2)
+    steps.frame(2, *rivals[3].command(rng, True))
+    idle_limit(1)
+    # Rows idle for one unit are taken, the renewed one is not. A closed row and an exchange's
+    # own row are taken as before, without counting.
+    steps.frame(2, *rivals[0].command(rng, True))
+    steps.frame(3, *rivals[0].xfer_rdy(rng))
+    steps.frame(0, *holders[0].data(rng, 16, False, holders[0].seq_id(), 0, True))
+    for index in (1, 2, 3, 4):
+        steps.frame(2, *rivals[index].command(rng, True))
+    steps.frame(0, *holders[5].command(rng, True))
+    steps.wait(800)
+    case.read(case.now_cycle(), ref.REG_IDLE_TAKEOVERS)
+    case.read(case.now_cycle(), ref.REG_COLLISIONS)
+    for exchange in (rivals[0], holders[1], rivals[2], rivals[3], rivals[4], holders[5]):
+        steps.frame(1, *exchange.response(rng))
     finish(case)
     return case
 
@@ -1233,6 +1303,50 @@ def case_tracker():
     def data(seq_id, count, end=False, lane=0, **options):
         header, payload = exchange.data(rng, 8, False, seq_id, count, end, parameter=0)
         return steps.frame(lane, header, payload, **options)
+
+    # Both directions of one exchange on SEQ_ID 0: a responder frame with SEQ_CNT 0 after the
+    # command is no repeat, even without an SOFi, and interleaved sequences stay apart
+    reply = case.exchange(ref.TYPE_FCP, HOST_B, TARGET_B)
+    steps.frame(0, *reply.command(rng, False, seq_id=0))
+    for count in range(3):
+        steps.frame(1, *reply.data(rng, 8, True, 0, count, count == 2), sof="SOFn3")
+    pair = case.exchange(ref.TYPE_FCP, HOST_B, TARGET_B)
+    steps.frame(0, *pair.command(rng, False, seq_id=0))
+    for count in range(3):
+        steps.frame(0, *pair.data(rng, 8, False, 0, count, count == 2))
+        steps.frame(1, *pair.data(rng, 8, True, 0, count, count == 2))
+
+    # SEQ_ID reuse, with every SOF code. A new first frame restarts the entry unflagged, and a
+    # repeated SOFn frame is still retransmitted.
+    def reuse(seq_id, count, sof, end=False):
+        header, payload = pair.data(rng, 8, False, seq_id, count, end, parameter=0)
+        return steps.frame(0, header, payload, sof=sof)
+
+    for count in range(3):
+        reuse(20, count, "SOFi3" if count == 0 else "SOFn3", count == 2)
+    reuse(20, 0, "SOFi1")
+    reuse(20, 1, "SOFn1")
+    reuse(20, 1, "SOFn1")
+    reuse(20, 2, "SOFn3", True)
+    # A first frame that arrives twice reads as a new sequence
+    reuse(21, 0, "SOFi2")
+    reuse(21, 0, "SOFi2")
+    reuse(21, 1, "SOFn2")
+    reuse(21, 2, "SOFn2", True)
+    # An entry opened by an SOFn frame flags its late first frame, and restarts on the next one
+    reuse(22, 5, "SOFn3")
+    reuse(22, 0, "SOFc1")
+    reuse(22, 0, "SOFc1")
+    reuse(22, 1, "SOFf")
+    reuse(22, 1, "SOFf")
+    reuse(22, 2, "SOFn3", True)
+    # An ended entry restarted outside its window by an SOFn frame has not seen a first frame
+    reuse(23, 0, "SOFi3")
+    reuse(23, 1, "SOFn3", True)
+    reuse(23, 300, "SOFn3")
+    reuse(23, 0, "SOFi3")
+    reuse(23, 0, "SOFi3")
+    reuse(23, 1, "SOFn3", True)
 
     # 0, 1, 2, 3 ended, then 2 again is retransmitted
     for count in range(4):
@@ -1654,7 +1768,8 @@ def case_config():
     rng = case.rng
     cycle = 60
 
-    # Register map after reset, unknown addresses, and writes that must not stick
+    # Register map after reset, unknown addresses, and writes that must not stick (all but the
+    # low 16 bits of the idle limit)
     addresses = [0x0000, 0x0001, 0x0002, 0x0003, 0x0004, 0x0005, 0x0006, 0x000F, 0x0010, 0x0011, 0x0012,
                  0x0013, 0x0014, 0x001F] + list(range(0x0020, 0x0034)) + [0x0034, 0x0100, 0x1234, 0xFFFF]
     for address in addresses:
@@ -1670,6 +1785,8 @@ def case_config():
     case.read(cycle + 1, ref.REG_FILTER)
     case.write(cycle + 2, ref.REG_FILTER, 0xFFFFFFFF)
     case.read(cycle + 3, ref.REG_FILTER)
+    case.write(cycle + 2, ref.REG_IDLE_LIMIT, ref.IDLE_LIMIT_RESET)
+    case.read(cycle + 3, ref.REG_IDLE_LIMIT)
     for lane in range(ref.LANES):
         case.write(cycle + 4, ref.REG_OFFSET + lane, 0xFFFFFFC0 | (lane * 21))
         case.read(cycle + 5, ref.REG_OFFSET + lane)
@@ -1795,62 +1912,295 @@ def case_config():
 
 
 MODEL_TRACES = os.path.join(CASES, "model_*.txt")
-MODEL_IU = {"command": ref.R_CTL_COMMAND, "xfer_rdy": ref.R_CTL_XFER_RDY, "data": ref.R_CTL_DATA,
+MODEL_COLUMNS = ("lane", "gap", "sof", "eof", "crc", "s_id", "d_id", "ox_id", "f_ctl", "seq_id", "seq_cnt", "iu",
+                 "parameter", "payload", "flags")
+MODEL_SOF = {"f": "SOFf", "i1": "SOFi1", "i2": "SOFi2", "i3": "SOFi3", "n1": "SOFn1", "n2": "SOFn2", "n3": "SOFn3",
+             "c1": "SOFc1"}
+MODEL_EOF = {"n": "EOFn", "t": "EOFt", "ni": "EOFni", "a": "EOFa"}
+MODEL_IU = {"command": ref.R_CTL_COMMAND, "transfer_ready": ref.R_CTL_XFER_RDY, "data": ref.R_CTL_DATA,
             "response": ref.R_CTL_RESPONSE, "other": 0x02}
-MODEL_TYPES = {"fcp": ref.TYPE_FCP, "nvme": ref.TYPE_NVME, "other": 0x01}
+MODEL_WRITES = {"seed_write": ref.REG_SEED, "idle_limit_write": ref.REG_IDLE_LIMIT}
+MODEL_FLAGS = ("new", "hit", "collision", "no_context", "offset_error", "retransmitted", "out_of_order",
+               "untracked", "crc_error")
+
+# Trace replay. A gap of more than 14 age ticks is there to let tracker entries age out, so it is
+# stretched clear of the band in which the block may free them. A seed write waits for the scrub
+# pass of the one before, because the interface forbids a write during a pass.
+BURST_GAP = 16
+LONG_PAYLOAD = 1024
+BURST_LANE = 0
+HOLDER_LANE = 3
+AGE_GAP = (ref.AGE_LIMIT - 1) * ref.AGE_TICK
+AGED_GAP = (ref.AGE_LIMIT + 3) * ref.AGE_TICK
+SCRUB_WAIT = 4400
+QUIET = 300
+
+
+class TraceFrame:
+    def __init__(self, where, values):
+        self.where = where
+        self.lane = values["lane"]
+        self.gap = values["gap"]
+        self.sof = values["sof"]
+        self.eof = values["eof"]
+        self.corrupt = values["crc"]
+        self.header = ref.Header(r_ctl=values["iu"], d_id=values["d_id"], s_id=values["s_id"], type=ref.TYPE_FCP,
+                                 f_ctl=values["f_ctl"], seq_id=values["seq_id"], seq_cnt=values["seq_cnt"],
+                                 ox_id=values["ox_id"], parameter=values["parameter"])
+        self.size = values["payload"]
+        self.flags = values["flags"]
+        self.payload = None
+
+    @property
+    def long(self):
+        return self.size >= LONG_PAYLOAD
+
+    def ref_frame(self):
+        words = frame_words(self.header, self.payload, self.corrupt)
+        return ref.Frame(lane=self.lane, sof_code=ref.SOF_ORDER.index(self.sof), words=words,
+                         end_code=ref.EOF_CODES[self.eof][0], crc_error=self.corrupt)
+
+
+def trace_field(where, name, text):
+    """One column of a frame line, or a StimulusError that names the file and line."""
+    try:
+        if name in ("lane", "gap", "seq_id", "seq_cnt", "payload"):
+            value = int(text, 10)
+            limit = {"lane": ref.LANES, "gap": 1 << 32, "seq_id": 1 << 8, "seq_cnt": 1 << 16,
+                     "payload": 2113}[name]
+        elif name in ("s_id", "d_id", "ox_id", "f_ctl"):
+            if not text.lower().startswith("0x"):
+                raise ValueError
+            value = int(text, 16)
+            limit = 1 << (16 if name == "ox_id" else 24)
+        elif name == "parameter":
+            value = int(text, 0)
+            limit = 1 << 32
+        elif name == "sof":
+            return MODEL_SOF[text]
+        elif name == "eof":
+            return MODEL_EOF[text]
+        elif name == "crc":
+            return {"good": False, "bad": True}[text]
+        elif name == "iu":
+            return MODEL_IU[text]
+        else:
+            flags = set() if text == "-" else set(text.split(","))
+            if not flags <= set(MODEL_FLAGS):
+                raise ValueError
+            return flags
+    except (ValueError, KeyError):
+        raise StimulusError(f"{where}: cannot read {name} {text!r}") from None
+    if not 0 <= value < limit:
+        raise StimulusError(f"{where}: {name} {text} is out of range")
+    return value
+
+
+def read_trace(path):
+    """The frames, writes and waits of one trace, with the tracker size and hash seed that its
+    first line gives."""
+    name = os.path.basename(path)
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith("#"):
+        raise StimulusError(f"{name} line 1: the first line must say what the trace shows")
+    seed = re.search(r"hash seed (0x[0-9a-fA-F]+)", lines[0])
+    if seed is None:
+        raise StimulusError(f"{name} line 1: no hash seed")
+    size = re.search(r"TRACKER_ENTRIES (\d+)", lines[0])
+    entries = []
+    for number, text in enumerate(lines[1:], 2):
+        where = f"{name} line {number}"
+        words = text.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "wait":
+            if len(words) != 2 or not words[1].isdigit():
+                raise StimulusError(f"{where}: a wait line is 'wait CYCLES', not {text!r}")
+            entries.append(("wait", where, int(words[1])))
+        elif words[0] == "cfg":
+            if len(words) != len(MODEL_COLUMNS) or any(w != "-" for w in words[2:11]) or words[14] != "-":
+                raise StimulusError(f"{where}: cannot read configuration line {text!r}")
+            if words[11] not in MODEL_WRITES:
+                raise StimulusError(f"{where}: unknown configuration write {words[11]!r}")
+            gap = trace_field(where, "gap", words[1])
+            value = trace_field(where, "parameter", words[12])
+            entries.append(("cfg", where, gap, MODEL_WRITES[words[11]], value))
+        else:
+            if len(words) != len(MODEL_COLUMNS):
+                raise StimulusError(f"{where}: {len(words)} columns, a frame line has {len(MODEL_COLUMNS)}")
+            values = {column: trace_field(where, column, word) for column, word in zip(MODEL_COLUMNS, words)}
+            entries.append(("frame", where, TraceFrame(where, values)))
+    if not any(entry[0] == "frame" for entry in entries):
+        raise StimulusError(f"{name}: no frame")
+    return entries, int(size.group(1)) if size else None, int(seed.group(1), 16)
+
+
+def trace_gap(gap):
+    return max(gap, AGED_GAP) if gap > AGE_GAP else gap
+
+
+def predicted_flags(meta):
+    if meta is None:
+        return {"filtered"}
+    fields = ref.unpack_meta(meta)
+    return {name for name in MODEL_FLAGS if fields[name]}
+
+
+def flag_text(flags):
+    return ",".join(sorted(flags)) or "-"
+
+
+def check_trace(entries, tracker_entries, seed):
+    """The trace on its own, one frame at a time with its own gaps, as the protocol model ran it."""
+    core = ref.Core(tracker_entries)
+    core.write(ref.REG_SEED, seed)
+    rng = random.Random(0)
+    time = 0
+    for entry in entries:
+        if entry[0] == "wait":
+            time += entry[2]
+        elif entry[0] == "cfg":
+            time += entry[2]
+            core.write(entry[3], entry[4])
+        else:
+            frame = entry[2]
+            time += trace_gap(frame.gap)
+            frame.payload = rng.randbytes(frame.size)
+            lane_frame = frame.ref_frame()
+            core.frame_ended(lane_frame)
+            flags = predicted_flags(core.release(lane_frame, now=time, stamp=time))
+            if flags != frame.flags:
+                raise StimulusError(f"{frame.where}: the file expects {flag_text(frame.flags)}, the model "
+                                    f"predicts {flag_text(flags)} (trace on its own)")
+
+
+def send_trace_frame(case, lane, frame, **options):
+    case.send(lane, frame.header, frame.payload, sof=frame.sof, eof=frame.eof, corrupt=frame.corrupt,
+              note=dict(trace=frame), **options)
+
+
+def send_group(case, steps, group):
+    """Frames closer than BURST_GAP in a trace. One frame goes out alone on its lane. More leave
+    back to back behind a holder: a long frame of the group itself, or else a frame of protocol
+    other ended by EOFa, which touches neither contexts nor tracker."""
+    if len(group) == 1:
+        send_trace_frame(case, group[0].lane, group[0])
+        steps.wait(steps.gap)
+        return
+    index = 0
+    while index < len(group):
+        start = case.sync_lanes()
+        if group[index].long:
+            send_trace_frame(case, HOLDER_LANE, group[index])
+            index += 1
+        else:
+            case.other_frame(HOLDER_LANE, 2112, eof="EOFa")
+        holder_end = case.lanes[HOLDER_LANE].beats
+        stream = case.lanes[BURST_LANE]
+        stream.idle_to_cycle(start + 30)
+        held = index
+        while index < len(group) and not group[index].long:
+            frame = group[index]
+            beats = (len(frame_words(frame.header, frame.payload)) + 4) // 4 + 2
+            if stream.beats + beats + EDGE_BEATS + 4 >= holder_end:
+                break
+            send_trace_frame(case, BURST_LANE, frame, gap=2)
+            index += 1
+        if index == held and index < len(group) and not group[index].long:
+            raise StimulusError(f"{group[index].where}: frame does not fit behind a holder")
+        stream.flush()
+    steps.wait(steps.gap)
+
+
+def replay_trace(case, steps, entries, seed, first_trace):
+    """One trace from a clean core: a core reset, unless the power-on reset is still fresh, and
+    the trace's hash seed."""
+    rng = case.rng
+    if not first_trace:
+        release = case.core_reset(case.now_cycle())
+        case.sync_lanes(release + CONTEXT_INIT + SERVICE_WINDOW + 100)
+    seed_cycle = case.now_cycle()
+    case.write(seed_cycle, ref.REG_SEED, seed)
+    steps.wait(QUIET)
+    group = []
+    for entry in entries:
+        if entry[0] == "frame" and group and entry[2].gap <= BURST_GAP:
+            group.append(entry[2])
+            entry[2].payload = rng.randbytes(entry[2].size)
+            continue
+        if group:
+            send_group(case, steps, group)
+            group = []
+        if entry[0] == "wait":
+            steps.wait(entry[2])
+        elif entry[0] == "cfg":
+            _, _, gap, address, value = entry
+            cycle = case.now_cycle() + max(gap, QUIET)
+            if address == ref.REG_SEED:
+                cycle = max(cycle, seed_cycle + SCRUB_WAIT)
+                seed_cycle = cycle
+            case.sync_lanes(cycle)
+            case.write(cycle, address, value)
+            case.read(cycle + 2, address)
+            steps.wait(QUIET)
+        else:
+            frame = entry[2]
+            steps.wait(trace_gap(frame.gap))
+            frame.payload = rng.randbytes(frame.size)
+            group = [frame]
+    if group:
+        send_group(case, steps, group)
+
+    # Counters of the trace, once every record is out
+    steps.wait(OUTPUT_SLACK + 100)
+    cycle = case.now_cycle()
+    for address in (ref.REG_COLLISIONS, ref.REG_UNTRACKED, ref.REG_IDLE_TAKEOVERS):
+        case.read(cycle, address)
+    steps.wait(200)
+
+
+def check_replay(frames, planned):
+    """Every frame of the replayed traces is recorded once, with the flags that its file expects."""
+    seen = {}
+    for p in planned:
+        frame = p.note.get("trace")
+        if frame is None:
+            continue
+        if p.alternate is not None:
+            raise StimulusError(f"{frame.where}: the frame may see either side of a seed write")
+        if p.kind != REQUIRED:
+            raise StimulusError(f"{frame.where}: the frame may go missing in the replay")
+        seen[id(frame)] = seen.get(id(frame), 0) + 1
+        flags = predicted_flags(p.meta)
+        if flags != frame.flags:
+            raise StimulusError(f"{frame.where}: the file expects {flag_text(frame.flags)}, the model predicts "
+                                f"{flag_text(flags)} (replay, lane {p.lane} line {p.sof_line})")
+    for frame in frames:
+        if seen.get(id(frame)) != 1:
+            raise StimulusError(f"{frame.where}: the replay has {seen.get(id(frame), 0)} records of this frame")
 
 
 def case_models():
-    """Replays of the traces that the protocol models write, one after another. Each line of a
-    trace is one of:
-
-        exchange NAME fcp|nvme|other [row=NAME] [bank=NAME]
-        frame LANE command|xfer_rdy|data|response|other NAME SEQ_ID SEQ_CNT [responder] [end]
-              [param=N] [size=N]
-        burst ... end_burst    frames on lane 0 that leave back to back, in their order
-        wait CYCLES
-    """
+    """Replays of tests/cases/model_*.txt, one trace after another."""
     case = Case("models", seed=37)
-    rng = case.rng
     steps = Steps(case)
-    for path in sorted(glob.glob(MODEL_TRACES)):
-        exchanges = {}
-        burst = None
-        with open(path) as handle:
-            for number, text in enumerate(handle, 1):
-                words = text.split("#")[0].split()
-                if not words:
-                    continue
-                where = f"{os.path.basename(path)} line {number}"
-                options = dict(w.split("=", 1) for w in words if "=" in w)
-                flags = {w for w in words if "=" not in w}
-                if words[0] == "exchange":
-                    same = options.get("row") or options.get("bank")
-                    bank = row = None
-                    if same:
-                        bank, same_row, _ = exchanges[same].index()
-                        row = same_row if "row" in options else None
-                    exchanges[words[1]] = case.exchange(MODEL_TYPES[words[2]], HOST_A, TARGET_A,
-                                                        avoid=same is None, bank=bank, row=row)
-                elif words[0] == "frame":
-                    exchange = exchanges[words[3]]
-                    header = exchange.header(MODEL_IU[words[2]], "responder" in flags, int(words[4]),
-                                             int(words[5]), "end" in flags, int(options.get("param", 0)))
-                    frame = (header, rng.randbytes(int(options.get("size", 8))))
-                    if burst is None:
-                        steps.frame(int(words[1]), *frame)
-                    else:
-                        burst.append(frame)
-                elif words[0] == "burst":
-                    burst = []
-                elif words[0] == "end_burst":
-                    steps.burst(burst)
-                    burst = None
-                elif words[0] == "wait":
-                    steps.wait(int(words[1]))
-                else:
-                    raise StimulusError(f"{where}: cannot read {text.strip()!r}")
-        steps.wait(1000)
+    frames = []
+    paths = sorted(glob.glob(MODEL_TRACES))
+    if not paths:
+        raise StimulusError("models: no tests/cases/model_*.txt")
+    for path in paths:
+        entries, tracker_entries, seed = read_trace(path)
+        check_trace(entries, tracker_entries or case.tracker_entries, seed)
+        if tracker_entries not in (None, case.tracker_entries):
+            print(f"models: {os.path.basename(path)} agrees with the model at {tracker_entries} tracker entries, "
+                  f"but is not replayed, because the bench builds the tracker with {case.tracker_entries}")
+            continue
+        replay_trace(case, steps, entries, seed, not frames)
+        frames += [entry[2] for entry in entries if entry[0] == "frame"]
+    if not frames:
+        raise StimulusError("models: no trace can be replayed")
+    case.checks.append(lambda planned: check_replay(frames, planned))
     finish(case)
     return case
 
@@ -1888,7 +2238,9 @@ def main(argv):
                             f"{rtl_tracker_entries()}")
     names = argv[1:] or list(BUILDERS)
     for name in names:
+        # Without a trace the models run keeps no old case, so that the bench fails it.
         if name == "models" and not glob.glob(MODEL_TRACES):
+            shutil.rmtree(os.path.join(CASES, "models"), ignore_errors=True)
             print("models: no tests/cases/model_*.txt, so the run has no case")
             continue
         write_case(BUILDERS[name]())
