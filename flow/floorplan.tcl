@@ -121,11 +121,13 @@ for {set column 0} {$column < 6} {incr column} {
 
 # Descriptors
 # Stacked at the south end of the east strip and mirrored so that their pins face the east edge,
-# where the output stage and the out_* pins are.
+# where the output stage and the out_* pins are. Four rows between them leave the lowest pin of the
+# upper one room to be reached, since abutted, its wire broke M4 spacing to the lower macro.
 set east_x [expr {$core_x0 + $west_region + 6 * $pair_width + 5 * $back_gap + $halo}]
+set desc_gap 1.08
 for {set index 0} {$index < 2} {incr index} {
     set inst [dict get $descriptors $index]
-    place_macro -macro_name [$inst getName] -location [list $east_x [expr {$core_y0 + $index * $desc_height}]] \
+    place_macro -macro_name [$inst getName] -location [list $east_x [expr {$core_y0 + $index * ($desc_height + $desc_gap)}]] \
         -orientation MY
 }
 

@@ -30,13 +30,21 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grids
 # The banks and register files bring their supply as M4 bars. Their own M5 straps, closer than
-# the core's, make sure that the 6 um register files meet both nets.
-define_pdn_grid -name bank_grid -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE -halo 2.0
+# the core's, make sure that the 6 um register files meet both nets. A grid halo of 1 um keeps
+# the core's M5 over the row just beside each macro, whose rails otherwise had no via up for
+# 40 um and more.
+define_pdn_grid -name bank_grid -macro -cells {fakeram_256x128 fakeram_256x64} -voltage_domains CORE -halo 1.0
 add_pdn_stripe -grid bank_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid bank_grid -layers {M4 M5}
 add_pdn_connect -grid bank_grid -layers {M5 M6}
 
-define_pdn_grid -name regfile_grid -macro -cells {fakeregfile_32x46} -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid regfile_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.8
+# A register file draws about 5 mW through a 6 by 17 um outline, so its grid reaches M8 on its
+# own straps. With only M5 up to the core's M6, the north row dropped 36 mV.
+define_pdn_grid -name regfile_grid -macro -cells {fakeregfile_32x46} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid regfile_grid -layer M5 -width 0.216 -spacing 0.984 -pitch 2.4 -offset 0.6
+add_pdn_stripe -grid regfile_grid -layer M6 -width 0.288 -spacing 0.912 -pitch 2.4 -offset 0.6
+add_pdn_stripe -grid regfile_grid -layer M7 -width 0.544 -spacing 0.5 -pitch 2.4 -offset 0.4
 add_pdn_connect -grid regfile_grid -layers {M4 M5}
 add_pdn_connect -grid regfile_grid -layers {M5 M6}
+add_pdn_connect -grid regfile_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfile_grid -layers {M7 M8}
