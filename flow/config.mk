@@ -53,9 +53,12 @@ export TNS_END_PERCENT = 100
 # Clock tree
 # Strong SLVT buffers about every 100 um, skew held under 40 ps for the tree itself. The LVT tree of
 # run 2026-12-24-trial-placement reached 415 ps at its far end, over the 380 ps limit. The trunk rules are set in
-# cts_post.tcl, so the tree builder adds none of its own.
+# cts_post.tcl, so the tree builder adds none of its own. Leaves of 64 flops spread over 40 um in
+# the output stage gave 67.6 ps of clock slew at TT, over the 60 ps limit, so the sinks' slew is
+# capped for the tree builder.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-	-root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers 100 -max_skew 40 -apply_ndr none
+	-root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers 100 -max_skew 40 -apply_ndr none \
+	-max_sink_slew 60
 export PRE_CTS_TCL = $(XRU_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(XRU_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -67,6 +70,7 @@ export SETUP_SLACK_MARGIN = 0
 # rails, so the router starts on M2.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_DETAIL_ROUTE_TCL = $(XRU_ROOT)/flow/route_eco.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(XRU_ROOT)/flow/final_pre.tcl

@@ -14,7 +14,10 @@ source $env(PLATFORM_DIR)/setRC.tcl
 set tree_built [regexp {^[456]_} $stage]
 if {$tree_built} { set_propagated_clock [all_clocks] }
 if {$stage eq "5_route" || $stage eq "6_final"} {
+    # Timing sees the extraction only once it is read back as SPEF.
     extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out_dir/${stage}.spef
+    read_spef $out_dir/${stage}.spef
 } elseif {[regexp {^5_} $stage]} {
     read_guides $env(RESULTS_DIR)/route.guide
     estimate_parasitics -global_routing

@@ -1,0 +1,53 @@
+# Hold repair on the routed design
+
+# Placement and global-route parasitics overstate short wires, so hold looks met before routing
+# and misses by up to 80 ps on the extracted layout, mostly on scan inputs and on the payload
+# buffer's shift paths. We repair hold here on extracted parasitics, legalise the new cells and
+# route only the nets that the repair touched.
+# Timing reads the extracted parasitics back from SPEF, as sign-off does.
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_spef $::env(RESULTS_DIR)/$name.spef
+}
+read_extracted 5_route_eco_before
+set ::eco_hold_before [sta::worst_slack -min]
+puts "route_eco: hold before repair [format %.1f $::eco_hold_before] ps"
+if {$::eco_hold_before >= 0.0} {
+    return
+}
+
+# Terminals of every net, to find the nets that the repair changes
+set ::eco_block [ord::get_db_block]
+proc net_terms {net} {
+    lsort [lmap term [$net getITerms] { list [[$term getInst] getName] [[$term getMTerm] getName] }]
+}
+set ::eco_terms [dict create]
+foreach net [$::eco_block getNets] {
+    dict set ::eco_terms [$net getName] [net_terms $net]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+detailed_placement
+check_placement
+
+set ::eco_changed 0
+foreach net [$::eco_block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $::eco_terms $name] && [dict get $::eco_terms $name] eq [net_terms $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr ::eco_changed
+}
+puts "route_eco: $::eco_changed nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -verbose 1
+
+read_extracted 5_route_eco_after
+puts "route_eco: hold after repair [format %.1f [sta::worst_slack -min]] ps, setup [format %.1f [sta::worst_slack -max]] ps"
