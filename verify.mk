@@ -9,7 +9,8 @@ include scripts/checks.mk
 include scripts/netcheck.mk
 
 SIGNOFF = signoff run signoff/xru.toml
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_OUT = $(dir $(BUILD))signoff
 
 .PHONY: unit model signoff-ci early floorplan-check flow-gate ci signoff
 
@@ -22,11 +23,11 @@ model:
 
 # Sign-off of the sources, every landing
 signoff-ci:
-	$(SIGNOFF) --only $(SIGNOFF_CI_CHECKS)
+	$(SIGNOFF) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(SIGNOFF_OUT)/ci
 
 # Constraints and taps on the placed layout
 early: place
-	$(SIGNOFF) --early $(BUILD)/results/3_place.def
+	$(SIGNOFF) -j $(THREADS) --early $(BUILD)/results/3_place.def --out $(SIGNOFF_OUT)/early
 
 # Floorplan and scan targets on the placed layout
 floorplan-check: place

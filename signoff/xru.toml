@@ -39,6 +39,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-scan flops and the 16 chains are put in by the layout flow; the RTL ties scan_out low"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_tlast"]
+reason = "every configuration beat is one whole command, so the packet end of the stream carries nothing the block needs"
+
 # Power
 [power]
 mode = "func"
