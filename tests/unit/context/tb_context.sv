@@ -24,7 +24,9 @@ module tb_context;
   logic          scrub_ack = 1'b0;
   record_t       record;
   logic          ev_collision;
+  logic          ev_takeover;
   logic          ev_filtered;
+  logic [15:0]   idle_limit = 16'h4000;
 
   xru_tracker #(
     .ENTRIES(8)
@@ -55,6 +57,7 @@ module tb_context;
     .parsed      (parsed),
     .track       (track),
     .epoch       (epoch),
+    .idle_limit  (idle_limit),
     .seed_write  (seed_write),
     .ready       (ready),
     .scrub_busy  (scrub_busy),
@@ -64,6 +67,7 @@ module tb_context;
     .scrub_ack   (scrub_ack),
     .record      (record),
     .ev_collision(ev_collision),
+    .ev_takeover (ev_takeover),
     .ev_filtered (ev_filtered)
   );
 
@@ -96,8 +100,9 @@ module tb_context;
   endfunction
 
   // Model of the contexts
-  // Same field order as a bank row, for the final compare
+  // Same field order as a bank row below its spare top bit, for the final compare
   typedef struct packed {
+    logic [15:0] last;
     logic [15:0] expected;
     logic [7:0]  seq_id;
     logic [3:0]  epoch;
@@ -116,7 +121,8 @@ module tb_context;
   typedef struct {
     bit          valid;
     bit          ended;
-    logic [39:0] key;
+    bit          first;
+    logic [40:0] key;
     logic [15:0] expected;
     logic [63:0] bitmap;
     int          age;
@@ -132,6 +138,7 @@ module tb_context;
   // Pipeline bookkeeping
   typedef struct packed {
     logic         keep;
+    logic         takeover;
     logic [8:0]   page;
     logic [11:0]  length;
     logic [127:0] meta;
@@ -157,6 +164,7 @@ module tb_context;
   int cycle = 0;
   int stamp_count = 0;
   int collisions = 0;
+  int takeovers = 0;
   int filtered = 0;
   int untracked_small = 0;
   int untracked_large = 0;
@@ -202,8 +210,12 @@ module tb_context;
   end
 
   // Model: one header in release order
-  function automatic logic [39:0] tracker_key(parsed_hdr_t h);
-    return {h.bank, h.row, h.tag, h.seq_id};
+  function automatic logic [40:0] tracker_key(parsed_hdr_t h);
+    return {h.exchange_context, h.bank, h.row, h.tag, h.seq_id};
+  endfunction
+
+  function automatic bit first_frame(parsed_hdr_t h);
+    return h.sof_code inside {SOF_I1, SOF_I2, SOF_I3, SOF_C1};
   endfunction
 
   function automatic void model_ticks(int until_cycle);
@@ -224,7 +236,7 @@ module tb_context;
 
   // Returns {untracked, retransmit, out_of_order}
   function automatic logic [2:0] model_track(int t, parsed_hdr_t h);
-    logic [39:0] key;
+    logic [40:0] key;
     logic [15:0] s;
     logic [15:0] distance;
     int          found;
@@ -246,11 +258,16 @@ module tb_context;
       distance  = s - entries[t][found].expected;
       ahead     = distance < 16'd32768;
       in_window = distance >= 16'hFFC0;
-      if (entries[t][found].ended && !in_window) begin
+      if ((entries[t][found].ended && !in_window) || (first_frame(h) && entries[t][found].first)) begin
         entries[t][found].expected = s + 16'd1;
         entries[t][found].bitmap   = 64'd1 << s[5:0];
         entries[t][found].ended    = h.end_seq;
-      end else if (ahead) begin
+        entries[t][found].first    = first_frame(h);
+        entries[t][found].age      = 0;
+        return 3'b000;
+      end
+      entries[t][found].first = entries[t][found].first || first_frame(h);
+      if (ahead) begin
         flags[0] = distance != 16'd0;
         for (int k = 0; k < 64 && k < int'(distance); k++) begin
           entries[t][found].bitmap[6'(entries[t][found].expected + 16'(k))] = 1'b0;
@@ -292,17 +309,26 @@ module tb_context;
     entries[t][found].expected = s + 16'd1;
     entries[t][found].bitmap   = 64'd1 << s[5:0];
     entries[t][found].ended    = h.end_seq;
+    entries[t][found].first    = first_frame(h);
     entries[t][found].age      = 0;
     return 3'b000;
   endfunction
 
-  // Returns the record flags, bits 66:58
-  function automatic logic [8:0] model_header(parsed_hdr_t h, int release_cycle);
+  // Idle for the limit, in stamp bits 31:16 modulo 2^16; a gap of 65,535 is a stamp one unit behind
+  function automatic bit idle(logic [15:0] now, logic [15:0] last);
+    logic [15:0] gap;
+    gap = now - last;
+    return idle_limit != 16'd0 && gap >= idle_limit && gap != 16'hFFFF;
+  endfunction
+
+  // Returns the record flags, bits 66:58, with the takeover as bit 9
+  function automatic logic [9:0] model_header(parsed_hdr_t h, int release_cycle);
     int             index;
     model_context_t c;
     bit             match;
     bit             row_open;
-    logic [8:0]     flags;
+    bit             takeover;
+    logic [9:0]     flags;
     logic [2:0]     small_flags;
     logic [2:0]     large_flags;
     bit             changed;
@@ -310,8 +336,9 @@ module tb_context;
 
     index   = int'({h.row, h.bank});
     c       = contexts[index];
-    flags   = '0;
-    changed = 1'b0;
+    flags    = '0;
+    changed  = 1'b0;
+    takeover = 1'b0;
     small_flags = 3'b000;
     large_flags = 3'b000;
 
@@ -325,8 +352,10 @@ module tb_context;
       match    = c.state != CTX_EMPTY && c.epoch == h.epoch && c.tag == h.tag;
       row_open = c.state == CTX_OPEN && c.epoch == h.epoch;
       if (h.iu == IU_COMMAND) begin
-        if (match || !row_open) begin
+        if (match || !row_open || idle(h.stamp[31:16], c.last)) begin
+          takeover    = !match && row_open;
           flags[2]    = 1'b1;
+          flags[9]    = takeover;
           c.epoch     = h.epoch;
           c.state     = CTX_OPEN;
           c.proto     = h.proto;
@@ -337,7 +366,11 @@ module tb_context;
           c.cmd_tag   = h.cmd_tag;
           c.count     = 8'd1;
           c.direction = h.direction;
+          c.last      = h.stamp[31:16];
           changed     = 1'b1;
+          if (takeover) begin
+            takeovers++;
+          end
         end else begin
           flags[3] = 1'b1;
           collisions++;
@@ -356,6 +389,7 @@ module tb_context;
         c.count    = c.count == 8'hFF ? 8'hFF : c.count + 8'd1;
         c.seq_id   = h.seq_id;
         c.expected = h.seq_cnt + 16'd1;
+        c.last     = h.stamp[31:16];
         changed    = 1'b1;
       end else begin
         flags[4] = 1'b1;
@@ -382,10 +416,11 @@ module tb_context;
     track_cycles.push_back(release_cycle + 6);
 
     if (!h.scrub) begin
-      r.keep   = h.keep;
-      r.page   = h.page;
-      r.length = h.length;
-      r.meta   = '0;
+      r.keep     = h.keep;
+      r.takeover = takeover;
+      r.page     = h.page;
+      r.length   = h.length;
+      r.meta     = '0;
       r.meta[31:0]  = h.stamp;
       r.meta[43:32] = h.length;
       r.meta[45:44] = h.lane;
@@ -394,7 +429,7 @@ module tb_context;
       r.meta[54:52] = h.iu;
       r.meta[56:55] = h.proto;
       r.meta[57]    = h.crc_error;
-      r.meta[66:58] = flags;
+      r.meta[66:58] = flags[8:0];
       r.meta[69:67] = h.bank;
       r.meta[77:70] = h.row;
       if (flags[1] || flags[2]) begin
@@ -431,6 +466,13 @@ module tb_context;
   localparam int TRUNCATED = 3;
   localparam int SHORT = 4;
 
+  // Stamp bits 31:16 of the frames made next, and the SOF codes that do or do not open a sequence.
+  // Directed frames take only the latter, so their tracker expectations do not depend on the frame
+  // count. The random traffic carries all eight codes into the records.
+  logic [15:0] time_unit = 16'd0;
+  logic [2:0]  later_sof [4] = '{3'd0, 3'd2, 3'd4, 3'd7};
+  logic [2:0]  first_sof [4] = '{SOF_I1, SOF_I2, SOF_I3, SOF_C1};
+
   function automatic parsed_hdr_t make_frame(int bank, int row, int tag, logic [2:0] iu, int seq_id,
                                              int seq_cnt, logic [31:0] rel_offset, int payload,
                                              bit end_seq, int kind);
@@ -438,11 +480,11 @@ module tb_context;
     h               = '0;
     h.valid         = 1'b1;
     h.lane          = 2'(stamp_count);
-    h.stamp         = 32'(stamp_count * 3 + 7);
+    h.stamp         = {time_unit, 16'(stamp_count * 3 + 7)};
     h.page          = 9'(stamp_count);
     h.length        = 12'(24 + payload);
     h.end_code      = kind == TRUNCATED ? END_TRUNC : END_EOFT;
-    h.sof_code      = 3'(stamp_count % 8);
+    h.sof_code      = later_sof[stamp_count % 4];
     h.bank          = 3'(bank);
     h.row           = 8'(row);
     h.tag           = 21'(tag);
@@ -466,7 +508,8 @@ module tb_context;
     return h;
   endfunction
 
-  // Record flags, metadata bits 66:58; the context's are bits 5:0 here, the tracker's 8:6
+  // Record flags, metadata bits 66:58; the context's are bits 5:0 here, the tracker's 8:6. Bit 9 is
+  // the idle takeover, which is flagged new in the record and seen only on ev_takeover.
   localparam int NO_UPDATE = 'h001;
   localparam int HIT = 'h002;
   localparam int NEW = 'h004;
@@ -476,8 +519,9 @@ module tb_context;
   localparam int OUT_OF_ORDER = 'h040;
   localparam int RETRANSMITTED = 'h080;
   localparam int UNTRACKED = 'h100;
-  localparam int CONTEXT_FLAGS = 'h03F;
-  localparam int ALL_FLAGS = 'h1FF;
+  localparam int TAKEOVER = 'h200;
+  localparam int CONTEXT_FLAGS = 'h23F;
+  localparam int ALL_FLAGS = 'h3FF;
 
   function automatic void push(parsed_hdr_t h, int expect_flags = -1, int expect_mask = CONTEXT_FLAGS);
     pending_t p;
@@ -530,10 +574,12 @@ module tb_context;
         check(record.meta == r.meta,
               $sformatf("record page %0d meta %h, model %h", r.page, record.meta, r.meta));
         check(ev_collision == (r.keep && r.meta[61]), "ev_collision differs");
+        check(ev_takeover == r.takeover,
+              $sformatf("record page %0d: ev_takeover %b, model %b", r.page, ev_takeover, r.takeover));
         check(ev_filtered == !r.keep, "ev_filtered differs");
       end
     end else begin
-      check(!ev_collision && !ev_filtered, "event without a record");
+      check(!ev_collision && !ev_takeover && !ev_filtered, "event without a record");
     end
 
     // Tracker verdicts
@@ -594,7 +640,7 @@ module tb_context;
   function automatic void release_one();
     parsed_hdr_t h;
     pending_t    p;
-    logic [8:0]  flags;
+    logic [9:0]  flags;
     bit          released;
 
     h        = '0;
@@ -614,9 +660,9 @@ module tb_context;
           flags   = model_header(h, cycle);
           released = 1'b1;
           if (p.expect_flags >= 0) begin
-            check((flags & 9'(p.expect_mask)) == 9'(p.expect_flags & p.expect_mask),
-                  $sformatf("directed frame page %0d: model flags %b, meant %b", h.page, flags,
-                            9'(p.expect_flags)));
+            check((flags & 10'(p.expect_mask)) == 10'(p.expect_flags & p.expect_mask),
+                  $sformatf("directed frame page %0d (bank %0d row %0d tag %0d): model flags %b, meant %b",
+                            h.page, h.bank, h.row, h.tag, flags, 10'(p.expect_flags)));
           end
         end
       end
@@ -893,8 +939,14 @@ module tb_context;
   // Tracker rules, one sequence per case; every sequence ends so its entry can be taken later
 
   function automatic void track_frame(int bank, int row, int tag, int seq_id, int seq_cnt, bit end_seq,
-                                      int expect_flags = -1);
-    push(make_frame(bank, row, tag, IU_OTHER, seq_id, seq_cnt, 0, 0, end_seq, GOOD), expect_flags, ALL_FLAGS);
+                                      int expect_flags = -1, int sof = -1, bit exchange_context = 1'b0);
+    parsed_hdr_t h;
+    h = make_frame(bank, row, tag, IU_OTHER, seq_id, seq_cnt, 0, 0, end_seq, GOOD);
+    if (sof >= 0) begin
+      h.sof_code = 3'(sof);
+    end
+    h.exchange_context = exchange_context;
+    push(h, expect_flags, ALL_FLAGS);
   endfunction
 
   task automatic tracker_rules();
@@ -933,8 +985,61 @@ module tb_context;
     drain();
   endtask
 
+  // Sequence starts: the Exchange Context bit in the key, and first frames that restart an entry
+  task automatic sequence_start_rules();
+    // Originator and responder both begin with SEQ_ID 0 at count 0
+    track_frame(5, 53, 1, 0, 0, 1'b0, NO_CONTEXT, 0, 1'b0);
+    track_frame(5, 53, 1, 0, 0, 1'b0, NO_CONTEXT, 2, 1'b1);
+    track_frame(5, 53, 1, 0, 1, 1'b0, NO_CONTEXT, 4, 1'b1);
+    track_frame(5, 53, 1, 0, 1, 1'b0, NO_CONTEXT, 7, 1'b0);
+    track_frame(5, 53, 1, 0, 1, 1'b0, NO_CONTEXT | RETRANSMITTED, 0, 1'b0);
+    track_frame(5, 53, 1, 0, 3, 1'b0, NO_CONTEXT | OUT_OF_ORDER, 2, 1'b1);
+    track_frame(5, 53, 1, 0, 2, 1'b1, NO_CONTEXT, 4, 1'b0);
+    track_frame(5, 53, 1, 0, 4, 1'b1, NO_CONTEXT, 7, 1'b1);
+    drain();
+
+    // A first frame on an entry that has seen one starts again, at, ahead of or behind its count
+    track_frame(5, 54, 1, 1, 5, 1'b0, NO_CONTEXT, SOF_I3);
+    track_frame(5, 54, 1, 1, 6, 1'b0, NO_CONTEXT);
+    track_frame(5, 54, 1, 1, 5, 1'b0, NO_CONTEXT, SOF_I1);
+    track_frame(5, 54, 1, 1, 6, 1'b0, NO_CONTEXT);
+    track_frame(5, 54, 1, 1, 6, 1'b0, NO_CONTEXT | RETRANSMITTED);
+    track_frame(5, 54, 1, 1, 9, 1'b0, NO_CONTEXT, SOF_C1);
+    track_frame(5, 54, 1, 1, 9, 1'b0, NO_CONTEXT | RETRANSMITTED, 0);
+    track_frame(5, 54, 1, 1, 400, 1'b1, NO_CONTEXT, SOF_I2);
+    track_frame(5, 54, 1, 1, 400, 1'b0, NO_CONTEXT | RETRANSMITTED, 7);
+    drain();
+
+    // A first frame on an entry opened by a later frame is checked against the window
+    track_frame(5, 55, 1, 2, 3, 1'b0, NO_CONTEXT);
+    track_frame(5, 55, 1, 2, 2, 1'b0, NO_CONTEXT | OUT_OF_ORDER, SOF_I3);
+    track_frame(5, 55, 1, 2, 2, 1'b0, NO_CONTEXT, SOF_I2);
+    track_frame(5, 55, 1, 2, 3, 1'b1, NO_CONTEXT);
+    drain();
+
+    // An ended entry restarts on a first frame inside its window too
+    track_frame(5, 56, 1, 3, 0, 1'b0, NO_CONTEXT, SOF_I1);
+    track_frame(5, 56, 1, 3, 1, 1'b1, NO_CONTEXT);
+    track_frame(5, 56, 1, 3, 0, 1'b0, NO_CONTEXT, SOF_C1);
+    track_frame(5, 56, 1, 3, 1, 1'b1, NO_CONTEXT);
+    track_frame(5, 56, 1, 3, 1, 1'b1, NO_CONTEXT | RETRANSMITTED);
+    drain();
+
+    // A first frame 1 to 4 headers behind the one that wrote its entry, other keys between
+    for (int distance = 1; distance <= 4; distance++) begin
+      track_frame(5, 57, 1, 4, 0, 1'b0, NO_CONTEXT, first_sof[distance - 1]);
+      for (int filler = 1; filler < distance; filler++) begin
+        track_frame(5, 58 + filler, 1, 4, 100 * distance, 1'b1, NO_CONTEXT);
+      end
+      track_frame(5, 57, 1, 4, 0, 1'b0, NO_CONTEXT, first_sof[distance % 4]);
+      track_frame(5, 57, 1, 4, 1, 1'b0, NO_CONTEXT);
+      track_frame(5, 57, 1, 4, 0, 1'b1, NO_CONTEXT | RETRANSMITTED);
+      drain();
+    end
+  endtask
+
   // Key of the lowest ended entry of the 8-entry model
-  function automatic logic [39:0] lowest_ended_key();
+  function automatic logic [40:0] lowest_ended_key();
     for (int e = 0; e < 8; e++) begin
       if (entries[SMALL][e].valid && entries[SMALL][e].ended) begin
         return entries[SMALL][e].key;
@@ -945,7 +1050,7 @@ module tb_context;
 
   // Full tracker, ended entries taken over, and the hazards of stage 5
   task automatic tracker_full();
-    logic [39:0] key;
+    logic [40:0] key;
     int          count;
 
     // Eight open sequences fill the 8-entry tracker over three ended entries; the ninth is untracked
@@ -986,7 +1091,7 @@ module tb_context;
         track_frame(6, 130 + 4 * distance + filler, 4, 1, 0, 1'b1, NO_CONTEXT);
       end
       track_frame(int'(key[39:37]), int'(key[36:29]), int'(key[28:8]), int'(key[7:0]), 100, 1'b1,
-                  NO_CONTEXT);
+                  NO_CONTEXT, -1, key[40]);
       drain();
     end
 
@@ -1046,6 +1151,121 @@ module tb_context;
     drain();
   endtask
 
+  // Idle takeover of another exchange's OPEN row. The row's last frame is 1 to 6 headers ahead of
+  // the command, so its time comes from the stage-9 forward, the stage-9 copy, either write-back
+  // or the bank. That frame is the row's command, or a data frame long after it. Every frame ends
+  // its sequence, so the tracker entries stay free for the tests after this one.
+  task automatic idle_takeover();
+    logic [15:0] gaps [4] = '{16'h0010, 16'h000F, 16'hFFFF, 16'hFFFE};
+    bit          taken [4] = '{1'b1, 1'b0, 1'b0, 1'b1};
+    logic [15:0] start;
+    int          bank;
+    int          row;
+    int          count;
+
+    idle_limit = 16'h0010;
+    count = 0;
+    for (int distance = 1; distance <= 6; distance++) begin
+      for (int gap = 0; gap < 4; gap++) begin
+        for (int writer = 0; writer < 2; writer++) begin
+          bank  = count % 8;
+          row   = 120 + count / 8;
+          start = distance % 2 == 0 ? 16'hFFF8 : 16'h2340 + 16'(count);
+          if (writer == 0) begin
+            time_unit = start;
+            push(make_frame(bank, row, 710, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+          end else begin
+            time_unit = start - 16'h0100;
+            push(make_frame(bank, row, 710, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+            drain();
+            time_unit = start;
+            push(make_frame(bank, row, 710, IU_DATA, 2, 0, 0, 64, 1'b1, GOOD), HIT);
+          end
+          for (int filler = 1; filler < distance; filler++) begin
+            push(make_frame((bank + filler) % 8, 245 + filler, 900, IU_DATA, 3, 0, 0, 8, 1'b1, GOOD),
+                 NO_CONTEXT);
+          end
+          time_unit = start + gaps[gap];
+          push(make_frame(bank, row, 711, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD),
+               taken[gap] ? NEW | TAKEOVER : COLLISION);
+          drain();
+
+          // The row now belongs to one of the two
+          push(make_frame(bank, row, 710, IU_DATA, 2, 1, writer * 64, 64, 1'b1, GOOD),
+               taken[gap] ? NO_CONTEXT : HIT);
+          push(make_frame(bank, row, 711, IU_DATA, 2, 1, 0, 64, 1'b1, GOOD), taken[gap] ? HIT : NO_CONTEXT);
+          drain();
+          count++;
+        end
+      end
+    end
+
+    // A limit of 0 never takes a row, and neither does 65,535, whose only longer gap is excluded
+    idle_limit = 16'h0000;
+    time_unit  = 16'h1000;
+    push(make_frame(3, 130, 720, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+    time_unit = 16'h9000;
+    push(make_frame(3, 130, 721, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), COLLISION);
+    drain();
+    idle_limit = 16'hFFFF;
+    time_unit  = 16'h1000;
+    push(make_frame(3, 131, 720, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+    time_unit = 16'h0FFF;
+    push(make_frame(3, 131, 721, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), COLLISION);
+    time_unit = 16'h0FFE;
+    push(make_frame(3, 131, 722, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), COLLISION);
+    drain();
+
+    // A limit of 1 takes the row one unit later
+    idle_limit = 16'h0001;
+    time_unit  = 16'h5000;
+    push(make_frame(3, 132, 720, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+    push(make_frame(3, 132, 721, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), COLLISION);
+    time_unit = 16'h5001;
+    push(make_frame(3, 132, 721, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW | TAKEOVER);
+    drain();
+
+    // A CLOSED row is simply new, and a command of the row's own exchange restarts it
+    idle_limit = 16'h0010;
+    time_unit  = 16'h6000;
+    push(make_frame(3, 133, 720, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+    push(make_frame(3, 133, 720, IU_RESPONSE, 2, 0, 0, 24, 1'b1, GOOD), HIT);
+    time_unit = 16'h6020;
+    push(make_frame(3, 133, 721, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+    time_unit = 16'h6040;
+    push(make_frame(3, 133, 721, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+    drain();
+
+    // Frames that write nothing leave the row's time: errored, filtered, collision, no context
+    time_unit = 16'h7000;
+    push(make_frame(3, 134, 720, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+    time_unit = 16'h700F;
+    push(make_frame(3, 134, 720, IU_DATA, 2, 0, 0, 32, 1'b1, CRC_ERROR), NO_UPDATE);
+    push(make_frame(3, 134, 720, IU_DATA, 2, 0, 0, 32, 1'b1, TRUNCATED), NO_UPDATE);
+    push(make_frame(3, 134, 720, IU_DATA, 2, 0, 0, 32, 1'b1, FILTERED));
+    push(make_frame(3, 134, 722, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), COLLISION);
+    push(make_frame(3, 134, 723, IU_DATA, 2, 0, 0, 32, 1'b1, GOOD), NO_CONTEXT);
+    time_unit = 16'h7010;
+    push(make_frame(3, 134, 721, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW | TAKEOVER);
+    drain();
+
+    // Every hit moves the row's time, and the exchange that lost its row collides with the new one
+    time_unit = 16'h9000;
+    push(make_frame(3, 135, 720, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW);
+    time_unit = 16'h900F;
+    push(make_frame(3, 135, 720, IU_XFER_RDY, 2, 0, 0, 12, 1'b1, GOOD), HIT);
+    time_unit = 16'h9010;
+    push(make_frame(3, 135, 721, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), COLLISION);
+    time_unit = 16'h901F;
+    push(make_frame(3, 135, 721, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), NEW | TAKEOVER);
+    push(make_frame(3, 135, 720, IU_COMMAND, 1, 0, 0, 32, 1'b1, GOOD), COLLISION);
+    push(make_frame(3, 135, 720, IU_DATA, 3, 0, 0, 32, 1'b1, GOOD), NO_CONTEXT);
+    drain();
+
+    idle_limit = 16'h4000;
+    time_unit  = 16'h0000;
+  endtask
+
   // Epoch change and scrub
   task automatic epoch_and_scrub();
     push(make_frame(0, 3, 30, IU_COMMAND, 1, 0, 0, 32, 1'b0, GOOD), NEW);
@@ -1067,8 +1287,11 @@ module tb_context;
     drain();
     gap_percent = 0;
 
-    // Old-epoch frames one to four headers ahead of a new-epoch frame of the same exchange
+    // Old-epoch frames one to four headers ahead of a new-epoch frame of the same exchange. The
+    // pseudo-headers of the last cycles must leave the bank-rule window first, because a hold on
+    // the command would release it in the new epoch.
     scrub_allowed = 1'b0;
+    run(8);
     for (int distance = 1; distance <= 4; distance++) begin
       push(make_frame(1, 20 + distance, 600, IU_COMMAND, 1, 0, 0, 32, 1'b0, GOOD), NEW);
       for (int filler = 1; filler < distance; filler++) begin
@@ -1121,11 +1344,22 @@ module tb_context;
     logic [31:0] offset;
     int          payload;
     bit          end_seq;
+    parsed_hdr_t h;
     model_context_t c;
     for (int i = 0; i < 64; i++) begin
       next_count[i] = 16'(random32());
     end
+
+    // A short idle limit and a time that wraps, so rows are taken over as well as refused
+    idle_limit = 16'(1 + below(4));
+    time_unit  = 16'hFFF0;
     for (int i = 0; i < frames; i++) begin
+      pick = below(100);
+      if (pick < 10) begin
+        time_unit = time_unit + 16'd1;
+      end else if (pick < 11) begin
+        time_unit = time_unit + 16'(below(8));
+      end
       bank   = below(2) * 3 + 2;
       row    = 10 + below(3);
       tag    = 500 + below(3);
@@ -1150,7 +1384,16 @@ module tb_context;
       offset = below(100) < 80 ? c.offset : random32() % 4096;
       payload = below(200);
       end_seq = below(10) == 0;
-      push(make_frame(bank, row, tag, iu, seq_id, int'(next_count[key]), offset, payload, end_seq, kind));
+      h = make_frame(bank, row, tag, iu, seq_id, int'(next_count[key]), offset, payload, end_seq, kind);
+      // Both directions only on row 10 and SEQ_ID 0, which keeps the keys within the 64-entry tracker
+      h.exchange_context = row == 10 && seq_id == 0 ? 1'(below(2)) : 1'b0;
+      h.sof_code = below(100) < 12 ? first_sof[below(4)] : later_sof[below(4)];
+
+      // A command stamped one unit behind, as the lane offsets allow near a unit boundary
+      if (iu == IU_COMMAND && below(100) < 15) begin
+        h.stamp[31:16] = time_unit - 16'd1;
+      end
+      push(h);
       next_count[key] = next_count[key] + 16'd1;
       if (below(100) < 25) begin
         push_gap(1 + below(3));
@@ -1166,6 +1409,8 @@ module tb_context;
     end
     drain();
     wait_scrub();
+    idle_limit = 16'h4000;
+    time_unit  = 16'h0000;
   endtask
 
   // Hazard paths seen inside the devices
@@ -1179,6 +1424,14 @@ module tb_context;
   int cover_late_ended = 0;
   int cover_expire = 0;
   int cover_expired = 0;
+  int cover_first_restart = 0;
+
+  // Takeovers and collisions by the source of the row's copy (stage-9 forward, stage-9 copy,
+  // write-back one and two cycles back, bank), and collisions that only the 65,535 exclusion made
+  int          cover_command [2][5];
+  int          cover_excluded [5];
+  int          s8_source = 4;
+  logic [15:0] s8_last = '0;
 
   always @(negedge clk) begin
     if (!rst) begin
@@ -1198,6 +1451,24 @@ module tb_context;
       if (u_context.s5_read && u_context.s9_write
           && u_context.s5_carried.bank == u_context.s9_carried.bank) begin
         cover_read_taken++;
+      end
+      if (u_context.s8_valid && (u_context.s8_takeover || u_context.s8_collision)) begin
+        int          source;
+        logic [15:0] last;
+        source = u_context.s8_forward ? 0 : s8_source;
+        last   = u_context.s8_forward ? u_context.s9_context.copy.last : s8_last;
+        cover_command[u_context.s8_takeover][source]++;
+        if (u_context.s8_collision && idle_limit != 16'd0
+            && 16'(u_context.s8_carried.stamp[31:16] - last) == 16'hFFFF) begin
+          cover_excluded[source]++;
+        end
+      end
+      s8_source = u_context.s7_take_stage9 ? 1 : u_context.s7_take_writeback1 ? 2
+                : u_context.s7_take_writeback2 ? 3 : 4;
+      s8_last   = u_context.s7_copy.last;
+      if (u_tracker.s6_track && u_tracker.s6_matched && u_tracker.s6_first
+          && u_tracker.read_first) begin
+        cover_first_restart++;
       end
       if (u_tracker.s5_track) begin
         if (|(u_tracker.s5_hits & u_tracker.one_ahead)) begin
@@ -1231,11 +1502,24 @@ module tb_context;
     $display("tracker: bypass one ahead %0d, two ahead %0d, taken over %0d, ended late %0d, %s %0d, expired %0d",
              cover_one_ahead, cover_two_ahead, cover_taken_over, cover_late_ended, "expiring",
              cover_expire, cover_expired);
+    $display("tracker: first-frame restarts %0d", cover_first_restart);
+    $display("commands by copy source (forward, stage 9, write-back 1, write-back 2, bank): %s",
+             $sformatf("%s %0d %0d %0d %0d %0d, collision %0d %0d %0d %0d %0d, excluded %0d %0d %0d %0d %0d",
+                       "takeover",
+                       cover_command[1][0], cover_command[1][1], cover_command[1][2], cover_command[1][3],
+                       cover_command[1][4], cover_command[0][0], cover_command[0][1], cover_command[0][2],
+                       cover_command[0][3], cover_command[0][4], cover_excluded[0], cover_excluded[1],
+                       cover_excluded[2], cover_excluded[3], cover_excluded[4]));
     check(cover_forward != 0 && cover_scrub_forward != 0 && cover_copy[2] != 0 && cover_copy[3] != 0
           && cover_copy[4] != 0
           && cover_read_taken != 0, "a context hazard path was never taken");
     check(cover_one_ahead != 0 && cover_two_ahead != 0 && cover_taken_over != 0 && cover_late_ended != 0
-          && cover_expire != 0 && cover_expired != 0, "a tracker hazard path was never taken");
+          && cover_expire != 0 && cover_expired != 0 && cover_first_restart != 0,
+          "a tracker hazard path was never taken");
+    for (int source = 0; source < 5; source++) begin
+      check(cover_command[0][source] != 0 && cover_command[1][source] != 0 && cover_excluded[source] != 0,
+            $sformatf("copy source %0d never gave a takeover, a collision and an excluded gap", source));
+    end
   endfunction
 
   // Watchdog
@@ -1269,9 +1553,11 @@ module tb_context;
 
     reset_and_init();
     tracker_rules();
+    sequence_start_rules();
     tracker_full();
     pairs_at_distance();
     exchange_rules();
+    idle_takeover();
     compare_banks();
     epoch_and_scrub();
     random_traffic(12000);
@@ -1298,8 +1584,8 @@ module tb_context;
       check(distance < 2 || pair_cover[1][distance] != 0,
             $sformatf("no same-row pair at distance %0d across a bank hold", distance));
     end
-    $display("bank holds %0d, collisions %0d, filtered %0d, untracked %0d and %0d", holds, collisions,
-             filtered, untracked_small, untracked_large);
+    $display("bank holds %0d, collisions %0d, takeovers %0d, filtered %0d, untracked %0d and %0d", holds,
+             collisions, takeovers, filtered, untracked_small, untracked_large);
     $display("context: %0d passed, %0d failed", checks - failures, failures);
     if (failures == 0) begin
       $display("BENCH PASS");

@@ -2,7 +2,7 @@
 module tb_config;
   import xru_pkg::*;
 
-  localparam int COUNTERS = 20;
+  localparam int COUNTERS = 21;
 
   logic                  clk;
   logic                  rst;
@@ -16,6 +16,7 @@ module tb_config;
   logic [3:0]            epoch;
   logic [2:0]            filter;
   logic [LANES-1:0][5:0] offset;
+  logic [15:0]           idle_limit;
   logic                  ctx_ready;
   logic                  scrub_busy;
   logic [LANES-1:0]      in_service;
@@ -38,6 +39,7 @@ module tb_config;
     .epoch     (epoch),
     .filter    (filter),
     .offset    (offset),
+    .idle_limit(idle_limit),
     .ctx_ready (ctx_ready),
     .scrub_busy(scrub_busy),
     .in_service(in_service),
@@ -66,6 +68,7 @@ module tb_config;
   logic [3:0]            model_epoch;
   logic [2:0]            model_filter;
   logic [LANES-1:0][5:0] model_offset;
+  logic [15:0]           model_idle_limit;
   logic                  model_seed_write;
   logic [31:0]           model_counter [COUNTERS];
   logic [47:0]           expected [$];
@@ -74,6 +77,8 @@ module tb_config;
   int                    reads_checked [int];
   int                    cover_full;
   int                    cover_bad;
+  int                    cover_reserved;
+  int                    cover_idle_write;
   int                    cover_seed_write;
 
   // Command accepted in the cycle before, carried out in this one
@@ -106,10 +111,13 @@ module tb_config;
     if (address == 16'h0005) begin
       return 32'(model_epoch);
     end
+    if (address == 16'h0006) begin
+      return 32'(model_idle_limit);
+    end
     if (address >= 16'h0010 && address <= 16'h0013) begin
       return 32'(model_offset[address - 16'h0010]);
     end
-    if (address >= 16'h0020 && address <= 16'h0033) begin
+    if (address >= 16'h0020 && address <= 16'h0034) begin
       return model_counter[int'(address) - 32];
     end
     return 32'd0;
@@ -119,13 +127,13 @@ module tb_config;
     int pick;
     pick = $urandom_range(9);
     if (pick < 2) begin
-      return 16'($urandom_range(5));
+      return 16'($urandom_range(6));
     end
     if (pick < 4) begin
       return 16'h0010 + 16'($urandom_range(4));
     end
     if (pick < 8) begin
-      return 16'h0020 + 16'($urandom_range(20));
+      return 16'h0020 + 16'($urandom_range(21));
     end
     return 16'($urandom());
   endfunction
@@ -138,7 +146,12 @@ module tb_config;
     if ($urandom_range(99) < bad_percent) begin
       cfg_tdata = {8'($urandom()), 8'($urandom()), random_address(), 32'($urandom())};
     end else begin
-      cfg_tdata = {($urandom_range(1) == 0) ? 8'h01 : 8'h02, 8'($urandom()), random_address(), 32'($urandom())};
+      cfg_tdata = {($urandom_range(1) == 0) ? 8'h01 : 8'h02, 8'h00, random_address(), 32'($urandom())};
+    end
+
+    // Reserved byte set, on any opcode
+    if ($urandom_range(99) < bad_percent) begin
+      cfg_tdata[55:48] = 8'($urandom_range(255, 1));
     end
     rsp_ready = ($urandom_range(99) < ready_percent);
     events = ($urandom_range(99) < event_percent) ? events_t'($urandom()) : '0;
@@ -154,13 +167,16 @@ module tb_config;
     logic [3:0]            next_epoch;
     logic [2:0]            next_filter;
     logic [LANES-1:0][5:0] next_offset;
+    logic [15:0]           next_idle_limit;
     logic                  next_seed_write;
     logic [COUNTERS-1:0]   count;
     logic [7:0]            opcode;
     logic [15:0]           address;
 
-    if (seed !== model_seed || epoch !== model_epoch || filter !== model_filter || offset !== model_offset) begin
-      fail($sformatf("registers seed %h epoch %0d filter %b offset %h, expected %h %0d %b %h", seed, epoch, filter, offset, model_seed, model_epoch, model_filter, model_offset));
+    if (seed !== model_seed || epoch !== model_epoch || filter !== model_filter || offset !== model_offset
+        || idle_limit !== model_idle_limit) begin
+      fail($sformatf("registers seed %h epoch %0d filter %b offset %h idle limit %h, expected %h %0d %b %h %h", seed, epoch,
+                     filter, offset, idle_limit, model_seed, model_epoch, model_filter, model_offset, model_idle_limit));
     end
     if (seed_write !== model_seed_write) begin
       fail($sformatf("seed_write %b, expected %b", seed_write, model_seed_write));
@@ -191,16 +207,21 @@ module tb_config;
     next_epoch = model_epoch;
     next_filter = model_filter;
     next_offset = model_offset;
+    next_idle_limit = model_idle_limit;
     next_seed_write = 1'b0;
-    count = {1'b0, events.filtered, events.untracked, events.collision, events.truncated, events.crc_error, events.drop, events.frame};
+    count = {events.takeover, 1'b0, events.filtered, events.untracked, events.collision, events.truncated, events.crc_error,
+             events.drop, events.frame};
 
     // Command of the cycle before
     opcode = last_data[63:56];
     address = last_data[47:32];
     if (last_valid) begin
-      if (last_keep != 8'hFF || (opcode != 8'h01 && opcode != 8'h02)) begin
+      if (last_keep != 8'hFF || last_data[55:48] != 8'h00 || (opcode != 8'h01 && opcode != 8'h02)) begin
         count[19] = 1'b1;
         cover_bad++;
+        if (last_keep == 8'hFF && (opcode == 8'h01 || opcode == 8'h02)) begin
+          cover_reserved++;
+        end
       end else if (opcode == 8'h02) begin
         expected.push_back({address, read_value(address)});
       end else begin
@@ -212,6 +233,10 @@ module tb_config;
         end
         if (address == 16'h0002) begin
           next_filter = last_data[2:0];
+        end
+        if (address == 16'h0006) begin
+          next_idle_limit = last_data[15:0];
+          cover_idle_write++;
         end
         if (address >= 16'h0010 && address <= 16'h0013) begin
           next_offset[address - 16'h0010] = last_data[5:0];
@@ -229,7 +254,7 @@ module tb_config;
     last_valid = cfg_tvalid && cfg_tready;
     last_data = cfg_tdata;
     last_keep = cfg_tkeep;
-    if (last_valid && cfg_tkeep == 8'hFF && cfg_tdata[63:56] == 8'h02) begin
+    if (last_valid && cfg_tkeep == 8'hFF && cfg_tdata[55:48] == 8'h00 && cfg_tdata[63:56] == 8'h02) begin
       waiting++;
     end
 
@@ -237,6 +262,7 @@ module tb_config;
     model_epoch = next_epoch;
     model_filter = next_filter;
     model_offset = next_offset;
+    model_idle_limit = next_idle_limit;
     model_seed_write = next_seed_write;
   endtask
 
@@ -276,6 +302,7 @@ module tb_config;
     model_epoch = '0;
     model_filter = 3'h7;
     model_offset = '0;
+    model_idle_limit = 16'h4000;
     model_seed_write = 1'b0;
     for (int i = 0; i < COUNTERS; i++) begin
       model_counter[i] = '0;
@@ -302,6 +329,16 @@ module tb_config;
     @(posedge clk);
     #1;
     cycle++;
+  endtask
+
+  // One command on an idle stream
+  task automatic command(input logic [7:0] opcode, input logic [7:0] reserved, input logic [15:0] address,
+                         input logic [31:0] data);
+    drive();
+    cfg_tvalid = 1'b1;
+    cfg_tkeep = 8'hFF;
+    cfg_tdata = {opcode, reserved, address, data};
+    step_driven();
   endtask
 
   // Read every register once, in order, with the stream idle around it
@@ -340,6 +377,8 @@ module tb_config;
     responses = 0;
     cover_full = 0;
     cover_bad = 0;
+    cover_reserved = 0;
+    cover_idle_write = 0;
     cover_seed_write = 0;
     valid_percent = 0;
     ready_percent = 100;
@@ -382,6 +421,22 @@ module tb_config;
     end
     repeat (10) step();
 
+    // Idle limit keeps the low half of a write. The reserved byte makes a write or read a bad command.
+    command(8'h01, 8'h00, 16'h0006, 32'hABCD_1234);
+    command(8'h02, 8'h00, 16'h0006, 32'h0);
+    command(8'h01, 8'h5A, 16'h0006, 32'h0000_0000);
+    command(8'h02, 8'h80, 16'h0006, 32'h0);
+    command(8'h01, 8'h01, 16'h0002, 32'h0000_0000);
+    command(8'h02, 8'h00, 16'h0006, 32'h0);
+    command(8'h02, 8'h00, 16'h0033, 32'h0);
+    command(8'h01, 8'h00, 16'h0006, 32'hFFFF_0000);
+    command(8'h02, 8'h00, 16'h0006, 32'h0);
+    repeat (10) step();
+    if (responses != 36 + 3 + 4 || model_idle_limit != 16'h0000 || model_filter != 3'h7) begin
+      fail($sformatf("%0d responses, idle limit %h and filter %b after the directed commands", responses,
+                     model_idle_limit, model_filter));
+    end
+
     // Random commands and events, the response queue drained at several rates
     for (int round = 0; round < 8; round++) begin
       valid_percent = 30 + 10 * round;
@@ -408,8 +463,9 @@ module tb_config;
     repeat (20) step();
 
     $display("config: %0d responses checked in %0d cycles, %0d addresses read", responses, cycle, reads_checked.num());
-    $display("cover: full %0d bad %0d seed_write %0d", cover_full, cover_bad, cover_seed_write);
-    if (cover_full == 0 || cover_bad == 0 || cover_seed_write == 0) begin
+    $display("cover: full %0d bad %0d reserved %0d seed_write %0d idle_write %0d", cover_full, cover_bad, cover_reserved,
+             cover_seed_write, cover_idle_write);
+    if (cover_full == 0 || cover_bad == 0 || cover_reserved == 0 || cover_seed_write == 0 || cover_idle_write == 0) begin
       fail("a coverage point was never reached");
     end
     if (errors == 0) begin

@@ -117,6 +117,7 @@ module tb_parser;
     f_ctl_high = byte_at(m, 9);
     f_ctl_low = byte_at(m, 11);
     p.end_seq = f_ctl_high[3];
+    p.exchange_context = f_ctl_high[7];
     p.rel_offset = {byte_at(m, 20), byte_at(m, 21), byte_at(m, 22), byte_at(m, 23)};
     payload = length - 24 - int'(f_ctl_low[1:0]);
     p.payload_bytes = (payload < 0) ? 12'd0 : 12'(payload);
@@ -186,6 +187,15 @@ module tb_parser;
     end
     if (iu == IU_COMMAND && (parsed.cmd_tag !== cmd_tag || parsed.direction !== direction)) begin
       fail($sformatf("cmd_tag %h direction %b, expected %h %b", parsed.cmd_tag, parsed.direction, cmd_tag, direction));
+    end
+    idle();
+  endtask
+
+  task automatic sequence_bits(input merged_hdr_t m, input logic exchange_context, input logic end_seq);
+    send(m);
+    idle();
+    if (parsed.exchange_context !== exchange_context || parsed.end_seq !== end_seq) begin
+      fail($sformatf("exchange_context %b end_seq %b, expected %b %b", parsed.exchange_context, parsed.end_seq, exchange_context, end_seq));
     end
     idle();
   endtask
@@ -307,6 +317,17 @@ module tb_parser;
     bytes[24 + 11] = 8'h03;
     bytes[24 + 12] = 8'h2A;
     directed(frame(bytes, 24 + 12, END_EOFT, 1'b1), PROTO_FCP, IU_COMMAND, 1'b1, 1'b1, 1'b0, 12'd12, 16'h005A, 2'b11);
+
+    // Exchange Context and End_Sequence bits of F_CTL, with byte 9 inside and just outside the frame
+    bytes = header(8'h07, 8'h08, 24'h990000);
+    sequence_bits(frame(bytes, 24 + 24, END_EOFT, 1'b1), 1'b1, 1'b1);
+    bytes = header(8'h06, 8'h08, 24'h290000);
+    sequence_bits(frame(bytes, 24 + 32, END_EOFT, 1'b1), 1'b0, 1'b1);
+    bytes = header(8'h01, 8'h28, 24'h800000);
+    sequence_bits(frame(bytes, 10, END_TRUNC, 1'b0), 1'b1, 1'b0);
+    sequence_bits(frame(bytes, 9, END_TRUNC, 1'b0), 1'b0, 1'b0);
+    bytes = header(8'h01, 8'h08, 24'h000000);
+    sequence_bits(frame(bytes, 24 + 8, END_EOFN, 1'b0), 1'b0, 1'b0);
 
     // A scrub pseudo-header is neither kept nor good
     m = frame(header(8'h01, 8'h08, 24'h0), 64, END_EOFT, 1'b1);

@@ -440,6 +440,10 @@ module tb_payload;
 
   // Stimulus and checks, all on the clock edge
   always @(posedge clk) begin
+    // The stream reads zero with no beat shown, in reset as well, once the first edge has cleared it
+    if (now > 0 && !out_tvalid && {out_tdata, out_tkeep, out_tuser, out_tlast} !== ((mutate == 10) ? 293'd1 : 293'd0)) begin
+      fail($sformatf("stream not zero without a beat: tdata %h tkeep %h tuser %b tlast %b", out_tdata, out_tkeep, out_tuser, out_tlast));
+    end
     if (rst) begin
       for (int lane = 0; lane < LANES; lane++) begin
         entry[lane] <= '0;
