@@ -443,9 +443,9 @@ Stage    Work
 =======  ==============================================================
 1        merged header registered with its bank and row
 2, 3     parse, filters, exchange and sequence keys
-4        bank and row compared with every header in stages 5 to 9 and
-         with the two previous write-backs, tracker key compare
-5        read address to the bank, unless a newer copy is in flight
+4        bank and row compared with every header in stages 5 to 8
+         that will write back, tracker key compare
+5        read address to the bank
 6        read data through the 8-to-1 bank mux, registered, with the
          one-hot bank select from stage 5
 7        newest copy chosen from stage 9, the write-back of one or two
@@ -469,12 +469,12 @@ d      where A is when D needs it         source of D's context
 5+     wrote back before D's read         bank data
 =====  =================================  ======================================
 
-When several earlier headers match, the nearest one wins. The selects come
-from the stage-4 compare and travel with the header. The read at stage 5 may
-be skipped only when a match at distance 1 to 4 will supply the context.
-A match with the header in stage 9 or with a write-back register at stage 4
-lies at distance 5 to 7, which no stage-7 source covers, so it must never
-suppress the read.
+When several earlier headers match, the nearest one wins, and a header that
+writes nothing (a frame that is not good, a collision, a frame with no
+context, a scrub of a current row) is never a source. The selects come from
+the stage-4 compare and travel with the header. Stage 5 reads the bank for
+every header, also when a nearer copy will replace the data. A header 5 to 7
+cycles ahead has written before that read, so no source is needed for it.
 
 The one-cycle loop runs from the stage-9 register through the 2-to-1 forward
 mux and the update logic back to stage 9. The bank mux and the tracker
@@ -500,9 +500,12 @@ each cycle, and while a header waits, the headers released in the four cycles
 before it come up in turn. Four headers to bank 0 row 1 released in
 successive cycles, followed at once by a header to bank 0 row 0, hold that
 header in each of the next four cycles, so it enters stage 1 four cycles
-late. A header is held at most 4 cycles in a row, because after four held
-cycles the header 4 cycles back is no header at all. The pipeline model
-found this case.
+late. After four held cycles the header 4 cycles back is no header at all,
+so a header is held at most 4 cycles in a row. During a scrub pass the merge
+may insert a pseudo-header while a header is held, and the pseudo-header can
+hold it once more, so the bound is then 5 cycles. The pipeline model found
+both cases. The hold comes before stage 1, so the 8 cycles from stage 1 to
+write-back do not change.
 
 The capacity of the engine follows from the rule. With hashed exchanges the
 header four cycles back has the same bank in about 1 case in 8, so a header
@@ -635,8 +638,23 @@ forward sources and the tracker bypass, and no stall or bypass that this
 document does not state. Both are written at the smallest size at which
 requests collide, two banks of two rows, two exchanges sharing a row and two tracker
 entries, and check ownership of a row, the context data, record order and
-deadlock. ``make model`` runs them outside CI. The models have not run yet.
-Each counterexample they find becomes a directed test of the testbench.
+deadlock. ``make model`` runs them outside CI, in under three minutes each,
+and *Protocol models* gives their sizes, states, times and what they leave
+out.
+
+The models changed three rules of the first version of this document. With a
+tracker key without the Exchange Context bit, the transfer ready of a write
+matched the command's entry and was flagged retransmitted, since both sides
+start at SEQ_ID 0. With only the window to restart an ended entry, a sender
+that reused a SEQ_ID for its next sequence was flagged too. And a row whose
+response was lost stayed OPEN for good, refusing every later exchange that
+hashed there. The key now holds the Exchange Context bit, a new first frame
+restarts its entry, and a command may take over a row that has been idle for
+the configured limit (*Laburnum-XRU interface*, sections "Exchanges and
+contexts" and "Open-sequence tracker"). The pipeline model also found the
+bank rule's holds of 4 and 5 cycles described above. Each counterexample is a
+trace in tests/cases that the testbench replays in its ``models`` run, and the
+tracker and exchanges runs hold directed cases for the new rules.
 
 
 Clocks and modes
