@@ -580,27 +580,32 @@ class Core:
     def index_of(self, header):
         return hash_index(key_hash(exchange_key(header), self.seed))
 
-    def idle(self, context, stamp):
+    def idle_for(self, elapsed):
+        """Whether a gap of stamp units reads as idle. Headers leave in offset stamp order, so a
+        command's stamp can lie one unit behind the row's last frame, and a gap of 65,535 is
+        therefore not idle."""
+        elapsed &= 0xFFFF
+        return self.idle_limit != 0 and elapsed >= self.idle_limit and elapsed != 0xFFFF
+
+    def idle(self, context, stamp, margin=None):
         """Whether an OPEN context of another exchange has been idle for the idle limit."""
-        if self.idle_limit == 0:
-            return False
-        elapsed = ((stamp >> IDLE_UNIT_SHIFT) - context.last_frame) & 0xFFFF
-        taken = elapsed >= self.idle_limit
+        taken = self.idle_for((stamp >> IDLE_UNIT_SHIFT) - context.last_frame)
 
         # With stamps known only within a margin, the outcome must be the same at both ends.
-        if self.stamp_margin:
-            margin = self.stamp_margin
+        margin = self.stamp_margin if margin is None else margin
+        if margin:
             last = context.last_stamp
-            least = max(((stamp - margin) >> IDLE_UNIT_SHIFT) - ((last + margin) >> IDLE_UNIT_SHIFT), 0)
+            # A command released after the row's last frame is at most one unit behind it.
+            least = max(((stamp - margin) >> IDLE_UNIT_SHIFT) - ((last + margin) >> IDLE_UNIT_SHIFT), -1)
             most = ((stamp + margin) >> IDLE_UNIT_SHIFT) - ((last - margin) >> IDLE_UNIT_SHIFT)
-            if (least >= self.idle_limit) != (most >= self.idle_limit):
+            if any(self.idle_for(elapsed) != taken for elapsed in range(least, most + 1)):
                 raise AmbiguousIdle(f"a command at stamp {stamp} may or may not take a row last used at stamp "
                                     f"{context.last_stamp} (idle limit {self.idle_limit}, stamps within {margin})")
         return taken
 
-    def release(self, frame, now=None, stamp=0):
+    def release(self, frame, now=None, stamp=0, stamp_margin=None):
         """Context and tracker outcome of one released frame. Returns the metadata (stamp 0), or
-        None when the filter removes the frame."""
+        None when the filter removes the frame. stamp_margin overrides the core's for this frame."""
         data = frame.data
         length = frame.length
         complete = length >= 24
@@ -627,7 +632,7 @@ class Core:
         stamp &= 0xFFFFFFFF
         if iu == IU_COMMAND:
             occupied = not match and context.state == STATE_OPEN and context.epoch == self.epoch
-            takeover = occupied and self.idle(context, stamp)
+            takeover = occupied and self.idle(context, stamp, stamp_margin)
             if not occupied or takeover:
                 command_tag, direction = command_fields(protocol, data[24:])
                 context = Context(state=STATE_OPEN, epoch=self.epoch, tag=tag,
@@ -799,6 +804,25 @@ def self_test():
     assert flags(core.release(frame(other), stamp=start + 2 * unit), "collision", "new") == (0, 1)
     assert (core.collisions, core.idle_takeovers) == (2, 1)
     assert core.read(REG_IDLE_TAKEOVERS) == 1
+
+    # A command on a lane with a larger offset leaves after a later frame of the row. One unit
+    # behind that frame is not idle, and a unit later the row is taken.
+    data = Header(r_ctl=R_CTL_DATA, d_id=0x020200, s_id=0x010100, ox_id=0x0001, f_ctl=F_CTL_END_SEQUENCE)
+    boundary = 9 * unit
+    for margin in (0, 12, 1000):
+        core = Core(stamp_margin=margin)
+        core.write(REG_IDLE_LIMIT, 1)
+        assert flags(core.release(frame(command), stamp=boundary - 5000), "new") == (1,)
+        assert flags(core.release(frame(data), stamp=boundary + 20), "hit") == (1,)
+        try:
+            outcome = flags(core.release(frame(other), stamp=boundary - 20), "collision", "new")
+        except AmbiguousIdle:
+            assert margin == 1000
+            continue
+        assert outcome == (1, 0) and margin < 1000
+        assert flags(core.release(frame(other), stamp=boundary + unit + 20), "collision", "new") == (0, 1)
+        assert (core.collisions, core.idle_takeovers) == (1, 1)
+    assert not core.idle_for(0xFFFF) and core.idle_for(0xFFFE)
     return True
 
 

@@ -453,12 +453,17 @@ module xru_tb;
     return int'(exp_word(lane, index, 3)[127:124]);
   endfunction
 
-  // A record is taken for an expectation when its first bytes are the frame's first bytes.
+  // A record is taken for an expectation when its first bytes are the frame's first bytes. A
+  // record without frame bytes has none to compare, so it is only taken for a frame that may have
+  // none, and only such a frame takes it.
   function automatic bit header_matches(int lane, int index, ref logic [7:0] bytes [RECORD_BYTES], int length);
     logic [127:0] control;
     int first_word;
     int count;
     control = exp_word(lane, index, 3);
+    if ((length == 0) != (int'(control[119:108]) == 0)) begin
+      return 1'b0;
+    end
     first_word = int'(control[63:32]);
     count = length < 24 ? length : 24;
     if (int'(control[107:96]) < count) begin
@@ -602,20 +607,23 @@ module xru_tb;
       end
     end
 
-    // Stamp against the cycle in which the SOF beat was sampled
+    // Stamp against the cycle in which the SOF beat was sampled. The latency is fixed only for a
+    // frame with at least four data words, so a shorter one is left out.
     delta = int'(meta[31:0]) - line_cycle[lane * MAX_LINES + sof_line];
-    if (!delta_seen) begin
-      delta_min = delta;
-      delta_max = delta;
-      delta_seen = 1'b1;
-    end else begin
-      if (delta < delta_min) delta_min = delta;
-      if (delta > delta_max) delta_max = delta;
-      if (delta_max - delta_min > STAMP_SPREAD) begin
-        fail($sformatf("lane %0d line %0d stamp %0d is %0d cycles after its SOF beat, others %0d to %0d",
-                       lane, sof_line, meta[31:0], delta, delta_min, delta_max));
+    if (!extra[18]) begin
+      if (!delta_seen) begin
         delta_min = delta;
         delta_max = delta;
+        delta_seen = 1'b1;
+      end else begin
+        if (delta < delta_min) delta_min = delta;
+        if (delta > delta_max) delta_max = delta;
+        if (delta_max - delta_min > STAMP_SPREAD) begin
+          fail($sformatf("lane %0d line %0d stamp %0d is %0d cycles after its SOF beat, others %0d to %0d",
+                         lane, sof_line, meta[31:0], delta, delta_min, delta_max));
+          delta_min = delta;
+          delta_max = delta;
+        end
       end
     end
     group = int'(extra[15:0]);

@@ -39,6 +39,9 @@ PIPELINE_BEATS = 10
 POWER_ON_RELEASE = 32
 STAMP_AFTER_RELEASE = 10
 STAMP_MARGIN = 1000
+# Frames that straddle a unit boundary on purpose are placed this far from it, and their stamps
+# must be known within half of that. The estimate is off by the lane clock's phase, under 2 cycles.
+BOUNDARY_MARGIN = 20
 
 # Expectation kinds
 REQUIRED = 0
@@ -171,7 +174,8 @@ class LaneStream:
              gaps=None, extra=None):
         """One frame: SOF, data words, EOF and fill words. Returns the SOF's line. gaps holds
         runs of beats without valid before given words, and the frame is then closed by the
-        idle timeout. extra holds ordered sets to put before given words."""
+        idle timeout. extra holds ordered sets to put before given words, the EOF counting as
+        the word after the last."""
         if position is not None:
             self.pad_to_position(position)
         sof_line = len(self.lines)
@@ -184,6 +188,8 @@ class LaneStream:
             for ordered in (extra or {}).get(index, ()):
                 self.word(1, ordered)
             self.word(0, value)
+        for ordered in (extra or {}).get(len(words), ()):
+            self.word(1, ordered)
         if eof is not None:
             self.word(1, ref.eof_word(eof, disparity) if isinstance(eof, str) else eof)
         self.fill(gap, rng)
@@ -674,7 +680,8 @@ def run_model(case, planned, items, ambiguous, jitter=None, omit=(), split=None)
     def release(p):
         core.frame_ended(p.frame)
         try:
-            meta = core.release(p.frame, now=p.release, stamp=p.stamp)
+            meta = core.release(p.frame, now=p.release, stamp=p.stamp,
+                                stamp_margin=p.note.get("stamp_margin"))
         except ref.AmbiguousIdle as error:
             raise StimulusError(f"{case.name}: lane {p.lane} line {p.sof_line}: {error}") from None
         prediction.metas[id(p)] = meta
@@ -892,13 +899,17 @@ def record_expectations(case, planned, lane):
         if frame.length < 24:
             mask &= ~ref.field_mask("bank", "row")
         note = p.note
+        meta = p.meta
+        if note.get("stamp_unit"):
+            mask |= 0xFFFF0000
+            meta |= (p.stamp >> ref.IDLE_UNIT_SHIFT) << ref.IDLE_UNIT_SHIFT
         # Lines count from 1 in the bench, after the count line
         control = ((p.sof_line + 1) | (frame.first_word << 32) | ((p.end_line + 1) << 64) | (length_min << 96)
                    | (length_max << 108) | ((p.alternate is not None) << 120) | (p.kind << 121)
                    | (p.epoch << 124))
         extra = (note.get("group", 0) | (int(note.get("rate", False)) << 16)
-                 | (int(note.get("deadline", False)) << 17))
-        lines += [p.meta, mask, p.alternate or 0, control, extra]
+                 | (int(note.get("deadline", False)) << 17) | (int(len(frame.words) < 4) << 18))
+        lines += [meta, mask, p.alternate or 0, control, extra]
     return lines
 
 
@@ -1257,9 +1268,59 @@ def case_exchanges():
               exchange.data(rng, 12, True, exchange.seq_id(), 0, True), exchange.response(rng)]
     steps.burst(frames)
 
+    # One unit behind. Lanes 2 and 3 have offset 63, so a command that they stamp just before the
+    # first unit boundary leaves after a data frame of its row that lane 0 or 1 stamps just after
+    # it. The gap then reads as 65,535 units, which is not idle, and the command collides under
+    # limit 1. The long frame on lane 0 holds everything back, so its command leaves straight
+    # behind it and meets the row in stage 9. The short frame on lane 1 leaves well ahead of its
+    # command, which then reads the row from its bank. The bench checks that each pair's stamps
+    # fall on either side of the boundary.
+    unit_start = POWER_ON_RELEASE - STAMP_AFTER_RELEASE + (1 << ref.IDLE_UNIT_SHIFT)
+    pairs = []
+    for command_lane, data_lane, size, ahead in ((2, 0, 256, BOUNDARY_MARGIN + 4),
+                                                 (3, 1, 16, BOUNDARY_MARGIN)):
+        holder = case.exchange(ref.TYPE_FCP, HOST_A + 0x20 + data_lane, TARGET_A)
+        bank, row, _ = holder.index()
+        rival = case.exchange(ref.TYPE_NVME, HOST_B + 0x20 + data_lane, TARGET_B, avoid=False, bank=bank,
+                              row=row)
+        pairs.append((command_lane, data_lane, size, ahead, holder, rival))
+    case.sync_lanes(unit_start - 6000)
+    for _, data_lane, _, _, holder, _ in pairs:
+        steps.frame(data_lane, *holder.command(rng, True))
+    case.sync_lanes(unit_start - 3000)
+    for command_lane in (2, 3):
+        case.write(case.now_cycle(), ref.REG_OFFSET + command_lane, 63)
+        case.read(case.now_cycle() + 2, ref.REG_OFFSET + command_lane)
+    boundary_lines = []
+    for command_lane, data_lane, size, ahead, holder, rival in pairs:
+        case.lanes[command_lane].idle_to_cycle(unit_start - BOUNDARY_MARGIN - 2)
+        command_line = case.send(command_lane, *rival.command(rng, True),
+                                 note=dict(stamp_margin=BOUNDARY_MARGIN // 2, stamp_unit=True))
+        case.lanes[data_lane].idle_to_cycle(unit_start + ahead - 2)
+        data_line = case.send(data_lane, *holder.data(rng, size, False, holder.seq_id(), 0, True),
+                              note=dict(stamp_unit=True))
+        boundary_lines.append(((command_lane, command_line), (data_lane, data_line)))
+    case.sync_lanes(unit_start + 800)
+    for command_lane in (2, 3):
+        case.write(case.now_cycle(), ref.REG_OFFSET + command_lane, 0)
+        case.read(case.now_cycle() + 2, ref.REG_OFFSET + command_lane)
+
+    def one_unit_behind(planned):
+        frames = {(p.lane, p.sof_line): p for p in planned}
+        unit = 1 << ref.IDLE_UNIT_SHIFT
+        margin = BOUNDARY_MARGIN // 2
+        for command_key, data_key in boundary_lines:
+            command, data = frames[command_key], frames[data_key]
+            if not (command.stamp + margin < unit <= data.stamp - margin
+                    and command.offset_stamp > data.offset_stamp + margin):
+                raise StimulusError(f"{case.name}: boundary command at stamp {command.stamp}, data frame at "
+                                    f"{data.stamp}")
+            if ref.unpack_meta(command.meta)["collision"] != 1:
+                raise StimulusError(f"{case.name}: boundary command on lane {command.lane} does not collide")
+    case.checks.append(one_unit_behind)
+
     # Idle takeover, second part, in the second unit. A data frame renews the second row, and a
     # frame with a CRC error does not renew the third.
-    unit_start = POWER_ON_RELEASE - STAMP_AFTER_RELEASE + (1 << ref.IDLE_UNIT_SHIFT)
     case.sync_lanes(unit_start + STAMP_MARGIN + 500)
     steps.frame(0, *holders[1].data(rng, 16, False, holders[1].seq_id(), 0, True))
     steps.frame(0, *holders[2].data(rng, 16, False, holders[2].seq_id(), 0, True), corrupt=True)
@@ -1517,6 +1578,20 @@ def case_errors():
                 extra={2: broken[:3], 7: broken[3:], 12: [ref.IDLE]})
     count["a"] += 1
     both()
+    # Fill words between the CRC and the EOF. The frame's words fill its last entry at the end
+    # of a beat, so the EOF in the next beat settles that entry from any of its four positions.
+    for lane in range(ref.LANES):
+        for fill in range(5):
+            header, payload = first.data(rng, 20, False, seq_a, count["a"], False)
+            first.offset -= 20
+            words = frame_words(header, payload)
+            steps.frame(lane, header, None, words=words, position=3, extra={len(words): [ref.IDLE] * fill})
+    both()
+    # Frames of one and two data words, and an SOF directly followed by its EOF
+    for lane in range(ref.LANES):
+        for words in ([], [0x00000000], [rng.getrandbits(32)], [rng.getrandbits(32), 0x0BADF00D]):
+            steps.frame(lane, None, None, words=words, sof="SOFi3", eof="EOFt")
+    both()
     # Words outside frames, an EOF alone and beats without valid
     stream = case.lanes[0]
     stream.raw_beat(1, 0x0, [0x11111111, 0x22222222, 0x33333333, 0x44444444])
@@ -1543,14 +1618,19 @@ def case_errors():
 
 
 def background(case, lanes, until_cycle, sizes_list=(0, 12, 28, 60), note=None, gap=6):
-    """Frames of protocol other on some lanes up to a cycle."""
+    """Frames of protocol other on some lanes up to a cycle. A size of None stands for a frame
+    of one zero data word, which is the CRC of no bytes."""
     rng = case.rng
     while True:
         lane = min(lanes, key=lambda n: case.lanes[n].cycle_of_beat(case.lanes[n].beats))
         stream = case.lanes[lane]
         if stream.cycle_of_beat(stream.beats) >= until_cycle:
             break
-        case.other_frame(lane, rng.choice(sizes_list), gap=gap, note=note)
+        size = rng.choice(sizes_list)
+        if size is None:
+            case.send(lane, None, None, words=[0], sof="SOFi3", eof="EOFt", gap=gap, note=note)
+        else:
+            case.other_frame(lane, size, gap=gap, note=note)
 
 
 def long_frame(case, lane, size=1500, note=None):
@@ -1665,18 +1745,25 @@ def case_backpressure():
     # The output stalls for 2 us at full load: frames may be dropped, records never lost.
     # The block only has to keep up with line rate, so the backlog left by the stall need not
     # shrink while the full load goes on, and every frame up to the end of that load may be
-    # dropped. The bench checks each drop against the page rule instead.
-    stall = case.sync_lanes() + 50
-    case.tready(stall, TREADY_LOW)
-    case.tready(stall + 2200, TREADY_HIGH)
-    background(case, range(ref.LANES), stall + 2600, sizes_list=(0, 8, 28, 60, 64),
-               note=dict(optional=DROP_OPTIONAL))
-    background(case, range(ref.LANES), case.now_cycle() + 2000, sizes_list=(0, 28, 64),
-               note=dict(optional=DROP_OPTIONAL))
+    # dropped. The bench checks each drop against the page rule instead. Lane 1 sends frames of
+    # one word among its others, and after the stall lanes 0 and 2 send frames of several pages
+    # while lanes 1 and 3 send the shortest frames. Pages then come back lowest first while new
+    # frames take them, so the allocator hands out the highest free page of a class from deep
+    # in the buffer, and a lane may find no first page on offer.
+    for _ in range(2):
+        stall = case.sync_lanes() + 50
+        case.tready(stall, TREADY_LOW)
+        case.tready(stall + 2200, TREADY_HIGH)
+        background(case, (0, 2, 3), stall + 2600, sizes_list=(0, 8, 28, 60, 64),
+                   note=dict(optional=DROP_OPTIONAL))
+        background(case, (1,), stall + 2600, sizes_list=(None, 28, 64), note=dict(optional=DROP_OPTIONAL))
+        load_end = case.now_cycle() + 2000
+        background(case, (0, 2), load_end, sizes_list=(300, 600, 900), note=dict(optional=DROP_OPTIONAL))
+        background(case, (1, 3), load_end, sizes_list=(None, 0), note=dict(optional=DROP_OPTIONAL))
 
-    # All pages back once the stream drains: up to 512 pages of four beats each
-    case.sync_lanes(case.now_cycle() + 3000)
-    case.read(case.now_cycle(), ref.REG_FREE_PAGES)
+        # All pages back once the stream drains: up to 512 pages of four beats each
+        case.sync_lanes(case.now_cycle() + 3000)
+        case.read(case.now_cycle(), ref.REG_FREE_PAGES)
 
     # A ragged ready at moderate load
     cycle = case.sync_lanes() + 20
@@ -1863,6 +1950,8 @@ def case_config():
             nvme = case.exchange(ref.TYPE_NVME, HOST_B, TARGET_B)
             steps.frame(lane, *nvme.command(rng), gap=20)
             case.other_frame(lane, 20)
+            # A filtered record of several pages is walked only to free them
+            case.other_frame(lane, 700)
         steps.wait(300)
         case.read(case.now_cycle(), ref.REG_FILTERED)
         steps.wait(300)
