@@ -59,13 +59,14 @@ set_input_delay {*}$core_clock -min 0 [get_ports out_tready]
 # Scan ports
 # scan_en is held low here, so scan_in reaches no register and scan_out only shows the last flop
 # of its chain. Each gets a delay against its own chain's clock, chains 0 to 3 being the lane
-# chains, so that every port is constrained and the chain ends keep their hold checks.
+# chains, so that every port is constrained and the chain ends keep their hold checks. The 100 ps
+# of the maximum is the budget that the sign-off configuration states for these ports in this mode.
 for {set chain 0} {$chain < 16} {incr chain} {
     set chain_clock [expr {$chain < 4 ? "rx_clk$chain" : "core_clk"}]
     set scan_clock [at_mean_arrival $chain_clock]
-    set_input_delay {*}$scan_clock -max 0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$scan_clock -max 100 [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$scan_clock -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$scan_clock -max 0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$scan_clock -max 100 [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$scan_clock -min 0 [get_ports "scan_out\[$chain\]"]
 }
 

@@ -19,6 +19,35 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Port budgets in the modes that the specification leaves open
+# The specification budgets the scan ports in shift only and the functional ports in func only, and
+# every port still needs a delay in both modes. These entries state the delays that the SDC gives
+# there. In func, scan_en is held low, so scan_in reaches no register and scan_out shows the last
+# flop of its chain, and both get 0.1 ns against their chain's clock. In shift, the functional
+# ports keep their func budgets against test_clk.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["rx0_*", "rx1_*", "rx2_*", "rx3_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.94]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # SRAMs, with the project's own simulation models
 [[macro]]
 name = "fakeram_256x128"
