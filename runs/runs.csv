@@ -11,3 +11,11 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-24-first-full-pass cts,2026-12-24,cts,15.1,0.0,9.9,not routed,not routed,18984.7,124428
 2026-12-24-first-full-pass grt,2026-12-24,global route,-4.2,-4.2,7.3,3039 tracks on 2975 edges over adjusted capacity,not run,19307.5,127011
 2026-12-24-first-full-pass route,2026-12-24,detailed route,76.8,0.0,-29.2,none,1,19307.5,127011
+2026-12-24-second-full-pass first layout,2026-12-24,place,-94.5,-5431.1,-56.9,not routed,not routed,18988.8,124120
+2026-12-24-second-full-pass first layout cts,2026-12-24,cts,4.5,0.0,10.1,not routed,not routed,19946.7,129274
+2026-12-24-second-full-pass first layout grt,2026-12-24,global route,-17.3,-58.0,10.0,2519 tracks on 2428 edges over adjusted capacity,not run,19984.5,130813
+2026-12-24-second-full-pass first layout route,2026-12-24,detailed route,16.7,0.0,6.4,none,0,19984.5,130813
+2026-12-24-second-full-pass,2026-12-24,place,-49.0,-1838.5,-56.3,not routed,not routed,18957.1,124916
+2026-12-24-second-full-pass cts,2026-12-24,cts,0.2,0.0,10.0,not routed,not routed,19537.3,129075
+2026-12-24-second-full-pass grt,2026-12-24,global route,7.3,0.0,10.0,2624 tracks on 2534 edges over adjusted capacity,not run,19772.8,130186
+2026-12-24-second-full-pass route,2026-12-24,detailed route,15.2,0.0,5.6,none,0,19772.8,130186
