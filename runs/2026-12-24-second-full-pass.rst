@@ -97,7 +97,9 @@ failed only on the output-stream registers (332.0 to 359.8 ps of insertion
 against 280 ps). The equivalence check of the routed netlist against the RTL
 gave no answer (eqcheck exit 2, "no relation between the registers was
 found") after 1,183 s, where the synthesized netlist was proven equal in 35
-s. The cause was not found in this pass.
+s. A second try with the five resets named and held for 8 cycles also ended
+with no answer (budget used up at 2,835 s). The cause was not found in this
+pass.
 
 Open after this pass, each in ``signoff/pending``: the shift-mode output hold
 at scan_out[0], the output-stream register insertion, and the routed
