@@ -84,9 +84,18 @@ in both modes at SS, TT and FF, and so did hold but for one endpoint::
                   u_lane0.u_rx.in_data_q[71]$_DFF_P_/QN to scan_out[0]; 1 of 311 endpoints miss
                   (also -15.8 ps at TT and -3.9 ps at SS)
 
-The clocks check (tree, port skew and sink slew) had not finished when this
-record was written, so its verdict, the goals and the record check are not
-in it, and ``runs/signoff.csv`` was not written.
+The run ended after 145 minutes with SIGNOFF FAIL: 25 checks passed (also
+sdc, constrained, exceptions and goals), slack failed on the hold miss above,
+which the run's copy of the pending list did not yet hold, and clocks stayed
+open on sink slew::
+
+    OPEN  clocks  fail slew/func/TT: 61.517 ps (at most 60), u_record.beat_data[104]$_DFFE_PP_/CLK;
+                  26 of 26496 pins over
+
+The record check failed only on its stale pending row. The run wrote
+``runs/signoff.csv`` (by ``--record``; committed as written): setup slack
+24.1 ps, hold slack -23.4 ps, 107,220 synthesized cells, 19,773 um2 of cell
+area, 294.6 mW.
 
 Own checks on the second layout: the cell report (SLVT 12.3% against 28%), the
 Gray bus report (delay 117.2 to 208.4 ps against 800, spread at most 81.6 ps
