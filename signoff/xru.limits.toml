@@ -80,3 +80,9 @@ fakeregfile_32x46 = 0.8
 [[goal]]
 figure = "bench_lane_rate_pct"
 min = 100.0
+
+# Outline: 1.6 to 1 at 62% starting utilization, fixed from the first synthesis
+# (core 365.85 x 228.69 um, die 370.17 x 233.01 um = 86,253 um2); RTL freeze keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 86300.0
