@@ -1,7 +1,8 @@
 # Equivalence of a netlist of xru with its RTL, for scripts/netcheck.mk
 
 EQUIV_JOB = tools/equiv/xru.yaml
-EQUIV_STRIP = python3 tools/equiv/strip_port.py
+# Netlist copy: scan_out made internal, scan flops as plain flops behind a mux of D and SI
+EQUIV_STRIP = python3 tools/equiv/prepare_netlist.py $(foreach lib,$(EQUIV_LIBS),$(if $(findstring _SEQ_,$(lib)),--lib $(lib)))
 EQUIV_WRITE_NETLIST = tools/equiv/write_netlist.tcl
 
 # Reference of the RTL, with the scan outputs taken off

@@ -12,7 +12,8 @@ def strip_port(text, port):
     names = [name.strip() for name in header.group(1).split(",")]
     if port not in names:
         sys.exit(f"strip_port: {port} is not a port of the module")
-    kept = ",\n    ".join(name for name in names if name != port)
+    # An escaped name ends at white space, which the split took off.
+    kept = ",\n    ".join(name + " " if name.startswith("\\") else name for name in names if name != port)
     text = text[:header.start(1)] + kept + text[header.end(1):]
 
     declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
