@@ -12,7 +12,7 @@ SIGNOFF = signoff run signoff/xru.toml
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_OUT = $(dir $(BUILD))signoff
 
-.PHONY: unit model signoff-ci early floorplan-check flow-gate equiv-gate ci signoff
+.PHONY: unit model signoff-ci early floorplan-check flow-gate ci signoff
 
 # Unit testbenches
 unit: test-lane unit-merge test-context payload-sim
@@ -37,19 +37,9 @@ floorplan-check: place
 flow-gate: route
 	python3 scripts/flow_gate.py --reports $(BUILD)/reports --pending signoff/pending
 
-# Equivalence of a stage's netlist against the open items. A netlist that is not proven equal
-# fails unless signoff/pending lists it as equiv_STAGE with its reason.
-equiv-gate:
-	@if $(MAKE) --no-print-directory equiv NETCHECK_STAGE=$(NETCHECK_STAGE); then :; \
-	elif grep -q '^equiv_$(NETCHECK_STAGE) ' signoff/pending; then \
-		echo "equiv-gate: $(NETCHECK_STAGE) netlist not proven, open and listed as equiv_$(NETCHECK_STAGE)"; \
-	else \
-		echo "equiv-gate: $(NETCHECK_STAGE) netlist not proven and not listed"; exit 1; \
-	fi
-
-# CI stops at detailed routing, so equivalence takes the routed netlist
+# CI stops at detailed routing, so equivalence takes the routed netlist. Only a proof passes.
 ci: NETCHECK_STAGE = route
-ci: unit bench signoff-ci route early floorplan-check flow-gate equiv-gate
+ci: unit bench signoff-ci route early floorplan-check flow-gate equiv
 
 # Whole sign-off from a clean build: the command, then our own checks
 signoff: final

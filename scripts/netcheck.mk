@@ -41,8 +41,8 @@ define write_netlist
 	@test -s $(1) || { echo "netcheck: no netlist of $(or $(NETCHECK_NETLIST),$(NETCHECK_STAGE))"; exit 1; }
 endef
 
-NETCHECK_TARGETS = equiv scan-shift xcheck netcheck netcheck-bad netcheck-bad-equiv netcheck-bad-scan \
-	netcheck-bad-scan-sim netcheck-bad-xcheck
+NETCHECK_TARGETS = equiv scan-shift xcheck netcheck netcheck-bad netcheck-bad-equiv netcheck-bad-equiv-scan \
+	netcheck-bad-scan netcheck-bad-scan-sim netcheck-bad-xcheck
 .PHONY: $(NETCHECK_TARGETS)
 $(NETCHECK_TARGETS): CPUS = $(NETCHECK_CPUS)
 $(NETCHECK_TARGETS): THREADS = $(NETCHECK_THREADS)
@@ -149,10 +149,14 @@ define bad_case
 	fi
 endef
 
-netcheck-bad: netcheck-bad-equiv netcheck-bad-scan netcheck-bad-scan-sim netcheck-bad-xcheck
+netcheck-bad: netcheck-bad-equiv netcheck-bad-equiv-scan netcheck-bad-scan netcheck-bad-scan-sim netcheck-bad-xcheck
 
 netcheck-bad-equiv:
 	$(call bad_case,equiv,netcheck_bad_equiv,expect.txt,equiv)
+
+# A scan flop that would shift in the functional mode
+netcheck-bad-equiv-scan:
+	$(call bad_case,equiv_scan,netcheck_bad_equiv_scan,expect.txt,equiv)
 
 netcheck-bad-scan:
 	$(call bad_case,scan,netcheck_bad_scan,expect.txt,scan-shift)
