@@ -24,10 +24,15 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set test_clock [at_mean_arrival test_clk]
 
+# Scan enable held high
+# The tester holds scan_en at 1 through every shift cycle, so each flop takes its scan input and no
+# functional path into a D pin is timed here. The layout's own constraints leave it free, so that
+# repair still sees the shift paths behind the tracker's clock gates.
+set_case_analysis 1 [get_ports scan_en]
+
 # Scan ports
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$test_clock -max 3000 $scan_inputs
-set_input_delay {*}$test_clock -min 0 $scan_inputs
+set_input_delay {*}$test_clock -max 3000 [get_ports scan_in*]
+set_input_delay {*}$test_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$test_clock -max 3000 [get_ports scan_out*]
 set_output_delay {*}$test_clock -min 0 [get_ports scan_out*]
 
@@ -62,29 +67,14 @@ foreach lane {0 1 2 3} {
 }
 
 # Lane crossings
-# The lane and core trees are built apart, so a functional crossing would show a hold miss of
-# their latency difference. No chain crosses a domain, and the tester holds scan_en high in every
-# shift cycle, so no D pin captures here and the crossings need no hold check. They keep their
-# functional bound.
+# The scan flop's D-pin check has an unconditional arc beside the ones that need scan_en low, so the
+# case analysis above still leaves the functional crossings timed, and with test_clk on both trees
+# they would show the lanes' and the core's latency difference as a hold miss. The tester holds
+# scan_en high, so the synchronisers' D pins capture nothing in shift. The scan shift testbench
+# asserts that every flop, these included, ends holding the bits shifted in while the functional
+# inputs toggle. Their scan inputs stay timed.
 foreach lane {0 1 2 3} {
-    set write_gray [get_cells u_lane$lane.wr_gray_q*]
-    set read_gray [get_cells u_lane$lane.rd_gray_q*]
-    set reset_request [get_cells u_lane$lane.rst_req_q*]
-    set reset_ack [get_cells u_lane$lane.rst_ack_q*]
-
-    # Gray write pointer, one bit moving at a time into a core synchroniser
-    set_max_delay 800 -ignore_clock_latency -from $write_gray -to [get_cells u_lane$lane.u_wr_gray_sync.sync_q1*]
-    set_false_path -hold -from $write_gray -to [get_cells u_lane$lane.u_wr_gray_sync.sync_q1*]
-
-    # Gray read pointer, one bit moving at a time into a lane synchroniser
-    set_max_delay 800 -ignore_clock_latency -from $read_gray -to [get_cells u_lane$lane.u_rd_gray_sync.sync_q1*]
-    set_false_path -hold -from $read_gray -to [get_cells u_lane$lane.u_rd_gray_sync.sync_q1*]
-
-    # Reset request, a level held until acknowledged, into a lane synchroniser
-    set_max_delay 800 -ignore_clock_latency -from $reset_request -to [get_cells u_lane$lane.u_rst_req_sync.sync_q1*]
-    set_false_path -hold -from $reset_request -to [get_cells u_lane$lane.u_rst_req_sync.sync_q1*]
-
-    # Reset acknowledge, a level held until the request drops, into a core synchroniser
-    set_max_delay 800 -ignore_clock_latency -from $reset_ack -to [get_cells u_lane$lane.u_rst_ack_sync.sync_q1*]
-    set_false_path -hold -from $reset_ack -to [get_cells u_lane$lane.u_rst_ack_sync.sync_q1*]
+    foreach sync {u_wr_gray_sync u_rd_gray_sync u_rst_req_sync u_rst_ack_sync} {
+        set_false_path -hold -to [get_pins u_lane$lane.$sync.sync_q1*/D]
+    }
 }

@@ -441,11 +441,18 @@ def port_connections(netlist):
         elif port in SCAN_PORTS:
             value = port
         elif direction == "input":
-            value = "'0"
+            value = f"toggle_{port}"
         else:
             value = ""
         lines.append(f"    .{port}({value})")
     return ",\n".join(lines)
+
+
+def functional_inputs(netlist):
+    for port in netlist.ports:
+        if netlist.directions[port] == "input" and port not in CLOCK_PORTS and port not in SCAN_PORTS:
+            width = netlist.widths.get(port)
+            yield port, (f"[{width[0]}:{width[1]}] " if width else "")
 
 
 def write_testbench(path, netlist, chains, seed):
@@ -469,6 +476,9 @@ module scan_shift_tb;
   localparam int CYCLES = {cycles};
   localparam int LENGTH [CHAINS] = '{{{", ".join(map(str, lengths))}}};
   localparam bit OUT_INVERTED [CHAINS] = '{{{", ".join(map(str, out_inverted))}}};
+
+  // Functional inputs toggle in every shift, so a flop that took its D pin would be seen
+{chr(10).join(f"  logic {width}toggle_{port} = '0;" for port, width in functional_inputs(netlist))}
 
   logic        test_clk = 1'b0;
   logic        scan_en = 1'b1;
@@ -523,6 +533,7 @@ module scan_shift_tb;
         history[chain][shifts] = 1'($urandom);
         scan_in[chain] = history[chain][shifts];
       end
+{chr(10).join(f"      toggle_{port} = {{8{{$urandom}}}};" for port, width in functional_inputs(netlist))}
       #{HALF_PERIOD_NS / 2} test_clk = 1'b1;
       #{HALF_PERIOD_NS} test_clk = 1'b0;
     end
