@@ -9,6 +9,12 @@ CFLAGS := -O2 -mcx16
 # A checker that runs longer than this counts as a failure
 LIMIT := 300
 
+# The merge runs get their own limit, thread count and address-space cap (KB). A checker
+# that runs out of memory crashes, which fails the run.
+MERGE_LIMIT := 3600
+MERGE_THREADS := 2
+MERGE_MEMORY := 8000000
+
 # adopted: the tracker and context rules with the direction key, the first-frame restart and the
 # idle takeover
 # original: the rules as first specified
@@ -32,10 +38,19 @@ RUNS := \
   pipeline_scrub:pipeline:CONTEXT_PATH=1,TRACKER_PATH=0,HEADERS=4,SEED_WRITES=2,$(PIPELINE_RULES) \
   pipeline_tracker:pipeline:CONTEXT_PATH=0,TRACKER_PATH=1,HEADERS=5,SEED_WRITES=0,$(PIPELINE_RULES)
 
-# The merge as the RTL has it, taking pseudo-headers while a header is held
+# The merge as the RTL has it, taking pseudo-headers while a header is held. merge_only is
+# the merge and scrubber alone, under any number of headers and seed writes.
 MERGE_RUNS := \
+  merge_only:merge:HOLD_LIMIT=4,SCRUB_HOLD_LIMIT=5 \
   merge_scrub:pipeline:CONTEXT_PATH=1,TRACKER_PATH=0,HEADERS=4,SEED_WRITES=2,SCRUB_WHILE_HELD=1 \
   merge_burst:pipeline:CONTEXT_PATH=1,TRACKER_PATH=0,HEADERS=5,SEED_WRITES=1,SCRUB_WHILE_HELD=1
+
+# each hold bound one cycle short, so each run must fail on it
+MERGE_MUTANTS := \
+  mutant_merge_only_hold_3:merge:HOLD_LIMIT=3 \
+  mutant_merge_only_scrub_hold_4:merge:SCRUB_HOLD_LIMIT=4 \
+  mutant_merge_burst_hold_3:pipeline:CONTEXT_PATH=1,TRACKER_PATH=0,HEADERS=5,SEED_WRITES=0,SCRUB_WHILE_HELD=1,HOLD_LIMIT=3 \
+  mutant_merge_burst_scrub_hold_4:pipeline:CONTEXT_PATH=1,TRACKER_PATH=0,HEADERS=5,SEED_WRITES=1,SCRUB_WHILE_HELD=1,SCRUB_HOLD_LIMIT=4
 
 # each removes one mechanism, so its run must fail
 MUTANTS := \
@@ -80,17 +95,24 @@ if [ $$status = 1 ] && \
    $(RUMUR) $(RUMUR_FLAGS) --output $(BUILD)/$$name.c $(BUILD)/$$name.m && \
    $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread; then \
   start=$$(date +%s); \
-  timeout $(LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; status=$$?; \
+  ( $(if $(MEMORY),ulimit -v $(MEMORY);) timeout $(LIMIT) $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1 ); status=$$?; \
   end=$$(date +%s); \
   states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(BUILD)/$$name.log | tail -1); \
   error=$$(grep -A2 'error trace for' $(BUILD)/$$name.log | tail -1 | sed 's/^[[:space:]]*//'); \
-  if [ $$status = 124 ]; then error=""; echo "$$name: no result within $(LIMIT) s"; fi; \
+  if [ $$status = 124 ]; then \
+    error=""; \
+    echo "$$name: no result within $(LIMIT) s, last progress: $$(grep -o '[0-9]* states explored.*queue' $(BUILD)/$$name.log | tail -1)"; \
+  fi; \
 fi; \
 passed=no; \
 if [ "$$status" = 0 ] && grep -q 'No error found' $(BUILD)/$$name.log; then passed=yes; fi
 endef
 
 .PHONY: model model-merge model-mutant clean
+
+model-merge: LIMIT := $(MERGE_LIMIT)
+model-merge: MEMORY := $(MERGE_MEMORY)
+model-merge: RUMUR_FLAGS := --threads $(MERGE_THREADS) --deadlock-detection stuck
 
 model:
 	@mkdir -p $(BUILD)
@@ -112,9 +134,18 @@ model-merge:
 	for run in $(MERGE_RUNS); do \
 	  $(run_checker); \
 	  if [ $$passed = yes ]; then \
-	    echo "pass $$name: $$states, $$((end - start)) s"; \
+	    echo "pass $$name: $$states, $$((end - start)) s, $(MERGE_THREADS) threads"; \
 	  else \
-	    echo "FAIL $$name: $$error"; \
+	    echo "FAIL $$name: $$error, $$states, $$((end - start)) s, exit $$status"; \
+	    failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	for run in $(MERGE_MUTANTS); do \
+	  $(run_checker); \
+	  if [ $$passed = no ] && echo "$$error" | grep -q 'header held longer than the bank rule allows'; then \
+	    echo "caught $$name: $$error, $$states, $$((end - start)) s"; \
+	  else \
+	    echo "MISSED $$name"; \
 	    failed="$$failed $$name"; \
 	  fi; \
 	done; \

@@ -31,6 +31,10 @@ const
   -- 1 lets the merge insert a pseudo-header while the bank rule holds a header
   SCRUB_WHILE_HELD: 0;
 
+  -- longest hold, and longest once a pseudo-header was taken during the hold
+  HOLD_LIMIT: 4;
+  SCRUB_HOLD_LIMIT: 5;
+
   -- 0 is the design; any other value removes one mechanism
   BREAK: 0;
 
@@ -129,6 +133,7 @@ var
   pipe: array[position_t] of stage_t;
   held: stage_t;
   held_cycles: 0..6;
+  held_past_scrub: boolean;
   headers: 0..HEADERS;
 
   bank: array[bank_t] of array[row_t] of context_t;
@@ -434,6 +439,7 @@ begin
   end;
   clear_stage(held);
   held_cycles := 0;
+  held_past_scrub := false;
   headers := HEADERS;
 
   -- the reset pass leaves every row empty in epoch 0
@@ -702,11 +708,16 @@ begin
     if conflict & BREAK != 5 then
       held := candidate;
       held_cycles := held_cycles + 1;
-      assert held_cycles <= 4 + SCRUB_WHILE_HELD "header held longer than the bank rule allows";
+      if held_past_scrub then
+        assert held_cycles <= SCRUB_HOLD_LIMIT "header held longer than the bank rule allows";
+      else
+        assert held_cycles <= HOLD_LIMIT "header held longer than the bank rule allows";
+      end;
     else
       release := true;
       clear_stage(held);
       held_cycles := 0;
+      held_past_scrub := false;
     end;
   end;
 
@@ -726,6 +737,9 @@ begin
     if !conflict | BREAK = 5 then
       release := true;
       scrub_row := scrub_row + 1;
+      if held.full then
+        held_past_scrub := true;
+      end;
     end;
   end;
 
