@@ -23,3 +23,11 @@ EQUIV_RUN = $(CPU_PIN) $(EQUIV_TOOL) --config
 # Unit testbenches: the same simulator, with the file list and top given by each fragment
 SIM = $(SIM_RUN)
 SIM_FLAGS =
+
+# SDF runs of a netlist: triple (min or max), scope, SDF file, violation file, start seed. The SRAM and
+# clock gate models have no specify blocks, so they are timed at their pins. Timing checks only report.
+SIM_SDF = --timescale-override 1ns/1ps -sdf_mtm $(1) -sdf $(1):$(2)=$(3) \
+	-sdf_macro fakeram_256x128,fakeram_256x64,fakeregfile_32x46,ICGx2_ASAP7_75t_L \
+	-sdf_port_wires -neg_tchk +no_notifier -tchk_report $(4) -initreg random:$(5)
+SIM_SDF_COVERAGE = coverage: ([0-9]+) of ([0-9]+) annotatable instances fully annotated \(([0-9]+) partial, ([0-9]+) not
+SIM_SDF_VIOLATIONS = timing checks \(report-only[^)]*\): ([0-9]+) violation
