@@ -117,8 +117,7 @@ puts "cts_post: $trunk trunk nets on M6 and M7 with the double rule"
 # Constraints again
 # Port budgets count from the mean clock arrival at the registers, which only the built tree has.
 set ::clock_tree_built 1
-source $::env(XRU_ROOT)/flow/xru.sdc
-set_propagated_clock [all_clocks]
+source $::env(XRU_ROOT)/flow/modes.tcl
 
 estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \

@@ -8,11 +8,16 @@ define_corners slow fast
 foreach lib $env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 read_db $env(RESULTS_DIR)/$stage.odb
-read_sdc $env(RESULTS_DIR)/$stage.sdc
-source $env(PLATFORM_DIR)/setRC.tcl
 
+# Behind the tree both modes are timed, as in repair
 set tree_built [regexp {^[456]_} $stage]
-if {$tree_built} { set_propagated_clock [all_clocks] }
+if {$tree_built} {
+    set ::clock_tree_built 1
+    source $env(XRU_ROOT)/flow/modes.tcl
+} else {
+    read_sdc $env(RESULTS_DIR)/$stage.sdc
+}
+source $env(PLATFORM_DIR)/setRC.tcl
 if {$stage eq "5_route" || $stage eq "6_final"} {
     # Timing sees the extraction only once it is read back as SPEF.
     extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
@@ -32,6 +37,11 @@ puts $channel "setup_wns_ps [format %.1f [sta::worst_slack -max]]"
 puts $channel "setup_tns_ps [format %.1f [sta::total_negative_slack -max]]"
 puts $channel "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
 puts $channel "hold_tns_ps [format %.1f [sta::total_negative_slack -min]]"
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $channel "${name}_setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+    puts $channel "${name}_hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+}
 set cell_area 0.0
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -49,6 +59,17 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clo
     -digits 1 > $out_dir/${stage}_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock -digits 1 \
     > $out_dir/${stage}_hold_paths.rpt
+if {$tree_built} {
+    file delete $out_dir/${stage}_scan_port_hold.rpt
+    report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 10 -format full_clock -digits 1 \
+        > $out_dir/${stage}_shift_hold_paths.rpt
+    foreach scene {shift_slow shift_fast} {
+        report_checks -path_delay min -scenes $scene -from [get_ports scan_in*] -group_path_count 16 \
+            -format end -digits 1 >> $out_dir/${stage}_scan_port_hold.rpt
+        report_checks -path_delay min -scenes $scene -to [get_ports scan_out*] -group_path_count 16 \
+            -format end -digits 1 >> $out_dir/${stage}_scan_port_hold.rpt
+    }
+}
 report_failing_paths -format tsv -max_count 200 -scene slow -file $out_dir/${stage}_failing.tsv
 if {$tree_built} {
     file delete $out_dir/${stage}_clock.rpt

@@ -4,6 +4,10 @@
 # and misses by up to 80 ps on the extracted layout, mostly on scan inputs and on the payload
 # buffer's shift paths. We repair hold here on extracted parasitics, legalise the new cells and
 # route only the nets that the repair touched.
+# Both modes, so that the lane chains' scan_out get their shift-mode hold here too
+set ::clock_tree_built 1
+source $::env(XRU_ROOT)/flow/modes.tcl
+
 # Timing reads the extracted parasitics back from SPEF, as sign-off does.
 proc read_extracted {name} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -12,7 +16,9 @@ proc read_extracted {name} {
 }
 read_extracted 5_route_eco_before
 set ::eco_hold_before [sta::worst_slack -min]
-puts "route_eco: hold before repair [format %.1f $::eco_hold_before] ps"
+foreach scene [sta::scenes] {
+    puts "route_eco: [$scene name] hold before repair [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]] ps"
+}
 if {$::eco_hold_before >= 0.0} {
     return
 }
@@ -50,4 +56,6 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::e
     -verbose 1
 
 read_extracted 5_route_eco_after
-puts "route_eco: hold after repair [format %.1f [sta::worst_slack -min]] ps, setup [format %.1f [sta::worst_slack -max]] ps"
+foreach scene [sta::scenes] {
+    puts "route_eco: [$scene name] after repair hold [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]] ps, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] ps"
+}
