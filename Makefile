@@ -53,7 +53,7 @@ write_def = mkdir -p $(BUILD)/logs && printf 'read_db %s\nwrite_def %s\n' $(absp
 report = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl REPORT_STAGE=$(1) \
 	REPORT_DIR=$(abspath $(BUILD))/reports RUN_LOG_NAME_STEM=report_$(1) > /dev/null
 
-.PHONY: synth floorplan place cts grt route final image clean
+.PHONY: synth floorplan place cts grt route final image maps clean
 
 synth:
 	$(call stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb, \
@@ -91,6 +91,19 @@ image:
 		IMAGE_PNG=$(abspath $(BUILD))/$(IMAGE_STAGE).png \
 		$(CPU_PIN) openroad -no_init -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 	@echo "image: $(BUILD)/$(IMAGE_STAGE).png"
+
+# Placement with the macros, clock tree and output stage, and the global route's overflow before and
+# after its repairs, from the tree's DEF
+MAP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef fakeram_256x64.lef fakeregfile_32x46.lef)
+
+maps:
+	python3 scripts/layout_map.py $(RESULTS)/4_cts.def --lef $(MAP_LEFS) --out $(BUILD)/placement.png
+	python3 scripts/layout_map.py $(RESULTS)/4_cts.def --lef $(MAP_LEFS) \
+		--overflow $(BUILD)/reports/congestion.rpt --out $(BUILD)/congestion.png
+	python3 scripts/layout_map.py $(RESULTS)/4_cts.def --lef $(MAP_LEFS) \
+		--overflow $(BUILD)/reports/congestion_post_recover_power.rpt --out $(BUILD)/congestion_final.png
 
 clean:
 	rm -rf $(BUILD)

@@ -35,7 +35,7 @@ CHECK_OPENROAD ?= openroad
 # Kit files as the flow names them: LEFs, SS and FF Liberty with the macros' views, RC settings
 CHECK_ORFS = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk
-CHECK_FLOW_VARIABLES = TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS \
+CHECK_FLOW_VARIABLES = TECH_LEF SC_LEF ADDITIONAL_LEFS WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS \
 	SET_RC_TCL RCX_RULES
 
 define check_environment
@@ -45,6 +45,7 @@ define check_environment
 	. $(abspath $(CHECK_WORK))/flow.sh && \
 	export CHECK_LEFS="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" \
 		CHECK_SLOW_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
+		CHECK_TYPICAL_LIBS="$$TC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
 		CHECK_FAST_LIBS="$$BC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" \
 		CHECK_RC_TCL="$$SET_RC_TCL" CHECK_RCX_RULES="$$RCX_RULES" \
 		CHECK_DEF=$(CHECK_LAYOUT) CHECK_PARASITICS=$(or $(CHECK_SPEF),placement) \
@@ -63,8 +64,8 @@ define run_check
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(CHECK_WORK)/$(1).txt)" = "CHECK PASS" ]; }
 endef
 
-.PHONY: clock-report gray-report cell-report own-checks own-checks-bad check-parasitics \
-	own-checks-bad-cells own-checks-bad-clock own-checks-bad-gray
+.PHONY: clock-report gray-report cell-report port-report own-checks own-checks-bad check-parasitics \
+	own-checks-bad-cells own-checks-bad-clock own-checks-bad-gray own-checks-bad-port
 
 clock-report: check-parasitics $(CHECK_LAYOUT)
 	$(call run_check,clock_report,$(CHECK_PIN) $(CHECK_OPENROAD) -no_init -threads 1 -exit scripts/clock_report.tcl)
@@ -72,13 +73,16 @@ clock-report: check-parasitics $(CHECK_LAYOUT)
 gray-report: check-parasitics $(CHECK_LAYOUT)
 	$(call run_check,gray_report,$(CHECK_PIN) $(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/gray_report.tcl)
 
+port-report: check-parasitics $(CHECK_LAYOUT)
+	$(call run_check,port_report,$(CHECK_PIN) $(CHECK_OPENROAD) -no_init -threads 1 -exit scripts/port_report.tcl)
+
 cell-report: $(CHECK_LAYOUT)
 	$(call run_check,cell_report,python3 scripts/cell_report.py --report $$CHECK_REPORT $(CHECK_LAYOUT) $$CHECK_LEFS)
 
 # Every check runs, and the target fails after them if any failed.
 own-checks:
 	@failed=""; \
-	for check in cell-report gray-report clock-report; do \
+	for check in cell-report gray-report clock-report port-report; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
@@ -146,13 +150,28 @@ BAD_EXPECT_gray = FAIL lane 2 write pointer: spread
 
 own-checks-bad:
 	@failed=""; \
-	for case in cells gray clock; do \
+	for case in cells gray clock port; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-bad-$$case || failed="$$failed $$case"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks-bad: not shown failing:$$failed"; exit 1; fi; \
 	echo "own-checks-bad: every check failed on its bad input"
 
 own-checks-bad-clock: check-parasitics
+
+# The port report on the layout as it is, with an output budget that no register can meet
+own-checks-bad-port: check-parasitics $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)/bad_port
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) port-report CHECK_WORK=$(CHECK_DIR)/bad_port \
+		CHECK_FUNC_SDC=tests/cases/checks_bad_port/func.sdc > $(CHECK_DIR)/bad_port/make.log 2>&1; then \
+		echo "own-checks-bad: port-report passed on the bad port input"; exit 1; \
+	fi; \
+	report=$(CHECK_DIR)/bad_port/port_report.txt; \
+	if [ "$$(tail -1 $$report 2>/dev/null)" = "CHECK FAIL" ] && grep -q "^FAIL func SS: out_tvalid: setup slack" $$report; then \
+		grep "^FAIL" $$report | sed 's/^/  /'; echo "own-checks-bad: port-report failed as it must"; \
+	else \
+		tail -5 $(CHECK_DIR)/bad_port/make.log; \
+		echo "own-checks-bad: port-report stopped without the failure 'FAIL func SS: out_tvalid: setup slack'"; exit 1; \
+	fi
 
 own-checks-bad-cells own-checks-bad-clock own-checks-bad-gray: own-checks-bad-%: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECK_DIR)/bad_$*

@@ -1,4 +1,4 @@
-# Clock tree insertion, skew and clock-path slew of a layout, at SS and FF, in both modes
+# Clock tree insertion, skew and slew of a layout, at SS, TT and FF, in both modes
 
 proc env_value {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -33,10 +33,11 @@ file mkdir $work
 # Limits at SS in the functional mode, in ps
 set insertion_limit 380.0
 set skew_limit 60.0
-set output_limit 280.0
+# Sink slew at TT, 5 ps under the sign-off limit of 60 ps as a margin
+set sink_slew_limit 55.0
 set limited_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set mode_clocks {func {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} shift {test_clk}}
-set runs {func/ss func/ff shift/ss shift/ff}
+set runs {func/ss func/tt func/ff shift/ss shift/tt shift/ff}
 
 # ---------------------------------------------------------------------------------------------
 # Driver: one session for each mode and corner, then the table and the verdict
@@ -79,8 +80,8 @@ if {![info exists ::env(CLOCK_REPORT_RUN)]} {
             say "  parasitics  $parasitics"
         }
         say "  insertion   late arrival of the active edge at each sink, from the clock port, with the SDC's derates"
-        say "  limits      at SS in func, core_clk and rx_clk0..3: insertion <= $insertion_limit ps, skew <= $skew_limit ps,\
-            and output-stream registers <= $output_limit ps"
+        say "  limits      at SS in func, core_clk and rx_clk0..3: insertion <= $insertion_limit ps, skew <= $skew_limit ps;\
+            at TT in both modes, slew at every register and SRAM clock pin <= $sink_slew_limit ps"
         foreach run $runs {
             set name [string map {/ _} $run]
             set result [file join $work clock_$name.result]
@@ -131,10 +132,14 @@ proc miss {message} { lappend ::failures $message }
 suppress_message STA 1212
 suppress_message ORD 2056
 foreach lef [env_files CHECK_LEFS] { read_lef $lef }
-foreach lib [env_files [expr {$corner eq "ss" ? "CHECK_SLOW_LIBS" : "CHECK_FAST_LIBS"}]] { read_liberty $lib }
+foreach lib [env_files [dict get {ss CHECK_SLOW_LIBS tt CHECK_TYPICAL_LIBS ff CHECK_FAST_LIBS} $corner]] { read_liberty $lib }
 read_def [env_files CHECK_DEF]
 source [env_files CHECK_[string toupper $mode]_SDC]
 set_propagated_clock [all_clocks]
+
+# The timer passes no edge through a clock gate whose test enable is held at 1, so the tracker's
+# gated registers would show no arrival in shift. The tree is the same with scan_en free.
+if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
 
 # Parasitics
 set parasitics [env_value CHECK_PARASITICS]
@@ -263,7 +268,7 @@ foreach line [split $skew_text "\n"] {
 }
 
 # Table
-set late [expr {$corner eq "ss" ? "SS" : "FF"}]
+set late [string toupper $corner]
 row "%s mode at %s" $mode $late
 row "  %-10s %6s %6s %5s %8s %8s %8s %8s %10s  %s" clock sinks regs srams "min ps" "mean ps" "max ps" "skew ps" "reported" verdict
 foreach clock $clocks {
@@ -354,7 +359,7 @@ if {$mode eq "func"} {
     set groups [list \
         "lane 3 reader registers (u_lane3, core_clk)" $reader $insertion_limit 0 \
         "payload bank clock pins (u_payload g_bank)" $banks $insertion_limit 16 \
-        "output-stream registers (driving out_*)" $outputs $output_limit 0]
+        "output-stream registers (driving out_*)" $outputs 0 0]
     row "  %-46s %6s %8s %8s %8s %8s  %s" group sinks "min ps" "mean ps" "max ps" "limit" verdict
     foreach {title members limit expected} $groups {
         if {![dict size $members]} {
@@ -365,7 +370,7 @@ if {$mode eq "func"} {
         set times [dict values $members]
         set maximum [tcl::mathfunc::max {*}$times]
         set verdict ""
-        if {$corner eq "ss"} {
+        if {$corner eq "ss" && $limit} {
             set verdict pass
             if {$maximum > $limit} {
                 set verdict FAIL
@@ -376,9 +381,9 @@ if {$mode eq "func"} {
             set verdict FAIL
             miss "$title: [dict size $members] found, $expected expected"
         }
-        row "  %-46s %6d %8.1f %8.1f %8.1f %8.0f  %s" $title [dict size $members] \
+        row "  %-46s %6d %8.1f %8.1f %8.1f %8s  %s" $title [dict size $members] \
             [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-            $maximum $limit $verdict
+            $maximum [expr {$limit ? [format %.0f $limit] : "none"}] $verdict
     }
     foreach {title members limit expected} $groups {
         row "  %s:" $title
@@ -386,6 +391,34 @@ if {$mode eq "func"} {
             row "    %8.1f  %s" [dict get $members $label] $label
         }
     }
+}
+
+# Slew at the sinks, worst of each clock
+set sink_worst {}
+set sink_over {}
+dict for {label pin} $sinks {
+    set slew [expr {[get_property $pin slew_max]}]
+    foreach clock [get_property $pin clocks] {
+        set name [get_property $clock name]
+        if {![dict exists $sink_worst $name] || $slew > [lindex [dict get $sink_worst $name] 0]} {
+            dict set sink_worst $name [list $slew $label]
+        }
+        if {$corner eq "tt" && $slew > $sink_slew_limit} { dict lappend sink_over $name $label }
+    }
+}
+row "  %-10s %10s %8s  %s" clock "sink slew" over "worst sink"
+foreach clock $clocks {
+    set name [get_property $clock name]
+    if {![dict exists $sink_worst $name]} {
+        row "  %-10s no sink slew found" $name
+        miss "$name: no sink slew found"
+        continue
+    }
+    lassign [dict get $sink_worst $name] slew label
+    set number [expr {[dict exists $sink_over $name] ? [llength [dict get $sink_over $name]] : 0}]
+    row "  %-10s %10.1f %8s  %s" $name $slew [expr {$corner eq "tt" ? $number : "-"}] $label
+    if {$number} { miss [format "%d sinks of %s over %.0f ps of slew at TT, worst %.1f ps at %s" \
+        $number $name $sink_slew_limit $slew $label] }
 }
 
 # Clock-path slew limits, as the session holds them after reading the SDC
