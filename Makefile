@@ -108,3 +108,4 @@ maps:
 clean:
 	rm -rf $(BUILD)
 include verify.mk
+include tests/sdf/sdf.mk

@@ -1,0 +1,132 @@
+# Align run on the routed netlist with SDF delays at SS and FF
+#
+# Included by the root Makefile after tools/tools.mk. BUILD names the flow's build folder, whose
+# results/ holds 6_final.odb, 6_final.sdc and 6_final.spef.
+
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+SDF_DIR ?= build/sdf
+SDF_CPUS ?= 6
+SDF_THREADS ?= 1
+SDF_GROUPS ?= 4
+SDF_SEED ?= 1
+SDF_LAUNCH_NS ?= 0.1
+
+# Laburnum-XRU specification, "Lane reader and stamp": frames entering together are stamped
+# within 4 core cycles of one another.
+SDF_ALIGN_LIMIT = 4
+
+# At SS, scan_en takes about 1.5 ns from the port through its buffer tree to settle at 0, so the
+# first two core edges of the power-on reset load X into the reset synchroniser and cfg_tready
+# falls in cycle 5 of the reset, one cycle after the bench's limit. It is a start-up effect of a
+# netlist run from time 0, and only that one error is let through.
+SDF_ALLOWED_ERRORS = cfg_tready high during core reset (cycle 4)
+
+# The bad input: lane 0's write pointer reaches its reader 4.7 ns late. A clock-to-output delay
+# longer than the time between two pointer changes is swallowed, and 2.4 ns on the second stage
+# alone turned the outputs X, so the delay is split over both synchroniser stages.
+SDF_BAD_SYNC = u_lane0\.u_wr_gray_sync\.sync_q
+SDF_BAD_SLOW = --slow '$(SDF_BAD_SYNC)1\[[0-9]+\]\$$_DFF_P_' 1800 6 --slow '$(SDF_BAD_SYNC)2\[[0-9]+\]\$$_DFF_P_' 2900 6
+SDF_BAD_EXPECT = cycles, over the limit of $(SDF_ALIGN_LIMIT)
+
+# The bench's clock gate model is timed at its pins and takes only the unconditional delay, so
+# each clock gate counts as annotated in part.
+SDF_GATE_CELL = ICGx2_ASAP7_75t_L
+
+SDF_RESULTS = $(abspath $(BUILD))/results
+SDF_WORK = $(abspath $(SDF_DIR))
+SDF_CASE = align_sdf
+SDF_SCOPE = xru_tb.dut.u_routed
+
+SDF_TARGETS = sdf-align sdf-align-ss sdf-align-ff sdf-align-bad sdf-prep
+.PHONY: $(SDF_TARGETS)
+$(SDF_TARGETS): CPUS = $(SDF_CPUS)
+$(SDF_TARGETS): THREADS = $(SDF_THREADS)
+
+sdf-align: sdf-align-ss sdf-align-ff
+
+# Netlist, shell, cell models and the shortened case
+sdf-prep:
+	@test -n '$(call SIM_SDF,max,scope,file,report,1)' && test -n '$(SIM_SDF_COVERAGE)' && \
+		test -n '$(SIM_SDF_VIOLATIONS)' || \
+		{ echo "sdf-align: SIM_SDF, SIM_SDF_COVERAGE or SIM_SDF_VIOLATIONS missing from tools/tools.mk"; exit 1; }
+	@for file in 6_final.odb 6_final.sdc 6_final.spef; do \
+		test -s $(SDF_RESULTS)/$$file || { echo "sdf-align: $(SDF_RESULTS)/$$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(SDF_WORK)/common $(SDF_WORK)/tests && mkdir -p $(SDF_WORK)/common/cells
+	@NETLIST_DB=$(SDF_RESULTS)/6_final.odb NETLIST_OUT=$(SDF_WORK)/common/xru.v \
+		$(LAYOUT_RUN) tools/equiv/write_netlist.tcl > $(SDF_WORK)/common/netlist.log 2>&1; \
+	test -s $(SDF_WORK)/common/xru.v || { echo "sdf-align: no netlist, see $(SDF_WORK)/common/netlist.log"; exit 1; }
+	python3 tests/sdf/make_wrapper.py $(SDF_WORK)/common/xru.v $(SDF_RESULTS)/6_final.sdc \
+		--netlist-out $(SDF_WORK)/common/xru_routed.v --wrapper-out $(SDF_WORK)/common/xru_shell.sv --launch-ns $(SDF_LAUNCH_NS)
+	python3 tests/sdf/cell_models.py $(SDF_WORK)/common/cells $(CURDIR) > $(SDF_WORK)/common/cells.f
+	python3 tests/sdf/cut_case.py tests/cases/align $(SDF_WORK)/tests/cases/$(SDF_CASE) --groups $(SDF_GROUPS)
+
+# SDF of one corner: corner, the flow's Liberty list
+define sdf_write
+	@mkdir -p $(SDF_WORK)/$(1)
+	@libs=$$($(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		print-$(2) print-ADDITIONAL_LIBS | sed 's/^[A-Z_]*: //' | tr '\n' ' '); \
+	test -n "$$libs" || { echo "sdf-align: the flow gave no $(2)"; exit 1; }; \
+	hash=$$( { echo "$$libs"; sha256sum $(SDF_WORK)/common/xru.v $(SDF_RESULTS)/6_final.spef \
+		$(SDF_RESULTS)/6_final.sdc tests/sdf/write_sdf.tcl; } | sha256sum | cut -c1-64 ); \
+	if [ -s $(SDF_WORK)/$(1)/xru.sdf ] && [ "$$hash" = "$$(cat $(SDF_WORK)/$(1)/sdf.sha 2>/dev/null)" ]; then \
+		echo "sdf-align $(1): inputs unchanged, $(SDF_WORK)/$(1)/xru.sdf kept"; exit 0; \
+	fi; \
+	rm -f $(SDF_WORK)/$(1)/sdf.sha; \
+	start=$$(date +%s); \
+	SDF_LIBS="$$libs" SDF_NETLIST=$(SDF_WORK)/common/xru.v SDF_SPEF=$(SDF_RESULTS)/6_final.spef \
+		SDF_SDC=$(SDF_RESULTS)/6_final.sdc SDF_OUT=$(SDF_WORK)/$(1)/xru.sdf \
+		$(CPU_PIN) sta -no_init -no_splash -exit tests/sdf/write_sdf.tcl > $(SDF_WORK)/$(1)/sdf.log 2>&1; \
+	status=$$?; \
+	grep 'unannotated drivers' $(SDF_WORK)/$(1)/sdf.log | sed 's/^/sdf-align $(1): parasitics: /'; \
+	echo "sdf-align $(1): SDF written in $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0 && grep -q '^write_sdf: wrote' $(SDF_WORK)/$(1)/sdf.log || \
+		{ echo "sdf-align $(1): no SDF, see $(SDF_WORK)/$(1)/sdf.log"; exit 1; }; \
+	echo "$$hash" > $(SDF_WORK)/$(1)/sdf.sha
+endef
+
+# Align run and its check: corner, SDF triple, SDF file
+define sdf_run
+	@cd $(SDF_WORK) && start=$$(date +%s); \
+	$(SIM_RUN) --threads $(THREADS) $(call SIM_SDF,$(2),$(SDF_SCOPE),$(3),$(SDF_WORK)/$(1)/violations.txt,$(SDF_SEED)) \
+		-f $(SDF_WORK)/common/cells.f $(SDF_WORK)/common/xru_routed.v $(SDF_WORK)/common/xru_shell.sv \
+		$(CURDIR)/tb/xru_tb.sv $(CURDIR)/tests/sdf/align_figure.sv --top xru_tb --top align_figure \
+		+test=$(SDF_CASE) +seed=$(SDF_SEED) > $(SDF_WORK)/$(1)/sim.log 2>&1; \
+	status=$$?; \
+	echo "sdf-align $(1): simulation $$(( $$(date +%s) - start )) s on CPU $(CPUS), exit $$status"; \
+	cd $(CURDIR) && python3 tests/sdf/check_align.py $(SDF_WORK)/$(1)/sim.log --corner $(1) --status $$status \
+		--limit $(SDF_ALIGN_LIMIT) --groups $(SDF_GROUPS) --coverage-pattern '$(SIM_SDF_COVERAGE)' \
+		--partial-allowed $$(grep -c '^ *$(SDF_GATE_CELL) ' $(SDF_WORK)/common/xru_routed.v) \
+		--violation-pattern '$(SIM_SDF_VIOLATIONS)' --violations $(SDF_WORK)/$(1)/violations.txt \
+		--allow '$(SDF_ALLOWED_ERRORS)'
+endef
+
+sdf-align-ss: sdf-prep
+	$(call sdf_write,ss,WC_NLDM_LIB_FILES)
+	$(call sdf_run,ss,max,$(SDF_WORK)/ss/xru.sdf)
+
+sdf-align-ff: sdf-prep
+	$(call sdf_write,ff,BC_NLDM_LIB_FILES)
+	$(call sdf_run,ff,min,$(SDF_WORK)/ff/xru.sdf)
+
+# Passes only if the check fails on an SS SDF whose lane 0 pointer synchroniser is slow
+sdf-align-bad: sdf-prep
+	$(call sdf_write,ss,WC_NLDM_LIB_FILES)
+	@mkdir -p $(SDF_WORK)/bad
+	python3 tests/sdf/slow_path.py $(SDF_WORK)/ss/xru.sdf $(SDF_WORK)/bad/xru.sdf $(SDF_BAD_SLOW)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) sdf-align-run-bad > $(SDF_WORK)/bad/check.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -qF '$(SDF_BAD_EXPECT)' $(SDF_WORK)/bad/check.log; then \
+		echo "sdf-align-bad: the check failed as expected: $$(grep -m1 -F '$(SDF_BAD_EXPECT)' $(SDF_WORK)/bad/check.log)"; \
+	else \
+		tail -20 $(SDF_WORK)/bad/check.log; \
+		echo "sdf-align-bad: the check did not fail with '$(SDF_BAD_EXPECT)' (exit $$status)"; \
+		exit 1; \
+	fi
+
+.PHONY: sdf-align-run-bad
+sdf-align-run-bad: CPUS = $(SDF_CPUS)
+sdf-align-run-bad: THREADS = $(SDF_THREADS)
+sdf-align-run-bad:
+	$(call sdf_run,bad,max,$(SDF_WORK)/bad/xru.sdf)
