@@ -109,3 +109,4 @@ clean:
 	rm -rf $(BUILD)
 include verify.mk
 include tests/sdf/sdf.mk
+include handoff.mk

@@ -1,0 +1,25 @@
+# Liberty model of the block at one corner, with only that corner's libraries loaded
+
+set corner $::env(HANDOFF_CORNER)
+set work $::env(HANDOFF_WORK)
+
+foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
+read_db $::env(HANDOFF_ODB)
+read_sdc $::env(HANDOFF_MODEL_SDC)
+read_spef $::env(HANDOFF_SPEF)
+
+puts "model: $corner setup slack [format %.2f [sta::worst_slack -max]] ps, hold slack [format %.2f [sta::worst_slack -min]] ps"
+write_timing_model -library_name xru_$corner -cell_name xru $::env(HANDOFF_LIBERTY)
+
+# Port paths for the model check
+if {[info exists ::env(HANDOFF_STA_PORTS)]} {
+    set channel [open $work/sta_$corner.rpt w]
+    foreach port $::env(HANDOFF_STA_PORTS) {
+        set direction [get_property [get_ports $port] direction]
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        puts $channel "port $port $direction"
+        with_output_to_variable report [list report_checks $side [get_ports $port] -path_delay max -format full -digits 3]
+        puts $channel $report
+    }
+    close $channel
+}
