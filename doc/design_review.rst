@@ -75,8 +75,8 @@ stated budget.
    * - R11
      - The output budget leaves 909 - 500 - 30 = 379 ps. A port register at 320 ps of insertion gives 1.05 x (320 + 55 + 25) = 420 ps and fails by 41 ps, and at 380 ps by 104 ps.
      - serious
-     - The output stream's registers take an early clock branch and stay at or under 280 ps, and the output pins sit on the south half of the east edge.
-     - clock tree insertion script (port registers), ``signoff`` (setup in func at SS on the paths to ``out_*``)
+     - The output pins sit on the south half of the east edge and the output stream's registers stay on the register tree. Revised after the first layouts: sign-off counts port budgets from the mean clock arrival at the port registers and holds them within 30 ps of that mean, so the case above does not arise and an early branch would break that rule. The first plan's early branch and 280 ps insertion budget are withdrawn.
+     - ``signoff`` (setup and hold slack of every ``out_*`` and ``cfg_*`` port path at SS and FF in func, listed in the run records), clock report (port registers against the 380 ps and 60 ps limits of every clock)
    * - R12
      - A 555 um route from the SW pin to the lane 3 reader is about 280 ps of trunk plus about 140 ps of root, gate and leaves, 420 ps against the 380 ps limit.
      - serious

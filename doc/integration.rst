@@ -126,9 +126,8 @@ the block's constraints. The chip must meet these budgets:
 The block's sign-off counts these budgets from the mean clock arrival at its
 own registers. The Liberty view carries the block's arcs from its pins, with
 the clock insertion inside, and that is what the chip times against. The
-output registers sit on an early clock branch at or under 280 ps of
-insertion, so that the 500 ps output budget also holds when it is counted
-from the ``core_clk`` pin.
+output registers stay on the register tree, within 30 ps of the mean core
+arrival.
 
 
 Power

@@ -11,7 +11,7 @@ carries the frame's header and payload together with what the block learned
 about it, such as a new or closed exchange, a wrong relative offset, or a
 frame that arrived late or twice.
 
-The block is one flat ASAP7 level, ``xru``, of about 85,000 cells and 38
+The block is one flat ASAP7 level, ``xru``, of about 107,000 cells and 38
 SRAMs. Each lane runs on its own recovered clock (``rx_clk0`` to ``rx_clk3``,
 425 MHz) up to the write side of its lane buffer. Everything after that runs
 on ``core_clk`` at 1.1 GHz. What the block shows at its ports and registers
@@ -947,17 +947,19 @@ limit                                               380
 This leaves 40 ps at the farthest sink. Skew is held to 60 ps, so the core
 sinks lie between 280 and 340 ps.
 
-The output stream's registers take an early branch along the south and stay
-at or under 280 ps. Counted from the ``core_clk`` pin, the 500 ps output
-budget leaves 909 - 500 - 30 = 379 ps for their insertion, the clock to
-output (about 55 ps) and the output buffer into the 10 fF pin load (about 25
-ps), all with the 5% derate. At 280 ps that is 1.05 x (280 + 55 + 25) = 378
-ps, 1 ps inside the budget, and at 320 ps it would be 420 ps. The 55 ps and
-25 ps are estimates. Sign-off counts port budgets from the mean clock
-arrival at the block's registers instead, and it also requires the port
-registers to sit close to that mean (for ASAP7, within 5% of the period or
-30 ps). We read that allowance as 30 ps, so the mean core arrival must stay
-at or under 310 ps. The clock tree insertion script lists the port
+The output stream's registers stay on the register tree. Sign-off counts the
+port budgets from the mean clock arrival at the registers on port paths, and
+it holds those registers within 5% of the period or 30 ps of that mean, so
+the 500 ps output budget leaves 909 - 500 - 30 = 379 ps for the clock to
+output, the path to the pin and the pin load, whatever the insertion. The
+first plan gave these registers an early branch and a budget of 280 ps of
+insertion, counting the output budget from the ideal clock edge. That budget
+is withdrawn (design review R11): an early branch buys nothing when the
+budget counts from the mean arrival, and it would pull the port registers
+away from that mean and break the sign-off rule above. What stands for the
+port paths is their setup and hold slack at SS and FF, with the registers on
+the register tree. The insertion limit of 380 ps and the skew limit of 60 ps
+hold for every clock, measured from its pin. The clock report lists the port
 registers, the mean and the farthest sinks.
 
 Lane clocks
@@ -1004,10 +1006,18 @@ buffer's registers, not the tracker, carry the excess over the plan. Eight
 entries follow eight sequences at once; further sequences pass flagged
 untracked and are counted, and throughput does not change.
 
+The requirements' 85,000 cells is an estimate. The design synthesizes to
+about 107,000 cells at 8 entries, the bottom of the accepted range, and that
+is the planned size from RTL freeze on. The difference lies mostly in the
+per-lane payload write queues and in the payload and record pipelining that
+the bank case of the design review called for, not in the tracker. At RTL
+freeze the netlist has 107,220 cells and 15,424 um2 of cell area beside the
+macros' 36,338 um2, which reads 61.9% of the fixed 83,666 um2 core (63.0%
+once the floorplan stage has added its tie cells and sized the netlist).
+
 
 Known limits
 ------------
 
 * Stamps are compared modulo 2^32. A frame that waits more than 2^31 core cycles (1.95 s), which can only happen while ``out_tready`` stays low that long, compares as later than the bound of an idle lane, and the release then stalls until ``now`` has moved on by as much again.
 * The output stream is sized for six fill words between frames. Frames may come as close as two words, and a run of minimum frames at two fill words needs 1.12 beats a cycle (four lanes of 11-word frames, two beats each). The payload buffer absorbs such a run for several microseconds and then drops frames until it drains.
-* Counted from the pin, the output registers keep 1 ps of the output budget at 280 ps of insertion, and the sign-off allowance puts the mean core arrival at 310 ps at most. Both rest on estimates until the clock tree insertion script reports them.
