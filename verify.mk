@@ -41,7 +41,13 @@ flow-gate: route
 ci: NETCHECK_STAGE = route
 ci: unit bench signoff-ci route early floorplan-check flow-gate equiv
 
-# Whole sign-off from a clean build: the command, then our own checks
+# Whole sign-off from a clean build: the command, then the layout analyses of our own. Each runs
+# whatever the others gave, and the target fails after them if any failed.
 signoff: final
-	$(SIGNOFF)
-	$(MAKE) own-checks netcheck
+	@failed=""; \
+	$(SIGNOFF) || failed="$$failed signoff"; \
+	for check in own-checks netcheck sdf-align; do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own analysis passed"
