@@ -54,11 +54,13 @@ export TNS_END_PERCENT = 100
 # Strong SLVT buffers about every 100 um, skew held under 40 ps for the tree itself. The LVT tree of
 # run 2026-12-24-trial-placement reached 415 ps at its far end, over the 380 ps limit. The trunk rules are set in
 # cts_post.tcl, so the tree builder adds none of its own. Leaves of 64 flops spread over 40 um in
-# the output stage gave 67.6 ps of clock slew at TT, over the 60 ps limit, so the sinks' slew is
-# capped for the tree builder.
+# the output stage gave 67.6 ps of clock slew at TT, over the 60 ps limit. With a sink slew cap of
+# 60 ps, leaves of 44 flops whose buffers stood 80 um from the far ones still gave 61.5 ps there
+# (run 2026-12-24-second-full-pass), so clusters are also held to 30 um and the cap to 50 ps, under
+# the 55 ps that we keep at TT.
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
 	-root_buf BUFx24_ASAP7_75t_SL -distance_between_buffers 100 -max_skew 40 -apply_ndr none \
-	-max_sink_slew 60
+	-max_sink_slew 50 -sink_clustering_max_diameter 30
 export PRE_CTS_TCL = $(XRU_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(XRU_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

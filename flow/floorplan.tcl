@@ -65,8 +65,11 @@ set spare_height [expr {$core_height - 2 * $bank_height - $halo - $lane_band_min
 if {$spare_height < 0} {
     error "floorplan: core height $core_height um is short of the stack-up by [expr {-$spare_height}] um"
 }
-set middle_channel [expr {$channel_min + $spare_height / 2}]
-set lane_band [expr {$lane_band_min + $spare_height / 2}]
+# The middle channel takes most of the spare height, since every payload bank's read and write data
+# crosses it to the output stage and the lane band. The first layout's global route overflowed
+# there at 21.3 um.
+set middle_channel [expr {$channel_min + 0.85 * $spare_height}]
+set lane_band [expr {$lane_band_min + 0.15 * $spare_height}]
 set north_row_y [expr {$core_y0 + $bank_height + $middle_channel}]
 set lane_band_y [expr {$north_row_y + $bank_height + $halo}]
 
@@ -120,24 +123,37 @@ for {set column 0} {$column < 6} {incr column} {
 }
 
 # Descriptors
-# Stacked at the south end of the east strip and mirrored so that their pins face the east edge,
-# where the output stage and the out_* pins are. Four rows between them leave the lowest pin of the
-# upper one room to be reached, since abutted, its wire broke M4 spacing to the lower macro.
+# Stacked in the north half of the east strip, level with the north macro row, and mirrored so that
+# their pins face the east edge. South of them the whole strip is left to the output stage beside
+# its pins. With the descriptors at the south end, the output registers had a strip of 9.6 um, their
+# wires converged on its north end (the first layout's worst global-route overflow) and their leaf
+# clocks ran 80 um. Four rows between the macros leave the lowest pin of the upper one room to be
+# reached, since abutted, its wire broke M4 spacing to the lower macro.
 set east_x [expr {$core_x0 + $west_region + 6 * $pair_width + 5 * $back_gap + $halo}]
 set desc_gap 1.08
 for {set index 0} {$index < 2} {incr index} {
     set inst [dict get $descriptors $index]
-    place_macro -macro_name [$inst getName] -location [list $east_x [expr {$core_y0 + $index * ($desc_height + $desc_gap)}]] \
-        -orientation MY
+    set y [expr {$north_row_y + $bank_height - ($index + 1) * $desc_height - $index * $desc_gap}]
+    place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation MY
 }
+
+# Strip east of the descriptors
+# Soft, like the pin channels, so that the record builder's beat logic stays with the output stage.
+# Left open, its slot-to-beat muxes filled the 11 um strip between the descriptors' pins and the
+# edge, and the beat wires down to the output registers overflowed the strip in global routing. A
+# density limit is refused there, since the row ends' fixed cells lie under it.
+set strip_x0 [expr {$east_x + $desc_width}]
+set strip_y0 [expr {$north_row_y + $bank_height - 2 * $desc_height - $desc_gap}]
+create_blockage -region [list $strip_x0 $strip_y0 [expr {$core_x0 + $core_width}] [expr {$north_row_y + $bank_height}]] \
+    -soft
 
 # Output stage
 # The 500 ps output budget leaves a register about 300 ps to reach its pin, so the registers that
-# drive out_* are held to the east strip beside the descriptors, facing the south half of the east
+# drive out_* are held to the east strip south of the descriptors, facing the south half of the east
 # edge. Other cells may share the region.
-set region_x0 [expr {$east_x + $desc_width + $halo}]
+set region_x0 [expr {$east_x - $halo}]
 set region_x1 [expr {$core_x0 + $core_width}]
-set region_y1 [expr {$core_y0 + $core_height / 2}]
+set region_y1 [expr {min($core_y0 + $core_height / 2, $north_row_y - $desc_gap - $halo)}]
 set output_stage [odb::dbRegion_create $block output_stage]
 $output_stage setRegionType INCLUSIVE
 odb::dbBox_create $output_stage [expr {int($region_x0 * $dbu)}] [expr {int($core_y0 * $dbu)}] \

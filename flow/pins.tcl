@@ -30,8 +30,25 @@ set cfg_pins [get_ports {cfg_tdata* cfg_tkeep* cfg_tlast cfg_tvalid cfg_tready}]
 set_io_pin_constraint -pin_names $cfg_pins -region left:12-[expr {$die_height - 10}]
 
 # Output stream, south half of the east edge
-set out_pins [get_ports {out_tdata* out_tkeep* out_tuser* out_tlast out_tvalid out_tready}]
-set_io_pin_constraint -pin_names $out_pins -region right:2-[expr {$die_height / 2}]
+# Spread evenly in bit order over the upper 65 um of the half, level with the output stage. Left to
+# the pin placer, they gathered at its north end next to the payload data, and the output stage's
+# wires overflowed there. Spread over the whole half, the southern pins cost the port paths 40 ps.
+set out_names {}
+foreach bus {out_tdata out_tkeep out_tuser} {
+    foreach port [lsort -dictionary [lmap port [get_ports $bus*] { get_full_name $port }]] {
+        lappend out_names $port
+    }
+}
+lappend out_names out_tlast out_tvalid out_tready
+set out_bottom 50.0
+set out_pitch [expr {($die_height / 2 - 2.0 - $out_bottom) / ([llength $out_names] - 1)}]
+set track 0.048
+set placed_out {}
+foreach name $out_names {
+    set y [expr {round(($out_bottom + [llength $placed_out] * $out_pitch) / $track) * $track}]
+    place_pin -pin_name $name -layer M4 -location [list $die_width $y] -force_to_die_boundary
+    lappend placed_out $name
+}
 
 # Scan, south edge
 set scan_pins [get_ports {scan_en scan_in* scan_out*}]
