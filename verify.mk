@@ -9,6 +9,7 @@ include scripts/checks.mk
 include scripts/netcheck.mk
 
 SIGNOFF = signoff run signoff/xru.toml
+SIGNOFF_FLAGS ?=
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_OUT = $(dir $(BUILD))signoff
 
@@ -45,7 +46,7 @@ ci: unit bench signoff-ci route early floorplan-check flow-gate equiv
 # whatever the others gave, and the target fails after them if any failed.
 signoff: final
 	@failed=""; \
-	$(SIGNOFF) || failed="$$failed signoff"; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in own-checks netcheck sdf-align; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
