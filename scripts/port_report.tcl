@@ -129,9 +129,8 @@ proc port_slack {port kind} {
 set rows {}
 set failures {}
 foreach pattern [dict get $mode_ports $mode] {
-    foreach port [lsort -dictionary -command {apply {{a b} {
-            string compare -dictionary [get_full_name $a] [get_full_name $b]}}} [get_ports $pattern]] {
-        set name [get_full_name $port]
+    foreach name [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]] {
+        set port [get_ports $name]
         set setup [port_slack $port max]
         set hold [port_slack $port min]
         if {$name ne "cfg_tlast"} {
