@@ -27,7 +27,7 @@ ORFS = $(CPU_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
 
 FLOW_SETTINGS = flow/config.mk flow/xru.sdc flow/modes.tcl $(FUNC_SDC) constraints/shift.sdc tools/tools.mk
-SYNTH_INPUTS = $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(FILE_LIST) $(shell cat $(FILE_LIST) 2>/dev/null) $(FUNC_SDC) flow/xru.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_SETTINGS) flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_INPUTS = $(FLOW_SETTINGS) $(wildcard flow/cts*.tcl)
