@@ -82,7 +82,7 @@ if {![info exists ::env(PORT_REPORT_RUN)]} {
                 set port [lindex $row 0]
                 set line [format "  %-16s %-9s" $port [lindex $row 1]]
                 foreach run $mode_runs {
-                    set other [lsearch -inline -index 0 [dict get $tables $run] $port]
+                    set other [lsearch -exact -inline -index 0 [dict get $tables $run] $port]
                     if {$other eq ""} {
                         lappend failures "$port: no figure in $run"
                         set other [list $port - - -]
@@ -110,6 +110,11 @@ read_def [env_files CHECK_DEF]
 set ::clock_tree_built 1
 source [env_files CHECK_[string toupper $mode]_SDC]
 set_propagated_clock [all_clocks]
+
+# The timer passes no edge through a clock gate whose test enable is held at 1, so chains that
+# start or end at the tracker's gated registers would show no path in shift.
+if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
+
 if {[env_value CHECK_PARASITICS] eq "placement"} {
     source [env_files CHECK_RC_TCL]
     estimate_parasitics -placement
