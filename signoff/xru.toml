@@ -95,9 +95,3 @@ scheme = "reset"
 from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
 modes = ["func"]
 reason = "raw resets, synchronised into every domain they clear"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2", "rx_rst_n3"]
-modes = ["shift"]
-reason = "raw resets, synchronised into every domain they clear; in shift every root runs on the tester clock"
