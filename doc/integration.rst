@@ -48,8 +48,12 @@ SW corner                  ``core_clk``                                     1
 
 The order inside each group is set by the pin placement script and fixed in
 the LEF view, which is the reference for the chip. On the north edge the 540
-pins are about 0.66 um apart on average over 357 um of core width, and on the
-east edge the 295 output pins are about 0.38 um apart over the south half.
+pins are about 0.66 um apart on average over 357 um of core width. The 295
+output pins stand on M4 in bit order (``out_tdata[0]`` lowest, then
+``out_tkeep``, ``out_tuser``, ``out_tlast``, ``out_tvalid`` and
+``out_tready``), evenly spread from 50 um to 114.5 um above the die's south
+edge, about 0.22 um apart, level with the output stage. Signal pins are on M4
+(east and west edges) and M5 (north and south edges).
 
 
 Clocks
@@ -72,8 +76,23 @@ Clocks
      - the tester clock (``test_clk``), passed by the chip's clock generator and by each PCS
      - 100 MHz on every clock pin during scan shift.
 
-The block contains no clock mux, so the choice between the functional clocks
-and the tester clock is made by the chip. The lane clocks and the core clock
+On the closure layout (run record "Closure"), counted from each pin with the
+5% derate, the clock report reads:
+
+=============  ==================  ===========  =================
+Clock          insertion at SS     skew at SS   sink slew at TT
+=============  ==================  ===========  =================
+``core_clk``   299.5 to 342.4 ps   42.9 ps      35.9 ps
+``rx_clk0``    101.6 to 120.2 ps   18.6 ps      23.3 ps
+``rx_clk1``    111.3 to 128.2 ps   16.9 ps      23.6 ps
+``rx_clk2``    91.5 to 122.7 ps    31.2 ps      37.1 ps
+``rx_clk3``    90.8 to 98.6 ps     7.8 ps       23.8 ps
+=============  ==================  ===========  =================
+
+In shift, ``test_clk`` reaches the sinks from 90.8 to 342.4 ps at SS, since
+it runs through all five trees. The block contains no clock mux, so the
+choice between the functional clocks and the tester clock is made by the
+chip. The lane clocks and the core clock
 need no phase relation, because every crossing inside the block goes through
 a synchroniser.
 
@@ -130,6 +149,23 @@ output registers stay on the register tree, within 30 ps of the mean core
 arrival.
 
 
+Scan
+----
+
+The layout inserts mux-scan flops and stitches 16 chains by location. Chains
+0 to 3 hold the flops of lanes 0 to 3 and are clocked by their lane clock
+pins, and chains 4 to 15 hold the core's flops on ``core_clk``. No chain
+crosses a clock domain. In shift the tester drives one clock, ``test_clk``, on
+all five clock pins and holds ``scan_en`` at 1 for every shift cycle. The
+chains invert, since the kit's scan flop has only an inverted output, and the
+test program must take each chain's parity from the scan trace that the
+netlist checks write. The block's shift constraints time ``scan_in`` and
+``scan_out`` against the mean arrival of ``test_clk`` over all five trees,
+with 3 ns in and out, and the lane chains' ends carry the delay that this
+needs for hold. There is no capture mode in the block's constraints, so the
+chip's test constraints must time the functional paths at the test period.
+
+
 Power
 -----
 
@@ -145,37 +181,44 @@ logic's power is given in the run records of the workload run.
 Hand-off views
 --------------
 
+``make handoff`` builds every view from the final database into
+``build/handoff``, checks them and writes ``MANIFEST.txt`` with the size and
+SHA-256 of each file. The manifest is written only once the check passes.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 26 74
 
-   * - View
+   * - File
      - Content
-     - Make target
-   * - GDS
+   * - ``xru.gds``
      - the routed layout with the macros merged
-     - ``make gds``
-   * - LEF
-     - the abstract, with pins and obstructions
-     - ``make lef``
-   * - Liberty
-     - the timing view from the routed layout, at the slow and fast corners
-     - ``make lib``
-   * - netlist
-     - the final Verilog netlist, with scan stitched
-     - ``make netlist``
-   * - SPEF
-     - the extracted parasitics of the routed layout
-     - ``make spef``
-   * - SDC
-     - the constraints of both modes, ``func`` and ``shift``
-     - ``make sdc``
+   * - ``xru.lef``
+     - the abstract: signal pins on their edges (M4, M5), obstructions on M1 to M7, VDD and VSS on M8 and M9
+   * - ``xru_ss.lib``, ``xru_ff.lib``
+     - the timing models of the functional mode, each written in a session with only its corner loaded, from constraints without a driving cell
+   * - ``xru.v``, ``xru_physical.v``
+     - the routed netlist without and with the physical cells (fillers, taps, decaps)
+   * - ``xru.spef``
+     - the extracted parasitics; the extraction rules hold one model, so this serves SS and FF
+   * - ``xru_func.sdc``, ``xru_shift.sdc``
+     - the block's constraints of both modes, which source the sign-off's procedure for the mean clock arrival
+   * - ``xru_func_standalone.sdc``, ``xru_shift_standalone.sdc``
+     - the same with that procedure replaced by fixed reference pins, for tools without it
 
-``make handoff`` builds all six. The SRAM timing views are typical-only, so
+The check holds the LEF pins, the Liberty pins and both netlists' ports to the
+same names, directions and widths, and the SS model's setup and clock-to-output
+arcs to the block's own timing within 2 ps. The timing models drop the 800 ps
+bound of the raw resets and give them single-cycle arcs, which is stricter
+than the block's own constraints. The SRAM timing views are typical-only, so
 the figures of the Liberty view that rest on them are estimates.
 
 
 Open items
 ----------
 
-The README lists the open items of the latest run.
+The README lists the open items of the latest run. For the chip, the one that
+matters is the global route's overflow inside the block: detailed routing
+closes it with no violation, so the views are complete, but the block leaves
+little spare routing in its lane band and middle channel for later metal
+changes.
