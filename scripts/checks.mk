@@ -72,6 +72,8 @@ clock-report: check-parasitics $(CHECK_LAYOUT)
 
 gray-report: check-parasitics $(CHECK_LAYOUT)
 	$(call run_check,gray_report,$(CHECK_PIN) $(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) -exit scripts/gray_report.tcl)
+	$(call run_check,gray_report_ff,GRAY_CORNER=ff $(CHECK_PIN) $(CHECK_OPENROAD) -no_init -threads $(CHECK_THREADS) \
+		-exit scripts/gray_report.tcl)
 
 port-report: check-parasitics $(CHECK_LAYOUT)
 	$(call run_check,port_report,$(CHECK_PIN) $(CHECK_OPENROAD) -no_init -threads 1 -exit scripts/port_report.tcl)

@@ -1,4 +1,4 @@
-# Gray pointer buses of the four lanes at SS: bit delays, arrival spread and the lane-to-lane difference D
+# Gray pointer buses of the four lanes at SS or FF: bit delays, arrival spread and the lane-to-lane difference D
 
 proc env_value {name} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -70,11 +70,13 @@ if {[catch {
     set def [env_files CHECK_DEF]
     set parasitics [env_value CHECK_PARASITICS]
 
-    # Design at SS in the functional mode
+    # Design in the functional mode, at SS unless GRAY_CORNER is ff
+    set corner [expr {[info exists ::env(GRAY_CORNER)] ? $::env(GRAY_CORNER) : "ss"}]
+    if {$corner ni {ss ff}} { error "GRAY_CORNER must be ss or ff" }
     suppress_message STA 1212
     suppress_message ORD 2056
     foreach lef [env_files CHECK_LEFS] { read_lef $lef }
-    foreach lib [env_files CHECK_SLOW_LIBS] { read_liberty $lib }
+    foreach lib [env_files [expr {$corner eq "ss" ? "CHECK_SLOW_LIBS" : "CHECK_FAST_LIBS"}]] { read_liberty $lib }
     read_def $def
     source [env_files CHECK_FUNC_SDC]
     set_propagated_clock [all_clocks]
@@ -93,7 +95,7 @@ if {[catch {
     say "Gray report"
     say "  layout      %s" $def
     say "  parasitics  %s" $parasitics
-    say "  corner      SS, functional constraints"
+    say "  corner      %s, functional constraints" [string toupper $corner]
     say "  delay       set_max_delay -ignore_clock_latency path delay, launching clock pin to the synchroniser's D pin"
     say "  spread      max - min of the D-pin arrivals, launch clock latency included"
     say "  limits      delay <= %.0f ps, spread <= %.0f ps, lane-to-lane D <= %.0f ps" $delay_limit $spread_limit $lane_limit
