@@ -19,3 +19,25 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-24-second-full-pass cts,2026-12-24,cts,0.2,0.0,10.0,not routed,not routed,19537.3,129075
 2026-12-24-second-full-pass grt,2026-12-24,global route,7.3,0.0,10.0,2624 tracks on 2534 edges over adjusted capacity,not run,19772.8,130186
 2026-12-24-second-full-pass route,2026-12-24,detailed route,15.2,0.0,5.6,none,0,19772.8,130186
+2026-12-25-closure trial 1,2026-12-24,place,21.9,0.0,-56.0,not routed,not routed,18939.5,124491
+2026-12-25-closure trial 1 cts,2026-12-24,cts,9.2,0.0,9.1,not routed,not routed,19422.0,128934
+2026-12-25-closure trial 1 grt,2026-12-24,global route,-1.8,-3.4,-21.3,807 tracks on 775 edges over adjusted capacity (904 after repair),not run,19637.9,130591
+2026-12-25-closure trial 1 route,2026-12-24,detailed route,7.6,0.0,8.4,none,0,19653.3,130954
+2026-12-25-closure trial 2,2026-12-24,place,32.0,0.0,-53.4,not routed,not routed,19023.9,124919
+2026-12-25-closure trial 2 grt,2026-12-24,global route,-95.7,-1336.4,-26.3,1098 tracks on 1035 edges over adjusted capacity (791 after repair),not run,19855.6,131407
+2026-12-25-closure trial 2 route,2026-12-24,detailed route,-31.0,-239.5,10.2,none,0,19880.7,131914
+2026-12-25-closure trial 3,2026-12-24,place,22.7,0.0,-57.9,not routed,not routed,18874.2,124020
+2026-12-25-closure trial 3 grt,2026-12-24,global route,13.6,0.0,-33.0,1361 tracks on 1324 edges over adjusted capacity (1216 after repair),not run,19617.9,129971
+2026-12-25-closure trial 4,2026-12-24,place,18.6,0.0,-56.9,not routed,not routed,18916.5,123920
+2026-12-25-closure trial 4 cts,2026-12-24,cts,13.2,0.0,7.9,not routed,not routed,19660.0,131188
+2026-12-25-closure trial 4 grt,2026-12-24,global route,16.1,0.0,-24.3,1721 tracks on 1662 edges over adjusted capacity (1613 after repair),not run,19816.0,132197
+2026-12-25-closure trial 4 route,2026-12-24,detailed route,26.7,0.0,9.7,none,0,19836.7,132646
+2026-12-25-closure trial 5,2026-12-24,place,20.9,0.0,-58.0,not routed,not routed,18884.9,124137
+2026-12-25-closure trial 5 grt,2026-12-24,global route,13.0,0.0,-31.8,1642 tracks on 1598 edges over adjusted capacity (1355 after repair),not run,19745.1,131088
+2026-12-25-closure trial 6,2026-12-24,place,failed,failed,failed,not routed,not routed,17481.0,not placed
+2026-12-25-closure trial 7,2026-12-24,place,27.5,0.0,0.0,not routed,not routed,18891.1,123687
+2026-12-25-closure trial 7 grt,2026-12-24,global route,19.7,0.0,-27.9,114 tracks on 114 edges over adjusted capacity (69 after repair),not run,19665.8,130116
+2026-12-25-closure,2026-12-25,place,30.2,0.0,-5.8,not routed,not routed,18868.8,123668
+2026-12-25-closure cts,2026-12-25,cts,16.6,0.0,8.3,not routed,not routed,19357.9,127898
+2026-12-25-closure grt,2026-12-25,global route,-7.2,-10.9,-21.9,1682 tracks on 1623 edges over adjusted capacity (1463 after repair),not run,19506.2,129245
+2026-12-25-closure route,2026-12-25,detailed route,16.0,0.0,7.7,none,0,19526.6,129636
