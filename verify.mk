@@ -47,7 +47,7 @@ ci: unit bench signoff-ci route early floorplan-check flow-gate equiv
 signoff: final
 	@failed=""; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in own-checks netcheck sdf-align; do \
+	for check in own-checks netcheck sdf-align power-report; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

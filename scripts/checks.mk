@@ -191,3 +191,22 @@ own-checks-bad-cells own-checks-bad-clock own-checks-bad-gray: own-checks-bad-%:
 		tail -5 $(CHECK_DIR)/bad_$*/make.log; \
 		echo "own-checks-bad: $(BAD_CHECK_$*) stopped without the failure '$(BAD_EXPECT_$*)'"; exit 1; \
 	fi
+
+# Static IR drop per rail with its map, and power by unit, from the whole sign-off run's folders
+POWER_RUN ?= build/signoff/xru
+.PHONY: power-report power-report-bad
+
+power-report:
+	python3 scripts/power_report.py $(POWER_RUN) --out $(CHECK_DIR)/power
+
+power-report-bad:
+	@rm -rf $(CHECK_DIR)/bad_power && python3 tests/cases/power_bad/make_bad.py $(POWER_RUN) $(CHECK_DIR)/bad_power/run
+	@if python3 scripts/power_report.py $(CHECK_DIR)/bad_power/run --out $(CHECK_DIR)/bad_power/out \
+		> $(CHECK_DIR)/bad_power/report.log 2>&1; then \
+		echo "power-report-bad: the report passed on the bad input"; exit 1; \
+	fi; \
+	if grep -q "^$$(cat tests/cases/power_bad/expect.txt)" $(CHECK_DIR)/bad_power/report.log; then \
+		echo "power-report-bad: $$(grep -m1 '^FAIL' $(CHECK_DIR)/bad_power/report.log)"; \
+	else \
+		tail -5 $(CHECK_DIR)/bad_power/report.log; echo "power-report-bad: failed without the expected line"; exit 1; \
+	fi
