@@ -425,6 +425,21 @@ reaches no register.
 Not run
 -------
 
-The typical corner and seeds beyond the first in the SDF alignment, hold arcs
-and the FF model in the hand-off check, total power by unit, and a picture of
-the drop map were not made. No ``signoff run --release`` was made.
+The typical corner and seeds beyond the first in the SDF alignment, and hold
+arcs and the FF model in the hand-off check, were not run. No ``signoff run
+--release`` was made, and no second ``make signoff`` from a clean checkout
+after the pass.
+
+Power
+-----
+
+``make power-report`` reads the run's voltage and power files: drop 10.41 mV
+(1.49%) on VDD and 10.03 mV (1.43%) on VSS. By unit, the payload buffer takes
+20.0 mW in cells and 56.1 mW in its macros' Liberty power, the context engine
+2.0 and 24.7 mW, the clock tree 14.8 mW and logic that keeps no unit name in
+the flat netlist 14.5 mW, 195.5 mW in all; the macros' stated 97.6 mW come on
+top, for the run's 293.1 mW (``2026-12-25-closure-power.txt``). The VDD drop
+map, blue at no drop and red at 3%:
+
+.. image:: img/2026-12-25-closure-drop-vdd.png
+   :width: 360
