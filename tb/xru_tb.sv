@@ -53,6 +53,7 @@ module xru_tb;
   string test_name;
   string case_dir;
   real   core_period;
+  real   clock_start;
   int    seed;
 
   // Design ports
@@ -231,16 +232,20 @@ module xru_tb;
   endtask
 
   // Clocks
+  // Every clock stays low until clock_start (+clock_start_ns, default 0). A netlist run needs the
+  // time for scan_en, the resets and out_tready to settle through their buffer trees, as on a
+  // tester, before the first edge loads the reset synchronisers.
   initial begin
     longint edges;
     core_clk = 1'b0;
     wait (loaded);
+    #(clock_start - $realtime);
     edges = 0;
     forever begin
-      #((edges + 0.5) * core_period - $realtime);
+      #(clock_start + (edges + 0.5) * core_period - $realtime);
       core_edge_time = $realtime;
       core_clk = 1'b1;
-      #((edges + 1.0) * core_period - $realtime);
+      #(clock_start + (edges + 1.0) * core_period - $realtime);
       core_clk = 1'b0;
       edges++;
     end
@@ -255,7 +260,7 @@ module xru_tb;
       longint edges;
       rx_clk[n] = 1'b0;
       wait (loaded);
-      start = lane_phase[n];
+      start = clock_start + lane_phase[n];
       edges = 0;
       forever begin
         next_rise = start + edges * lane_period[n];
@@ -1019,6 +1024,9 @@ module xru_tb;
     end
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.909;
+    end
+    if (!$value$plusargs("clock_start_ns=%f", clock_start)) begin
+      clock_start = 0.0;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;

@@ -36,21 +36,20 @@ def judge(args):
     else:
         misses.append(f"{name}: no timing check summary in {args.log}")
 
-    # Bench verdict. Allowed errors are counted off the bench's own count.
+    # Bench verdict
     verdict = VERDICT.findall(text)
     if not verdict:
         misses.append(f"{name}: the bench gave no verdict (exit {args.status})")
+    elif verdict[-1] != "PASS":
+        misses.append(f"{name}: the bench verdict is {verdict[-1]}")
     if args.status not in (0, 1):
         misses.append(f"{name}: the simulation ended with exit {args.status}")
     errors = int(ERROR_COUNT.findall(text)[-1]) if ERROR_COUNT.findall(text) else 0
-    allowed = sum(text.count(message) for message in args.allow)
-    if errors > allowed:
+    if errors:
         for line in text.splitlines():
-            if "(cycle " in line and not any(message in line for message in args.allow):
+            if "(cycle " in line:
                 print(line)
-        misses.append(f"{name}: the bench reported {errors - allowed} errors besides the allowed ones")
-    elif errors:
-        print(f"{name}: {errors} allowed bench error(s): {'; '.join(args.allow)}")
+        misses.append(f"{name}: the bench reported {errors} errors")
 
     # Figure
     groups = GROUP.findall(text)
@@ -87,7 +86,6 @@ def main():
                         help="instances that may be annotated in part, such as clock gates timed at their pins")
     parser.add_argument("--violation-pattern", required=True, help="one group: timing check violations")
     parser.add_argument("--violations", default="", help="file of the timing check violations")
-    parser.add_argument("--allow", action="append", default=[], help="a bench error message that is allowed")
     args = parser.parse_args()
     try:
         misses, figure = judge(args)

@@ -1,4 +1,4 @@
-# Align run on the routed netlist with SDF delays at SS and FF
+# Align run on the routed netlist with SDF delays at SS, TT and FF
 #
 # Included by the root Makefile after tools/tools.mk. BUILD names the flow's build folder, whose
 # results/ holds 6_final.odb, 6_final.sdc and 6_final.spef.
@@ -16,11 +16,10 @@ SDF_LAUNCH_NS ?= 0.1
 # within 4 core cycles of one another.
 SDF_ALIGN_LIMIT = 4
 
-# At SS, scan_en takes about 1.5 ns from the port through its buffer tree to settle at 0, so the
-# first two core edges of the power-on reset load X into the reset synchroniser and cfg_tready
-# falls in cycle 5 of the reset, one cycle after the bench's limit. It is a start-up effect of a
-# netlist run from time 0, and only that one error is let through.
-SDF_ALLOWED_ERRORS = cfg_tready high during core reset (cycle 4)
+# The bench holds every clock low for the first 5 ns. At SS, scan_en takes about 1.5 ns from the
+# port through its buffer tree to settle at 0, and a core edge before that loads X into the core
+# reset synchroniser.
+SDF_CLOCK_START_NS = 5
 
 # The bad input: lane 0's write pointer reaches its reader 4.7 ns late. A clock-to-output delay
 # longer than the time between two pointer changes is swallowed, and 2.4 ns on the second stage
@@ -38,12 +37,12 @@ SDF_WORK = $(abspath $(SDF_DIR))
 SDF_CASE = align_sdf
 SDF_SCOPE = xru_tb.dut.u_routed
 
-SDF_TARGETS = sdf-align sdf-align-ss sdf-align-ff sdf-align-bad sdf-prep
+SDF_TARGETS = sdf-align sdf-align-ss sdf-align-tt sdf-align-ff sdf-align-bad sdf-prep
 .PHONY: $(SDF_TARGETS)
 $(SDF_TARGETS): CPUS = $(SDF_CPUS)
 $(SDF_TARGETS): THREADS = $(SDF_THREADS)
 
-sdf-align: sdf-align-ss sdf-align-ff
+sdf-align: sdf-align-ss sdf-align-tt sdf-align-ff
 
 # Netlist, shell, cell models and the shortened case
 sdf-prep:
@@ -92,19 +91,22 @@ define sdf_run
 	$(SIM_RUN) --threads $(THREADS) $(call SIM_SDF,$(2),$(SDF_SCOPE),$(3),$(SDF_WORK)/$(1)/violations.txt,$(SDF_SEED)) \
 		-f $(SDF_WORK)/common/cells.f $(SDF_WORK)/common/xru_routed.v $(SDF_WORK)/common/xru_shell.sv \
 		$(CURDIR)/tb/xru_tb.sv $(CURDIR)/tests/sdf/align_figure.sv --top xru_tb --top align_figure \
-		+test=$(SDF_CASE) +seed=$(SDF_SEED) > $(SDF_WORK)/$(1)/sim.log 2>&1; \
+		+test=$(SDF_CASE) +seed=$(SDF_SEED) +clock_start_ns=$(SDF_CLOCK_START_NS) > $(SDF_WORK)/$(1)/sim.log 2>&1; \
 	status=$$?; \
 	echo "sdf-align $(1): simulation $$(( $$(date +%s) - start )) s on CPU $(CPUS), exit $$status"; \
 	cd $(CURDIR) && python3 tests/sdf/check_align.py $(SDF_WORK)/$(1)/sim.log --corner $(1) --status $$status \
 		--limit $(SDF_ALIGN_LIMIT) --groups $(SDF_GROUPS) --coverage-pattern '$(SIM_SDF_COVERAGE)' \
 		--partial-allowed $$(grep -c '^ *$(SDF_GATE_CELL) ' $(SDF_WORK)/common/xru_routed.v) \
-		--violation-pattern '$(SIM_SDF_VIOLATIONS)' --violations $(SDF_WORK)/$(1)/violations.txt \
-		--allow '$(SDF_ALLOWED_ERRORS)'
+		--violation-pattern '$(SIM_SDF_VIOLATIONS)' --violations $(SDF_WORK)/$(1)/violations.txt
 endef
 
 sdf-align-ss: sdf-prep
 	$(call sdf_write,ss,WC_NLDM_LIB_FILES)
 	$(call sdf_run,ss,max,$(SDF_WORK)/ss/xru.sdf)
+
+sdf-align-tt: sdf-prep
+	$(call sdf_write,tt,TC_NLDM_LIB_FILES)
+	$(call sdf_run,tt,max,$(SDF_WORK)/tt/xru.sdf)
 
 sdf-align-ff: sdf-prep
 	$(call sdf_write,ff,BC_NLDM_LIB_FILES)
