@@ -11,10 +11,14 @@ HANDOFF_WORK ?= $(HANDOFF_DIR)-work
 HANDOFF_ODB = $(BUILD)/results/6_final.odb
 HANDOFF_GDS = $(BUILD)/results/6_final.gds
 
-# Input and output ports whose SS model arcs are held against the block's own STA
+# Input and output ports whose model arcs are held against the block's own STA at each corner
 HANDOFF_STA_PORTS = cfg_tdata[3] cfg_tvalid out_tready rx0_data[5] rx1_valid rx2_ctrl[1] rx3_data[100] \
 	out_tdata[3] out_tvalid out_tuser[2] cfg_tready scan_out[0] scan_out[9]
 HANDOFF_TOLERANCE ?= 2.0
+
+# Raw resets and the bound of the block's constraints from each to its first synchroniser stage
+HANDOFF_RESET_PORTS = core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3
+HANDOFF_RESET_BOUND = 800
 
 HANDOFF_VIEWS = xru.gds xru.lef xru_ss.lib xru_ff.lib xru.v xru_physical.v xru.spef \
 	xru_func.sdc xru_shift.sdc xru_func_standalone.sdc xru_shift_standalone.sdc
@@ -97,24 +101,28 @@ HANDOFF_LIBS_ff = $$FAST_LIB_FILES
 $(HANDOFF_DIR)/xru_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_DIR)/xru.spef $(HANDOFF_SCRIPTS)/model.tcl $(HANDOFF_WORK)/flow.sh
 	. $(abspath $(HANDOFF_WORK))/flow.sh && HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
 		HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/xru.spef \
-		HANDOFF_LIBERTY=$@.part HANDOFF_WORK=$(HANDOFF_WORK) $(if $(filter ss,$*),HANDOFF_STA_PORTS='$(HANDOFF_STA_PORTS)') \
+		HANDOFF_LIBERTY=$@.part HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_STA_PORTS='$(HANDOFF_STA_PORTS)' HANDOFF_RESET_PORTS='$(HANDOFF_RESET_PORTS)' \
 		$(LAYOUT_RUN) $(HANDOFF_SCRIPTS)/model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 	mv $@.part $@
 
-# Ports of every view and the SS model against STA
-# HANDOFF_CHECK_LEF, HANDOFF_CHECK_LIB_SS and HANDOFF_CHECK_NETLIST put other files in place of the
-# hand-off's, and
-# HANDOFF_CHECK_REPORT the report elsewhere.
+# Ports of every view, and both models against STA
+# HANDOFF_CHECK_LEF, HANDOFF_CHECK_LIB_SS, HANDOFF_CHECK_LIB_FF, HANDOFF_CHECK_NETLIST and
+# HANDOFF_CHECK_RESET_SS put other files in place of the hand-off's, and HANDOFF_CHECK_REPORT the
+# report elsewhere.
 HANDOFF_CHECK_LEF ?= $(HANDOFF_DIR)/xru.lef
 HANDOFF_CHECK_LIB_SS ?= $(HANDOFF_DIR)/xru_ss.lib
+HANDOFF_CHECK_LIB_FF ?= $(HANDOFF_DIR)/xru_ff.lib
 HANDOFF_CHECK_NETLIST ?= $(HANDOFF_DIR)/xru.v
+HANDOFF_CHECK_RESET_SS ?= $(HANDOFF_WORK)/reset_ss.rpt
 HANDOFF_CHECK_REPORT ?= $(HANDOFF_DIR)/handoff_check.txt
 
 handoff-check: handoff-views
 	python3 $(HANDOFF_SCRIPTS)/check_handoff.py --lef $(HANDOFF_CHECK_LEF) \
-		--liberty $(HANDOFF_CHECK_LIB_SS) --liberty $(HANDOFF_DIR)/xru_ff.lib \
+		--liberty $(HANDOFF_CHECK_LIB_SS) --liberty $(HANDOFF_CHECK_LIB_FF) \
 		--netlist $(HANDOFF_CHECK_NETLIST) --physical-netlist $(HANDOFF_DIR)/xru_physical.v --physical-cells $(HANDOFF_WORK)/physical_cells.txt \
-		--sta $(HANDOFF_WORK)/sta_ss.rpt --sdc $(HANDOFF_WORK)/func_model.sdc --tolerance $(HANDOFF_TOLERANCE) \
+		--sta $(HANDOFF_WORK)/sta_ss.rpt --sta $(HANDOFF_WORK)/sta_ff.rpt \
+		--reset $(HANDOFF_CHECK_RESET_SS) --reset $(HANDOFF_WORK)/reset_ff.rpt --reset-ports '$(HANDOFF_RESET_PORTS)' \
+		--reset-bound $(HANDOFF_RESET_BOUND) --sdc $(HANDOFF_WORK)/func_model.sdc --tolerance $(HANDOFF_TOLERANCE) \
 		--report $(HANDOFF_CHECK_REPORT)
 
 # Manifest
@@ -130,15 +138,19 @@ handoff-manifest:
 
 # Bad inputs
 # The check must fail on each spoilt copy, with every line of the case's expect.txt among its failures.
-HANDOFF_BAD_CASES = lef abstract netlist timing
+HANDOFF_BAD_CASES = lef abstract netlist timing timing_ff reset
 HANDOFF_BAD_FILE_lef = $(HANDOFF_DIR)/xru.lef
 HANDOFF_BAD_FILE_abstract = $(HANDOFF_DIR)/xru.lef
 HANDOFF_BAD_FILE_netlist = $(HANDOFF_DIR)/xru.v
 HANDOFF_BAD_FILE_timing = $(HANDOFF_DIR)/xru_ss.lib
+HANDOFF_BAD_FILE_timing_ff = $(HANDOFF_DIR)/xru_ff.lib
+HANDOFF_BAD_FILE_reset = $(HANDOFF_WORK)/reset_ss.rpt
 HANDOFF_BAD_ARGS_lef = HANDOFF_CHECK_LEF=$(HANDOFF_WORK)/bad_lef/xru.lef
 HANDOFF_BAD_ARGS_abstract = HANDOFF_CHECK_LEF=$(HANDOFF_WORK)/bad_abstract/xru.lef
 HANDOFF_BAD_ARGS_netlist = HANDOFF_CHECK_NETLIST=$(HANDOFF_WORK)/bad_netlist/xru.v
 HANDOFF_BAD_ARGS_timing = HANDOFF_CHECK_LIB_SS=$(HANDOFF_WORK)/bad_timing/xru_ss.lib
+HANDOFF_BAD_ARGS_timing_ff = HANDOFF_CHECK_LIB_FF=$(HANDOFF_WORK)/bad_timing_ff/xru_ff.lib
+HANDOFF_BAD_ARGS_reset = HANDOFF_CHECK_RESET_SS=$(HANDOFF_WORK)/bad_reset/reset_ss.rpt
 
 handoff-bad:
 	@failed=""; \

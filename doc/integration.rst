@@ -110,6 +110,37 @@ behind it is in reset. After a core reset the block needs 256 core cycles to
 clear its contexts before the lanes come into service, and status bit 0 tells
 software when they have.
 
+The block's constraints bound each raw reset from its pin to the first flop
+of its synchronisers at 800 ps (``set_max_delay -ignore_clock_latency``),
+with no hold check. The resets are asynchronous to every clock and are
+caught only by two-flop synchronisers, so what needs a bound is the delay of
+the edge itself and not a relation to a clock. The Liberty models cannot
+carry this bound, because the writer drops exceptions with ``-to``, and they
+give the five pins single-cycle setup arcs against ``core_clk`` and
+``rx_clkN`` instead. The chip must replace those arcs with the same kind of
+constraint: a maximum delay from its reset source to each pin, without clock
+latency and without a hold check, of at most what the block leaves of the
+800 ps. The hand-off check reports the block's part of each bound (the
+worst arrival at a first stage plus its setup time, with the 5% late derate)
+and what it leaves. From ``make handoff`` on the layout of run
+2026-12-25-closure:
+
+==============  =============================================  ==========  ==========  ==========
+Pin             First stage on the worst path                  Block, SS   Left, SS    Left, FF
+==============  =============================================  ==========  ==========  ==========
+``core_rst_n``  ``u_core_rst_sync``                            453.2 ps    346.8 ps    574.5 ps
+``rx_rst_n0``   ``u_lane0.u_rx_rst_core_sync``                 283.3 ps    516.7 ps    665.7 ps
+``rx_rst_n1``   ``u_lane1.u_rx_rst_core_sync``                 108.7 ps    691.3 ps    739.7 ps
+``rx_rst_n2``   ``u_lane2.u_rx_rst_core_sync``                 285.8 ps    514.2 ps    655.7 ps
+``rx_rst_n3``   ``u_lane3.u_rx_rst_sync``                      69.3 ps     730.7 ps    765.8 ps
+==============  =============================================  ==========  ==========  ==========
+
+The figures are at zero transition on the pin. The chip's driver adds the
+delay of its own edge into the pin's load and slows the block's part, so a
+single bound of 300 ps from the reset source to all five pins leaves margin
+on ``core_rst_n``. Note that STA takes the model's setup value at the pin off
+a bound that ends there. That value stands for the single-cycle arc and is
+no part of the figures above.
 
 Port budgets
 ------------
@@ -207,10 +238,11 @@ SHA-256 of each file. The manifest is written only once the check passes.
      - the same with that procedure replaced by fixed reference pins, for tools without it
 
 The check holds the LEF pins, the Liberty pins and both netlists' ports to the
-same names, directions and widths, and the SS model's setup and clock-to-output
-arcs to the block's own timing within 2 ps. The timing models drop the 800 ps
-bound of the raw resets and give them single-cycle arcs, which is stricter
-than the block's own constraints. The SRAM timing views are typical-only, so
+same names, directions and widths. It holds the setup, hold and late and
+early clock-to-output arcs of both models to the block's own timing at the
+model's corner within 2 ps, for a sample of 13 ports, and reports each raw
+reset's part of its 800 ps bound at SS and FF. The timing models drop that
+bound and give the resets single-cycle arcs in its place ("Resets" above). The SRAM timing views are typical-only, so
 the figures of the Liberty view that rest on them are estimates.
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Ports of the hand-off views against each other, and the SS model against the block's STA."""
+"""Ports of the hand-off views against each other, and each corner's model against the block's STA."""
 
 import argparse
 import bisect
@@ -186,13 +186,17 @@ def lookup(index, value):
 
 
 def sta_paths(path):
-    """{port: (direction, report text)} from the model run's port reports."""
+    """Corner and {(port, max or min): (direction, report text)} of a model run's port reports."""
+    text = open(path).read()
+    corner = re.match(r"corner (\S+)\n", text)
+    if corner is None:
+        raise ValueError(f"{path} does not name its corner")
     found = {}
-    for block in re.split(r"^port ", open(path).read(), flags=re.M)[1:]:
+    for block in re.split(r"^port ", text, flags=re.M)[1:]:
         head, _, report = block.partition("\n")
-        name, direction = head.split()
-        found[name] = (direction, report)
-    return found
+        name, direction, delay = head.split()
+        found[name, delay] = (direction, report)
+    return corner.group(1), found
 
 
 def number(report, pattern, what, which=0):
@@ -202,10 +206,13 @@ def number(report, pattern, what, which=0):
     return float(matches[which])
 
 
-def sta_figure(port, direction, report):
-    """Setup of an input or late clock-to-output time of an output, against the clock port's edge."""
+def sta_figure(port, direction, delay, report):
+    """Setup or hold of an input, or late or early clock-to-output time of an output, against the
+    clock port's edge."""
     if "Startpoint" not in report:
         raise ValueError("no path in the report")
+    if not re.search(rf"^Path Type: {delay}$", report, re.M):
+        raise ValueError(f"not a {delay} path")
     clock = re.search(r"clocked by (\S+)\)", report).group(1).rstrip(")")
     edges = re.findall(rf"^\s*\S+\s+(-?[\d.]+)\s+clock {re.escape(clock)} \(rise edge\)", report, re.M)
     if len(edges) != 2:
@@ -216,12 +223,43 @@ def sta_figure(port, direction, report):
     if mark is None:
         raise ValueError("port line not found")
     transition = "rise" if mark.group(1) == "^" else "fall"
-    if direction == "input":
-        external = number(report, r"^\s*\S+\s+(-?[\d.]+) [v^] input external delay", "input external delay")
-        required = number(report, r"^\s*(-?[\d.]+)\s+data required time", "data required time")
-        uncertainty = number(report, r"^\s*(-?[\d.]+)\s+\S+\s+clock uncertainty", "clock uncertainty")
-        return clock, transition, (arrival - external) - (required - uncertainty - capture)
-    return clock, transition, arrival - launch
+    if direction == "output":
+        return clock, transition, arrival - launch
+
+    # The uncertainty lowers the setup requirement and raises the hold one, and the model leaves it out.
+    external = number(report, r"^\s*\S+\s+(-?[\d.]+) [v^] input external delay", "input external delay")
+    required = number(report, r"^\s*(-?[\d.]+)\s+data required time", "data required time")
+    uncertainty = number(report, r"^\s*(-?[\d.]+)\s+\S+\s+clock uncertainty", "clock uncertainty")
+    data = arrival - external
+    check = required - uncertainty - capture
+    return clock, transition, data - check if delay == "max" else check - data
+
+
+def reset_paths(path):
+    """Corner and {port: report text} of a model run's reset reports."""
+    text = open(path).read()
+    corner = re.match(r"corner (\S+)\n", text)
+    if corner is None:
+        raise ValueError(f"{path} does not name its corner")
+    found = {}
+    for block in re.split(r"^reset ", text, flags=re.M)[1:]:
+        head, _, report = block.partition("\n")
+        found[head.strip()] = report
+    return corner.group(1), found
+
+
+def reset_figure(report, bound):
+    """Endpoint and slack of a reset's path under its maximum delay bound."""
+    if "Startpoint" not in report:
+        raise ValueError("no path in the report")
+    limit = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+max_delay\s*$", report, re.M)
+    if limit is None:
+        raise ValueError("no max_delay bound on the path")
+    if abs(float(limit.group(1)) - bound) > 0.001:
+        raise ValueError(f"bound {float(limit.group(1)):g} ps, not {bound:g} ps")
+    endpoint = re.search(r"^Endpoint: (\S+)", report, re.M).group(1)
+    slack = number(report, r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", "slack")
+    return endpoint, slack
 
 
 def bits(width):
@@ -235,8 +273,11 @@ def main():
     parser.add_argument("--netlist", required=True, help="without physical-only cells")
     parser.add_argument("--physical-netlist", required=True)
     parser.add_argument("--physical-cells", required=True, help="names of the fillers, decaps and taps, one a line")
-    parser.add_argument("--sta", required=True, help="port reports of the SS model run")
-    parser.add_argument("--sdc", required=True, help="constraints of the SS model run")
+    parser.add_argument("--sta", action="append", required=True, help="port reports of one corner's model run")
+    parser.add_argument("--reset", action="append", required=True, help="reset reports of one corner's model run")
+    parser.add_argument("--reset-ports", required=True, help="the raw reset ports, space separated")
+    parser.add_argument("--reset-bound", type=float, required=True, help="ps, from each reset to its first stage")
+    parser.add_argument("--sdc", required=True, help="constraints of the model runs")
     parser.add_argument("--tolerance", type=float, default=2.0, help="ps")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -316,53 +357,88 @@ def main():
         say(obs_layers == wanted, f"{args.lef}: obstructions on {' '.join(sorted(obs_layers)) or 'no layer'}, "
                                   f"wanted M1 to M7")
 
-    # Model against STA at SS
-    ss = [path for path in args.liberty if path in libraries and re.search(r"_ss\.lib$", path)]
-    if len(ss) != 1:
-        say(False, "timing: no single SS model among the Liberty files")
+    # Models against STA
+    sdc = open(args.sdc).read()
+    early = re.search(r"^set_timing_derate -early ([\d.]+)\s*$", sdc, re.M)
+    late = re.search(r"^set_timing_derate -late ([\d.]+)\s*$", sdc, re.M)
+    load = re.search(r"^set_load ([\d.]+) \[all_outputs\]", sdc, re.M)
+    reports = args.sta
+    if early is None or late is None or load is None or "set_driving_cell" in sdc:
+        say(False, f"timing: {args.sdc} must set the early and late derates and the output load, and no driving cell")
+        reports = []
     else:
-        library, cell, pins = libraries[ss[0]]
-        sdc = open(args.sdc).read()
-        derate = re.search(r"^set_timing_derate -late ([\d.]+)\s*$", sdc, re.M)
-        load = re.search(r"^set_load ([\d.]+) \[all_outputs\]", sdc, re.M)
-        if derate is None or load is None or "set_driving_cell" in sdc:
-            say(False, f"timing: {args.sdc} must set the late derate and the output load, and no driving cell")
-        else:
-            derate, load = float(derate.group(1)), float(load.group(1))
+        derates = {"min": float(early.group(1)), "max": float(late.group(1))}
+        load = float(load.group(1))
+    compared = set()
+    for sta in reports:
+        try:
+            corner, paths = sta_paths(sta)
+        except (OSError, ValueError) as error:
+            say(False, f"timing: {error}")
+            continue
+        models = [path for path, (library, _, _) in libraries.items() if library.name == f"xru_{corner}"]
+        if len(models) != 1 or not paths:
+            say(False, f"timing: {len(models)} models of library xru_{corner} and {len(paths)} port reports in {sta}")
+            continue
+        compared.add(models[0])
+        library, cell, pins = libraries[models[0]]
+        where = f"timing at {corner.upper()}"
+        for (port, delay), (direction, report) in paths.items():
             try:
-                paths = sta_paths(args.sta)
-                if not paths:
-                    say(False, f"timing: {args.sta} holds no port report")
-            except OSError as error:
-                paths = {}
-                say(False, f"timing: {error}")
-            for port, (direction, report) in paths.items():
-                try:
-                    clock, transition, figure = sta_figure(port, direction, report)
-                    pin = pins[port]
-                    kind = "setup_rising" if direction == "input" else "rising_edge"
-                    # Early tables carry an sdf_cond; the late ones have none.
-                    arcs = [t for t in pin.find("timing") if t.attrs.get("related_pin") == clock
-                            and t.attrs.get("timing_type") == kind and "sdf_cond" not in t.attrs]
-                    if len(arcs) != 1:
-                        raise ValueError(f"{len(arcs)} late {kind} arcs from {clock}")
-                    table = arcs[0].find(f"{transition}_constraint" if direction == "input" else f"cell_{transition}")
-                    if len(table) != 1:
-                        raise ValueError(f"no {transition} table")
-                    # Ports and clock have no driver in the model run, so every transition is 0.
-                    at = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                          "input_net_transition": 0.0,
-                          "total_output_net_capacitance": load + float(pin.attrs.get("capacitance", 0))}
-                    model = table_value(library, table[0], at)
-                    # The model's delays leave the derate to the integrator's constraints; its checks hold it.
-                    if direction == "output":
-                        model *= derate
-                    what = "setup" if direction == "input" else "clock to output"
-                    ok = abs(model - figure) <= args.tolerance
-                    say(ok, f"timing: {port} {what} ({transition}) from {clock}: model {model:.2f} ps, "
-                            f"STA {figure:.2f} ps, difference {model - figure:+.2f} ps, limit {args.tolerance:g} ps")
-                except (KeyError, ValueError, AttributeError) as error:
-                    say(False, f"timing: {port}: {error}")
+                clock, transition, figure = sta_figure(port, direction, delay, report)
+                pin = pins[port]
+                arcs = [t for t in pin.find("timing") if t.attrs.get("related_pin") == clock]
+                if direction == "input":
+                    what = "setup" if delay == "max" else "hold"
+                    arcs = [t for t in arcs if t.attrs.get("timing_type") == f"{what}_rising"]
+                    table = f"{transition}_constraint"
+                else:
+                    # Early delay tables carry an sdf_cond, the late ones none.
+                    what = "late clock to output" if delay == "max" else "early clock to output"
+                    arcs = [t for t in arcs if t.attrs.get("timing_type") == "rising_edge"
+                            and ("sdf_cond" in t.attrs) == (delay == "min")]
+                    table = f"cell_{transition}"
+                if len(arcs) != 1:
+                    raise ValueError(f"{len(arcs)} {what} arcs from {clock}")
+                tables = arcs[0].find(table)
+                if len(tables) != 1:
+                    raise ValueError(f"no {table} table in the {what} arc")
+                # Ports and clock have no driver in the model run, so every transition is 0.
+                at = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+                      "input_net_transition": 0.0,
+                      "total_output_net_capacitance": load + float(pin.attrs.get("capacitance", 0))}
+                model = table_value(library, tables[0], at)
+                # The model's delays leave the derate to the integrator's constraints, and its checks hold it.
+                if direction == "output":
+                    model *= derates[delay]
+                ok = abs(model - figure) <= args.tolerance
+                say(ok, f"{where}: {port} {what} ({transition}) from {clock}: model {model:.2f} ps, "
+                        f"STA {figure:.2f} ps, difference {model - figure:+.2f} ps, limit {args.tolerance:g} ps")
+            except (KeyError, ValueError, AttributeError) as error:
+                say(False, f"{where}: {port} {delay}: {error}")
+    # Raw resets
+    for path in args.reset:
+        try:
+            corner, resets = reset_paths(path)
+        except (OSError, ValueError) as error:
+            say(False, f"reset: {error}")
+            continue
+        where = f"reset at {corner.upper()}"
+        for port in args.reset_ports.split():
+            try:
+                if port not in resets:
+                    raise ValueError(f"no report in {path}")
+                endpoint, slack = reset_figure(resets[port], args.reset_bound)
+                if ".sync_q1" not in endpoint:
+                    raise ValueError(f"path ends at {endpoint}, not at a first synchroniser stage")
+                say(slack >= 0, f"{where}: {port} to {endpoint}: the block takes {args.reset_bound - slack:.1f} ps "
+                                f"of {args.reset_bound:g} ps, {slack:.1f} ps left for the chip")
+            except (AttributeError, ValueError) as error:
+                say(False, f"{where}: {port}: {error}")
+
+    for path in libraries:
+        if path not in compared:
+            say(False, f"timing: {path} compared with no port report")
 
     lines.append("CHECK FAIL" if failed else "CHECK PASS")
     with open(args.report, "w") as channel:

@@ -14,11 +14,26 @@ write_timing_model -library_name xru_$corner -cell_name xru $::env(HANDOFF_LIBER
 # Port paths for the model check
 if {[info exists ::env(HANDOFF_STA_PORTS)]} {
     set channel [open $work/sta_$corner.rpt w]
+    puts $channel "corner $corner"
     foreach port $::env(HANDOFF_STA_PORTS) {
         set direction [get_property [get_ports $port] direction]
         set side [expr {$direction eq "input" ? "-from" : "-to"}]
-        puts $channel "port $port $direction"
-        with_output_to_variable report [list report_checks $side [get_ports $port] -path_delay max -format full -digits 3]
+        foreach delay {max min} {
+            puts $channel "port $port $direction $delay"
+            with_output_to_variable report [list report_checks $side [get_ports $port] -path_delay $delay -format full -digits 3]
+            puts $channel $report
+        }
+    }
+    close $channel
+}
+
+# Raw resets against their bound, which the model cannot carry
+if {[info exists ::env(HANDOFF_RESET_PORTS)]} {
+    set channel [open $work/reset_$corner.rpt w]
+    puts $channel "corner $corner"
+    foreach port $::env(HANDOFF_RESET_PORTS) {
+        puts $channel "reset $port"
+        with_output_to_variable report [list report_checks -from [get_ports $port] -path_delay max -format full -digits 3]
         puts $channel $report
     }
     close $channel
