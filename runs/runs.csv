@@ -41,3 +41,4 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-25-closure cts,2026-12-25,cts,16.6,0.0,8.3,not routed,not routed,19357.9,127898
 2026-12-25-closure grt,2026-12-25,global route,-7.2,-10.9,-21.9,1682 tracks on 1623 edges over adjusted capacity (1463 after repair),not run,19506.2,129245
 2026-12-25-closure route,2026-12-25,detailed route,16.0,0.0,7.7,none,0,19526.6,129636
+2026-12-25-release route,2026-12-25,detailed route,16.0,0.0,7.7,none,0,19526.6,129636
