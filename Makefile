@@ -53,7 +53,7 @@ write_def = mkdir -p $(BUILD)/logs && printf 'read_db %s\nwrite_def %s\n' $(absp
 report = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl REPORT_STAGE=$(1) \
 	REPORT_DIR=$(abspath $(BUILD))/reports RUN_LOG_NAME_STEM=report_$(1) > /dev/null
 
-.PHONY: synth floorplan place cts grt route final image maps clean
+.PHONY: synth floorplan place cts grt route final image maps connectivity clean
 
 synth:
 	$(call stage,synth,,$(SYNTH_INPUTS),$(RESULTS)/1_synth.odb, \
@@ -104,6 +104,10 @@ maps:
 		--overflow $(BUILD)/reports/congestion.rpt --out $(BUILD)/congestion.png
 	python3 scripts/layout_map.py $(RESULTS)/4_cts.def --lef $(MAP_LEFS) \
 		--overflow $(BUILD)/reports/congestion_post_recover_power.rpt --out $(BUILD)/congestion_final.png
+
+# Signal bits between units, macros and ports of the synthesized netlist, as tables and as CSV
+connectivity:
+	python3 scripts/connectivity.py $(NETLIST) --out $(BUILD)/connectivity.rst --csv $(BUILD)/connectivity.csv
 
 clean:
 	rm -rf $(BUILD)
