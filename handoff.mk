@@ -90,30 +90,38 @@ $(HANDOFF_DIR)/xru_%_standalone.sdc: $(HANDOFF_WORK)/%_standalone.sdc
 
 # Liberty models
 # Each corner has a session of its own, or the FF model would carry the SS clock to output. The
-# constraints drop set_driving_cell, which the model would add to every arc of the clock port.
+# constraints drop set_driving_cell, which the model would add to every arc of the clock port. The
+# same session applies it afterwards for a second report of the resets.
 $(HANDOFF_WORK)/func_model.sdc: $(HANDOFF_WORK)/func_standalone.sdc
 	grep -v '^set_driving_cell ' $< > $@
 	@test $$(grep -c '^set_driving_cell ' $<) -eq 1 || { echo "handoff: expected one set_driving_cell in $<"; exit 1; }
 
+$(HANDOFF_WORK)/func_driver.sdc: $(HANDOFF_WORK)/func_standalone.sdc
+	@test $$(grep -c '^set_driving_cell ' $<) -eq 1 || { echo "handoff: expected one set_driving_cell in $<"; exit 1; }
+	grep '^set_driving_cell ' $< > $@
+
 HANDOFF_LIBS_ss = $$SLOW_LIB_FILES
 HANDOFF_LIBS_ff = $$FAST_LIB_FILES
 
-$(HANDOFF_DIR)/xru_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_DIR)/xru.spef $(HANDOFF_SCRIPTS)/model.tcl $(HANDOFF_WORK)/flow.sh
+$(HANDOFF_DIR)/xru_%.lib: $(HANDOFF_WORK)/func_model.sdc $(HANDOFF_WORK)/func_driver.sdc $(HANDOFF_DIR)/xru.spef \
+		$(HANDOFF_SCRIPTS)/model.tcl $(HANDOFF_WORK)/flow.sh
 	. $(abspath $(HANDOFF_WORK))/flow.sh && HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
 		HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODEL_SDC=$(HANDOFF_WORK)/func_model.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/xru.spef \
+		HANDOFF_DRIVER_SDC=$(HANDOFF_WORK)/func_driver.sdc \
 		HANDOFF_LIBERTY=$@.part HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_STA_PORTS='$(HANDOFF_STA_PORTS)' HANDOFF_RESET_PORTS='$(HANDOFF_RESET_PORTS)' \
 		$(LAYOUT_RUN) $(HANDOFF_SCRIPTS)/model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 	mv $@.part $@
 
 # Ports of every view, and both models against STA
-# HANDOFF_CHECK_LEF, HANDOFF_CHECK_LIB_SS, HANDOFF_CHECK_LIB_FF, HANDOFF_CHECK_NETLIST and
-# HANDOFF_CHECK_RESET_SS put other files in place of the hand-off's, and HANDOFF_CHECK_REPORT the
-# report elsewhere.
+# HANDOFF_CHECK_LEF, HANDOFF_CHECK_LIB_SS, HANDOFF_CHECK_LIB_FF, HANDOFF_CHECK_NETLIST,
+# HANDOFF_CHECK_RESET_SS and HANDOFF_CHECK_DRIVEN_SS put other files in place of the hand-off's, and
+# HANDOFF_CHECK_REPORT the report elsewhere.
 HANDOFF_CHECK_LEF ?= $(HANDOFF_DIR)/xru.lef
 HANDOFF_CHECK_LIB_SS ?= $(HANDOFF_DIR)/xru_ss.lib
 HANDOFF_CHECK_LIB_FF ?= $(HANDOFF_DIR)/xru_ff.lib
 HANDOFF_CHECK_NETLIST ?= $(HANDOFF_DIR)/xru.v
 HANDOFF_CHECK_RESET_SS ?= $(HANDOFF_WORK)/reset_ss.rpt
+HANDOFF_CHECK_DRIVEN_SS ?= $(HANDOFF_WORK)/reset_driven_ss.rpt
 HANDOFF_CHECK_REPORT ?= $(HANDOFF_DIR)/handoff_check.txt
 
 handoff-check: handoff-views
@@ -122,6 +130,8 @@ handoff-check: handoff-views
 		--netlist $(HANDOFF_CHECK_NETLIST) --physical-netlist $(HANDOFF_DIR)/xru_physical.v --physical-cells $(HANDOFF_WORK)/physical_cells.txt \
 		--sta $(HANDOFF_WORK)/sta_ss.rpt --sta $(HANDOFF_WORK)/sta_ff.rpt \
 		--reset $(HANDOFF_CHECK_RESET_SS) --reset $(HANDOFF_WORK)/reset_ff.rpt --reset-ports '$(HANDOFF_RESET_PORTS)' \
+		--driven-reset $(HANDOFF_CHECK_DRIVEN_SS) --driven-reset $(HANDOFF_WORK)/reset_driven_ff.rpt \
+		--driver-sdc $(HANDOFF_WORK)/func_driver.sdc \
 		--reset-bound $(HANDOFF_RESET_BOUND) --sdc $(HANDOFF_WORK)/func_model.sdc --tolerance $(HANDOFF_TOLERANCE) \
 		--report $(HANDOFF_CHECK_REPORT)
 
@@ -138,19 +148,21 @@ handoff-manifest:
 
 # Bad inputs
 # The check must fail on each spoilt copy, with every line of the case's expect.txt among its failures.
-HANDOFF_BAD_CASES = lef abstract netlist timing timing_ff reset
+HANDOFF_BAD_CASES = lef abstract netlist timing timing_ff reset reset_driven
 HANDOFF_BAD_FILE_lef = $(HANDOFF_DIR)/xru.lef
 HANDOFF_BAD_FILE_abstract = $(HANDOFF_DIR)/xru.lef
 HANDOFF_BAD_FILE_netlist = $(HANDOFF_DIR)/xru.v
 HANDOFF_BAD_FILE_timing = $(HANDOFF_DIR)/xru_ss.lib
 HANDOFF_BAD_FILE_timing_ff = $(HANDOFF_DIR)/xru_ff.lib
 HANDOFF_BAD_FILE_reset = $(HANDOFF_WORK)/reset_ss.rpt
+HANDOFF_BAD_FILE_reset_driven = $(HANDOFF_WORK)/reset_driven_ss.rpt
 HANDOFF_BAD_ARGS_lef = HANDOFF_CHECK_LEF=$(HANDOFF_WORK)/bad_lef/xru.lef
 HANDOFF_BAD_ARGS_abstract = HANDOFF_CHECK_LEF=$(HANDOFF_WORK)/bad_abstract/xru.lef
 HANDOFF_BAD_ARGS_netlist = HANDOFF_CHECK_NETLIST=$(HANDOFF_WORK)/bad_netlist/xru.v
 HANDOFF_BAD_ARGS_timing = HANDOFF_CHECK_LIB_SS=$(HANDOFF_WORK)/bad_timing/xru_ss.lib
 HANDOFF_BAD_ARGS_timing_ff = HANDOFF_CHECK_LIB_FF=$(HANDOFF_WORK)/bad_timing_ff/xru_ff.lib
 HANDOFF_BAD_ARGS_reset = HANDOFF_CHECK_RESET_SS=$(HANDOFF_WORK)/bad_reset/reset_ss.rpt
+HANDOFF_BAD_ARGS_reset_driven = HANDOFF_CHECK_DRIVEN_SS=$(HANDOFF_WORK)/bad_reset_driven/reset_driven_ss.rpt
 
 handoff-bad:
 	@failed=""; \

@@ -120,27 +120,52 @@ give the five pins single-cycle setup arcs against ``core_clk`` and
 ``rx_clkN`` instead. The chip must replace those arcs with the same kind of
 constraint: a maximum delay from its reset source to each pin, without clock
 latency and without a hold check, of at most what the block leaves of the
-800 ps. The hand-off check reports the block's part of each bound (the
-worst arrival at a first stage plus its setup time, with the 5% late derate)
-and what it leaves. From ``make handoff`` on the layout of run
-2026-12-25-closure:
+800 ps. The hand-off check reports the block's part of each bound, counted
+from the pin (the worst arrival at a first stage plus its setup time, with
+the 5% late derate), and what it leaves. It does so twice at each corner:
+with no driver on the pin, which gives zero transition, and behind the
+driving cell of the block's own constraints, ``BUFx4_ASAP7_75t_L`` on every
+input. From ``make handoff`` on the release 1.0 layout (run
+2026-12-25-release), in ps, at SS:
 
-==============  =============================================  ==========  ==========  ==========
-Pin             First stage on the worst path                  Block, SS   Left, SS    Left, FF
-==============  =============================================  ==========  ==========  ==========
-``core_rst_n``  ``u_core_rst_sync``                            453.2 ps    346.8 ps    574.5 ps
-``rx_rst_n0``   ``u_lane0.u_rx_rst_core_sync``                 283.3 ps    516.7 ps    665.7 ps
-``rx_rst_n1``   ``u_lane1.u_rx_rst_core_sync``                 108.7 ps    691.3 ps    739.7 ps
-``rx_rst_n2``   ``u_lane2.u_rx_rst_core_sync``                 285.8 ps    514.2 ps    655.7 ps
-``rx_rst_n3``   ``u_lane3.u_rx_rst_sync``                      69.3 ps     730.7 ps    765.8 ps
-==============  =============================================  ==========  ==========  ==========
+==============  ==============================  ===========  ===========  ===========  ===========
+Pin             First stage on the worst path   Transition   Block, zero  Block with   Left with
+                                                with BUFx4   transition   BUFx4        BUFx4
+==============  ==============================  ===========  ===========  ===========  ===========
+``core_rst_n``  ``u_core_rst_sync``             11.4         453.2        456.5        343.5
+``rx_rst_n0``   ``u_lane0.u_rx_rst_core_sync``  32.2         283.3        293.8        506.2
+``rx_rst_n1``   ``u_lane1.u_rx_rst_core_sync``  64.9         108.7        125.3        674.7
+``rx_rst_n2``   ``u_lane2.u_rx_rst_core_sync``  11.8         285.8        289.4        510.6
+``rx_rst_n3``   ``u_lane3.u_rx_rst_sync``       11.4         69.3         73.7         726.3
+==============  ==============================  ===========  ===========  ===========  ===========
 
-The figures are at zero transition on the pin. The chip's driver adds the
-delay of its own edge into the pin's load and slows the block's part, so a
-single bound of 300 ps from the reset source to all five pins leaves margin
-on ``core_rst_n``. Note that STA takes the model's setup value at the pin off
-a bound that ends there. That value stands for the single-cycle arc and is
-no part of the figures above.
+and at FF, where the worst paths end at the same stages:
+
+==============  ===========  ===========  ===========  ===========
+Pin             Transition   Block, zero  Block with   Left with
+                with BUFx4   transition   BUFx4        BUFx4
+==============  ===========  ===========  ===========  ===========
+``core_rst_n``  6.2          225.5        227.2        572.8
+``rx_rst_n0``   16.4         134.3        138.5        661.5
+``rx_rst_n1``   31.7         60.3         65.8         734.2
+``rx_rst_n2``   6.3          144.3        145.8        654.2
+``rx_rst_n3``   6.1          34.2         36.1         763.9
+==============  ===========  ===========  ===========  ===========
+
+The BUFx4 edge adds 1.5 to 16.6 ps to the block's part, most on
+``rx_rst_n1``, whose pin carries about 17.7 fF. The driving cell's own delay
+into the pin (up to 22.0 ps at SS, on ``rx_rst_n1``) is on the chip's side of
+the pin and is not in these figures.
+
+The chip must drive each reset pin with an edge no slower than the
+transition in the tables, at both corners, and keep the delay from its reset
+source to the pin, its own driver included, within the "Left with BUFx4"
+column. A slower edge makes the block's part longer than the tables give,
+and the budget of that pin must then be worked out again at the chip's own
+transition. A single bound of 300 ps from the reset source to all five pins
+leaves 43.5 ps of margin on ``core_rst_n`` at SS. Note that STA takes the
+model's setup value at the pin off a bound that ends there. That value
+stands for the single-cycle arc and is no part of the figures above.
 
 Port budgets
 ------------

@@ -235,21 +235,47 @@ def sta_figure(port, direction, delay, report):
     return clock, transition, data - check if delay == "max" else check - data
 
 
-def reset_paths(path):
-    """Corner and {port: report text} of a model run's reset reports."""
-    text = open(path).read()
-    corner = re.match(r"corner (\S+)\n", text)
-    if corner is None:
-        raise ValueError(f"{path} does not name its corner")
+RESET_LINES = [
+    re.compile(r"^$"),
+    re.compile(r"^Startpoint: \S+ \(input port\)$"),
+    re.compile(r"^Endpoint: \S+$"),
+    re.compile(r"^\s+\([^()]*clocked by \S+\)$"),
+    re.compile(r"^Path Group: .+$"),
+    re.compile(r"^Path Type: max$"),
+    re.compile(r"^\s*(?:Cap\s+)?(?:Slew\s+)?Delay\s+Time\s+Description$"),
+    re.compile(r"^-+$"),
+    re.compile(r"^\s*(?:-?\d+\.\d+\s+){2,4}[v^] \S.*$"),
+    re.compile(r"^\s*(?:-?\d+\.\d+\s+){1,2}(?:data arrival time|data required time|max_delay|library setup time"
+               r"|slack \((?:MET|VIOLATED)\))$"),
+]
+
+
+def reset_paths(path, keys):
+    """Header values of the given keys, in order, and {port: report text} of a model run's reset report."""
+    lines = open(path).read().split("\n")
+    header = {}
+    for key in keys:
+        line = lines.pop(0) if lines else ""
+        if not line.startswith(f"{key} ") or not line[len(key) + 1:].strip():
+            raise ValueError(f"{path}: '{line}' where '{key}' was expected")
+        header[key] = line[len(key) + 1:].strip()
+    if lines and not lines[0].startswith("reset "):
+        raise ValueError(f"{path}: unparsed line '{lines[0]}'")
     found = {}
-    for block in re.split(r"^reset ", text, flags=re.M)[1:]:
+    for block in re.split(r"^reset ", "\n".join(lines), flags=re.M)[1:]:
         head, _, report = block.partition("\n")
+        if head.strip() in found:
+            raise ValueError(f"{path}: two reports of {head.strip()}")
         found[head.strip()] = report
-    return corner.group(1), found
+    return header, found
 
 
-def reset_figure(report, bound):
-    """Endpoint and slack of a reset's path under its maximum delay bound."""
+def reset_figure(port, report, bound):
+    """Endpoint, transition at the pin, the block's part of the bound from the pin, and slack of a
+    reset's path under its maximum delay bound. Every line of the report must be read."""
+    for line in report.split("\n"):
+        if not any(pattern.match(line) for pattern in RESET_LINES):
+            raise ValueError(f"unparsed line '{line.strip()}'")
     if "Startpoint" not in report:
         raise ValueError("no path in the report")
     limit = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+max_delay\s*$", report, re.M)
@@ -259,7 +285,16 @@ def reset_figure(report, bound):
         raise ValueError(f"bound {float(limit.group(1)):g} ps, not {bound:g} ps")
     endpoint = re.search(r"^Endpoint: (\S+)", report, re.M).group(1)
     slack = number(report, r"^\s*(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)", "slack")
-    return endpoint, slack
+
+    # Cap and slew columns come before delay and time, and the pin's line carries both.
+    pin = re.findall(rf"^\s*((?:-?\d+\.\d+\s+)+)[v^] {re.escape(port)} \(in\)$", report, re.M)
+    if len(pin) != 1:
+        raise ValueError(f"{len(pin)} lines of the pin {port} on the path")
+    columns = [float(value) for value in pin[0].split()]
+    if len(columns) < 3:
+        raise ValueError(f"no transition on the line of the pin {port}")
+    transition, arrival = columns[-3], columns[-1]
+    return endpoint, transition, bound - slack - arrival, slack
 
 
 def bits(width):
@@ -276,6 +311,9 @@ def main():
     parser.add_argument("--sta", action="append", required=True, help="port reports of one corner's model run")
     parser.add_argument("--reset", action="append", required=True, help="reset reports of one corner's model run")
     parser.add_argument("--reset-ports", required=True, help="the raw reset ports, space separated")
+    parser.add_argument("--driven-reset", action="append", required=True,
+                        help="reset reports of one corner's model run, with the constraints' driving cell")
+    parser.add_argument("--driver-sdc", required=True, help="the constraints' set_driving_cell line")
     parser.add_argument("--reset-bound", type=float, required=True, help="ps, from each reset to its first stage")
     parser.add_argument("--sdc", required=True, help="constraints of the model runs")
     parser.add_argument("--tolerance", type=float, default=2.0, help="ps")
@@ -416,25 +454,78 @@ def main():
                         f"STA {figure:.2f} ps, difference {model - figure:+.2f} ps, limit {args.tolerance:g} ps")
             except (KeyError, ValueError, AttributeError) as error:
                 say(False, f"{where}: {port} {delay}: {error}")
-    # Raw resets
+
+    # Raw resets at zero transition
+    bare = {}
     for path in args.reset:
         try:
-            corner, resets = reset_paths(path)
+            header, resets = reset_paths(path, ["corner"])
         except (OSError, ValueError) as error:
             say(False, f"reset: {error}")
             continue
+        corner = header["corner"]
         where = f"reset at {corner.upper()}"
+        for port in sorted(set(resets) - set(args.reset_ports.split())):
+            say(False, f"{where}: {port} is not a raw reset")
         for port in args.reset_ports.split():
             try:
                 if port not in resets:
                     raise ValueError(f"no report in {path}")
-                endpoint, slack = reset_figure(resets[port], args.reset_bound)
+                endpoint, transition, part, slack = reset_figure(port, resets[port], args.reset_bound)
                 if ".sync_q1" not in endpoint:
                     raise ValueError(f"path ends at {endpoint}, not at a first synchroniser stage")
-                say(slack >= 0, f"{where}: {port} to {endpoint}: the block takes {args.reset_bound - slack:.1f} ps "
-                                f"of {args.reset_bound:g} ps, {slack:.1f} ps left for the chip")
+                if transition != 0:
+                    raise ValueError(f"transition {transition:g} ps at the pin, not 0")
+                bare[corner, port] = part
+                say(slack >= 0, f"{where}: {port} to {endpoint}: the block takes {part:.1f} ps "
+                                f"of {args.reset_bound:g} ps, {args.reset_bound - part:.1f} ps left for the chip")
             except (AttributeError, ValueError) as error:
                 say(False, f"{where}: {port}: {error}")
+
+    # Raw resets behind the constraints' driving cell
+    try:
+        driver = open(args.driver_sdc).read().strip()
+        cell = re.fullmatch(r"set_driving_cell .*-lib_cell (\S+).*", driver).group(1)
+    except (OSError, AttributeError):
+        say(False, f"reset: {args.driver_sdc} holds no single set_driving_cell")
+        driver = cell = None
+    driven = set()
+    for path in args.driven_reset if driver else []:
+        try:
+            header, resets = reset_paths(path, ["corner", "driver"])
+            if header["driver"] != driver:
+                raise ValueError(f"{path}: driver '{header['driver']}', the constraints have '{driver}'")
+        except (OSError, ValueError) as error:
+            say(False, f"reset driven: {error}")
+            continue
+        corner = header["corner"]
+        where = f"reset driven at {corner.upper()}"
+        if corner in driven:
+            say(False, f"{where}: a second report in {path}")
+            continue
+        driven.add(corner)
+        for port in sorted(set(resets) - set(args.reset_ports.split())):
+            say(False, f"{where}: {port} is not a raw reset")
+        for port in args.reset_ports.split():
+            try:
+                if port not in resets:
+                    raise ValueError(f"no report in {path}")
+                endpoint, transition, part, slack = reset_figure(port, resets[port], args.reset_bound)
+                if ".sync_q1" not in endpoint:
+                    raise ValueError(f"path ends at {endpoint}, not at a first synchroniser stage")
+                if transition <= 0:
+                    raise ValueError(f"transition {transition:g} ps at the pin, so {cell} did not drive it")
+                if (corner, port) not in bare:
+                    raise ValueError(f"no figure at zero transition at {corner.upper()} beside it")
+                say(slack >= 0, f"{where}: {port} to {endpoint}: {cell} gives {transition:.1f} ps at the pin, "
+                                f"the block takes {part:.1f} ps of {args.reset_bound:g} ps "
+                                f"({bare[corner, port]:.1f} ps at zero transition), "
+                                f"{args.reset_bound - part:.1f} ps left for the chip")
+            except (AttributeError, ValueError) as error:
+                say(False, f"{where}: {port}: {error}")
+
+    for corner in sorted({corner for corner, _ in bare} - driven):
+        say(False, f"reset driven at {corner.upper()}: no report with the driving cell")
 
     for path in libraries:
         if path not in compared:

@@ -28,13 +28,31 @@ if {[info exists ::env(HANDOFF_STA_PORTS)]} {
 }
 
 # Raw resets against their bound, which the model cannot carry
-if {[info exists ::env(HANDOFF_RESET_PORTS)]} {
-    set channel [open $work/reset_$corner.rpt w]
-    puts $channel "corner $corner"
+proc write_reset_report {file header} {
+    set channel [open $file w]
+    puts $channel $header
     foreach port $::env(HANDOFF_RESET_PORTS) {
         puts $channel "reset $port"
-        with_output_to_variable report [list report_checks -from [get_ports $port] -path_delay max -format full -digits 3]
+        with_output_to_variable report [list report_checks -from [get_ports $port] -path_delay max \
+            -format full -fields {cap slew} -digits 3]
         puts $channel $report
     }
     close $channel
+}
+
+if {[info exists ::env(HANDOFF_RESET_PORTS)]} {
+    write_reset_report $work/reset_$corner.rpt "corner $corner"
+}
+
+# Raw resets behind the block's own input driver
+# The driving cell goes in only after the model and the reports above, which must see bare ports.
+if {[info exists ::env(HANDOFF_DRIVER_SDC)]} {
+    set channel [open $::env(HANDOFF_DRIVER_SDC)]
+    set driver [string trim [read $channel]]
+    close $channel
+    if {[string first "\n" $driver] >= 0 || ![string match "set_driving_cell *-lib_cell *" $driver]} {
+        error "$::env(HANDOFF_DRIVER_SDC) holds no single set_driving_cell"
+    }
+    read_sdc $::env(HANDOFF_DRIVER_SDC)
+    write_reset_report $work/reset_driven_$corner.rpt "corner $corner\ndriver $driver"
 }

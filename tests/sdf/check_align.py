@@ -32,7 +32,8 @@ def judge(args):
 
     checks = re.search(args.violation_pattern, text)
     if checks:
-        print(f"{name}: {checks.group(1)} timing check violations reported, without X (see {args.violations})")
+        where = f" (see {args.violations})" if args.violations else ""
+        print(f"{name}: {checks.group(1)} timing check violations reported, without X{where}")
     else:
         misses.append(f"{name}: no timing check summary in {args.log}")
 
@@ -44,11 +45,20 @@ def judge(args):
         misses.append(f"{name}: the bench verdict is {verdict[-1]}")
     if args.status not in (0, 1):
         misses.append(f"{name}: the simulation ended with exit {args.status}")
-    errors = int(ERROR_COUNT.findall(text)[-1]) if ERROR_COUNT.findall(text) else 0
-    if errors:
+    counts = ERROR_COUNT.findall(text)
+    if counts:
+        errors = int(counts[-1])
+    elif verdict and verdict[-1] == "PASS":
+        # The bench prints its error count only when it fails, and passes only with no error.
+        errors = 0
+    else:
+        errors = None
+        misses.append(f"{name}: the bench gave no error count (verdict {verdict[-1] if verdict else 'missing'})")
+    if errors != 0:
         for line in text.splitlines():
             if "(cycle " in line:
                 print(line)
+    if errors:
         misses.append(f"{name}: the bench reported {errors} errors")
 
     # Figure
