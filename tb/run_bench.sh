@@ -28,7 +28,7 @@ else
 fi
 
 # The models run joins the default list once the protocol models have written a trace.
-all="workload align resets reset_cdc exchanges tracker errors backpressure rate_sweep stop_clock config"
+all="workload align resets reset_cdc exchanges tracker errors backpressure rate_sweep stop_clock config scrub"
 if ls tests/cases/model_*.txt > /dev/null 2>&1; then
     all="$all models"
 fi
@@ -45,6 +45,13 @@ for model in tb/models/*.sv; do
     grep -q "$model" "$files" || models="$models $model"
 done
 
+# The bench's internal checks name signals inside the RTL. A file list of a netlist needs
+# XRU_INTERNAL_CHECKS=0.
+checks=""
+if [ "${XRU_INTERNAL_CHECKS:-1}" != 0 ]; then
+    checks="+define+XRU_INTERNAL_CHECKS"
+fi
+
 # Build again when a source, the tool or a flag has changed. Dates are never looked at.
 mkdir -p "$build"
 sources="$files $(cat "$files") $models tb/xru_tb.sv"
@@ -54,11 +61,11 @@ for source in $sources; do
         exit 1
     fi
 done
-hash=$( { verilator --version; echo "$build_flags"; sha256sum $sources; } | sha256sum | cut -c1-64 )
+hash=$( { verilator --version; echo "$build_flags $checks"; sha256sum $sources; } | sha256sum | cut -c1-64 )
 if [ ! -x "$build/xru_tb" ] || [ "$hash" != "$(cat "$build/sources.sha256" 2>/dev/null)" ]; then
     # Verilator's own skip of identical inputs starts from file dates, so it is cleared too.
     rm -f "$build/sources.sha256" "$build/Vxru_tb__verFiles.dat"
-    verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $build_flags \
+    verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $build_flags $checks \
         --top-module xru_tb -f "$files" $models tb/xru_tb.sv --Mdir "$build" -o xru_tb \
         > "$build/build.log" 2>&1
     if [ $? -ne 0 ]; then

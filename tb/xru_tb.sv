@@ -1136,6 +1136,71 @@ module xru_tb;
     $finish;
   end
 
+`ifdef XRU_INTERNAL_CHECKS
+  // Internal checks
+  // These name signals inside dut, so they are built only on the RTL (tb/run_bench.sh defines
+  // XRU_INTERNAL_CHECKS). Each one guards a rule whose breach the ports show late or not at all.
+  // The sign-off mutant check builds the bench without them, on a netlist without these names.
+  bit         scrub_busy_q;
+  bit         scrub_last_q;
+  logic [3:0] word0_bank;
+
+  always @(posedge core_clk) begin
+    if (loaded && !in_core_reset && core_cycle - release_cycle > 4) begin
+      // Descriptor reads
+      // A read of either descriptor bank is granted to exactly one requester, the builder's
+      // next-page read or one lane's read. A read without its grant is asked for again, which
+      // only costs time at the ports.
+      for (int d = 0; d < 2; d++) begin
+        int grants;
+        grants = int'(dut.u_payload.next_grant_now && dut.u_payload.next_page_in[0] == 1'(d));
+        for (int n = 0; n < LANES; n++) begin
+          grants += int'(dut.u_payload.dread_grant_now[n] && dut.u_payload.dread_page[n][0] == 1'(d));
+        end
+        if (grants != int'(dut.u_payload.desc_ce[d] && !dut.u_payload.desc_we[d])) begin
+          fail($sformatf("descriptor bank %0d: read %b with %0d read grants", d,
+                         dut.u_payload.desc_ce[d] && !dut.u_payload.desc_we[d], grants));
+        end
+      end
+
+      // Bank rule
+      // No context read may fall in the cycle in which a write-back to the same bank and another
+      // row takes the port. The lost read leaves the header or scrub with stale data, which
+      // reaches a record only when a live row is rewritten from it.
+      if (dut.u_context.s5_read && dut.u_context.s9_write
+          && dut.u_context.s5_carried.bank == dut.u_context.s9_carried.bank
+          && dut.u_context.s5_carried.row != dut.u_context.s9_carried.row) begin
+        fail($sformatf("context bank %0d read for row %0d while row %0d writes back%s",
+                       dut.u_context.s5_carried.bank, dut.u_context.s5_carried.row,
+                       dut.u_context.s9_carried.row, dut.u_context.s5_carried.scrub ? " (scrub)" : ""));
+      end
+
+      // Metadata before word 0
+      // Word 0 of a first page holds the metadata, so the builder may read it only once the
+      // metadata write has left its slot. Word w of page p sits in bank ({p[0], w} + p[4:1]) mod 16.
+      word0_bank = {dut.u_payload.rd_page[0][0], 3'd0} + dut.u_payload.rd_page[0][4:1];
+      if (dut.u_payload.read_ok[0] && dut.u_payload.rd_bank[0] == word0_bank) begin
+        for (int i = 0; i < $bits(dut.u_payload.meta_valid); i++) begin
+          if (dut.u_payload.meta_valid[i] && dut.u_payload.meta_page[i] == dut.u_payload.rd_page[0]) begin
+            fail($sformatf("word 0 of page %0d read while its metadata waits in slot %0d",
+                           dut.u_payload.rd_page[0], i));
+          end
+        end
+      end
+
+      // Scrub end
+      // Status bit 1 falls only after the pass's own pseudo-header for bank 7, row 255 has
+      // written back, never after a frame header of that row.
+      if (scrub_busy_q && !dut.u_context.scrub_busy && !scrub_last_q) begin
+        fail("scrub pass ended without its last pseudo-header at write-back");
+      end
+    end
+    scrub_busy_q = dut.u_context.scrub_busy;
+    scrub_last_q = dut.u_context.s9_valid && dut.u_context.s9_carried.scrub
+                   && dut.u_context.s9_carried.bank == 3'd7 && dut.u_context.s9_carried.row == 8'd255;
+  end
+`endif
+
   // Watchdog
   initial begin
     wait (loaded);

@@ -2000,6 +2000,117 @@ def case_config():
     return case
 
 
+# Scrub pass under traffic. With no release in the way the scrub takes one row every second cycle,
+# bank first, SCRUB_LEAD cycles after the seed write's event. A burst costs the pass about
+# BURST_TAKES rows.
+SCRUB_LEAD = 3
+SCRUB_ROWS = 2048
+BURST_TAKES = 2
+BURST_LATENCY = 14
+BURST_OFFSETS = (0, 1, -1, 2, -2)
+HOLDER_BYTES = 400
+SCRUB_END_WAIT = 3000
+OWNERS_END = 1500
+END_BEFORE = 100
+END_AFTER = 200
+
+
+def scrub_cell(position):
+    return position % ref.CONTEXT_BANKS, position // ref.CONTEXT_BANKS
+
+
+def scrub_bursts(case, first_take):
+    """Bursts over the second half of the pass. A holder of protocol other on lane 3 keeps one
+    command each of lanes 0, 1 and 2 until its EOF, and all four leave in successive cycles. The
+    holder is in the bank of the predicted scrub row, so the bank rule holds the scrub one cycle.
+    The next scrub row then meets the lane 0 command, three cycles ahead in the row 128 below, and
+    the rule must hold the scrub again. The lane 1 command reads an unscrubbed row of the same bank
+    in between, whose data a scrub that missed its read would take for the scrub row's. Returns
+    the predicted scrub positions, tried at several offsets."""
+    rng = case.rng
+    steps = Steps(case)
+    targets = []
+    while True:
+        start = case.sync_lanes()
+        holder_end = case.lanes[3].beat_at_cycle(start) + (HOLDER_BYTES + 40) // 16 + 2
+        release = int(case.lanes[3].cycle_of_beat(holder_end)) + BURST_LATENCY
+        position = (release - first_take) // 2 - BURST_TAKES * len(targets)
+        position += BURST_OFFSETS[len(targets) % len(BURST_OFFSETS)]
+        if position + 8 >= SCRUB_ROWS - 64:
+            break
+        if position < SCRUB_ROWS // 2:
+            steps.wait(100)
+            continue
+        bank, row = scrub_cell(position)
+        later = next(r for r in range(row + 1, ref.CONTEXT_ROWS) if not case.row_busy((bank, r), None))
+        holder = case.exchange(0x01, 0x0F0000 + len(targets), 0x0E0000, avoid=False, bank=bank,
+                               exclude=[(bank, r) for r in (row, row ^ 0x80, later)])
+        case.send(3, holder.header(0x22, seq_id=rng.randrange(256)), rng.randbytes(HOLDER_BYTES), gap=6)
+        third_bank, third_row = scrub_cell(position + 3)
+        cells = ((bank, row ^ 0x80), (bank, later), (third_bank, third_row ^ 0x80))
+        for lane, (cell_bank, cell_row) in enumerate(cells):
+            exchange = case.exchange(ref.TYPE_FCP, HOST_A + 0x40 + len(targets), TARGET_A, bank=cell_bank,
+                                     row=cell_row)
+            case.lanes[lane].idle_to_cycle(start + 25 + 12 * lane)
+            case.send(lane, *exchange.command(rng, True), gap=6)
+        targets.append(position)
+        steps.wait(60)
+    return targets
+
+
+def case_scrub():
+    """Frames that meet the scrub pass: headers three cycles ahead of a scrub row in the same bank,
+    in the row that differs in bit 7, and frame headers of bank 7, row 255 as the pass ends."""
+    case = Case("scrub", seed=43)
+    rng = case.rng
+    steps = Steps(case)
+    steps.wait(600)
+
+    # Seed write, and the status bit while the pass is young
+    seed = 0x5C2B0B17
+    write_cycle = int(case.now_cycle()) + 40
+    case.write(write_cycle, ref.REG_SEED, seed)
+    case.read(write_cycle + 20, ref.REG_STATUS)
+    case.seed = seed
+    first_take = write_cycle + SCRUB_LEAD
+    steps.wait(400)
+
+    # A live exchange in every scrub row that a burst aims at, opened before the pass gets there.
+    # The bursts are planned on a copy first, because the rows follow from their timing.
+    plan = copy.deepcopy(case)
+    plan.sync_lanes(write_cycle + OWNERS_END)
+    targets = scrub_bursts(plan, first_take)
+    owners = []
+    for index, position in enumerate(targets):
+        bank, row = scrub_cell(position)
+        owner = case.exchange(ref.TYPE_FCP, HOST_B + index, TARGET_B, bank=bank, row=row)
+        steps.frame(index % ref.LANES, *owner.command(rng, False), gap=20)
+        owners.append(owner)
+    if case.now_cycle() > write_cycle + OWNERS_END:
+        raise StimulusError("scrub: the exchanges of the scrub rows take too long")
+    case.sync_lanes(write_cycle + OWNERS_END)
+    if scrub_bursts(case, first_take) != targets:
+        raise StimulusError("scrub: the bursts moved between plan and case")
+
+    # End of the pass: frame headers of bank 7, row 255 on every lane around the predicted last
+    # scrub row. Their CRC is wrong, so they update nothing and their order does not matter.
+    end = first_take + 2 * (SCRUB_ROWS + BURST_TAKES * len(targets))
+    last_row = case.exchange(0x01, 0x0F0100, 0x0E0000, avoid=False, bank=ref.CONTEXT_BANKS - 1,
+                             row=ref.CONTEXT_ROWS - 1)
+    for lane in range(ref.LANES):
+        stream = case.lanes[lane]
+        stream.idle_to_cycle(end - END_BEFORE + 3 * lane)
+        while stream.cycle_of_beat(stream.beats) < end + END_AFTER:
+            case.send(lane, last_row.header(0x22, seq_id=rng.randrange(256)), b"", corrupt=True, gap=6)
+    steps.wait(SCRUB_END_WAIT)
+
+    # Every scrub row kept its exchange, so each response finds its context.
+    for index, owner in enumerate(owners):
+        steps.frame(index % ref.LANES, *owner.response(rng), gap=40)
+    finish(case)
+    return case
+
+
 MODEL_TRACES = os.path.join(CASES, "model_*.txt")
 MODEL_COLUMNS = ("lane", "gap", "sof", "eof", "crc", "s_id", "d_id", "ox_id", "f_ctl", "seq_id", "seq_cnt", "iu",
                  "parameter", "payload", "flags")
@@ -2306,6 +2417,7 @@ BUILDERS = {
     "rate_sweep": case_rate_sweep,
     "stop_clock": case_stop_clock,
     "config": case_config,
+    "scrub": case_scrub,
     "models": case_models,
 }
 
