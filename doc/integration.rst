@@ -222,6 +222,60 @@ needs for hold. There is no capture mode in the block's constraints, so the
 chip's test constraints must time the functional paths at the test period.
 
 
+Spare cells
+-----------
+
+The layout carries spare cells for metal-only changes. A cluster of 13 gates
+and flops stands near each point of a 27 um grid over the core, moved to the
+nearest standard-cell room where the point falls on a macro, so that every
+logic cell of every clock domain has a cluster within 30 um. The place stage
+puts them in after detailed placement and before the clock tree, and marks
+them so that no repair resizes or removes them. Each cluster holds:
+
+==========================  =====  ==========================================
+Cell                        Count  Use
+==========================  =====  ==========================================
+``INVx1_ASAP7_75t_L``       2      inversion, or a mux select with AO22
+``BUFx2_ASAP7_75t_L``       1      buffering, hold fixes
+``NAND2x1_ASAP7_75t_L``     1
+``NOR2x1_ASAP7_75t_L``      1
+``AOI21x1_ASAP7_75t_L``     1
+``OAI21x1_ASAP7_75t_L``     1
+``AOI22x1_ASAP7_75t_L``     1
+``OAI22x1_ASAP7_75t_L``     1
+``AO22x1_ASAP7_75t_L``      1      two-input mux with a spare inverter, since
+                                   the kit has no mux cell
+``XOR2x1_ASAP7_75t_L``      1
+``SDFHx1_ASAP7_75t_L``      2      flops
+``TIELOx1_ASAP7_75t_L``     2      tie-offs of the cluster's inputs
+==========================  =====  ==========================================
+
+Every input is tied low through the cluster's own tie cells, at most 20
+inputs a tie cell, and every output is left open. The flops' clock, data,
+``SE`` and ``SI`` pins are all tied low. A spare flop on the clock tree would
+load a leaf and move the tree's balance, and one in a scan chain would change
+the chain's length and the test program, so neither is done. The spares count
+in the utilization, and the cell report gives them apart with their share and
+the distance from the farthest logic cell to its nearest cluster.
+
+A spare is named ``spare_CC_RR_KIND_N`` after its grid column ``CC`` and row
+``RR`` (for example ``spare_07_03_nand2_0``), and its tie cells
+``spare_CC_RR_tielo_N`` with the nets ``spare_CC_RR_tielo_N_net``. The place
+stage writes the list, with each cell's master and location at insertion, to
+``results/spares.txt`` in the flow's build folder.
+
+A metal-only change works on the routed database (``6_final.odb``) in a
+scripted stage of its own. It chooses spares of the cluster nearest the
+logic to be changed, disconnects their inputs from the tie net, connects them
+and their outputs to the logic, and, for a flop, joins its clock pin to the
+nearest leaf clock net of its domain (``clknet_leaf_*``) and leaves ``SE`` and
+``SI`` tied, so the flop stays outside the chains. It then reroutes only the
+touched nets (incremental global route, the old wires of those nets removed,
+detailed route) and keeps every master and location, so the base layers do
+not change. After it the final report, the GDS, the netlist checks and the
+whole sign-off run again. The change itself adds no flop to the chains, and
+the scan check must show the chains unchanged.
+
 Power
 -----
 

@@ -9,4 +9,6 @@ repair_timing -setup -verbose
 # Port buffering passes over core_rst_n, so the pin would meet the reset synchroniser directly.
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name [get_nets -of_objects [get_ports core_rst_n]]] \
     -buffer_name core_rst_n_buffer
+
+source $::env(XRU_ROOT)/flow/spares.tcl
 detailed_placement

@@ -11,6 +11,11 @@ ASPECT = 1.6
 ASPECT_TOLERANCE = 0.02
 MACROS = {"fakeram_256x128": 24, "fakeram_256x64": 2, "fakeregfile_32x46": 12}
 VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
+# Spare cells for metal-only changes: about 1% of the logic cells, and every logic cell within
+# SPARE_REACH_UM of a spare cluster (flow/spares.tcl)
+SPARE_PREFIX = "spare_"
+SPARE_SHARE = (0.008, 0.02)
+SPARE_REACH_UM = 30.0
 
 
 class Unparsed(Exception):
@@ -183,6 +188,21 @@ def main():
                 vts[VT_NAMES[suffix.group(1)]] += 1
             counts[kind] += 1
             areas[kind] += width * height
+        # Spare cells, counted in the logic above and given apart
+        spares = [c for c in components if c["name"].startswith(SPARE_PREFIX)]
+        spare_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                         for c in spares if c["master"] in masters)
+        clusters = {}
+        for component in spares:
+            if component["placement"] is None:
+                failures.append(f"spare cell {component['name']} is not placed")
+                continue
+            cluster = "_".join(component["name"].split("_")[:3])
+            clusters.setdefault(cluster, []).append((float(component["placement"][1]) / units,
+                                                     float(component["placement"][2]) / units))
+        centres = [(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                   for points in clusters.values()]
+
         if unknown:
             failures.append(f"{len(unknown)} masters not in the LEFs or of no known Vt, "
                             f"for example {sorted(unknown)[0]}")
@@ -194,6 +214,37 @@ def main():
         say(f"{'fillers and decaps':<34}{counts['filler']:>9}{areas['filler']:>13.1f}")
         say(f"{'macros':<34}{counts['macro']:>9}{areas['macro']:>13.1f}")
         say(f"{'all components':<34}{len(components):>9}")
+
+        # Spare share and reach
+        say()
+        share = len(spares) / counts["logic"] if counts["logic"] else 0.0
+        share_verdict = "pass" if SPARE_SHARE[0] <= share <= SPARE_SHARE[1] else "FAIL"
+        say(f"{'spare cells (in logic above)':<34}{len(spares):>9}{spare_area:>13.1f}"
+            f"  {share:.2%} of logic cells, {len(clusters)} clusters  {share_verdict}")
+        if not spares:
+            failures.append("no spare cell in the DEF")
+        elif share_verdict == "FAIL":
+            failures.append(f"spare cells {share:.2%} of logic cells, outside "
+                            f"{SPARE_SHARE[0]:.1%} to {SPARE_SHARE[1]:.1%}")
+        if centres:
+            reach = []
+            for component in components:
+                master = masters.get(component["master"])
+                if (master is None or component["placement"] is None or master["class"] != "CORE"
+                        or component["name"].startswith(SPARE_PREFIX)):
+                    continue
+                x = float(component["placement"][1]) / units
+                y = float(component["placement"][2]) / units
+                reach.append(min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres))
+            reach.sort()
+            farthest = reach[-1] if reach else 0.0
+            beyond = sum(1 for distance in reach if distance > SPARE_REACH_UM)
+            reach_verdict = "pass" if not beyond else "FAIL"
+            say(f"{'nearest spare cluster (um)':<34}median {reach[len(reach) // 2]:.1f}, "
+                f"farthest {farthest:.1f}, {beyond} logic cells beyond {SPARE_REACH_UM:.0f}  {reach_verdict}")
+            if beyond:
+                failures.append(f"{beyond} logic cells farther than {SPARE_REACH_UM:.0f} um from a spare "
+                                f"cluster, the farthest {farthest:.1f} um")
 
         # Threshold voltage shares of the logic cells
         say()

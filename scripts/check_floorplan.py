@@ -320,7 +320,10 @@ def check_chains(check, design, outputs):
         chained.update(flops)
         check.expect(not problems and flops, f"chain {chain}: {len(flops)} flops in {expected}" +
                      ("".join("\n      " + text for text in problems)))
-    check.expect(chained == scan_flops, f"{len(scan_flops - chained)} scan flops in no chain")
+    # Spare flops stay out of the chains, with SE, SI and the clock tied low (flow/spares.tcl)
+    spares = {flop for flop in scan_flops if flop.startswith("spare_")}
+    check.expect(not spares & chained, f"{len(spares)} spare flops, none in a chain")
+    check.expect(chained == scan_flops - spares, f"{len(scan_flops - spares - chained)} scan flops in no chain")
 
 
 def check_settings(check, config, core):

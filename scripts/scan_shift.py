@@ -359,6 +359,16 @@ def trace_chains(netlist, outputs):
     if not scan_flops:
         problems.append("the netlist holds no scan flops")
 
+    # Spare flops stand outside the chains with their clock, SE and SI tied low
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spares
+    for name in sorted(spares):
+        for pin in ("CLK", "SE", "SI"):
+            source, inverted = source_port(graph, graph.pin_net(name, pin))
+            tie = source and "/" in source and netlist.cells[source.split("/")[0]][0].startswith("TIELO")
+            if not tie or inverted:
+                problems.append(f"spare flop {name}/{pin} comes from {source}, not a tie-low cell")
+
     for port in SCAN_PORTS + CLOCK_PORTS:
         if port not in netlist.port_bits:
             problems.append(f"the netlist has no port {port}")
