@@ -35,6 +35,8 @@ export SDC_FILE = $(XRU_ROOT)/flow/xru.sdc
 # synthesizes to less, but the floorplan step sizes cells up, and its floorplan reads 62.0%.
 export CORE_AREA = 2.16 2.16 368.01 230.85
 export DIE_AREA = 0 0 370.17 233.01
+# Columns of the floorplan, west to east (flow/floorplan.tcl)
+export XRU_COLUMNS ?= context context write payload payload payload payload
 export MACRO_PLACEMENT_TCL = $(XRU_ROOT)/flow/floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

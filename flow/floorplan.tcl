@@ -8,16 +8,18 @@
 #   lane band           >30.0   the 16.8 um register files and the lane logic beside them
 #   total              >214.0
 #
-# Widths, west to east:
-#   west region         >70.0   configuration, merge, parser, context engine and tracker
-#   six pair-columns    6 x (2 x 16.72 + channel), the two macros of a pair mirrored so that
-#                       their pins face a shared channel of 7 to 10 um
-#   five back gaps      5 x 1.0
+# Columns, west to east, in the order of XRU_COLUMNS:
+#   west region         >24.0   configuration, merge, parser, context engine and tracker
+#   context             2 pair-columns of context banks
+#   write               the payload write path: the lanes' writers and queues and the group buses
+#   payload             4 pair-columns of payload banks
 #   east strip          >30.0   the two 256x64 descriptors and the output stage
-#   total              >347.6 with 7 um channels
+# A pair-column is 2 x 16.72 um plus a pin channel of 7 to 10 um (context) or 12 um (payload), the
+# two macros mirrored so that their pins face the channel. Neighbouring pair-columns stand 1 um apart back to back.
 #
-# The core comes from config.mk. What the stack-ups leave over goes to the pin channels up to
-# 10 um, then to the west region, and in height to the middle channel and the lane band alike.
+# The core comes from config.mk. The write channel is sized from the write path's cell area at the
+# placement density. What is left goes to the pin channels up to their widest, then to the west
+# region.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -73,37 +75,91 @@ set lane_band [expr {$lane_band_min + 0.15 * $spare_height}]
 set north_row_y [expr {$core_y0 + $bank_height + $middle_channel}]
 set lane_band_y [expr {$north_row_y + $bank_height + $halo}]
 
+# Write path area
+# The writers' and queues' registers, and the logic in front of them and of the banks' write
+# registers. The banks' write registers themselves stay at their banks.
+set write_registers {}
+set write_pins {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^u_payload\.g_lane} $name]} {
+        lappend write_registers $inst
+    } elseif {![regexp {^u_payload\.bank_wdata_q} $name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend write_pins [$iterm getName]
+        }
+    }
+}
+set write_area 0.0
+foreach inst $write_registers {
+    set master [$inst getMaster]
+    set write_area [expr {$write_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+foreach cell [get_fanin -to [get_pins $write_pins] -only_cells -trace_arcs all] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[regexp {^u_} [$inst getName]]} continue
+    set master [$inst getMaster]
+    set write_area [expr {$write_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
 # Width split
-set west_min 70.0
+set columns $::env(XRU_COLUMNS)
+set west_min 24.0
 set east_min 30.0
 set pin_channel_min 7.0
-set pin_channel_max 10.0
-set spare_width [expr {$core_width - $west_min - $east_min - 6 * (2 * $bank_width + $pin_channel_min)
-                       - 5 * $back_gap}]
+set pin_channel_max [dict create context 10.0 payload 12.0]
+set write_height [expr {$core_height - $lane_band - $halo}]
+set write_channel [expr {$write_area / $::env(PLACE_DENSITY) / $write_height}]
+set back_gaps [expr {[llength $columns] - 1 - 2}]
+set spare_width [expr {$core_width - $west_min - $east_min - $write_channel
+                       - 6 * (2 * $bank_width + $pin_channel_min) - $back_gaps * $back_gap}]
 if {$spare_width < 0} {
     error "floorplan: core width $core_width um is short of the stack-up by [expr {-$spare_width}] um"
 }
-set pin_channel [expr {min($pin_channel_max, $pin_channel_min + $spare_width / 6)}]
-set west_region [expr {$west_min + $spare_width - 6 * ($pin_channel - $pin_channel_min)}]
-set pair_width [expr {2 * $bank_width + $pin_channel}]
+# The payload pin channels are wider, since each carries 128 bits of write data and 128 of read
+# data for each of its four banks, and at 10 um their mouths overflowed in global routing.
+set wanted [expr {2 * ([dict get $pin_channel_max context] - $pin_channel_min)
+                  + 4 * ([dict get $pin_channel_max payload] - $pin_channel_min)}]
+set share [expr {min(1.0, $spare_width / $wanted)}]
+set pin_channel [dict create]
+foreach kind {context payload} {
+    dict set pin_channel $kind [expr {$pin_channel_min + $share * ([dict get $pin_channel_max $kind] - $pin_channel_min)}]
+}
+set west_region [expr {$west_min + $spare_width - $share * $wanted}]
 
-puts [format "floorplan: core %.2f x %.2f um, middle channel %.2f, lane band %.2f, west region %.2f, pin channels %.2f" \
-    $core_width $core_height $middle_channel $lane_band $west_region $pin_channel]
+puts [format "floorplan: core %.2f x %.2f um, middle channel %.2f, lane band %.2f, west region %.2f, pin channels %.2f and %.2f" \
+    $core_width $core_height $middle_channel $lane_band $west_region [dict get $pin_channel context] \
+    [dict get $pin_channel payload]]
+puts [format "floorplan: write path %.0f um2, write channel %.2f x %.2f um at density %s" \
+    $write_area $write_channel $write_height $::env(PLACE_DENSITY)]
 
-# Pair-columns
-# Context banks fill the two west pair-columns and payload banks the four east ones. The two banks
-# of a pair share one channel, so a payload beat (banks 2n and 2n+1) is read across one channel.
+# Pair-columns and write channel
+# The two banks of a pair share one channel, so a payload beat (banks 2n and 2n+1) is read across
+# one channel.
 set row_y [list $core_y0 $north_row_y]
-for {set column 0} {$column < 6} {incr column} {
-    set x_left [expr {$core_x0 + $west_region + $column * ($pair_width + $back_gap)}]
-    set x_right [expr {$x_left + $bank_width + $pin_channel}]
+set x_left [expr {$core_x0 + $west_region}]
+set counts {context 0 payload 0}
+set previous ""
+foreach column $columns {
+    if {$column eq "write"} {
+        set write_x0 $x_left
+        set x_left [expr {$x_left + $write_channel}]
+        set previous $column
+        continue
+    }
+    if {$previous ne "" && $previous ne "write"} {
+        set x_left [expr {$x_left + $back_gap}]
+    }
+    set index [dict get $counts $column]
+    dict incr counts $column
+    set banks [expr {$column eq "context" ? $context_banks : $payload_banks}]
+    set x_right [expr {$x_left + $bank_width + [dict get $pin_channel $column]}]
     for {set row 0} {$row < 2} {incr row} {
         foreach side {0 1} {
-            if {$column < 2} {
-                set inst [dict get $context_banks [expr {4 * $column + 2 * $row + $side}]]
-            } else {
-                set inst [dict get $payload_banks [expr {4 * ($column - 2) + 2 * $row + $side}]]
-            }
+            set inst [dict get $banks [expr {4 * $index + 2 * $row + $side}]]
             if {$side == 0} {
                 place_macro -macro_name [$inst getName] -location [list $x_left [lindex $row_y $row]] -orientation MY
             } else {
@@ -120,8 +176,19 @@ for {set column 0} {$column < 6} {incr column} {
     foreach y [list $core_y0 $north_row_y] {
         create_blockage -region [list $channel_x0 $y $channel_x1 [expr {$y + $bank_height}]] -soft
     }
+    set x_left [expr {$x_right + $bank_width}]
+    set previous $column
+}
+if {[dict get $counts context] != 2 || [dict get $counts payload] != 4 || ![info exists write_x0]} {
+    error "floorplan: XRU_COLUMNS must name two context, four payload and one write column"
 }
 
+# Write path
+# Global placement holds the write path to the write channel, from the south edge to the lane band,
+# so that its data reaches the lanes above and the payload banks beside them without crossing the
+# context banks. The placer keeps every other cell out of a region, and repair buffers would join
+# no group, so the region only guides global placement and is removed after it
+# (global_place_post.tcl).
 # Descriptors
 # Stacked in the north half of the east strip, level with the north macro row, and mirrored so that
 # their pins face the east edge. South of them the whole strip is left to the output stage beside
@@ -129,7 +196,7 @@ for {set column 0} {$column < 6} {incr column} {
 # wires converged on its north end (the first layout's worst global-route overflow) and their leaf
 # clocks ran 80 um. Four rows between the macros leave the lowest pin of the upper one room to be
 # reached, since abutted, its wire broke M4 spacing to the lower macro.
-set east_x [expr {$core_x0 + $west_region + 6 * $pair_width + 5 * $back_gap + $halo}]
+set east_x [expr {$x_left + $halo}]
 set desc_gap 1.08
 for {set index 0} {$index < 2} {incr index} {
     set inst [dict get $descriptors $index]
@@ -173,14 +240,32 @@ puts [format "floorplan: %d output registers in the east strip, %.2f x %.2f um" 
 
 # Register files
 # Three a lane, spread along the lane's quarter of the north edge, lane 0 west, and centred in the
-# height of the lane band.
+# height of the lane band. None stands over the mouth of the write channel, where the lanes' data
+# turns south: a register file there blocked M1 to M4 in the way of it, and the lane band overflowed
+# above it.
 set regfile_y [expr {$lane_band_y + ($lane_band - $regfile_height) / 2}]
 set lane_width [expr {$core_width / 4}]
+set mouth_x0 [expr {$write_x0 - 3.0}]
+set mouth_x1 [expr {$write_x0 + $write_channel + 3.0}]
 foreach lane {0 1 2 3} {
+    set lane_x0 [expr {$core_x0 + $lane * $lane_width + 2.0}]
+    set lane_x1 [expr {$core_x0 + ($lane + 1) * $lane_width - 2.0}]
+    set segments {}
+    foreach {x0 x1} [list $lane_x0 [expr {min($lane_x1, $mouth_x0)}] [expr {max($lane_x0, $mouth_x1)}] $lane_x1] {
+        if {$x1 - $x0 >= $regfile_width} { lappend segments [list $x0 $x1] }
+    }
+    set free 0.0
+    foreach segment $segments { set free [expr {$free + [lindex $segment 1] - [lindex $segment 0] - $regfile_width}] }
     foreach index {0 1 2} {
+        set offset [expr {$free * ($index + 0.5) / 3}]
+        foreach segment $segments {
+            lassign $segment x0 x1
+            set room [expr {$x1 - $x0 - $regfile_width}]
+            if {$offset <= $room} break
+            set offset [expr {$offset - $room}]
+        }
         set inst [dict get $regfiles $lane $index]
-        set x [expr {$core_x0 + $lane * $lane_width + ($index + 1) * $lane_width / 4 - $regfile_width / 2}]
-        place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation R0
+        place_macro -macro_name [$inst getName] -location [list [expr {$x0 + $offset}] $regfile_y] -orientation R0
     }
 }
 

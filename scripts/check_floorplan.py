@@ -11,7 +11,9 @@ TARGET_UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_RATIO = 1.6
 HALO_UM = 2.0
-PIN_CHANNEL_UM = (7.0, 10.0)
+PIN_CHANNEL_UM = (7.0, 12.0)
+# The payload write path's channel between the context and the payload pair-columns
+WRITE_CHANNEL_UM = 30.0
 CHAINS = 16
 
 
@@ -163,6 +165,11 @@ def check_macros(check, boxes, core):
     context_x = max(x for unit, x in columns if unit == "context")
     payload_x = min(x for unit, x in columns if unit == "payload")
     check.expect(context_x < payload_x, "context banks in the pair-columns west of the payload banks")
+    context_east = max(box[3] for (unit, index), box in banks.items() if unit == "context")
+    payload_west = min(box[1] for (unit, index), box in banks.items() if unit == "payload")
+    channel = payload_west - context_east
+    check.expect(channel + 1e-6 >= WRITE_CHANNEL_UM,
+                 f"write channel of {channel:.2f} um between the context and payload banks, at least {WRITE_CHANNEL_UM}")
 
     # Descriptors: east of every bank, mirrored to face east
     descriptors = [box for name, box in boxes.items() if box[0] == "fakeram_256x64"]
