@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the routed layout's slack, placement, grid, wiring and router violations against the open items.
+"""Holds the routed layout's slack, placement, grid, wiring, router violations and global-route overflow against the open items.
 
 Unconstrained endpoints and constraints that match nothing are judged by the early sign-off run
 on the placed layout, in every mode with the committed constraints.
@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--reports", type=Path, required=True)
     parser.add_argument("--pending", type=Path, required=True)
     parser.add_argument("--stage", default="5_route")
+    parser.add_argument("--route-log", type=Path, required=True, help="global route log of the layout")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -70,6 +71,22 @@ def main():
         return 1
     figures["router_violations"] = float(drc.read_text().count("violation type:"))
 
+    # Global-route overflow over the platform's reserve, as the stage's log ends it. Without overflow
+    # the router prints no GRT-9010 line and its first-route table totals 0.
+    if not args.route_log.exists():
+        print(f"flow_gate: {args.route_log} is missing")
+        return 1
+    text = args.route_log.read_text(errors="replace")
+    ends = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", text)
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$", text, re.M)
+    if ends:
+        figures["grt_overflow_tracks"] = float(ends[-1][1])
+    elif totals and totals[-1] == "0":
+        figures["grt_overflow_tracks"] = 0.0
+    else:
+        print(f"flow_gate: no final overflow figure in {args.route_log}")
+        return 1
+
     checks = [
         ("setup_wns_ps", figures["setup_wns_ps"] < 0, "flow_setup"),
         ("hold_wns_ps", figures["hold_wns_ps"] < 0, "flow_hold"),
@@ -78,6 +95,7 @@ def main():
         ("grid_faults_VSS", figures["grid_faults_VSS"] > 0, "flow_grid"),
         ("wiring_faults", figures["wiring_faults"] > 0, "flow_wiring"),
         ("router_violations", figures["router_violations"] > 0, "flow_drc"),
+        ("grt_overflow_tracks", figures["grt_overflow_tracks"] > 0, "grt_overflow"),
     ]
     for name, bad, key in checks:
         if not bad:
@@ -88,6 +106,13 @@ def main():
             if not row:
                 faults.append(name)
         print(f"{name:24s} {figures[name]:12.1f}  {state}")
+
+    # A row under which nothing is open must go
+    for name, bad, key in checks:
+        row = listed(pending, key)
+        if not bad and row == key:
+            print(f"{name:24s} row {row} stands with nothing open under it")
+            faults.append(name)
 
     if faults:
         print("FLOW GATE FAIL: " + ", ".join(faults))

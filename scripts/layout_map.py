@@ -125,6 +125,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--overflow", help="global router's congestion report")
+    parser.add_argument("--route-log", help="global route log, whose last overflow line is the stage's figure")
     parser.add_argument("--scale", type=float, default=3.0, help="pixels a micron")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -185,7 +186,24 @@ def main():
             level = min(1.0, over / 4.0)
             colour = (255, int(220 * (1 - level)), 0)
             canvas.rectangle(x0 * scale, y0 * scale, x1 * scale, y1 * scale, colour)
-        print(f"layout_map: {len(cells)} gcell edges over capacity by {total} tracks in all")
+        print(f"layout_map: {args.overflow}: {len(cells)} congested gcells over capacity by {total} tracks "
+              f"(the report's view, by gcell over all layers)")
+        if args.route_log:
+            with open(args.route_log) as log:
+                text = log.read()
+            ends = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", text)
+            # Without overflow the router prints no such line, and the first route's table ends on a
+            # total congestion of 0. Anything else is a log that this script cannot read.
+            totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$", text, re.M)
+            if ends:
+                edges, tracks = ends[-1]
+            elif totals and totals[-1] == "0":
+                edges, tracks = "0", "0"
+            else:
+                print(f"layout_map: no final overflow figure in {args.route_log}", file=sys.stderr)
+                sys.exit(1)
+            print(f"layout_map: {args.route_log}: the stage ends {tracks} tracks over the adjusted capacity "
+                  f"on {edges} gcell edges (the figure that the run records give)")
     else:
         for unit, count in sorted(counts.items()):
             print(f"layout_map: {count} cells of {unit}")
