@@ -849,18 +849,24 @@ and M8 and M9 carry power. The 256x128 and 256x64 macros are 16.72 um wide
 with their pins on the west edge on M4, and they obstruct M1 to M4 only, so
 M5 to M7 route over them. The 32x46 register files are 6.08 by 16.8 um.
 
-Placement follows the data flow. The 24 macros of 256x128 stand in two rows
-of six pair-columns. In each pair-column the two macros are mirrored so that
-their pin edges face a shared channel, and neighbouring pair-columns stand
-back to back. The two west pair-columns are the eight context banks and the
-four east pair-columns are the sixteen payload banks. The two descriptor
-macros stand stacked in the east strip, mirrored so that their pins face
-east, with the record builder's output stage between them and the east pins.
-The west region, which includes the SW corner, holds configuration, merge,
-parser, context engine and tracker next to the context banks. The lane band
-along the north edge holds each lane's three register files in a row under
-its pins, lane 0 west, with its receiver, reader and synchronisers beside
-them.
+Placement follows the data flow (see "Connectivity" below). The 24 macros of
+256x128 stand in two rows of six pair-columns. In each pair-column the two
+macros are mirrored so that their pin edges face a shared channel, and
+neighbouring pair-columns stand back to back. The two west pair-columns are
+the eight context banks and the four east pair-columns are the sixteen
+payload banks. Between them a standard-cell channel, the write channel,
+runs from the south edge to the lane band. It holds the payload write path
+(the lanes' writers and queues and the logic in front of the banks' write
+registers), which then meets the lanes above it and the payload banks beside
+it without crossing the context banks. The two descriptor macros stand
+stacked in the east strip, mirrored so that their pins face east, with the
+record builder's output stage between them and the east pins. The west
+region, which includes the SW corner, holds configuration, merge, parser,
+context engine and tracker next to the context banks. The lane band along
+the north edge holds each lane's three register files in a row under its
+pins, lane 0 west, with its receiver, reader and synchronisers beside them.
+No register file stands over the write channel's mouth, where the lanes'
+data turns south into it.
 
 Stack-ups
 ~~~~~~~~~
@@ -879,23 +885,37 @@ lane band                                at least 30
 total                                    at least 216
 =======================================  ==========
 
-Width, west to east:
+Width, west to east, as release 1.1 lays it out:
 
-=================================================  ==============
-Item                                               um
-=================================================  ==============
-west region                                        at least 70
-six pair-columns, 6 x (2 x 16.72 + 7 channel)      242.64
-five gaps of 1 um between backs                    5
-east strip                                         at least 30
-total                                              at least 347.64
-=================================================  ==============
+===================================================  ==============
+Item                                                 um
+===================================================  ==============
+west region                                          at least 24
+two context pair-columns, 2 x (2 x 16.72 + 10)       86.88
+gap of 1 um between their backs                      1
+write channel                                        39.23
+four payload pair-columns, 4 x (2 x 16.72 + 12)      181.76
+three gaps of 1 um between backs                     3
+east strip                                           at least 30
+total                                                at least 365.87
+===================================================  ==============
 
-The width needs at least 348 um, and 366 um if the pin channels need 10 um
-(6 x 43.44 + 105). The pin channels are sized from the first global route's
-congestion map. The 2 um halos apply on the north and south edges of the
-macro rows. Between the backs of two pair-columns there are no pins, and the
-1 um gap is kept free of cells instead of a halo.
+The write channel is the write path's cell area at the placement density
+over the channel's height. The write path has 5,036 um2 of cells at the
+floorplan (the writers' and queues' registers and the fan-in of their and
+the banks' write registers' D pins), and 5,036 / (0.66 x 194.49) = 39.23 um.
+The payload pin channels are 12 um wide, since each carries 128 bits of
+write data and 128 of read data for each of its four banks, and at 10 um
+their mouths overflowed in global routing. The core's 365.85 um leaves the
+pin channels 0.02 um short of these widths in all (9.998 and 11.996 um). The
+pin channels are sized from the global route's congestion map (run record
+"Floorplans"). The 2 um halos apply on the north and south edges of the
+macro rows. Between the backs of two pair-columns there are no pins, and
+the 1 um gap is kept free of cells instead of a halo.
+
+Release 1.0 had no write channel, a west region of 70 um and 10 um pin
+channels throughout. Its stack-up, with 7 um pin channels, needed at least
+348 um, which the derivation below uses.
 
 The macros take 36,340 um2:
 
