@@ -31,3 +31,7 @@ SIM_SDF = --timescale-override 1ns/1ps -sdf_mtm $(1) -sdf $(1):$(2)=$(3) \
 	-sdf_port_wires -neg_tchk +no_notifier -tchk_report $(4) -initreg random:$(5)
 SIM_SDF_COVERAGE = coverage: ([0-9]+) of ([0-9]+) annotatable instances fully annotated \(([0-9]+) partial, ([0-9]+) not
 SIM_SDF_VIOLATIONS = timing checks \(report-only[^)]*\): ([0-9]+) violation
+
+# The global route's overflow as the router's log ends the stage: gcell edges, then tracks. Without
+# overflow the router prints no such line.
+GRT_OVERFLOW_LINE = GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks
