@@ -225,10 +225,13 @@ chip's test constraints must time the functional paths at the test period.
 Spare cells
 -----------
 
-The layout carries spare cells for metal-only changes. A cluster of 13 gates
-and flops stands near each point of a 27 um grid over the core, moved to the
-nearest standard-cell room where the point falls on a macro, so that every
-logic cell of every clock domain has a cluster within 30 um. The place stage
+The layout carries spare cells for metal-only changes. The core is cut into
+a grid of 14 by 8 cells, 26.1 by 28.6 um, and a cluster of 13 gates and
+flops stands at the centre of each, moved to the nearest standard-cell room
+where the centre falls on a macro, so that every logic cell of every clock
+domain has a cluster within 30 um. A cluster that falls in the output
+stage's region joins its group, since only the group's cells may stand
+there. The place stage
 puts them in after detailed placement and before the clock tree, and marks
 them so that no repair resizes or removes them. Each cluster holds:
 
@@ -329,7 +332,10 @@ Open items
 ----------
 
 The README lists the open items of the latest run. For the chip, the one that
-matters is the global route's overflow inside the block: detailed routing
-closes it with no violation, so the views are complete, but the block leaves
-little spare routing in its lane band and middle channel for later metal
-changes.
+matters is the global route's overflow inside the block, 1,164 tracks over
+the platform's reserve in release 1.1 against 1,463 in release 1.0. Detailed
+routing closes it with no violation, so the views are complete. Routing room
+for a metal-only change is shortest in the lane band near x = 163 um, in the
+middle channel at the first two payload pin channels and over the first
+payload bank, so a change there should use the spare clusters of the write
+channel or the lane band and keep its new wires short.

@@ -1,8 +1,8 @@
 # Spare cells for metal-only changes
 #
-# A cluster of gates and two scan flops stands near each point of a 27 um grid, moved to the nearest
-# standard-cell room where the point falls on a macro, so that every logic cell has spares within
-# 30 um. Every input is tied low through the cluster's own tie cells and every output is left open.
+# The core is cut into a grid of cells of about 27 um, and a cluster of gates and two scan flops
+# stands at the centre of each, moved to the nearest standard-cell room where the centre falls on a
+# macro, so that every logic cell has spares within 30 um. Every input is tied low through the cluster's own tie cells and every output is left open.
 # The flops' clock pins are tied low too: on the clock tree they would load it and move its balance,
 # and in a scan chain they would change its length and order. A change that uses one connects its
 # clock to the nearest leaf net of its domain and leaves SE and SI tied, as a flop outside the chains.
@@ -41,10 +41,14 @@ foreach inst [$block getInsts] {
         [expr {[$box xMax] + 3 * $dbu}] [expr {[$box yMax] + 3 * $dbu}]]
 }
 
-# Regions, whose groups' cells alone may stand in them
-foreach region [$block getRegions] {
+# Regions
+# Only a region's own group may stand in it, so a cluster that falls in one joins its group.
+set region_groups {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
     foreach box [$region getBoundaries] {
-        lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend region_groups [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
     }
 }
 
@@ -76,18 +80,25 @@ set spare_list [open $::env(RESULTS_DIR)/spares.txt w]
 puts $spare_list "# spare cells: instance master x_um y_um"
 set clusters 0
 set spares 0
-set columns [expr {int([$core dx] / ($spare_pitch * $dbu))}]
-set rows [expr {int([$core dy] / ($spare_pitch * $dbu))}]
-set x_offset [expr {([$core dx] - ($columns - 1) * $spare_pitch * $dbu) / 2}]
-set y_offset [expr {([$core dy] - ($rows - 1) * $spare_pitch * $dbu) / 2}]
+# The core is cut into cells of about the pitch, and each cell's centre is a point, so that the
+# outer points stand half a cell from the core's edges and its corners are reached too.
+set columns [expr {max(1, round([$core dx] / ($spare_pitch * $dbu)))}]
+set rows [expr {max(1, round([$core dy] / ($spare_pitch * $dbu)))}]
+set step_x [expr {double([$core dx]) / $columns}]
+set step_y [expr {double([$core dy]) / $rows}]
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {int([$core xMin] + $x_offset + $column * $spare_pitch * $dbu)}]
-        set y [expr {int([$core yMin] + $y_offset + $row * $spare_pitch * $dbu)}]
+        set x [expr {int([$core xMin] + ($column + 0.5) * $step_x)}]
+        set y [expr {int([$core yMin] + ($row + 0.5) * $step_y)}]
         set point [spare_point $x $y $keepouts $core [expr {int(0.8 * $spare_pitch)}] $dbu]
         if {$point eq ""} continue
         lassign $point x y
         set prefix [format "spare_%02d_%02d" $column $row]
+        set cluster_group ""
+        foreach entry $region_groups {
+            lassign $entry x0 y0 x1 y1 group
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set cluster_group $group }
+        }
         set tie_net ""
         set tied 0
         set ties 0
@@ -97,6 +108,7 @@ for {set row 0} {$row < $rows} {incr row} {
                 set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
                 $inst setLocation $x $y
                 $inst setPlacementStatus PLACED
+                if {$cluster_group ne ""} { $cluster_group addInst $inst }
                 puts $spare_list [format "%s %s %.3f %.3f" [$inst getName] $master_name \
                     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
                 incr spares
@@ -106,6 +118,7 @@ for {set row 0} {$row < $rows} {incr row} {
                         set tie [odb::dbInst_create $block $tie_master ${prefix}_tielo_$ties]
                         $tie setLocation $x $y
                         $tie setPlacementStatus PLACED
+                        if {$cluster_group ne ""} { $cluster_group addInst $tie }
                         set tie_net [odb::dbNet_create $block ${prefix}_tielo_${ties}_net]
                         [$tie findITerm L] connect $tie_net
                         puts $spare_list [format "%s %s %.3f %.3f" [$tie getName] [$tie_master getName] \
@@ -127,6 +140,7 @@ close $spare_list
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
-puts "spares: $spares spare cells in $clusters clusters on a $spare_pitch um grid"
+puts [format "spares: %d spare cells in %d clusters on a grid of %d by %d points, %.1f by %.1f um apart" \
+    $spares $clusters $columns $rows [expr {$step_x / $dbu}] [expr {$step_y / $dbu}]]
 
 global_connect
