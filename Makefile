@@ -104,7 +104,7 @@ maps:
 		--overflow $(BUILD)/reports/congestion.rpt --out $(BUILD)/congestion.png
 	python3 scripts/layout_map.py $(RESULTS)/4_cts.def --lef $(MAP_LEFS) \
 		--overflow $(BUILD)/reports/congestion_post_recover_power.rpt --route-log $(BUILD)/logs/5_1_grt.log \
-		--out $(BUILD)/congestion_final.png
+		--overflow-line '$(GRT_OVERFLOW_LINE)' --out $(BUILD)/congestion_final.png
 
 # Signal bits between units, macros and ports of the synthesized netlist, as tables and as CSV
 connectivity:

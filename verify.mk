@@ -37,7 +37,7 @@ floorplan-check: place
 # Flow reports against the open items
 flow-gate: route
 	python3 scripts/flow_gate.py --reports $(BUILD)/reports --pending signoff/pending \
-		--route-log $(BUILD)/logs/5_1_grt.log
+		--route-log $(BUILD)/logs/5_1_grt.log --overflow-line '$(GRT_OVERFLOW_LINE)'
 
 # CI stops at detailed routing, so equivalence takes the routed netlist. Only a proof passes.
 ci: NETCHECK_STAGE = route

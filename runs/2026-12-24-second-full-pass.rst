@@ -104,8 +104,8 @@ against 150, lane difference 60.1 ps against 300), the scan shift simulation
 500 core cycles after reset) passed. The clock report
 failed only on the output-stream registers (332.0 to 359.8 ps of insertion
 against 280 ps). The equivalence check of the routed netlist against the RTL
-gave no answer (eqcheck exit 2, "no relation between the registers was
-found") after 1,183 s, where the synthesized netlist was proven equal in 35
+gave no answer after 1,183 s (the equivalence checker exited 2 and related
+none of the registers), where the synthesized netlist was proven equal in 35
 s. A second try with the five resets named and held for 8 cycles also ended
 with no answer (budget used up at 2,835 s). The cause was not found in this
 pass.

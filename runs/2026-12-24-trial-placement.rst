@@ -132,10 +132,9 @@ Global route
 
     M6             1469788        835342           56.83%             2 /  0 / 918
     Total          9249473       3183406           34.42%             6 /  3 / 1698
-    [INFO GRT-9010] 1498 gcell edges exceed the adjusted capacity by 1547 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (140.2, 221.2) (142.5, 223.4) um: 110% of what detailed routing can fill; 0.7% of the die is above 100%.
-
-The global route is not free of overflow. No edge lacks tracks, but 1,547 tracks lie over the
+The global route's log ends with 1,498 gcell edges over the adjusted capacity by 1,547 tracks,
+and gives the tightest area at (140.2, 221.2) to (142.5, 223.4) um, at 110% of what detailed
+routing can fill, with 0.7% of the die above 100%. The global route is not free of overflow. No edge lacks tracks, but 1,547 tracks lie over the
 capacity that the 0.25 layer adjustment leaves, 918 of them on M6 and 485 on M4. Over the macro
 field M6 is the only horizontal layer left, and it carries the payload buses, the power straps and
 the clock trunk with its double rule. The tightest area is the lane band's north edge under the

@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--pending", type=Path, required=True)
     parser.add_argument("--stage", default="5_route")
     parser.add_argument("--route-log", type=Path, required=True, help="global route log of the layout")
+    parser.add_argument("--overflow-line", required=True,
+                        help="pattern of the router's final overflow line, with edges and tracks as groups")
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
@@ -72,12 +74,12 @@ def main():
     figures["router_violations"] = float(drc.read_text().count("violation type:"))
 
     # Global-route overflow over the platform's reserve, as the stage's log ends it. Without overflow
-    # the router prints no GRT-9010 line and its first-route table totals 0.
+    # the router prints no such line and its first-route table totals 0.
     if not args.route_log.exists():
         print(f"flow_gate: {args.route_log} is missing")
         return 1
     text = args.route_log.read_text(errors="replace")
-    ends = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", text)
+    ends = re.findall(args.overflow_line, text)
     totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$", text, re.M)
     if ends:
         figures["grt_overflow_tracks"] = float(ends[-1][1])

@@ -126,6 +126,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--overflow", help="global router's congestion report")
     parser.add_argument("--route-log", help="global route log, whose last overflow line is the stage's figure")
+    parser.add_argument("--overflow-line", help="pattern of the router's final overflow line (edges, tracks)")
     parser.add_argument("--scale", type=float, default=3.0, help="pixels a micron")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -191,7 +192,10 @@ def main():
         if args.route_log:
             with open(args.route_log) as log:
                 text = log.read()
-            ends = re.findall(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", text)
+            if not args.overflow_line:
+                print("layout_map: --route-log needs --overflow-line", file=sys.stderr)
+                sys.exit(1)
+            ends = re.findall(args.overflow_line, text)
             # Without overflow the router prints no such line, and the first route's table ends on a
             # total congestion of 0. Anything else is a log that this script cannot read.
             totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$", text, re.M)
