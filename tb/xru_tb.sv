@@ -1127,10 +1127,10 @@ module xru_tb;
       // Records that left within the deadline after their frame's last beat, over frames sent
       $display("FIGURE lane_rate_pct %0d", (100 * rate_in_time) / rate_sent);
     end
+    $display("%0d errors", errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors", errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -1206,6 +1206,7 @@ module xru_tb;
     wait (loaded);
     wait (core_cycle >= watchdog);
     fail("watchdog: the run did not finish");
+    $display("%0d errors", errors);
     $display("BENCH FAIL");
     $finish;
   end

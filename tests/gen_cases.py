@@ -1804,6 +1804,12 @@ def case_rate_sweep():
                     case.send(lane, header, payload, note=note)
                 else:
                     case.other_frame(lane, size, note=note)
+
+    # The scrub stimulus follows, so that the sign-off's twelve runs hold it. Every sweep record
+    # must have left before the seed write, because a header release would move the scrub rows
+    # away from the bursts that aim at them.
+    Steps(case).wait(1000)
+    scrub_pass(case)
     finish(case)
     return case
 
@@ -2058,16 +2064,13 @@ def scrub_bursts(case, first_take):
     return targets
 
 
-def case_scrub():
+def scrub_pass(case, seed=0x5C2B0B17):
     """Frames that meet the scrub pass: headers three cycles ahead of a scrub row in the same bank,
     in the row that differs in bit 7, and frame headers of bank 7, row 255 as the pass ends."""
-    case = Case("scrub", seed=43)
     rng = case.rng
     steps = Steps(case)
-    steps.wait(600)
 
     # Seed write, and the status bit while the pass is young
-    seed = 0x5C2B0B17
     write_cycle = int(case.now_cycle()) + 40
     case.write(write_cycle, ref.REG_SEED, seed)
     case.read(write_cycle + 20, ref.REG_STATUS)
@@ -2107,6 +2110,12 @@ def case_scrub():
     # Every scrub row kept its exchange, so each response finds its context.
     for index, owner in enumerate(owners):
         steps.frame(index % ref.LANES, *owner.response(rng), gap=40)
+
+
+def case_scrub():
+    case = Case("scrub", seed=43)
+    Steps(case).wait(600)
+    scrub_pass(case)
     finish(case)
     return case
 

@@ -45,12 +45,11 @@ def judge(args):
         misses.append(f"{name}: the bench verdict is {verdict[-1]}")
     if args.status not in (0, 1):
         misses.append(f"{name}: the simulation ended with exit {args.status}")
+    # A log without an error count is a miss whatever its verdict, because the bench prints one
+    # before every verdict.
     counts = ERROR_COUNT.findall(text)
     if counts:
         errors = int(counts[-1])
-    elif verdict and verdict[-1] == "PASS":
-        # The bench prints its error count only when it fails, and passes only with no error.
-        errors = 0
     else:
         errors = None
         misses.append(f"{name}: the bench gave no error count (verdict {verdict[-1] if verdict else 'missing'})")

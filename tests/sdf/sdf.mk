@@ -133,25 +133,34 @@ sdf-align-run-bad: THREADS = $(SDF_THREADS)
 sdf-align-run-bad:
 	$(call sdf_run,bad,max,$(SDF_WORK)/bad/xru.sdf)
 
-# A failing log without its error count: the SS log of the run with the clocks started at 0, with its
-# "1 errors" line taken out. Passes only if the check fails and names the missing count. The check is
-# given that netlist's 8 clock gates as partly annotated instances and the run's exit status of 1.
-SDF_BAD_COUNT_CASE = tests/cases/sdf_bad_count
+# Logs without the bench's error count, each of which must fail the check with the line of its
+# case's expect.txt. sdf_bad_count is the SS log of the run with the clocks started at 0, with its
+# "1 errors" line taken out, and sdf_bad_pass_count a passing SS log with its "0 errors" line and
+# the simulator's warning line taken out. Both come from a netlist with 8 clock gates, which the
+# check is given as partly annotated instances.
 SDF_BAD_COUNT_GATES = 8
 
-.PHONY: sdf-align-bad-count
-sdf-align-bad-count:
-	@mkdir -p $(SDF_WORK)/bad_count
-	@expect="$$(cat $(SDF_BAD_COUNT_CASE)/expect.txt)"; \
-	python3 tests/sdf/check_align.py $(SDF_BAD_COUNT_CASE)/sim.log --corner ss --status 1 \
+# Target, case, exit status of its run
+define sdf_bad_log
+	@mkdir -p $(SDF_WORK)/$(1)
+	@expect="$$(cat $(2)/expect.txt)"; \
+	python3 tests/sdf/check_align.py $(2)/sim.log --corner ss --status $(3) \
 		--limit $(SDF_ALIGN_LIMIT) --groups $(SDF_GROUPS) --coverage-pattern '$(SIM_SDF_COVERAGE)' \
 		--partial-allowed $(SDF_BAD_COUNT_GATES) --violation-pattern '$(SIM_SDF_VIOLATIONS)' \
-		> $(SDF_WORK)/bad_count/check.log 2>&1; \
+		> $(SDF_WORK)/$(1)/check.log 2>&1; \
 	status=$$?; \
-	if [ $$status -ne 0 ] && grep -qF -- "$$expect" $(SDF_WORK)/bad_count/check.log; then \
-		echo "sdf-align-bad-count: the check failed as expected: $$(grep -m1 -F -- "$$expect" $(SDF_WORK)/bad_count/check.log)"; \
+	if [ $$status -ne 0 ] && grep -qF -- "$$expect" $(SDF_WORK)/$(1)/check.log; then \
+		echo "$(1): the check failed as expected: $$(grep -m1 -F -- "$$expect" $(SDF_WORK)/$(1)/check.log)"; \
 	else \
-		tail -20 $(SDF_WORK)/bad_count/check.log; \
-		echo "sdf-align-bad-count: the check did not fail with '$$expect' (exit $$status)"; \
+		tail -20 $(SDF_WORK)/$(1)/check.log; \
+		echo "$(1): the check did not fail with '$$expect' (exit $$status)"; \
 		exit 1; \
 	fi
+endef
+
+.PHONY: sdf-align-bad-count sdf-align-bad-pass-count
+sdf-align-bad-count:
+	$(call sdf_bad_log,sdf-align-bad-count,tools/logs/sdf_bad_count,1)
+
+sdf-align-bad-pass-count:
+	$(call sdf_bad_log,sdf-align-bad-pass-count,tools/logs/sdf_bad_pass_count,0)
