@@ -332,7 +332,7 @@ Open items
 ----------
 
 The README lists the open items of the latest run. For the chip, the one that
-matters is the global route's overflow inside the block, 1,164 tracks over
+matters is the global route's overflow inside the block, 1,356 tracks over
 the platform's reserve in release 1.1 against 1,463 in release 1.0. Detailed
 routing closes it with no violation, so the views are complete. Routing room
 for a metal-only change is shortest in the lane band near x = 163 um, in the

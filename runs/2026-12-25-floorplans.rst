@@ -97,5 +97,10 @@ its first route.
 The spare cells of release 1.1 were in place in every trial. Trials 1 to 3
 had an earlier form of 39 clusters that left the pin channels and the output
 stage without spares (585 cells), and trials 4 to 6 the committed grid.
-Trial 4 is the release 1.1 layout: built again with the committed flow in
-the same way, it ended global routing on the same 1,164 tracks.
+Trial 4's spare grid left 48 logic cells at the north corners of the core
+up to 31.6 um from a spare, so the release 1.1 layout has a grid that
+reaches the corners and lets clusters join the output stage's region (112
+clusters in place of 101). With that one change global routing ended 1,356
+tracks over on 1,321 edges (1,416 before its repairs), against trial 4's
+1,164. The spares move the cells around them a little, and the overflow
+moved with them within the same areas.
