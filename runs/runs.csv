@@ -42,3 +42,9 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-25-closure grt,2026-12-25,global route,-7.2,-10.9,-21.9,1682 tracks on 1623 edges over adjusted capacity (1463 after repair),not run,19506.2,129245
 2026-12-25-closure route,2026-12-25,detailed route,16.0,0.0,7.7,none,0,19526.6,129636
 2026-12-25-release route,2026-12-25,detailed route,16.0,0.0,7.7,none,0,19526.6,129636
+2026-12-25-floorplans trial 1,2026-12-25,cts (global route stopped),-12.5,-12.5,9.4,"427176 tracks at the first route, 46623 after 30 rounds, stopped",not run,20053.0,138594
+2026-12-25-floorplans trial 2,2026-12-25,cts (global route failed),-10.8,-46.9,8.4,"589889 tracks at the first route, 33% of the die over capacity",not run,20133.2,139139
+2026-12-25-floorplans trial 3,2026-12-25,global route,12.8,0.0,-29.3,1680 tracks over adjusted capacity (1508 on 1486 edges after repair),not run,19766.7,132086
+2026-12-25-floorplans trial 4,2026-12-25,global route,12.2,0.0,0.5,1301 tracks over adjusted capacity (1164 on 1139 edges after repair),not run,19774.1,131134
+2026-12-25-floorplans trial 5,2026-12-25,global route,18.1,0.0,2.4,1632 tracks over adjusted capacity (1630 on 1619 edges after repair),not run,20230.5,136468
+2026-12-25-floorplans trial 6,2026-12-25,global route,10.0,0.0,-25.9,3327 tracks over adjusted capacity (3066 on 3017 edges after repair),not run,20096.4,135413
