@@ -227,6 +227,14 @@ foreach clock $clocks {
 # Insertion of each sink, in ps from the clock's port
 set insertion {}
 set unclocked {}
+# Spare flops for metal-only changes have their clock tied low on purpose (flow/spares.tcl)
+set spares {}
+proc tied_low {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} { return 1 }
+    }
+    return 0
+}
 foreach clock $clocks {
     set name [get_property $clock name]
     lassign [$clock waveform] rise_time fall_time
@@ -256,7 +264,12 @@ dict for {label pin} $sinks {
         set time [expr {([dict get $arrival "$name $edge"] - $edge_time - [dict get $port_times $name]) * 1e12}]
         dict set insertion $name $label $time
     }
-    if {!$reached} { lappend unclocked $label }
+    if {$reached} continue
+    if {[string match spare_* $label] && [tied_low $pin]} {
+        lappend spares $label
+    } else {
+        lappend unclocked $label
+    }
 }
 
 # Skew as reported by report_clock_skew, uncertainty and CRPR included
@@ -308,6 +321,9 @@ row "  skew is max - min over the sinks and is the figure judged; reported is re
 if {[llength $bare]} {
     row "  %d clock nets are not fully annotated by the SPEF, for example the net of %s" [llength $bare] [lindex $bare 0]
     miss "[llength $bare] clock nets are not fully annotated by the SPEF, for example the net of [lindex $bare 0]"
+}
+if {[llength $spares]} {
+    row "  %d spare flop clock pins are tied low and not counted, for example %s" [llength $spares] [lindex $spares 0]
 }
 if {[llength $unclocked]} {
     row "  %d sinks have no clock arrival, for example %s" [llength $unclocked] [lindex $unclocked 0]
