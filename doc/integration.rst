@@ -76,20 +76,21 @@ Clocks
      - the tester clock (``test_clk``), passed by the chip's clock generator and by each PCS
      - 100 MHz on every clock pin during scan shift.
 
-On the closure layout (run record "Closure"), counted from each pin with the
-5% derate, the clock report reads:
+On the release 1.1 layout (run 2026-12-25-release-1.1), counted from each
+pin with the 5% derate, the clock report reads:
 
 =============  ==================  ===========  =================
 Clock          insertion at SS     skew at SS   sink slew at TT
 =============  ==================  ===========  =================
-``core_clk``   299.5 to 342.4 ps   42.9 ps      35.9 ps
-``rx_clk0``    101.6 to 120.2 ps   18.6 ps      23.3 ps
-``rx_clk1``    111.3 to 128.2 ps   16.9 ps      23.6 ps
-``rx_clk2``    91.5 to 122.7 ps    31.2 ps      37.1 ps
-``rx_clk3``    90.8 to 98.6 ps     7.8 ps       23.8 ps
+``core_clk``   305.4 to 349.1 ps   43.7 ps      32.9 ps
+``rx_clk0``    104.6 to 124.8 ps   20.2 ps      22.1 ps
+``rx_clk1``    126.8 to 167.5 ps   40.7 ps      24.3 ps
+``rx_clk2``    136.9 to 164.2 ps   27.2 ps      25.4 ps
+``rx_clk3``    91.2 to 100.0 ps    8.8 ps       23.9 ps
 =============  ==================  ===========  =================
 
-In shift, ``test_clk`` reaches the sinks from 90.8 to 342.4 ps at SS, since
+The 224 spare flops have their clock pins tied low and are not counted. In
+shift, ``test_clk`` reaches the sinks from 91.2 to 349.1 ps at SS, since
 it runs through all five trees. The block contains no clock mux, so the
 choice between the functional clocks and the tester clock is made by the
 chip. The lane clocks and the core clock
@@ -125,18 +126,18 @@ from the pin (the worst arrival at a first stage plus its setup time, with
 the 5% late derate), and what it leaves. It does so twice at each corner:
 with no driver on the pin, which gives zero transition, and behind the
 driving cell of the block's own constraints, ``BUFx4_ASAP7_75t_L`` on every
-input. From ``make handoff`` on the release 1.0 layout (run
-2026-12-25-release), in ps, at SS:
+input. From ``make handoff`` on the release 1.1 layout (run
+2026-12-25-release-1.1), in ps, at SS:
 
 ==============  ==============================  ===========  ===========  ===========  ===========
 Pin             First stage on the worst path   Transition   Block, zero  Block with   Left with
                                                 with BUFx4   transition   BUFx4        BUFx4
 ==============  ==============================  ===========  ===========  ===========  ===========
-``core_rst_n``  ``u_core_rst_sync``             11.4         453.2        456.5        343.5
-``rx_rst_n0``   ``u_lane0.u_rx_rst_core_sync``  32.2         283.3        293.8        506.2
-``rx_rst_n1``   ``u_lane1.u_rx_rst_core_sync``  64.9         108.7        125.3        674.7
-``rx_rst_n2``   ``u_lane2.u_rx_rst_core_sync``  11.8         285.8        289.4        510.6
-``rx_rst_n3``   ``u_lane3.u_rx_rst_sync``       11.4         69.3         73.7         726.3
+``core_rst_n``  ``u_core_rst_sync``             11.5         547.6        550.9        249.1
+``rx_rst_n0``   ``u_lane0.u_rx_rst_sync``       33.2         82.3         93.1         706.9
+``rx_rst_n1``   ``u_lane1.u_rx_rst_core_sync``  64.1         137.3        152.2        647.8
+``rx_rst_n2``   ``u_lane2.u_rx_rst_core_sync``  17.8         110.0        116.6        683.4
+``rx_rst_n3``   ``u_lane3.u_rx_rst_sync``       11.4         74.4         78.8         721.2
 ==============  ==============================  ===========  ===========  ===========  ===========
 
 and at FF, where the worst paths end at the same stages:
@@ -145,27 +146,30 @@ and at FF, where the worst paths end at the same stages:
 Pin             Transition   Block, zero  Block with   Left with
                 with BUFx4   transition   BUFx4        BUFx4
 ==============  ===========  ===========  ===========  ===========
-``core_rst_n``  6.2          225.5        227.2        572.8
-``rx_rst_n0``   16.4         134.3        138.5        661.5
-``rx_rst_n1``   31.7         60.3         65.8         734.2
-``rx_rst_n2``   6.3          144.3        145.8        654.2
-``rx_rst_n3``   6.1          34.2         36.1         763.9
+``core_rst_n``  6.2          280.4        282.1        517.9
+``rx_rst_n0``   16.9         42.2         46.3         753.7
+``rx_rst_n1``   30.6         75.7         80.8         719.2
+``rx_rst_n2``   9.3          51.8         54.6         745.4
+``rx_rst_n3``   6.2          36.4         38.3         761.7
 ==============  ===========  ===========  ===========  ===========
 
-The BUFx4 edge adds 1.5 to 16.6 ps to the block's part, most on
-``rx_rst_n1``, whose pin carries about 17.7 fF. The driving cell's own delay
-into the pin (up to 22.0 ps at SS, on ``rx_rst_n1``) is on the chip's side of
-the pin and is not in these figures.
+The BUFx4 edge adds 1.7 to 14.9 ps to the block's part, most on
+``rx_rst_n1``. The driving cell's own delay into the pin is on the chip's
+side of the pin and is not in these figures. ``core_rst_n`` takes 94 ps
+more than in release 1.0 (453.2 ps at zero transition at SS), because the
+first stage of its synchroniser now stands in the middle channel beside the
+second, 92 um further north of the pin at the SW corner.
 
 The chip must drive each reset pin with an edge no slower than the
 transition in the tables, at both corners, and keep the delay from its reset
 source to the pin, its own driver included, within the "Left with BUFx4"
 column. A slower edge makes the block's part longer than the tables give,
 and the budget of that pin must then be worked out again at the chip's own
-transition. A single bound of 300 ps from the reset source to all five pins
-leaves 43.5 ps of margin on ``core_rst_n`` at SS. Note that STA takes the
-model's setup value at the pin off a bound that ends there. That value
-stands for the single-cycle arc and is no part of the figures above.
+transition. A single bound of 240 ps from the reset source to all five pins
+leaves 9.1 ps of margin on ``core_rst_n`` at SS, and the 300 ps that
+release 1.0 allowed no longer fits. Note that STA takes the model's setup
+value at the pin off a bound that ends there. That value stands for the
+single-cycle arc and is no part of the figures above.
 
 Port budgets
 ------------
