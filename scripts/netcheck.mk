@@ -42,7 +42,7 @@ define write_netlist
 endef
 
 NETCHECK_TARGETS = equiv scan-shift xcheck netcheck netcheck-bad netcheck-bad-equiv netcheck-bad-equiv-scan \
-	netcheck-bad-scan netcheck-bad-scan-sim netcheck-bad-xcheck
+	netcheck-bad-scan netcheck-bad-scan-sim netcheck-bad-spare netcheck-bad-xcheck
 .PHONY: $(NETCHECK_TARGETS)
 $(NETCHECK_TARGETS): CPUS = $(NETCHECK_CPUS)
 $(NETCHECK_TARGETS): THREADS = $(NETCHECK_THREADS)
@@ -149,7 +149,8 @@ define bad_case
 	fi
 endef
 
-netcheck-bad: netcheck-bad-equiv netcheck-bad-equiv-scan netcheck-bad-scan netcheck-bad-scan-sim netcheck-bad-xcheck
+netcheck-bad: netcheck-bad-equiv netcheck-bad-equiv-scan netcheck-bad-scan netcheck-bad-scan-sim netcheck-bad-spare \
+	netcheck-bad-xcheck
 
 netcheck-bad-equiv:
 	$(call bad_case,equiv,netcheck_bad_equiv,expect.txt,equiv)
@@ -164,6 +165,10 @@ netcheck-bad-scan:
 # The testbench of the good netlist, simulated on the broken one
 netcheck-bad-scan-sim:
 	$(call bad_case,scan_sim,netcheck_bad_scan,expect_sim.txt,scan-shift,SCAN_TRACE_NETLIST=$(BAD_DIR)/scan_sim/good.v)
+
+# A spare flop whose SE follows scan_en in place of its tie cell
+netcheck-bad-spare:
+	$(call bad_case,spare,netcheck_bad_spare,expect.txt,scan-shift)
 
 netcheck-bad-xcheck:
 	$(call bad_case,xcheck,netcheck_bad_xcheck,expect.txt,xcheck)
