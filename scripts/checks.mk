@@ -141,28 +141,32 @@ BAD_CHECK_cells = cell-report
 BAD_CHECK_clock = clock-report
 BAD_CHECK_gray = gray-report
 BAD_CHECK_spares = cell-report
+BAD_CHECK_spareclock = clock-report
 BAD_REPORT_cells = cell_report
 BAD_REPORT_clock = clock_report
 BAD_REPORT_gray = gray_report
 BAD_REPORT_spares = cell_report
+BAD_REPORT_spareclock = clock_report
 BAD_PARASITICS_cells = placement
 BAD_PARASITICS_clock = $(or $(CHECK_SPEF),placement)
 BAD_PARASITICS_gray = placement
 BAD_PARASITICS_spares = placement
+BAD_PARASITICS_spareclock = $(or $(CHECK_SPEF),placement)
 BAD_EXPECT_cells = FAIL SLVT share
 BAD_EXPECT_clock = FAIL func/ss: core_clk insertion
 BAD_EXPECT_gray = FAIL lane 2 write pointer: spread
 BAD_EXPECT_spares = FAIL no spare cell in the DEF
+BAD_EXPECT_spareclock = FAIL func/ss: 1 register or SRAM clock pins have no clock arrival
 
 own-checks-bad:
 	@failed=""; \
-	for case in cells spares gray clock port; do \
+	for case in cells spares gray clock spareclock port; do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-bad-$$case || failed="$$failed $$case"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks-bad: not shown failing:$$failed"; exit 1; fi; \
 	echo "own-checks-bad: every check failed on its bad input"
 
-own-checks-bad-clock: check-parasitics
+own-checks-bad-clock own-checks-bad-spareclock: check-parasitics
 
 # The port report on the layout as it is, with an output budget that no register can meet
 own-checks-bad-port: check-parasitics $(CHECK_LAYOUT)
@@ -179,7 +183,7 @@ own-checks-bad-port: check-parasitics $(CHECK_LAYOUT)
 		echo "own-checks-bad: port-report stopped without the failure 'FAIL func SS: out_tvalid: setup slack'"; exit 1; \
 	fi
 
-own-checks-bad-cells own-checks-bad-spares own-checks-bad-clock own-checks-bad-gray: own-checks-bad-%: $(CHECK_LAYOUT)
+own-checks-bad-cells own-checks-bad-spares own-checks-bad-clock own-checks-bad-spareclock own-checks-bad-gray: own-checks-bad-%: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECK_DIR)/bad_$*
 	@python3 tests/cases/checks_bad_$*/make_def.py $(CHECK_LAYOUT) $(CHECK_DIR)/bad_$*/$(CHECK_NAME)_$*.def
 	@echo "own-checks-bad: $(BAD_CHECK_$*) on $(CHECK_DIR)/bad_$*/$(CHECK_NAME)_$*.def"
