@@ -48,3 +48,5 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-25-floorplans trial 4,2026-12-25,global route,12.2,0.0,0.5,1301 tracks over adjusted capacity (1164 on 1139 edges after repair),not run,19774.1,131134
 2026-12-25-floorplans trial 5,2026-12-25,global route,18.1,0.0,2.4,1632 tracks over adjusted capacity (1630 on 1619 edges after repair),not run,20230.5,136468
 2026-12-25-floorplans trial 6,2026-12-25,global route,10.0,0.0,-25.9,3327 tracks over adjusted capacity (3066 on 3017 edges after repair),not run,20096.4,135413
+2026-12-25-release-1.1 grt,2026-12-25,global route,16.8,0.0,-11.0,1416 tracks over adjusted capacity (1356 on 1321 edges after repair),not run,19811.9,131622
+2026-12-25-release-1.1 route,2026-12-25,detailed route,37.8,0.0,10.0,none,0,19835.9,132111
