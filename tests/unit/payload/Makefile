@@ -2,7 +2,7 @@
 
 PAYLOAD_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 PAYLOAD_BUILD ?= $(PAYLOAD_DIR)/../../../build/unit_payload
-PAYLOAD_TESTS ?= basic r5 stall mixed rate queue tiny short
+PAYLOAD_TESTS ?= basic r5 stall mixed rate queue tiny short pending
 PAYLOAD_SEEDS ?= 1 2 3
 PAYLOAD_MUTANTS := 1 2 3 4 5 6 7 8 9 10
 VERILATOR ?= verilator

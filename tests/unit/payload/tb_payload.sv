@@ -3,7 +3,7 @@
 // Four scripted lanes drive entries at the line's word rate, a merge model pops heads in stamp order,
 // a write-back model returns each popped frame as a record nine cycles later, and a checker compares
 // every output byte, the order, the events and the page accounting. The test is chosen by +test=NAME
-// (basic, r5, stall, mixed, rate, queue, tiny, short) and drawn from +seed=N. +mutate=N breaks one expectation
+// (basic, r5, stall, mixed, rate, queue, tiny, short, pending) and drawn from +seed=N. +mutate=N breaks one expectation
 // or one input on purpose, so that each check can be seen to fail. Mutant 1 changes byte 20 of the
 // first record long enough to have one, so that it does not depend on which frames the draw keeps.
 `timescale 1ns / 1ps
@@ -281,6 +281,40 @@ module tb_payload;
     end
   endfunction
 
+  // A complete frame at one entry a cycle from `start`, faster than the line, so that the lane writes
+  // its group in every cycle. Returns the cycle after the last entry.
+  function automatic int plan_burst(input int lane, input int words, input int start);
+    int     frame;
+    int     entries;
+    event_t ev;
+
+    frame = frame_count;
+    frame_count++;
+    if (frame_count > MAXF) begin
+      $fatal(1, "more than %0d frames planned", MAXF);
+    end
+    f_lane[frame] = lane;
+    f_end[frame] = 0;
+    f_crc_ok[frame] = 1'b1;
+    f_sof[frame] = draw_range(0, 7);
+    f_accepted[frame] = 1'b0;
+    f_keep[frame] = 1'b1;
+    f_words[frame] = words;
+    f_length[frame] = 4 * words - 4;
+    entries = (words + 3) / 4;
+
+    for (int e = 0; e < entries; e++) begin
+      ev.cycle = start + e;
+      ev.frame = frame;
+      ev.index = e;
+      ev.kind = EV_ENTRY;
+      ev.last = e == entries - 1;
+      ev.words = 3'((e == entries - 1) ? words - 4 * e : 4);
+      plan[lane].push_back(ev);
+    end
+    return start + entries;
+  endfunction
+
   // Lane drivers
   int now;
   int reset_left [LANES];
@@ -314,6 +348,22 @@ module tb_payload;
     return en;
   endfunction
 
+  // Held write-back: popped frames wait in held, and their records go back from returning, five in
+  // a row at each release_at cycle and one a cycle while flushing
+  bit hold_records;
+  bit flushing;
+  int held [$];
+  int returning [$];
+  int records_held;
+  int collect_at [$];
+  int release_at [$];
+  int flush_at [$];
+  int round;
+
+  function automatic int group_of(input int page);
+    return (page >> 1) & 3;
+  endfunction
+
   // Merge model
   int       pop_hold;
   int       merge_percent;
@@ -339,7 +389,7 @@ module tb_payload;
         best = lane;
       end
     end
-    if (best >= 0 && !rst && pop_hold == 0 && int'(rec_free) > $countones(released)) begin
+    if (best >= 0 && !rst && pop_hold == 0 && int'(rec_free) > $countones(released) + records_held) begin
       ok = 1'b1;
       for (int lane = 0; lane < LANES; lane++) begin
         if (lane < best && !earlier(head[best].stamp, bound[lane])) begin
@@ -407,6 +457,8 @@ module tb_payload;
   int cov_pending_max;
   int cov_close_prev;
   int cov_wait_max;
+  int cov_slot_four [4];
+  int cov_first_pending;
   int element_time [LANES][$];
 
   // Response drawing
@@ -555,18 +607,65 @@ module tb_payload;
 
       // Write-back
       record <= '0;
-      if (write_back[WRITE_BACK - 2] >= 0) begin
+      begin
         int frame;
         frame = write_back[WRITE_BACK - 2];
-        record.valid <= 1'b1;
-        record.keep <= f_keep[frame];
-        record.page <= 9'(f_page[frame]);
-        record.length <= 12'(f_length[frame]);
-        record.meta <= frame_meta(frame);
-        if (f_keep[frame]) begin
-          expect_records.push_back(frame);
+        if (hold_records) begin
+          if (frame >= 0) begin
+            held.push_back(frame);
+          end
+          frame = (returning.size() != 0) ? returning.pop_front() : -1;
+        end
+        if (frame >= 0) begin
+          record.valid <= 1'b1;
+          record.keep <= f_keep[frame];
+          record.page <= 9'(f_page[frame]);
+          record.length <= 12'(f_length[frame]);
+          record.meta <= frame_meta(frame);
+          if (f_keep[frame]) begin
+            expect_records.push_back(frame);
+          end
         end
       end
+
+      // Held records
+      if (hold_records) begin
+        if (round < collect_at.size() && now == collect_at[round]) begin
+          flushing = 1'b0;
+        end
+        if (round < release_at.size() && now == release_at[round]) begin
+          int pick;
+
+          // The fifth lands in slot 4, and its group moves on each round
+          pick = -1;
+          for (int k = 0; k < 4 && pick < 0; k++) begin
+            for (int j = 0; j < held.size() && pick < 0; j++) begin
+              if (group_of(f_page[held[j]]) == (round + k) % 4) begin
+                pick = j;
+              end
+            end
+          end
+          if (held.size() < 5) begin
+            fail($sformatf("round %0d: %0d records held, five needed", round, held.size()));
+          end else begin
+            int fifth;
+            fifth = held[pick];
+            held.delete(pick);
+            for (int k = 0; k < 4; k++) begin
+              returning.push_back(held.pop_front());
+            end
+            returning.push_back(fifth);
+          end
+        end
+        if (round < flush_at.size() && now == flush_at[round]) begin
+          flushing = 1'b1;
+          round++;
+        end
+        if (flushing && returning.size() == 0 && held.size() != 0) begin
+          returning.push_back(held.pop_front());
+        end
+      end
+      records_held <= held.size() + returning.size();
 
       // Output stream
       if (out_tvalid && out_tready) begin
@@ -624,7 +723,8 @@ module tb_payload;
                 want = ~want;
                 mutant_spent = 1'b1;
               end
-              if (out_tdata[8*i +: 8] != want) begin
+              // An unwritten word reads X, which != would let through
+              if (out_tdata[8*i +: 8] !== want) begin
                 fail($sformatf("frame %0d record byte %0d is %h, expected %h", frame, out_position + i, out_tdata[8*i +: 8], want));
                 break;
               end
@@ -719,6 +819,18 @@ module tb_payload;
           pending += lane_pending[lane].size();
         end
         cov_load_blocked += int'(u_payload.load_any && u_payload.load_ok == 2'b00);
+        for (int g = 0; g < 4; g++) begin
+          cov_slot_four[g] += int'(u_payload.meta_use[g][4]);
+        end
+
+        // A word 0 read asked while its metadata waits and no write holds its bank
+        if (rd_req[0] && rd_bank[0] == 4'({rd_page[0][0], 3'd0} + {1'b0, rd_page[0][4:1]}) && !u_payload.written[rd_bank[0]]) begin
+          for (int i = 0; i < 6; i++) begin
+            if (u_payload.meta_valid[i] && u_payload.meta_page[i] == rd_page[0]) begin
+              cov_first_pending++;
+            end
+          end
+        end
         if (pending > cov_pending_max) begin
           cov_pending_max = pending;
         end
@@ -871,6 +983,10 @@ module tb_payload;
     hold_check = 1'b0;
     window_start = 0;
     window_end = 0;
+    hold_records = 1'b0;
+    flushing = 1'b0;
+    records_held = 0;
+    round = 0;
     for (int i = 0; i < WRITE_BACK; i++) begin
       write_back[i] = -1;
     end
@@ -989,6 +1105,54 @@ module tb_payload;
         window_end = 9000;
         run_cycles = 12000;
       end
+      "pending": begin
+        // Short frames are held at the write-back, then five of their records go back in successive
+        // cycles while all four lanes write a long frame at one entry a cycle. Every group bus then
+        // carries lane writes, so the five records wait in metadata slots 0 to 4 and the builder asks
+        // for word 0 of the first while its metadata waits.
+        int start;
+        hold_records = 1'b1;
+
+        // A frame a lane goes through first, so that the builder has walked a record before the holds
+        flushing = 1'b1;
+        for (int lane = 0; lane < LANES; lane++) begin
+          cursor[lane] = lane;
+          plan_frame(lane, 8, 0, 1'b1, 4, 0, 0);
+        end
+        start = 200;
+        for (int r = 0; r < 6; r++) begin
+          int burst;
+          int burst_end;
+          collect_at.push_back(start);
+          burst = start;
+          for (int lane = 0; lane < LANES; lane++) begin
+            cursor[lane] = word_at(start) + lane;
+            for (int i = 0; i < 4; i++) begin
+              int words;
+              int end_code;
+              bit crc_ok;
+              words = draw_range(4, 24);
+              end_code = draw_range(0, 4);
+              crc_ok = draw_range(1, 100) <= 80;
+              plan_frame(lane, words, end_code, crc_ok, draw_range(2, 6), 0, 0);
+            end
+            if (plan[lane][$].cycle > burst) begin
+              burst = plan[lane][$].cycle;
+            end
+          end
+
+          // The lanes start their bursts together, well after the short frames
+          burst += 30;
+          for (int lane = 0; lane < LANES; lane++) begin
+            burst_end = plan_burst(lane, 160, burst);
+          end
+          release_at.push_back(burst + 8);
+          flush_at.push_back(burst_end + 30);
+          start = burst_end + 90;
+        end
+        response_percent = 0;
+        run_cycles = 10000;
+      end
       default: begin
         $fatal(1, "unknown test %s", test_name);
       end
@@ -1011,7 +1175,7 @@ module tb_payload;
       while (quiet < 300 && now < run_cycles) begin
         @(posedge clk);
         if (plan[0].size() == 0 && plan[1].size() == 0 && plan[2].size() == 0 && plan[3].size() == 0 &&
-            !out_tvalid && expect_records.size() == 0 && lane_pending[0].size() == 0 && lane_pending[1].size() == 0 &&
+            !out_tvalid && expect_records.size() == 0 && records_held == 0 && lane_pending[0].size() == 0 && lane_pending[1].size() == 0 &&
             lane_pending[2].size() == 0 && lane_pending[3].size() == 0) begin
           quiet++;
         end else begin
@@ -1055,6 +1219,18 @@ module tb_payload;
       end
     end
 
+    if (test_name == "pending") begin
+      $display("coverage: slot 4 writes by group %0d %0d %0d %0d, word 0 reads on waiting metadata %0d",
+               cov_slot_four[0], cov_slot_four[1], cov_slot_four[2], cov_slot_four[3], cov_first_pending);
+      for (int g = 0; g < 4; g++) begin
+        if (cov_slot_four[g] == 0) begin
+          fail($sformatf("metadata slot 4 never written on group %0d", g));
+        end
+      end
+      if (cov_first_pending == 0) begin
+        fail("no word 0 read asked while its metadata waited");
+      end
+    end
     $display("coverage: read waits %0d, load waits %0d, metadata waits %0d, several metadata writes %0d, metadata slots %0d",
              cov_read_blocked, cov_load_blocked, cov_meta_wait, cov_meta_two, cov_meta_max);
     $display("coverage: first-page waits %0d, crossing waits %0d, writer holds %0d, entry queue %0d, longest wait %0d, early closes %0d",
