@@ -16,7 +16,7 @@ SIGNOFF_OUT = $(dir $(BUILD))signoff
 .PHONY: unit model signoff-ci early floorplan-check flow-gate ci signoff
 
 # Unit testbenches
-unit: test-lane unit-merge test-context payload-sim
+unit: test-lane unit-merge test-context payload-sim payload-rtl-mutants payload-rtl-mutants-bad
 
 # Protocol models, outside CI
 model:

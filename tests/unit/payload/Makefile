@@ -8,7 +8,7 @@ PAYLOAD_MUTANTS := 1 2 3 4 5 6 7 8 9 10
 VERILATOR ?= verilator
 PAYLOAD_VTB := $(PAYLOAD_BUILD)/verilator/tb_payload
 
-.PHONY: payload payload-lint payload-sim payload-verilator payload-checks
+.PHONY: payload payload-lint payload-sim payload-verilator payload-checks payload-rtl-mutants payload-rtl-mutants-bad
 
 payload: payload-lint payload-sim payload-verilator payload-checks
 
@@ -52,3 +52,15 @@ payload-checks: $(PAYLOAD_VTB)
 	    missed=$$((missed + 1)); echo "mutant $$mutant passed"; else caught=$$((caught + 1)); fi; \
 	done; \
 	echo "payload checks: $$caught passed, $$missed failed"; test $$missed -eq 0
+
+# Top-level survivors 27 and 102 on copies of the RTL, which the pending test must fail
+payload-rtl-mutants: | $(PAYLOAD_BUILD)
+	python3 $(PAYLOAD_DIR)/rtl_mutants.py --unit $(PAYLOAD_DIR) --build $(PAYLOAD_BUILD) --sim "$(SIM) $(SIM_FLAGS)"
+
+# The same with an unchanged copy, which must pass the test, so that the target fails
+payload-rtl-mutants-bad: | $(PAYLOAD_BUILD)
+	@if python3 $(PAYLOAD_DIR)/rtl_mutants.py --unit $(PAYLOAD_DIR) --build $(PAYLOAD_BUILD) --sim "$(SIM) $(SIM_FLAGS)" \
+		--mutants identity --seeds 1 > $(PAYLOAD_BUILD)/rtl_mutants_bad.log 2>&1; then \
+		cat $(PAYLOAD_BUILD)/rtl_mutants_bad.log; echo "payload-rtl-mutants-bad: an unchanged copy was taken as caught"; exit 1; \
+	fi; \
+	cat $(PAYLOAD_BUILD)/rtl_mutants_bad.log; echo "payload-rtl-mutants-bad: failed on the unchanged copy, as it must"
