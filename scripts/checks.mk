@@ -64,7 +64,7 @@ define run_check
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(CHECK_WORK)/$(1).txt)" = "CHECK PASS" ]; }
 endef
 
-.PHONY: clock-report gray-report cell-report port-report own-checks own-checks-bad check-parasitics \
+.PHONY: clock-report gray-report cell-report port-report margin-trace own-checks own-checks-bad check-parasitics \
 	own-checks-bad-cells own-checks-bad-clock own-checks-bad-gray own-checks-bad-port
 
 clock-report: check-parasitics $(CHECK_LAYOUT)
@@ -77,6 +77,10 @@ gray-report: check-parasitics $(CHECK_LAYOUT)
 
 port-report: check-parasitics $(CHECK_LAYOUT)
 	$(call run_check,port_report,$(CHECK_PIN) $(CHECK_OPENROAD) -no_init -threads 1 -exit scripts/port_report.tcl)
+
+# Paths behind the margins, for comparing layouts; it fails only where a path is not found
+margin-trace: check-parasitics $(CHECK_LAYOUT)
+	$(call run_check,margin_trace,$(CHECK_PIN) $(CHECK_OPENROAD) -no_init -threads 1 -exit scripts/margin_trace.tcl)
 
 cell-report: $(CHECK_LAYOUT)
 	$(call run_check,cell_report,python3 scripts/cell_report.py --report $$CHECK_REPORT $(CHECK_LAYOUT) $$CHECK_LEFS)
