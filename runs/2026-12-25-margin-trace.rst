@@ -115,6 +115,11 @@ delay. Why the two extractions differ by that much on this leaf was not
 traced. In release 1.0 the port's worst endpoint in our extraction was
 ``u_record.beat_valid[1]``, with 18.0 ps more data delay.
 
+``make margin-trace-bad`` runs the trace with every path from the ``cfg_*``
+inputs cut. On the release 1.1 layout it failed as it must, with "FAIL
+func_ss_setup_cfg: no path" and the same for the two other configuration
+traces.
+
 Not done
 --------
 

@@ -64,7 +64,7 @@ define run_check
 	[ $$status -eq 0 ] && [ "$$(tail -1 $(CHECK_WORK)/$(1).txt)" = "CHECK PASS" ]; }
 endef
 
-.PHONY: clock-report gray-report cell-report port-report margin-trace own-checks own-checks-bad check-parasitics \
+.PHONY: clock-report gray-report cell-report port-report margin-trace margin-trace-bad own-checks own-checks-bad check-parasitics \
 	own-checks-bad-cells own-checks-bad-clock own-checks-bad-gray own-checks-bad-port
 
 clock-report: check-parasitics $(CHECK_LAYOUT)
@@ -81,6 +81,21 @@ port-report: check-parasitics $(CHECK_LAYOUT)
 # Paths behind the margins, for comparing layouts; it fails only where a path is not found
 margin-trace: check-parasitics $(CHECK_LAYOUT)
 	$(call run_check,margin_trace,$(CHECK_PIN) $(CHECK_OPENROAD) -no_init -threads 1 -exit scripts/margin_trace.tcl)
+
+# The same with the configuration inputs cut, which must fail on the traces that start there
+margin-trace-bad: check-parasitics $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)/bad_trace
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) margin-trace CHECK_WORK=$(CHECK_DIR)/bad_trace \
+		CHECK_FUNC_SDC=tests/cases/margin_trace_bad/func.sdc > $(CHECK_DIR)/bad_trace/make.log 2>&1; then \
+		echo "margin-trace-bad: the trace passed with the configuration inputs cut"; exit 1; \
+	fi; \
+	report=$(CHECK_DIR)/bad_trace/margin_trace.txt; \
+	if [ "$$(tail -1 $$report 2>/dev/null)" = "CHECK FAIL" ] && grep -q "^FAIL func_ss_setup_cfg: no path" $$report; then \
+		grep "^FAIL" $$report | sed 's/^/  /'; echo "margin-trace-bad: failed as it must"; \
+	else \
+		tail -5 $(CHECK_DIR)/bad_trace/make.log; \
+		echo "margin-trace-bad: stopped without the failure 'FAIL func_ss_setup_cfg: no path'"; exit 1; \
+	fi
 
 cell-report: $(CHECK_LAYOUT)
 	$(call run_check,cell_report,python3 scripts/cell_report.py --report $$CHECK_REPORT $(CHECK_LAYOUT) $$CHECK_LEFS)
