@@ -118,7 +118,7 @@ $(CHECK_LAYOUT): $(CHECK_ODB)
 		> $(CHECK_DIR)/write_def_$(CHECK_NAME).log 2>&1
 endif
 
-# Extraction of a routed DEF, again only when the DEF's hash changes
+# Extraction of a routed DEF, again only when the DEF or the extraction's script changes
 # A DEF without wires would give a SPEF of pin loads only, and the timing checks could pass on it,
 # so the extraction stops there.
 define extract_tcl
@@ -128,6 +128,8 @@ set routed 0
 foreach net [[ord::get_db_block] getNets] { if {[$$net getWire] ne "NULL"} { incr routed } }
 if {!$$routed} { error "$(CHECK_LAYOUT) holds no routed net" }
 puts "extract: $$routed routed nets"
+source $(CURDIR)/scripts/via_resistance.tcl
+set_via_resistance $$::env(CHECK_RC_TCL)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $$::env(CHECK_RCX_RULES)
 write_spef $(CHECK_SPEF).part
@@ -137,9 +139,9 @@ check-parasitics: export CHECK_EXTRACT_TCL = $(extract_tcl)
 check-parasitics:
 ifeq ($(CHECK_PARASITICS),extract)
 	@$(check_environment) && \
-	hash=$$(sha256sum $(CHECK_LAYOUT) | cut -c1-64) && \
+	hash=$$(printf '%s' "$$CHECK_EXTRACT_TCL" | cat $(CHECK_LAYOUT) scripts/via_resistance.tcl $$CHECK_RC_TCL - | sha256sum | cut -c1-64) && \
 	if [ -s $(CHECK_SPEF) ] && [ "$$hash" = "$$(cat $(CHECK_SPEF).sha 2>/dev/null)" ]; then \
-		echo "parasitics: $(CHECK_LAYOUT) unchanged, $(CHECK_SPEF) kept"; \
+		echo "parasitics: $(CHECK_LAYOUT) and the extraction unchanged, $(CHECK_SPEF) kept"; \
 	else \
 		rm -f $(CHECK_SPEF) $(CHECK_SPEF).sha && \
 		printf '%s\n' "$$CHECK_EXTRACT_TCL" > $(CHECK_WORK)/extract.tcl && \

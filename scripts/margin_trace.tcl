@@ -90,10 +90,13 @@ suppress_message ORD 2056
 foreach lef [env_files CHECK_LEFS] { read_lef $lef }
 foreach lib [env_files [dict get {ss CHECK_SLOW_LIBS tt CHECK_TYPICAL_LIBS ff CHECK_FAST_LIBS} $run_corner]] { read_liberty $lib }
 read_def [env_files CHECK_DEF]
+
+# Parasitics before the constraints, whose port delays take their reference pins from the clock
+# arrivals at that point
+read_spef [env_files CHECK_PARASITICS]
 set ::clock_tree_built 1
 source [env_files CHECK_[string toupper $run_mode]_SDC]
 set_propagated_clock [all_clocks]
-read_spef [env_files CHECK_PARASITICS]
 
 set rows {}
 foreach {name mode corner delay from to} $traces {

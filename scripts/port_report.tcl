@@ -107,6 +107,16 @@ suppress_message ORD 2056
 foreach lef [env_files CHECK_LEFS] { read_lef $lef }
 foreach lib [env_files [dict get {ss CHECK_SLOW_LIBS tt CHECK_TYPICAL_LIBS ff CHECK_FAST_LIBS} $corner]] { read_liberty $lib }
 read_def [env_files CHECK_DEF]
+
+# Parasitics come before the constraints, whose port delays take their reference pins from the
+# clock arrivals at that point, as in the sign-off.
+if {[env_value CHECK_PARASITICS] eq "placement"} {
+    source [env_files CHECK_RC_TCL]
+    estimate_parasitics -placement
+} else {
+    read_spef [env_files CHECK_PARASITICS]
+}
+
 set ::clock_tree_built 1
 source [env_files CHECK_[string toupper $mode]_SDC]
 set_propagated_clock [all_clocks]
@@ -114,13 +124,6 @@ set_propagated_clock [all_clocks]
 # The timer passes no edge through a clock gate whose test enable is held at 1, so chains that
 # start or end at the tracker's gated registers would show no path in shift.
 if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
-
-if {[env_value CHECK_PARASITICS] eq "placement"} {
-    source [env_files CHECK_RC_TCL]
-    estimate_parasitics -placement
-} else {
-    read_spef [env_files CHECK_PARASITICS]
-}
 
 # Worst slack of the paths from or to a port, in ps, or "none" where no path is timed
 proc port_slack {port kind} {
