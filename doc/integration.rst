@@ -76,21 +76,22 @@ Clocks
      - the tester clock (``test_clk``), passed by the chip's clock generator and by each PCS
      - 100 MHz on every clock pin during scan shift.
 
-On the release 1.1 layout (run 2026-12-25-release-1.1), counted from each
-pin with the 5% derate, the clock report reads:
+On the release 1.1 layout (run 2026-12-25-margin-trace, with the vias'
+resistance in the extraction), counted from each pin with the 5% derate,
+the clock report reads:
 
 =============  ==================  ===========  =================
 Clock          insertion at SS     skew at SS   sink slew at TT
 =============  ==================  ===========  =================
-``core_clk``   305.4 to 349.1 ps   43.7 ps      32.9 ps
-``rx_clk0``    104.6 to 124.8 ps   20.2 ps      22.1 ps
-``rx_clk1``    126.8 to 167.5 ps   40.7 ps      24.3 ps
-``rx_clk2``    136.9 to 164.2 ps   27.2 ps      25.4 ps
-``rx_clk3``    91.2 to 100.0 ps    8.8 ps       23.9 ps
+``core_clk``   315.2 to 361.8 ps   46.6 ps      37.7 ps
+``rx_clk0``    107.5 to 129.7 ps   22.2 ps      23.8 ps
+``rx_clk1``    133.1 to 176.5 ps   43.4 ps      26.9 ps
+``rx_clk2``    141.5 to 169.6 ps   28.1 ps      26.8 ps
+``rx_clk3``    94.2 to 104.6 ps    10.4 ps      25.0 ps
 =============  ==================  ===========  =================
 
 The 224 spare flops have their clock pins tied low and are not counted. In
-shift, ``test_clk`` reaches the sinks from 91.2 to 349.1 ps at SS, since
+shift, ``test_clk`` reaches the sinks from 94.2 to 361.8 ps at SS, since
 it runs through all five trees. The block contains no clock mux, so the
 choice between the functional clocks and the tester clock is made by the
 chip. The lane clocks and the core clock
@@ -317,7 +318,7 @@ SHA-256 of each file. The manifest is written only once the check passes.
    * - ``xru.v``, ``xru_physical.v``
      - the routed netlist without and with the physical cells (fillers, taps, decaps)
    * - ``xru.spef``
-     - the extracted parasitics; the extraction rules hold one model, so this serves SS and FF
+     - the extracted parasitics, with the platform's per-cut via resistances (the technology LEF has none); the extraction rules hold one model, so this serves SS and FF
    * - ``xru_func.sdc``, ``xru_shift.sdc``
      - the block's constraints of both modes, which source the sign-off's procedure for the mean clock arrival
    * - ``xru_func_standalone.sdc``, ``xru_shift_standalone.sdc``
