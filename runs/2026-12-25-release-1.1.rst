@@ -278,3 +278,12 @@ What was not run
   driven by an inverter (``make own-checks-bad-spareclock``).
 * The five mutants' tests: 24 is caught by the sign-off, 7 and 106 only by
   ``make bench``'s internal checks, and 27 and 102 are not reached.
+
+Later correction
+----------------
+
+The clock, Gray and port reports of this record were extracted without the
+vias' resistance, and the port report took its reference pins before
+reading the parasitics. Run record "Margin trace" gives the same analyses
+of this layout with both corrected. Every limit is still met there, and the
+README gives those figures.

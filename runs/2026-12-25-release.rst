@@ -273,3 +273,12 @@ Not run
   checks, and the release verdict passed with it listed.
 * The alignment runs use four groups of the align case and one seed.
 * The models' ``make model`` runs are not part of the release run.
+
+Later correction
+----------------
+
+The clock, Gray and port reports of this record were extracted without the
+vias' resistance, and the port report took its reference pins before
+reading the parasitics. Run record "Margin trace" gives the same analyses
+of this layout with both corrected. Every limit is still met there, and the
+README gives those figures.
