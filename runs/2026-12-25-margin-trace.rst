@@ -47,9 +47,10 @@ figures moved by up to 13.2 ps in either direction, because of the reference
 pins. The release records keep the figures that they printed. The README
 gives these ones. The alignment case on the routed netlist was run again
 with SDF from the via-resistance SPEF, and gave 1 cycle at SS, TT and FF.
-The hand-off views were rebuilt on the release 1.1 layout and came out the
-same as released, SPEF included, because they are extracted from the flow's
-database.
+The hand-off views were rebuilt on the release 1.1 layout from a working
+copy that loaded the same via resistances before its extraction. Every view
+came out as released, SPEF included, which shows that the flow's database
+already carries them, so the hand-off script was left as it is.
 
 ====================================  ======================  ======================  ======================  ======================
 Figure (our analyses)                 1.0 as released         1.0 corrected           1.1 as released         1.1 corrected
