@@ -85,7 +85,9 @@ releases. The trace's summaries are ``2026-12-25-margin-trace-1.0.txt`` and
 margin-trace-bad`` cuts every path from the ``cfg_*`` inputs, and on the
 release 1.1 layout the trace failed as it must, with "FAIL
 func_ss_setup_cfg: no path" and the same for the two other configuration
-traces.
+traces. ``make own-checks-bad`` with the corrected extraction and port
+report, on the release 1.1 layout, saw each of its six checks fail on its
+bad input as it must.
 
 ==========================================  ======================  ======================
 Trace (corrected)                           Release 1.0             Release 1.1
