@@ -115,3 +115,4 @@ clean:
 include verify.mk
 include tests/sdf/sdf.mk
 include handoff.mk
+include eco/eco.mk
