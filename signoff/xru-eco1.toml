@@ -1,0 +1,33 @@
+# Laburnum-XRU release 1.2: metal-only change 1 on the release 1.1 layout
+include = ["signoff/xru.limits.toml", "signoff/xru-common.toml"]
+design = "build/eco1/design.json"
+patience = 3
+
+[vars]
+flow = "build/flow"
+eco = "build/eco1"
+
+[files]
+synth = "$eco/synth/xru.v"
+def = "$eco/results/6_final.def"
+gds = "$eco/results/6_final.gds"
+
+# Base layers, placement, clock tree and pins of release 1.1
+[frozen]
+start = "$flow/results/6_final.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "the change is made on spare cells in the metal layers alone"
+
+# Metal-only change: no cell added, removed or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
