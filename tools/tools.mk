@@ -35,3 +35,6 @@ SIM_SDF_VIOLATIONS = timing checks \(report-only[^)]*\): ([0-9]+) violation
 # The global route's overflow as the router's log ends the stage: gcell edges, then tracks. Without
 # overflow the router prints no such line.
 GRT_OVERFLOW_LINE = GRT-9010\] ([0-9]+) gcell edges exceed the adjusted capacity by ([0-9]+) tracks
+
+# Metal-only changes: maps a patch module onto the spare kinds, tools/eco_map.tcl IN.v OUT.v
+ECO_MAP_RUN = $(SYNTH_TOOL) $(CURDIR)/tools/eco_map.tcl
