@@ -37,12 +37,26 @@ SDF_WORK = $(abspath $(SDF_DIR))
 SDF_CASE = align_sdf
 SDF_SCOPE = xru_tb.dut.u_routed
 
-SDF_TARGETS = sdf-align sdf-align-ss sdf-align-tt sdf-align-ff sdf-align-bad sdf-prep
+# Timing check violations are allowed only on the first stage of a synchroniser named in the
+# Laburnum-XRU specification, "Crossings". The list is read from that table.
+SDF_SPEC = doc/specification.rst
+SDF_NETLIST ?= $(SDF_WORK)/common/xru_routed.v
+SDF_CORNERS ?= ss tt ff
+SDF_REPORT_DIR ?= $(SDF_DIR)
+SDF_REPORT = $(abspath $(SDF_REPORT_DIR))
+
+# Placement of the violations: run folder, corners, netlist, folder for the tables
+sdf_place = python3 tests/sdf/place_violations.py $(1) --corners $(2) --netlist $(3) --spec $(SDF_SPEC) \
+	--scope $(SDF_SCOPE) --violation-pattern '$(SIM_SDF_VIOLATIONS)' --out $(4)
+
+SDF_TARGETS = sdf-align sdf-align-ss sdf-align-tt sdf-align-ff sdf-align-bad sdf-prep \
+	sdf-align-violations sdf-align-violations-bad
 .PHONY: $(SDF_TARGETS)
 $(SDF_TARGETS): CPUS = $(SDF_CPUS)
 $(SDF_TARGETS): THREADS = $(SDF_THREADS)
 
 sdf-align: sdf-align-ss sdf-align-tt sdf-align-ff
+	$(CPU_PIN) $(call sdf_place,$(SDF_WORK),ss tt ff,$(SDF_WORK)/common/xru_routed.v,$(SDF_WORK))
 
 # Netlist, shell, cell models and the shortened case
 sdf-prep:
@@ -97,7 +111,11 @@ define sdf_run
 	cd $(CURDIR) && python3 tests/sdf/check_align.py $(SDF_WORK)/$(1)/sim.log --corner $(1) --status $$status \
 		--limit $(SDF_ALIGN_LIMIT) --groups $(SDF_GROUPS) --coverage-pattern '$(SIM_SDF_COVERAGE)' \
 		--partial-allowed $$(grep -c '^ *$(SDF_GATE_CELL) ' $(SDF_WORK)/common/xru_routed.v) \
-		--violation-pattern '$(SIM_SDF_VIOLATIONS)' --violations $(SDF_WORK)/$(1)/violations.txt
+		--violation-pattern '$(SIM_SDF_VIOLATIONS)' --violations $(SDF_WORK)/$(1)/violations.txt; \
+	align=$$?; \
+	$(CPU_PIN) $(call sdf_place,$(SDF_WORK),$(1),$(SDF_WORK)/common/xru_routed.v,$(SDF_WORK)); \
+	place=$$?; \
+	test $$align -eq 0 && test $$place -eq 0
 endef
 
 sdf-align-ss: sdf-prep
@@ -164,3 +182,43 @@ sdf-align-bad-count:
 
 sdf-align-bad-pass-count:
 	$(call sdf_bad_log,sdf-align-bad-pass-count,tools/logs/sdf_bad_pass_count,0)
+
+# Placement alone, on runs already in SDF_DIR. The tables go to SDF_REPORT_DIR, so a release's
+# folder can be read without writing into it.
+sdf-align-violations:
+	$(CPU_PIN) $(call sdf_place,$(SDF_WORK),$(SDF_CORNERS),$(SDF_NETLIST),$(SDF_REPORT))
+
+# Bad inputs of the placement, each of which must fail it with every line of its case's expect.txt.
+# Both reports are the SS report of the passing run behind tools/logs/sdf_bad_pass_count, whose
+# log gives 9 violations: sdf_bad_violation has two lines moved to a second stage and to a flop
+# outside the synchronisers, and sdf_bad_violation_count has its last line taken out. The netlist
+# case drops the core reset synchroniser's first stage from the netlist. They need a netlist
+# written by sdf-prep (SDF_NETLIST).
+SDF_BAD_PLACE_LOG = tools/logs/sdf_bad_pass_count/sim.log
+
+# Target, case, corners, netlist
+define sdf_bad_place
+	@rm -rf $(SDF_REPORT)/$(1) && mkdir -p $(SDF_REPORT)/$(1)/ss
+	@test ! -e $(2)/violations.txt || cp $(2)/violations.txt $(SDF_BAD_PLACE_LOG) $(SDF_REPORT)/$(1)/ss/
+	@$(CPU_PIN) $(call sdf_place,$(SDF_REPORT)/$(1),$(3),$(4),$(SDF_REPORT)/$(1)) > $(SDF_REPORT)/$(1)/check.log 2>&1; \
+	status=$$?; \
+	missing=0; \
+	while IFS= read -r line; do \
+		grep -qF -- "$$line" $(SDF_REPORT)/$(1)/check.log || { echo "$(1): no line '$$line'"; missing=1; }; \
+	done < $(2)/expect.txt; \
+	if [ $$status -ne 0 ] && [ $$missing -eq 0 ]; then \
+		echo "$(1): the check failed as expected:"; \
+		grep -F -f $(2)/expect.txt $(SDF_REPORT)/$(1)/check.log; \
+	else \
+		tail -20 $(SDF_REPORT)/$(1)/check.log; \
+		echo "$(1): the check did not fail with the lines of $(2)/expect.txt (exit $$status)"; \
+		exit 1; \
+	fi
+endef
+
+sdf-align-violations-bad:
+	@test -s $(SDF_NETLIST) || { echo "sdf-align-violations-bad: $(SDF_NETLIST) is missing, run sdf-prep"; exit 1; }
+	$(call sdf_bad_place,sdf_bad_violation,tools/logs/sdf_bad_violation,ss,$(SDF_NETLIST))
+	$(call sdf_bad_place,sdf_bad_violation_count,tools/logs/sdf_bad_violation_count,ss,$(SDF_NETLIST))
+	@mkdir -p $(SDF_REPORT) && grep -vF '\u_core_rst_sync.sync_q1' $(SDF_NETLIST) > $(SDF_REPORT)/netlist_without_core_sync.v
+	$(call sdf_bad_place,sdf_bad_violation_netlist,tests/cases/sdf_bad_violation_netlist,,$(SDF_REPORT)/netlist_without_core_sync.v)
