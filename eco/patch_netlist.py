@@ -1,0 +1,487 @@
+#!/usr/bin/env python3
+"""Finds the logic that a functional change adds to a routed netlist, and writes it as a patch.
+
+The changed registers are those whose next state differs between the synthesis of the frozen RTL
+and that of the patched RTL. From each changed register we walk the routed and the new netlist side
+by side, through gates of the same function whose inputs differ on one pin only, to the net where
+they part. The routed net's sinks on that walk are rewired to a new net, and the new net is built
+from the new synthesis' gates down to nets that the routed netlist already has. Net values come from
+random patterns, so a match here is a candidate; the equivalence check of the changed layout is the
+proof."""
+import argparse
+import itertools
+import re
+
+import numpy
+import os
+import subprocess
+import sys
+import tempfile
+
+from netlist import Evaluator, Library, Netlist, Patterns
+
+BUFFERS = ("BUF", "HB")
+
+
+def is_buffer(netlist, name):
+    master = netlist.cells.get(name, "")
+    return master.startswith(BUFFERS) and master not in netlist.library.sequential
+
+
+def through_buffers(netlist, net):
+    """The net behind any chain of buffers."""
+    while True:
+        source = netlist.driver.get(net)
+        if source is None or source[0] == "port" or not is_buffer(netlist, source[0]):
+            return net
+        net = netlist.pins[source[0]]["A"]
+
+
+def function_key(netlist, name, pin):
+    master = netlist.cells[name]
+    base = master.split("_ASAP7")[0]
+    for size in ("x1p5", "xp33", "xp25", "xp2", "xp5", "xp67", "x1", "x2", "x3", "x4", "x5", "x6", "x8"):
+        if base.endswith(size):
+            return base[: -len(size)], pin
+    return base, pin
+
+
+class Change:
+    def __init__(self, old_synth, new_synth, routed, library, width, seed):
+        self.library = library
+        self.patterns = Patterns(width, seed)
+        self.old = Evaluator(old_synth, self.patterns)
+        self.new = Evaluator(new_synth, self.patterns)
+        self.routed = Evaluator(routed, self.patterns)
+
+    def changed_endpoints(self):
+        old_points = self.old.netlist.endpoints()
+        new_points = self.new.netlist.endpoints()
+        if set(old_points) != set(new_points):
+            only = sorted(set(old_points) ^ set(new_points))
+            raise SystemExit(f"patch: the two syntheses differ in registers or ports: {only[:10]}")
+        return sorted(point for point in new_points
+                      if self.old.net(old_points[point]) != self.new.net(new_points[point]))
+
+    def points(self, changed):
+        """Routed nets at which a new function puts every changed endpoint right and leaves every
+        other endpoint in its fan-out as the new synthesis has it. Each is given with the values it
+        must take (ones, zeros) and the endpoints that it puts right; the nets that cover most
+        endpoints come first, and they are taken until every changed endpoint is covered."""
+        routed = self.routed.netlist
+        new_points = self.new.netlist.endpoints()
+        routed_points = routed.endpoints()
+        mask = self.patterns.mask
+        changed_set = set(changed)
+        candidates = set()
+        frontier = [routed_points[point] for point in changed]
+        for depth in range(16):
+            following = []
+            for net in frontier:
+                if net in candidates:
+                    continue
+                source = routed.driver.get(net)
+                if source is None or source[0] == "port":
+                    continue
+                name, pin = source
+                master = routed.cells[name]
+                if master.startswith("TIE") or net.startswith("clknet"):
+                    continue
+                candidates.add(net)
+                if master in self.library.sequential:
+                    continue
+                following.extend(routed.pins[name][input_pin] for input_pin in self.library.inputs[master]
+                                 if input_pin in routed.pins[name])
+            frontier = following
+        cones = {}
+        for net in sorted(candidates):
+            cone = self.routed.fanout(net, 200)
+            if cone is None:
+                continue
+            order, endpoints = cone
+            covered = {point for point in endpoints if point in changed_set}
+            if covered and all(point in new_points for point in endpoints):
+                cones[net] = (set(order), covered)
+
+        def solve(nets):
+            """Values for the nets that put every endpoint of their fan-out right, each column as
+            close to the nets' present values as allows, or None."""
+            cone = self.routed.fanout(list(nets), 400)
+            if cone is None:
+                return None
+            order, endpoints = cone
+            if any(point not in new_points for point in endpoints) or any(net in order for net in nets):
+                return None
+            targets = {point: self.new.net(new_points[point]) for point in endpoints}
+            present = [self.routed.net(net) for net in nets]
+            combos = sorted(itertools.product((0, 1), repeat=len(nets)),
+                            key=lambda combo: sum(combo))
+            chosen = [0] * len(nets)
+            left = mask
+            for flips in combos:
+                values = [value ^ (mask if flip else 0) for value, flip in zip(present, flips)]
+                result = self.routed.forced(dict(zip(nets, values)), order, endpoints)
+                good = mask
+                for point in endpoints:
+                    good &= ~(result[point] ^ targets[point])
+                take = good & left
+                for index, value in enumerate(values):
+                    chosen[index] |= value & take
+                left &= ~take
+                if not left:
+                    break
+            if left:
+                return None
+
+            # A net's value is free in the columns where flipping it alone keeps every endpoint right
+            cares = []
+            for index in range(len(nets)):
+                values = list(chosen)
+                values[index] ^= mask
+                result = self.routed.forced(dict(zip(nets, values)), order, endpoints)
+                free = mask
+                for point in endpoints:
+                    free &= ~(result[point] ^ targets[point])
+                cares.append(mask & ~free)
+            return chosen, cares, set(order), {point for point in endpoints if point in changed_set}
+
+        found = []
+        left = set(changed)
+        while left:
+            ranked = sorted(cones, key=lambda net: (-len(cones[net][1] & left), net))
+            ranked = [net for net in ranked if cones[net][1] & left]
+            best = None
+            for net in ranked:
+                if best is not None and len(cones[net][1] & left) <= len(best[4] & left):
+                    break
+                solution = solve([net])
+                if solution is not None:
+                    best = ([net],) + solution
+            top = ranked[:24]
+            for first, second in itertools.combinations(top, 2):
+                union = (cones[first][1] | cones[second][1]) & left
+                if best is not None and len(union) <= len(best[4] & left):
+                    continue
+                if first in cones[second][0] or second in cones[first][0]:
+                    continue
+                solution = solve([first, second])
+                if solution is not None:
+                    best = ([first, second],) + solution
+            if best is None:
+                raise SystemExit(f"patch: no net or pair of nets puts right {len(left)} endpoints: {sorted(left)[:5]}")
+            nets, values, cares, order, covered = best
+            for net, value, care in zip(nets, values, cares):
+                found.append((net, value & care, ~value & care & mask, order))
+            left -= covered
+            print(f"patch: {' and '.join(nets)} put right {len(covered)} endpoints")
+        return found
+
+    def support(self, ones, zeros, pool, excluded):
+        """The fewest pool nets of which the wanted values are a function, chosen greedily."""
+        width = self.patterns.width
+        care = ones | zeros
+
+        def bits(value):
+            packed = numpy.frombuffer(value.to_bytes(width // 8, "little"), dtype=numpy.uint8)
+            return numpy.unpackbits(packed, bitorder="little").astype(numpy.int64)
+
+        care_columns = bits(care).astype(bool)
+        wanted = bits(ones)
+        names = [net for net in pool if net not in excluded]
+        arrays = {net: bits(self.routed.net(net)) for net in names}
+        key = numpy.zeros(width, dtype=numpy.int64)
+        chosen = []
+
+        def conflicts(key):
+            groups_one = numpy.unique(key[care_columns & (wanted == 1)])
+            groups_zero = numpy.unique(key[care_columns & (wanted == 0)])
+            mixed = numpy.intersect1d(groups_one, groups_zero)
+            return int(numpy.isin(key[care_columns], mixed).sum())
+
+        current = conflicts(key)
+        while current:
+            if len(chosen) == 10:
+                raise SystemExit("patch: no support of 10 nets or fewer found")
+            best = None
+            for net in names:
+                if net in chosen:
+                    continue
+                trial = conflicts(key * 2 + arrays[net])
+                if best is None or trial < best[0]:
+                    best = (trial, net)
+            if best[0] >= current:
+                raise SystemExit("patch: the wanted values are no function of the routed nets")
+            current = best[0]
+            chosen.append(best[1])
+            key = key * 2 + arrays[best[1]]
+        table = {}
+        for column in numpy.nonzero(care_columns)[0].tolist():
+            table[tuple(int(arrays[net][column]) for net in chosen)] = int(wanted[column])
+        return chosen, table
+
+    def known_nets(self):
+        """Values of the routed netlist's nets that a patch may reuse, with the net of each."""
+        known = {}
+        constants = (0, self.patterns.mask)
+        for net in list(self.routed.values):
+            value = self.routed.values[net]
+            if value in constants or net.startswith("spare_"):
+                continue
+            known.setdefault(value, net)
+        return known
+
+    def build(self, targets, known):
+        """New gates from the new synthesis, from each target net down to known nets."""
+        gates = []
+        leaves = {}
+        built = {}
+
+        def visit(net):
+            value = self.new.net(net)
+            if value in known:
+                leaves[net] = known[value]
+                return
+            if net in built:
+                return
+            source = self.new.netlist.driver.get(net)
+            if source is None or source[0] == "port":
+                raise SystemExit(f"patch: {net} has no gate and no routed equal")
+            name, pin = source
+            master = self.new.netlist.cells[name]
+            if master in self.library.sequential and not master.startswith("TIE"):
+                raise SystemExit(f"patch: {net} comes from a register that the routed netlist lacks ({name})")
+            built[net] = name
+            inputs = {input_pin: self.new.netlist.pins[name][input_pin] for input_pin in self.library.inputs[master]}
+            for input_net in inputs.values():
+                visit(input_net)
+            gates.append((name, master, pin, net, inputs))
+
+        for net in targets:
+            visit(net)
+        return gates, leaves
+
+
+def write_module(path, functions):
+    """The new functions as a module of truth tables, for mapping onto the spare kinds. Inputs that
+    the patterns never showed are left free."""
+    inputs = []
+    for support, _ in functions:
+        for net in support:
+            if net not in inputs:
+                inputs.append(net)
+    port = {net: f"in_{index}" for index, net in enumerate(inputs)}
+    names = [port[net] for net in inputs] + [f"out_{index}" for index in range(len(functions))]
+    lines = [f"module eco_patch({', '.join(names)});"]
+    lines += [f"  input {port[net]};" for net in inputs]
+    lines += [f"  output logic out_{index};" for index in range(len(functions))]
+    for index, (support, table) in enumerate(functions):
+        select = ", ".join(port[net] for net in support)
+        lines.append("  always_comb begin")
+        lines.append(f"    out_{index} = 1'bx;")
+        lines.append(f"    case ({{{select}}})")
+        for minterm, value in sorted(table.items()):
+            lines.append(f"      {len(support)}'b{''.join(str(bit) for bit in minterm)}: out_{index} = 1'b{value};")
+        lines.append("      default: ;")
+        lines.append("    endcase")
+        lines.append("  end")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return port
+
+
+def read_mapped(path, library):
+    """Gates of the mapped patch module: master, instance, and pin to signal."""
+    mapped = Netlist.__new__(Netlist)
+    Netlist.__init__(mapped, path, library)
+    return mapped
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old-synth", required=True)
+    parser.add_argument("--new-synth", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--lib-dir", required=True)
+    parser.add_argument("--map-command", required=True,
+                        help="command that maps a module onto the spare kinds: COMMAND IN.v OUT.v")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=16384)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    library = Library(args.lib_dir)
+    old_synth = Netlist(args.old_synth, library)
+    new_synth = Netlist(args.new_synth, library)
+    routed = Netlist(args.routed, library)
+    change = Change(old_synth, new_synth, routed, library, args.width, args.seed)
+
+    changed = change.changed_endpoints()
+    if not changed:
+        raise SystemExit("patch: the two syntheses have the same next-state logic")
+    print(f"patch: {len(changed)} endpoints change: {', '.join(changed[:8])}{' ...' if len(changed) > 8 else ''}")
+
+    for net in routed.endpoints().values():
+        change.routed.net(net)
+    for point, net in new_synth.endpoints().items():
+        change.new.net(net)
+    points = change.points(changed)
+    for net, ones, zeros, fanout in points:
+        print(f"patch: a new function at {net} ({len(fanout)} nets in its fan-out)")
+
+    # Nets that a new function may read: those of the routed netlist that the new synthesis also
+    # has in the fan-in of the changed registers, address decodes among them
+    new_points = new_synth.endpoints()
+    new_values = {change.new.net(net) for net in fanin(new_synth, [new_points[point] for point in changed])}
+    pool = [net for net, value in change.routed.values.items()
+            if value not in (0, change.patterns.mask) and not net.startswith("spare_") and value in new_values]
+    print(f"patch: {len(pool)} routed nets may feed the new functions")
+    functions = []
+    for net, ones, zeros, fanout in points:
+        support, table = change.support(ones, zeros, pool + [net], fanout)
+        functions.append((support, table))
+        print(f"patch: {net} takes a function of {len(support)} nets: {', '.join(support)}")
+
+    work = tempfile.mkdtemp(prefix="eco_patch_")
+    module = os.path.join(work, "patch.v")
+    mapped_path = os.path.join(work, "patch_mapped.v")
+    port = write_module(module, functions)
+    subprocess.run(args.map_command.split() + [module, mapped_path], check=True, stdout=subprocess.DEVNULL)
+    mapped = Netlist(mapped_path, library)
+
+    # Signals of the mapped module, named by routed nets and new nets
+    signal_net = {name: net for net, name in port.items()}
+    for index in range(len(points)):
+        signal_net[f"out_{index}"] = f"eco1_out{index}"
+    lines = ["# Made by eco/patch_netlist.py from the syntheses of the frozen and the patched RTL and the",
+             "# routed netlist of the frozen layout. Remake with: make eco-patch",
+             "#",
+             "# gate NAME KIND PIN=NET ...    a spare cell of KIND, its pins on these nets",
+             "# rewire NET NEW                every sink of routed net NET moves to net NEW",
+             "# keep INSTANCE PIN NET         a scan pin behind a rewired net goes back to the old value"]
+    gate_names = {}
+    for index, (name, master) in enumerate(sorted(mapped.cells.items())):
+        connections = []
+        for pin, signal in sorted(mapped.pins[name].items()):
+            if signal not in signal_net:
+                signal_net[signal] = f"eco1_n{len([n for n in signal_net.values() if n.startswith('eco1_n')])}"
+            connections.append(f"{pin}={signal_net[signal]}")
+        gate_names[name] = f"eco1_g{index}"
+        lines.append(f"gate eco1_g{index} {master} {' '.join(connections)}")
+    for index, (net, _, _, _) in enumerate(points):
+        lines.append(f"rewire {net} eco1_out{index}")
+
+    # Scan inputs behind a rewired net keep the old value, in its polarity, so that the chains
+    # shift as before
+    spare_inverters = 0
+    for net, _, _, _ in points:
+        for name, pin, inverted in scan_sinks(routed, net):
+            if inverted:
+                inverted_net = f"eco1_s{spare_inverters}"
+                lines.append(f"gate eco1_g{len(mapped.cells) + spare_inverters} INVx1_ASAP7_75t_L A={net} Y={inverted_net}")
+                spare_inverters += 1
+                lines.append(f"keep {name} {pin} {inverted_net}")
+            else:
+                lines.append(f"keep {name} {pin} {net}")
+    if any(master not in SPARE_KINDS for master in mapped.cells.values()):
+        raise SystemExit("patch: the mapped patch uses a kind that the spares lack")
+
+    # Check on patterns of another seed: the mapped gates on the routed nets give the new
+    # synthesis' values at every changed endpoint
+    check = Change(old_synth, new_synth, routed, library, args.width, args.seed + 1000)
+    routed_points = routed.endpoints()
+    new_points = new_synth.endpoints()
+    old_points = old_synth.endpoints()
+
+    # Scan outputs and the spares' inputs are not in the syntheses, so only endpoints where the
+    # unpatched routed netlist equals the frozen synthesis are compared.
+    compared = [point for point in routed_points if point in new_points
+                and check.routed.net(routed_points[point]) == check.old.net(old_points[point])]
+    mapped_eval = Evaluator(mapped, check.patterns)
+    for net, name in port.items():
+        mapped_eval.values[name] = check.routed.net(net)
+    for index, (net, _, _, _) in enumerate(points):
+        value = mapped_eval.net(f"out_{index}")
+        for name, pin in routed.sinks.get(net, []):
+            check.routed.overrides[(name, pin)] = value
+    check.routed.values.clear()
+    wrong = [point for point in compared if check.routed.net(routed_points[point]) != check.new.net(new_points[point])]
+    if wrong:
+        raise SystemExit(f"patch: the mapped patch misses the new logic at {len(wrong)} endpoints: {wrong[:5]}")
+    print(f"patch: on {args.width} patterns of another seed the patched routed netlist equals the new "
+          f"synthesis at all {len(compared)} endpoints where the unpatched one equals the frozen synthesis "
+          f"({len(routed_points) - len(compared)} others, scan outputs and spare inputs)")
+
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"patch: {len(mapped.cells)} spare gates and {len(points)} rewired nets in {args.out}")
+
+
+SPARE_KINDS = {"INVx1_ASAP7_75t_L", "BUFx2_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L",
+               "AOI21x1_ASAP7_75t_L", "OAI21x1_ASAP7_75t_L", "AOI22x1_ASAP7_75t_L", "OAI22x1_ASAP7_75t_L",
+               "AO22x1_ASAP7_75t_L", "XOR2x1_ASAP7_75t_L"}
+
+
+def scan_sinks(netlist, net):
+    """Scan pins that a net reaches through buffers and inverters, each with its polarity."""
+    found = []
+    stack = [(net, False, 0)]
+    while stack:
+        current, inverted, depth = stack.pop()
+        for name, pin in netlist.sinks.get(current, []):
+            master = netlist.cells[name]
+            if pin in ("SI", "SE"):
+                found.append((name, pin, inverted))
+            elif depth < 8 and master.startswith(BUFFERS) and master not in netlist.library.sequential:
+                stack.append((netlist.pins[name]["Y"], inverted, depth + 1))
+            elif depth < 8 and master.startswith("INV"):
+                stack.append((netlist.pins[name]["Y"], not inverted, depth + 1))
+    return sorted(found)
+
+
+def fanin(netlist, nets):
+    """Nets in the combinational fan-in of some nets, these included."""
+    seen = set()
+    stack = list(nets)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        source = netlist.driver.get(net)
+        if source is None or source[0] == "port":
+            continue
+        name, _ = source
+        master = netlist.cells[name]
+        if master in netlist.library.sequential:
+            continue
+        stack.extend(netlist.pins[name][pin] for pin in netlist.library.inputs[master] if pin in netlist.pins[name])
+    return seen
+
+
+def config_cone(routed, cache={}):
+    """Nets in the fan-in of the configuration unit's registers."""
+    if "nets" in cache:
+        return cache["nets"]
+    nets = set()
+    stack = [net for point, net in routed.endpoints().items() if point.startswith("u_config.")]
+    while stack:
+        net = stack.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        source = routed.driver.get(net)
+        if source is None or source[0] == "port":
+            continue
+        name, _ = source
+        master = routed.cells[name]
+        if master in routed.library.sequential:
+            continue
+        stack.extend(routed.pins[name][pin] for pin in routed.library.inputs[master] if pin in routed.pins[name])
+    cache["nets"] = nets
+    return nets
+
+
+if __name__ == "__main__":
+    sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+    main()
