@@ -116,3 +116,4 @@ include verify.mk
 include tests/sdf/sdf.mk
 include handoff.mk
 include eco/eco.mk
+include flow/timing.mk
