@@ -345,6 +345,7 @@ Address         Kind  Reset        Register
 0x0004          RO    512          free pages (not reserved and not in use)
 0x0005          RO    0            epoch
 0x0006          RW    0x4000       idle limit, 16 bits, in units of 65,536 core cycles; 0 never takes over a row
+0x0007          RO    1            revision: 1 in release 1.2 (releases 1.0 and 1.1 read 0 here, as at any unknown address)
 0x0010 + N      RW    0            lane N offset, 6 bits, in core cycles
 0x0020 + N      RO    0            lane N frames received (complete frames with pages)
 0x0024 + N      RO    0            lane N frames dropped for lack of pages
@@ -353,7 +354,7 @@ Address         Kind  Reset        Register
 0x0030          RO    0            collisions
 0x0031          RO    0            untracked frames
 0x0032          RO    0            filtered frames
-0x0033          RO    0            bad commands
+0x0033          RO    0            bad commands: malformed beats, and in release 1.2 refused seed writes
 0x0034          RO    0            idle contexts taken over
 ==============  ====  ===========  ==============================================
 
@@ -362,15 +363,35 @@ Counters are 32 bits, wrap, and clear only at core reset.
 A seed write takes effect for frames released from the third core cycle after
 the write's beat is accepted. Frames already released finish under the old
 seed and epoch, so their contexts belong to the old epoch. The epoch counts
-modulo 16. After each seed write a scrub pass rewrites every row of an older
-epoch as EMPTY, using bank cycles that no header needs, and clears status bit
-1 when it has covered all 2,048 rows. It takes one row every second cycle, so
-with no frames arriving a pass ends within 4,200 core cycles of the write. Software must not write the seed again
-before the pass ends, because after 16 writes an old context could match
-again. An offset write takes effect from the next cycle, and the order of a
-frame released in the same cycle as the write is free. A seed write during the
-context initialisation after a core reset takes effect as usual, and its scrub
-pass starts once the initialisation has finished.
+modulo 16. After each accepted seed write a scrub pass rewrites every row of an
+older epoch as EMPTY, using bank cycles that no header needs, and clears status
+bit 1 when it has covered all 2,048 rows. It takes one row every second cycle,
+so with no frames arriving a pass ends within 4,200 core cycles of the write.
+Status bit 1 reads 1 from the cycle in which an accepted seed write changes the
+seed until the pass that follows it has ended. An offset write takes effect from
+the next cycle, and the order of a frame released in the same cycle as the write
+is free.
+
+A seed write must not land while a pass runs, because after 16 writes within
+one pass an old context could match again. Release 1.2 refuses such a write.
+The refusal is decided in the cycle after the beat is accepted, on the status
+bit 1 that a read accepted in the same cycle would return, so a second write
+one cycle behind the first is refused too. A refused write leaves the seed, the
+epoch and the pass as they are, never restarts or extends the pass, and adds 1
+to bad commands (0x0033). A beat whose ``cfg_tkeep`` or bits 55:48 are wrong is
+a malformed beat and never a seed write, so each beat adds at most 1 to bad
+commands. Releases 1.0 and 1.1 take every seed write and restart the pass, so
+there software must wait for status bit 1 to read 0 before writing the seed
+again. In every release software can confirm a seed write by reading the epoch
+(0x0005) before and after it, since the epoch rises by one only when the write
+is taken.
+
+After a core reset, the first seed write during the context initialisation
+finds status bit 1 at 0 and takes effect as usual. Its scrub pass starts once
+the initialisation has finished, and status bit 1 reads 1 while the pass waits
+and while it runs. In release 1.2 a second seed write before that pass ends is
+therefore refused and counted. A core reset ends any pass and clears status
+bit 1.
 
 Resets
 ------

@@ -525,10 +525,14 @@ pass then walks all 2,048 rows. The merge inserts one scrub pseudo-header in
 a cycle with no release, subject to the same bank rule, and the pseudo-header
 takes the same pipeline, with forwarding. It rewrites its row EMPTY with the
 current epoch when the row holds another epoch, and never changes a row of
-the current epoch. A new seed write restarts the pass at row 0. The scrub
+the current epoch. An accepted seed write restarts the pass at row 0. The scrub
 starts only after ``ready``, because the initialisation writes the banks
 directly. A seed written during initialisation still takes effect, since rows
-of epoch 0 read as EMPTY under any other epoch.
+of epoch 0 read as EMPTY under any other epoch. In release 1.2 the
+configuration block refuses a seed write while status bit 1 reads 1, that is
+while a pass waits or runs and in the cycle of an accepted write, so a pass is
+only ever restarted by the first write after the previous pass has ended
+(*Laburnum-XRU interface*, section "Configuration").
 
 An assertion in the context engine checks that every header in stage 1
 reaches write-back 8 cycles later, which is the limit of 9 cycles from merged
@@ -625,6 +629,12 @@ for the record builder. ``cfg_tready`` falls while four responses wait. The
 configuration block also holds the event counters, which count the pulses of the lane, payload,
 context and tracker units, and it hands the seed, epoch, filter and lane
 offsets to the units that use them.
+
+Release 1.2 changes only this block, by a metal-only change on spare cells of
+the release 1.1 layout. It refuses a seed write while status bit 1 reads 1 and
+counts it as a bad command, and it answers 1 at the revision register 0x0007.
+The frozen RTL of release 1.1 stays in the repository, and the change is a
+patch on a copy of it (see the integration notes, "Metal-only change 1").
 
 Protocol models
 ~~~~~~~~~~~~~~~
