@@ -60,10 +60,18 @@ proc net_driver_point {net} {
     return [lmap iterm [$net getITerms] { iterm_point $iterm }]
 }
 
+# A gate on a rewired net's path goes by that net alone, where its driver and sinks stand, because
+# the rewired nets carry the late signals and a long wire there costs the path its slack. The
+# other gates decode early signals and follow all their nets.
 set anchors [dict create]
+set critical [dict create]
 foreach rewire $rewires {
     lassign $rewire old new
-    dict set anchors $new [lmap iterm [[net_of $block $old] getITerms] { iterm_point $iterm }]
+    set points [lmap iterm [[net_of $block $old] getITerms] { iterm_point $iterm }]
+    dict set anchors $new $points
+    dict set anchors $old $points
+    dict set critical $new 1
+    dict set critical $old 1
 }
 foreach gate $gates {
     foreach connection [lrange $gate 2 end] {
@@ -81,10 +89,13 @@ foreach pass {1 2} {
     foreach gate $gates {
         lassign $gate name kind
         set points {}
+        set late {}
         foreach connection [lrange $gate 2 end] {
             lassign [split $connection =] pin net_name
             if {[dict exists $anchors $net_name]} { lappend points {*}[dict get $anchors $net_name] }
+            if {[dict exists $critical $net_name]} { lappend late {*}[dict get $anchors $net_name] }
         }
+        if {[llength $late]} { set points $late }
         if {![llength $points]} {
             if {$pass == 2} { error "metal_eco: $name has no net with a place" }
             continue

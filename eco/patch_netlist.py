@@ -145,22 +145,61 @@ class Change:
                 cares.append(mask & ~free)
             return chosen, cares, set(order), {point for point in endpoints if point in changed_set}
 
+        # Logic depth from the registers: of the nets that put right as many endpoints, the deepest
+        # takes the new function. That is the net nearest the registers that still carries the
+        # old logic as one signal (the read data bit, not one of its terms), so the new function
+        # needs the fewest other nets, and the gates stay few and can stand beside it.
+        depth = {}
+
+        def level(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in depth:
+                    stack.pop()
+                    continue
+                source = routed.driver.get(current)
+                if source is None or source[0] == "port" or routed.cells[source[0]] in self.library.sequential:
+                    depth[current] = 0
+                    stack.pop()
+                    continue
+                name = source[0]
+                inputs = [routed.pins[name][pin] for pin in self.library.inputs[routed.cells[name]] if pin in routed.pins[name]]
+                missing = [net for net in inputs if net not in depth]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                depth[current] = 1 + max((depth[net] for net in inputs), default=0)
+                stack.pop()
+            return depth[net]
+
+        # A net whose fan-out holds only changed endpoints is preferred: a new function on a net
+        # that also feeds unchanged logic (write_q, which enables every register write) puts the
+        # new inputs' arrival on all of that logic.
+        endpoints_of = {net: self.routed.fanout(net, 400)[1] for net in cones}
+
+        def local(nets):
+            return all(point in changed_set for net in nets for point in endpoints_of[net])
+
+        def rank(nets, covered):
+            return (not local(nets), -len(covered & left), -max(level(net) for net in nets), sorted(nets))
+
         found = []
         left = set(changed)
         while left:
-            ranked = sorted(cones, key=lambda net: (-len(cones[net][1] & left), net))
-            ranked = [net for net in ranked if cones[net][1] & left]
+            ranked = sorted((net for net in cones if cones[net][1] & left),
+                            key=lambda net: rank([net], cones[net][1]))
             best = None
             for net in ranked:
-                if best is not None and len(cones[net][1] & left) <= len(best[4] & left):
+                if best is not None and rank([net], cones[net][1]) >= rank(best[0], best[4]):
                     break
                 solution = solve([net])
                 if solution is not None:
                     best = ([net],) + solution
-            top = ranked[:24]
+            top = [net for net in ranked if local([net])][:24]
             for first, second in itertools.combinations(top, 2):
                 union = (cones[first][1] | cones[second][1]) & left
-                if best is not None and len(union) <= len(best[4] & left):
+                if best is not None and rank([first, second], union) >= rank(best[0], best[4]):
                     continue
                 if first in cones[second][0] or second in cones[first][0]:
                     continue
@@ -173,7 +212,8 @@ class Change:
             for net, value, care in zip(nets, values, cares):
                 found.append((net, value & care, ~value & care & mask, order))
             left -= covered
-            print(f"patch: {' and '.join(nets)} put right {len(covered)} endpoints")
+            print(f"patch: {' and '.join(nets)} (depth {', '.join(str(level(net)) for net in nets)}) put right "
+                  f"{len(covered)} endpoints")
         return found
 
     def support(self, ones, zeros, pool, excluded):
@@ -333,12 +373,18 @@ def main():
     # has in the fan-in of the changed registers, address decodes among them
     new_points = new_synth.endpoints()
     new_values = {change.new.net(net) for net in fanin(new_synth, [new_points[point] for point in changed])}
+    # A net that fans out to more than 200 registers (the core reset, say) arrives late at the
+    # end of its buffer tree, so a new function takes it only where the other nets do not serve.
     pool = [net for net, value in change.routed.values.items()
             if value not in (0, change.patterns.mask) and not net.startswith("spare_") and value in new_values]
+    narrow = [net for net in pool if change.routed.fanout(net, 200) is not None]
     print(f"patch: {len(pool)} routed nets may feed the new functions")
     functions = []
     for net, ones, zeros, fanout in points:
-        support, table = change.support(ones, zeros, pool + [net], fanout)
+        try:
+            support, table = change.support(ones, zeros, narrow + [net], fanout)
+        except SystemExit:
+            support, table = change.support(ones, zeros, pool + [net], fanout)
         functions.append((support, table))
         print(f"patch: {net} takes a function of {len(support)} nets: {', '.join(support)}")
 
@@ -405,7 +451,13 @@ def main():
         for name, pin in routed.sinks.get(net, []):
             check.routed.overrides[(name, pin)] = value
     check.routed.values.clear()
-    wrong = [point for point in compared if check.routed.net(routed_points[point]) != check.new.net(new_points[point])]
+    def patched(point):
+        if point.startswith("port "):
+            return check.routed.net(routed_points[point])
+        name, pin = point.split("/")
+        return check.routed.input_value(name, pin)
+
+    wrong = [point for point in compared if patched(point) != check.new.net(new_points[point])]
     if wrong:
         raise SystemExit(f"patch: the mapped patch misses the new logic at {len(wrong)} endpoints: {wrong[:5]}")
     print(f"patch: on {args.width} patterns of another seed the patched routed netlist equals the new "
