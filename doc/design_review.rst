@@ -125,3 +125,68 @@ bank mux, the tracker compare and read mux, ``core_rst_n`` to lane 3 within
 800 ps, the spread of SOF stamps before path differences, and the bandwidth
 of the payload and descriptor banks. These rest on reasoning and estimates,
 not on runs.
+
+Metal-only change 1
+-------------------
+
+The change of release 1.2 (a seed write refused while status bit 1 reads 1,
+and the revision register) and its metal-only procedure were reviewed in the
+same way before the RTL patch, against the specification and the change
+alone. Rows E1 to E9 are its findings. The tests named in the last column are
+in the tests patch of the change (``eco/eco1/tests.patch``), in the
+configuration unit test (``tb_config``) or the testbench's ``config`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The cycle in which status bit 1 is tested was not stated. Tested at acceptance, a second write one cycle behind the first is still taken and the epoch moves by 2. Tested in the write's own seed_write cycle, every write refuses itself.
+     - serious
+     - The refusal is decided in the cycle after acceptance, on the bit that a read accepted in the same cycle returns, and bit 1 reads 1 with no gap from the seed_write cycle to the end of the pass.
+     - ``tb_config``: second write at 1 to 8 cycles behind the first, each from reset, and a status read in every other cycle to the pass's end
+   * - E2
+     - A pass waiting for the initialisation after a core reset was not covered by bit 1, so software could read 0, write, and be refused once the pass started.
+     - serious
+     - Bit 1 reads 1 while the pass waits and while it runs. The first write after the reset is taken, and a second one before the pass ends is refused and counted.
+     - ``config``: status poll from a write during the initialisation through the waiting and running pass, a second write refused, a later one taken
+   * - E3
+     - The specification restarted the pass on every seed write. A refused write that still restarted it would keep bit 1 at 1 for as long as software retried.
+     - serious
+     - Only an accepted write restarts the pass, and the text says so in both documents.
+     - ``config``: refused writes 1,000, 2,000 and 3,000 cycles after an accepted one; bit 1 falls within 4,200 cycles and bad commands rise by 3
+   * - E4
+     - A refused write and a malformed beat in one cycle, or one beat that is both, could be counted once or twice.
+     - serious
+     - Both are counted at the same stage from the same beat, a malformed beat is never a seed write, and each beat adds at most 1.
+     - ``tb_config``: refused write between two malformed beats (+3), a seed write with ``cfg_tkeep`` 0x7F and one with bits 55:48 set (+1 each), counter wrap from 0xFFFFFFFE
+   * - E5
+     - Every sign-off check compares the changed layout with the patched RTL's synthesis, so an error in the RTL patch would pass them all.
+     - serious
+     - The patched bench with the new cases runs on the patched RTL and, as gate simulation, on the changed netlist, and the sign-off's rtl check compares that netlist with the patched RTL itself.
+     - ``config`` in the change's sign-off (bench run on the patched copy; gatesim and rtl wait for a layout that meets timing); eight broken copies of the patched RTL were each caught by the new cases
+   * - E6
+     - Base layers checked against a rebuild, not the released layout, would pass a rebuild that differs from release 1.1.
+     - serious
+     - The rebuilt database must have release 1.1's SHA-256 before the change starts from it.
+     - run record "Metal-only change 1" (rebuild SHA-256 78d5f9ac..., equal to release 1.1)
+   * - E7
+     - A spare flop would add a clock sink, an unscanned flop and a shift hold path.
+     - serious
+     - The change uses no state: both parts are gates on existing registers, so no spare flop is used.
+     - ``eco/eco1/patch.txt`` (13 gates, no flop); frozen check clock_tree (passed on an earlier layout of the change, run record "Metal-only change 1")
+   * - E8
+     - 112 clusters of 13 spare cells make 1,456, not the 1,680 stated.
+     - minor
+     - The 1,680 count includes the two tie cells of each cluster (15 a cluster). The integration notes give both.
+     - cell report of both layouts
+   * - E9
+     - A revision decode on the low address bits would make 0x0027, 0x002F or 0x0107 read 1 in bit 0.
+     - minor
+     - All 16 address bits are decoded, and every other unknown address still reads 0.
+     - ``tb_config`` and ``config``: reads of 0x0007, 0x0017, 0x0107, 0x8007, 0x000F, 0x0027 and 0x002F; the layout's logic check found 0x0047 reading 1 in a first patch, whose support missed address bit 6

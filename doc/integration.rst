@@ -284,6 +284,76 @@ not change. After it the final report, the GDS, the netlist checks and the
 whole sign-off run again. The change itself adds no flop to the chains, and
 the scan check must show the chains unchanged.
 
+Releases and the revision register
+----------------------------------
+
+Release 1.2 is to be release 1.1 with metal-only change 1. Its base layers,
+placement, clock tree, pins and ports would be those of release 1.1, so the
+block's LEF, pin order and clock would not change, and only its GDS, netlist,
+SPEF and Liberty views would be new. It is not made yet: the changed layout
+misses setup (below). The change differs from release 1.1 at the
+configuration stream alone:
+
+==========================================  ================  ================
+Behaviour                                   Releases 1.0/1.1  Change 1
+==========================================  ================  ================
+read of 0x0007                              0                 1 (revision)
+seed write while status bit 1 reads 1       taken, pass       refused, counted
+                                            restarted         in 0x0033
+==========================================  ================  ================
+
+Software should read 0x0007 once after reset. A value of 1 means a layout
+with the change, whose refusal protects the epochs. A value of 0 means
+release 1.0 or 1.1, and software must then wait for status bit 1 to read 0
+before each seed write. In every release a seed write is confirmed by reading
+the epoch (0x0005) before and after it, since only a write that is taken
+moves the epoch. With the change, a rise of bad commands (0x0033) without a
+malformed beat also shows a refused write.
+
+Metal-only change 1
+-------------------
+
+The change was made as the spare-cell procedure above describes, and make
+repeats it from the committed files:
+
+#. ``make final`` rebuilds release 1.1's database from the frozen RTL and
+   scripts. Its SHA-256 must be release 1.1's (78d5f9ac...).
+#. ``make eco-src`` copies the sources to ``build/eco1/src`` and applies the
+   RTL and test patches of ``eco/eco1``. ``make eco-synth`` synthesizes the
+   copy with the frozen synthesis script.
+#. ``make eco-patch`` compares the two syntheses register by register on
+   random patterns, finds the routed nets at which a new function puts every
+   changed register right, builds each function from nets that the routed
+   netlist already has (its decode of address 1, for one) and maps it onto the
+   spare kinds. The result must equal the committed ``eco/eco1/patch.txt``, a
+   list of gates, rewired nets and kept scan pins.
+#. ``make eco-layout`` puts each gate on the nearest free spare of its kind
+   within 40 um, moves the rewired nets' sinks to the new nets, keeps the scan
+   inputs behind them on the old values so that the chains shift as before,
+   and reroutes only the touched nets, on M2 to M4. The flow's final report and
+   GDS then run on the result, as a flow variant in ``build/eco1``.
+#. ``make eco`` compares the changed layout's netlist with the patched RTL's
+   synthesis, and fails on an added, removed or resized cell.
+#. ``make eco-signoff`` runs the sign-off of ``signoff/xru-eco1.toml`` and
+   every own layout analysis on the changed layout, and ``make eco-handoff``
+   writes its views.
+
+The stage stops when a gate has no free spare of its kind within reach, and
+the check fails when the changed logic differs from the new synthesis
+(``make eco-bad`` shows both). The committed patch uses 13 of the 1,456 spare
+gates and flops (1,680 cells with the tie cells), and no flop. Its layout
+routes with no violation on M2 to M4, and the logic check passes, but
+``make eco-timing`` reads -133.2 ps of setup at SS on the bad-command counter
+(run record "Metal-only change 1"). The refusal must reach the counter's
+increment enable in the same cycle as the decode of address 1, which arrives
+at 674 ps of the 909 ps period, and x1 spare gates then drive the enable's 32
+loads. Counting the refusal one cycle later, from a spare flop, would take it
+off that path. A malformed beat in the next cycle would then be counted in the
+same cycle as the refusal and one count lost, so its count must move a cycle
+too: two spare flops on a ``core_clk`` leaf, an RTL patch with the later count
+and a clock tree check that admits the added sinks. That has not been tried.
+The whole sign-off of the change has not run.
+
 Power
 -----
 

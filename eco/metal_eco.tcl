@@ -20,12 +20,12 @@ foreach line [split [read $channel] \n] {
     switch -- [lindex $line 0] {
         gate { lappend gates [lrange $line 1 end] }
         rewire { lappend rewires [lrange $line 1 end] }
-        keep { lappend keeps [lrange $line 1 end] }
+        connect { lappend keeps [lrange $line 1 end] }
         default { error "metal_eco: line not understood: $line" }
     }
 }
 close $channel
-puts "metal_eco: [llength $gates] gates, [llength $rewires] rewired nets, [llength $keeps] scan pins kept"
+puts "metal_eco: [llength $gates] gates, [llength $rewires] rewired nets, [llength $keeps] pins moved"
 
 # Free spares by kind: every input still on a tie cell's net
 set free [dict create]
@@ -72,6 +72,20 @@ foreach rewire $rewires {
     dict set anchors $old $points
     dict set critical $new 1
     dict set critical $old 1
+}
+foreach keep $keeps {
+    lassign $keep inst_name pin net_name
+    if {![string match eco1_out* $net_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "metal_eco: instance $inst_name is not in the database" }
+    set iterm [$inst findITerm $pin]
+    dict lappend anchors $net_name [iterm_point $iterm]
+    dict set critical $net_name 1
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set critical [$old getName] 1
+        if {![dict exists $anchors [$old getName]]} { dict set anchors [$old getName] [net_driver_point $old] }
+    }
 }
 foreach gate $gates {
     foreach connection [lrange $gate 2 end] {

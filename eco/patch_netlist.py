@@ -379,8 +379,24 @@ def main():
             if value not in (0, change.patterns.mask) and not net.startswith("spare_") and value in new_values]
     narrow = [net for net in pool if change.routed.fanout(net, 200) is not None]
     print(f"patch: {len(pool)} routed nets may feed the new functions")
-    functions = []
+    # A rewired net that feeds its logic through a tree of buffers and inverters takes the new
+    # function at the tree's leaves instead, each from a gate of its own, so that the late new
+    # inputs skip the tree's delay (five inverters, 380 ps at SS, behind bad_q). The shared part
+    # of the leaves' functions is built once, since they are mapped together.
+    expanded = []
     for net, ones, zeros, fanout in points:
+        leaves = tree_leaves(routed, net)
+        if not leaves or len(leaves) > 8:
+            expanded.append((net, ones, zeros, fanout, None))
+            continue
+        for leaf, inverted, pins in leaves:
+            expanded.append((leaf, zeros if inverted else ones, ones if inverted else zeros, fanout, pins))
+        print(f"patch: {net} takes its function at {len(leaves)} nets of its buffer tree: "
+              f"{', '.join(leaf for leaf, _, _ in leaves)}")
+    points = expanded
+
+    functions = []
+    for net, ones, zeros, fanout, _ in points:
         try:
             support, table = change.support(ones, zeros, narrow + [net], fanout)
         except SystemExit:
@@ -404,7 +420,8 @@ def main():
              "#",
              "# gate NAME KIND PIN=NET ...    a spare cell of KIND, its pins on these nets",
              "# rewire NET NEW                every sink of routed net NET moves to net NEW",
-             "# keep INSTANCE PIN NET         a scan pin behind a rewired net goes back to the old value"]
+             "# connect INSTANCE PIN NET      one pin moves to net NET: a gate behind a buffer tree takes",
+             "#                               the new value, or a scan pin behind a rewired net the old one"]
     gate_names = {}
     for index, (name, master) in enumerate(sorted(mapped.cells.items())):
         connections = []
@@ -414,21 +431,26 @@ def main():
             connections.append(f"{pin}={signal_net[signal]}")
         gate_names[name] = f"eco1_g{index}"
         lines.append(f"gate eco1_g{index} {master} {' '.join(connections)}")
-    for index, (net, _, _, _) in enumerate(points):
-        lines.append(f"rewire {net} eco1_out{index}")
+    for index, (net, _, _, _, pins) in enumerate(points):
+        if pins is None:
+            lines.append(f"rewire {net} eco1_out{index}")
+        else:
+            lines.extend(f"connect {name} {pin} eco1_out{index}" for name, pin in pins)
 
     # Scan inputs behind a rewired net keep the old value, in its polarity, so that the chains
     # shift as before
     spare_inverters = 0
-    for net, _, _, _ in points:
+    for net, _, _, _, pins in points:
+        if pins is not None:
+            continue
         for name, pin, inverted in scan_sinks(routed, net):
             if inverted:
                 inverted_net = f"eco1_s{spare_inverters}"
                 lines.append(f"gate eco1_g{len(mapped.cells) + spare_inverters} INVx1_ASAP7_75t_L A={net} Y={inverted_net}")
                 spare_inverters += 1
-                lines.append(f"keep {name} {pin} {inverted_net}")
+                lines.append(f"connect {name} {pin} {inverted_net}")
             else:
-                lines.append(f"keep {name} {pin} {net}")
+                lines.append(f"connect {name} {pin} {net}")
     if any(master not in SPARE_KINDS for master in mapped.cells.values()):
         raise SystemExit("patch: the mapped patch uses a kind that the spares lack")
 
@@ -446,9 +468,9 @@ def main():
     mapped_eval = Evaluator(mapped, check.patterns)
     for net, name in port.items():
         mapped_eval.values[name] = check.routed.net(net)
-    for index, (net, _, _, _) in enumerate(points):
+    for index, (net, _, _, _, pins) in enumerate(points):
         value = mapped_eval.net(f"out_{index}")
-        for name, pin in routed.sinks.get(net, []):
+        for name, pin in (routed.sinks.get(net, []) if pins is None else pins):
             check.routed.overrides[(name, pin)] = value
     check.routed.values.clear()
     def patched(point):
@@ -466,12 +488,41 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"patch: {len(mapped.cells)} spare gates and {len(points)} rewired nets in {args.out}")
+    print(f"patch: {len(mapped.cells)} spare gates and {len(points)} new nets in {args.out}")
 
 
 SPARE_KINDS = {"INVx1_ASAP7_75t_L", "BUFx2_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L",
                "AOI21x1_ASAP7_75t_L", "OAI21x1_ASAP7_75t_L", "AOI22x1_ASAP7_75t_L", "OAI22x1_ASAP7_75t_L",
                "AO22x1_ASAP7_75t_L", "XOR2x1_ASAP7_75t_L"}
+
+
+def tree_leaves(netlist, net):
+    """Nets of the buffer and inverter tree that a net drives which also feed other cells, each
+    with its polarity and those cells' pins. Scan pins stay on the tree, so they keep the old
+    value. None when the net drives no such tree."""
+    def passes(name):
+        master = netlist.cells[name]
+        return master not in netlist.library.sequential and master.startswith(BUFFERS + ("INV",))
+
+    sinks = netlist.sinks.get(net, [])
+    if not sinks or not all(passes(name) for name, _ in sinks):
+        return None
+    leaves = []
+    stack = [(net, False)]
+    while stack:
+        current, inverted = stack.pop()
+        pins = []
+        for name, pin in netlist.sinks.get(current, []):
+            if passes(name):
+                flip = netlist.cells[name].startswith("INV")
+                stack.append((netlist.pins[name]["Y"], inverted ^ flip))
+            elif pin not in ("SI", "SE"):
+                pins.append((name, pin))
+        if current in netlist.outputs:
+            return None
+        if pins:
+            leaves.append((current, inverted, sorted(pins)))
+    return sorted(leaves)
 
 
 def scan_sinks(netlist, net):

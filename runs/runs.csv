@@ -49,4 +49,6 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-25-floorplans trial 5,2026-12-25,global route,18.1,0.0,2.4,1632 tracks over adjusted capacity (1630 on 1619 edges after repair),not run,20230.5,136468
 2026-12-25-floorplans trial 6,2026-12-25,global route,10.0,0.0,-25.9,3327 tracks over adjusted capacity (3066 on 3017 edges after repair),not run,20096.4,135413
 2026-12-25-release-1.1 grt,2026-12-25,global route,16.8,0.0,-11.0,1416 tracks over adjusted capacity (1356 on 1321 edges after repair),not run,19811.9,131622
-2026-12-25-release-1.1 route,2026-12-25,detailed route,37.8,0.0,10.0,none,0,19835.9,132111
+2026-12-25-release-1.1 route,2026-12-25,detailed route,37.8,0.0,10.0,none,0,as release 1.1,as release 1.1
+2026-12-26-metal-eco-1 patch 2,2026-12-26,metal-only change (detailed route of touched nets),-343.6,not read,7.66,not run (incremental),0,as release 1.1,as release 1.1
+2026-12-26-metal-eco-1 patch 6,2026-12-26,metal-only change (detailed route of touched nets),-133.2,not read,7.66,not run (incremental),0,as release 1.1,as release 1.1
