@@ -50,7 +50,7 @@ Patch   Rewired nets                             Gates  Logic       Layers chang
 3       deepest nets, gates by the late net       9      pass        not run                 -111.2 ps, ``idle_limit[0]`` (every write enable)
 4       nets feeding only changed registers       11     pass        not run                 -415.0 ps, ``seed[25]`` (reset net in the enable)
 5       as 4, late high-fanout nets last          11     pass        not run                 -171.0 ps, ``counter[636]``
-6       as 5, at the leaves of buffer trees       13     pass        not run                 -133.2 ps, ``counter[634]``
+6       as 5, at the leaves of buffer trees       13     pass        M7 (M5, M6 not held)    -133.2 ps, ``counter[634]``
 ======  =======================================  =====  ==========  ======================  ====================================================
 
 Patch 1's first version read 1 at address 0x0047: the patterns had never
@@ -97,8 +97,11 @@ patch 2's layout passed base layers, placement, clock tree, pins, pin order,
 outline, ports and the unchanged layers M7 to M9 and V6 to V8, 13 of 17
 items with the layer list of patch 1. The router moved a few neighbours
 (``_025368_``, ``_040909_``, ``net29464``) onto M5 and M6, so those layers
-changed although the touched nets route on M2 to M4. It did not run on
-patch 6's layout.
+changed although the touched nets route on M2 to M4. On patch 6's layout
+it passed 11 of 13 items: M7 and V6 changed, where two touched nets
+(``_098658_`` and ``net15469``) lost their old M7 vias when their wires were
+rerouted on M2 to M4. The configuration now holds M8, M9, V7 and V8, which
+that run found unchanged.
 
 The whole sign-off of the change started once, with ``--record``, on patch
 2, and was stopped after the lock check when the timing view read -343.6 ps.

@@ -16,8 +16,9 @@ gds = "$eco/results/6_final.gds"
 [frozen]
 start = "$flow/results/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-# The touched nets route on M2 to M4, and the router moves a few neighbours up to M6
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+# The touched nets route on M2 to M4. The layers above change where the router moves a
+# neighbour or a touched net leaves its old wire there (up to M7 with the committed patch).
+layers = ["M8", "M9", "V7", "V8"]
 reason = "the change is made on spare cells in the metal layers alone"
 
 # Metal-only change: no cell added, removed or moved
