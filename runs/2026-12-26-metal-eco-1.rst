@@ -46,7 +46,7 @@ Patch   Rewired nets                             Gates  Logic       Layers chang
 ======  =======================================  =====  ==========  ======================  ====================================================
 1       ``write_q``, ``bad_q``, read data bit     10     pass        M5, M6, M7 (no limit)   not timed
 2       as 1, gates by drivers, routed M2 to M4   10     pass        M5, M6 (neighbours)     -343.6 ps, queue bit 0 (an OAI21 100 um from it)
-2b      as 2, routed M2 to M5                     10     pass        M5, M6, M7              not timed
+2b      as 2, routed M2 to M5                     10     not run      M5, M6, M7              not timed
 3       deepest nets, gates by the late net       9      pass        not run                 -111.2 ps, ``idle_limit[0]`` (every write enable)
 4       nets feeding only changed registers       11     pass        not run                 -415.0 ps, ``seed[25]`` (reset net in the enable)
 5       as 4, late high-fanout nets last          11     pass        not run                 -171.0 ps, ``counter[636]``
