@@ -51,6 +51,7 @@ Patch   Rewired nets                             Gates  Logic       Layers chang
 4       nets feeding only changed registers       11     pass        not run                 -415.0 ps, ``seed[25]`` (reset net in the enable)
 5       as 4, late high-fanout nets last          11     pass        not run                 -171.0 ps, ``counter[636]``
 6       as 5, at the leaves of buffer trees       13     pass        M7 (M5, M6 not held)    -133.2 ps, ``counter[634]``
+7       as 6, each function mapped alone          21     pass        not run                 -166.9 ps, ``counter[623]`` (from ``scrub_busy``)
 ======  =======================================  =====  ==========  ======================  ====================================================
 
 Patch 1's first version read 1 at address 0x0047: the patterns had never
@@ -74,6 +75,11 @@ path was the counter enable behind ``bad_q``'s tree of five inverters
    spare_04_02_oai21_0/Y (OAI21x1_ASAP7_75t_L)   859.9 v
    ...                                           1324.1     data arrival, patch 5
    u_config.counter[636]$_DFFE_PP_/D            -171.0      slack (VIOLATED), patch 5
+
+Patch 7 mapped each new function on its own, so that no x1 gate drives the
+enable of all 32 counter bits. Each copy of the refusal then read
+``scrub_busy``, whose register stands in the context unit 100 um west of the
+counter, and the worst path moved there, so patch 6 is the committed one.
 
 The remaining miss is the same-cycle count itself. The refusal is decided
 from the decode of address 1, which arrives at 674 ps of the 909 ps period,
