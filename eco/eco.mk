@@ -35,7 +35,9 @@ eco-unit: eco-src
 
 ECO_RESULTS = $(ECO_BUILD)/results
 ECO_PATCH = eco/eco1/patch.txt
-ECO_REACH_UM ?= 40
+# A gate's spare stands within this distance of its place. The patch's address compare needs more
+# NOR2 and NAND2 than the clusters within 40 um of the configuration pins hold.
+ECO_REACH_UM ?= 60
 ECO_LAYERS ?= M2-M4
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_FLOW_RESULTS = $(RESULTS)
@@ -86,7 +88,8 @@ eco-layout: eco-patch
 # The changed layout's logic against the patched RTL's synthesis
 eco-check: eco-layout
 	$(CPU_PIN) python3 eco/check_patch.py --old-synth $(NETLIST) --new-synth $(ECO_BUILD)/synth/xru.v \
-		--routed $(ECO_FLOW_RESULTS)/6_final.v --changed $(ECO_RESULTS)/6_final.v --lib-dir $(LIB_DIR)
+		--routed $(ECO_FLOW_RESULTS)/6_final.v --changed $(ECO_RESULTS)/6_final.v --lib-dir $(LIB_DIR) \
+		--patch $(ECO_PATCH)
 
 eco: eco-check
 
@@ -159,7 +162,7 @@ eco-bad-logic:
 		$(LAYOUT_RUN) $(EQUIV_WRITE_NETLIST) > $(ECO_BAD)/logic/netlist.log 2>&1
 	@if $(CPU_PIN) python3 eco/check_patch.py --old-synth $(NETLIST) --new-synth $(ECO_BUILD)/synth/xru.v \
 		--routed $(ECO_FLOW_RESULTS)/6_final.v --changed $(ECO_BAD)/logic/6_1_fill.v --lib-dir $(LIB_DIR) \
-		> $(ECO_BAD)/logic/check.log 2>&1; then \
+		--patch $(ECO_BAD)/logic/patch.txt > $(ECO_BAD)/logic/check.log 2>&1; then \
 		echo "eco-bad-logic: the check passed a wrong patch"; exit 1; \
 	fi; \
 	grep -m1 'endpoints differ from the new synthesis' $(ECO_BAD)/logic/check.log || \

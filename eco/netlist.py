@@ -182,6 +182,8 @@ class Evaluator:
         self.patterns = patterns
         self.values = {}
         self.overrides = {}
+        # Cells that stand for registers of another name (a spare flip-flop for a new register)
+        self.aliases = {}
 
     def leaf(self, name, pin):
         master = self.netlist.cells[name]
@@ -189,7 +191,7 @@ class Evaluator:
             return self.patterns.mask
         if master.startswith("TIELO"):
             return 0
-        value = self.patterns.value(f"{name}/{pin}" if master.startswith("fake") else name)
+        value = self.patterns.value(f"{name}/{pin}" if master.startswith("fake") else self.aliases.get(name, name))
         if pin.startswith("QN"):
             return ~value & self.patterns.mask
         return value

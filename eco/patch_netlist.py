@@ -55,13 +55,21 @@ class Change:
         self.routed = Evaluator(routed, self.patterns)
 
     def changed_endpoints(self):
+        """Endpoints whose next state differs, and the new registers of the patched synthesis."""
         old_points = self.old.netlist.endpoints()
         new_points = self.new.netlist.endpoints()
-        if set(old_points) != set(new_points):
-            only = sorted(set(old_points) ^ set(new_points))
-            raise SystemExit(f"patch: the two syntheses differ in registers or ports: {only[:10]}")
-        return sorted(point for point in new_points
-                      if self.old.net(old_points[point]) != self.new.net(new_points[point]))
+        removed = sorted(set(old_points) - set(new_points))
+        if removed:
+            raise SystemExit(f"patch: the patched synthesis lacks registers or ports of the frozen one: {removed[:10]}")
+        added = sorted(set(new_points) - set(old_points))
+        for point in added:
+            name, _, pin = point.partition("/")
+            master = self.new.netlist.cells.get(name, "")
+            if pin != "D" or master not in self.library.sequential or not master.startswith("DFF"):
+                raise SystemExit(f"patch: {point} is new and no plain flip-flop's data input")
+        changed = sorted(point for point in old_points
+                         if self.old.net(old_points[point]) != self.new.net(new_points[point]))
+        return changed, added
 
     def points(self, changed):
         """Routed nets at which a new function puts every changed endpoint right and leaves every
@@ -260,14 +268,21 @@ class Change:
         return chosen, table
 
     def known_nets(self):
-        """Values of the routed netlist's nets that a patch may reuse, with the net of each."""
+        """Values of the routed netlist's nets that a patch may reuse, with the net of each. Of
+        nets with one value, a gate's output goes before an input port, so that a new gate reads
+        the port's input buffer and the port's own wire stays as it is."""
         known = {}
         constants = (0, self.patterns.mask)
         for net in list(self.routed.values):
             value = self.routed.values[net]
-            if value in constants or net.startswith("spare_"):
+            if value in constants or net.startswith("spare_") or net.startswith("clknet"):
                 continue
-            known.setdefault(value, net)
+            source = self.routed.netlist.driver.get(net)
+            if value in known and (source is None or source[0] == "port"):
+                continue
+            if value in known and self.routed.netlist.driver.get(known[value], ("port",))[0] != "port":
+                continue
+            known[value] = net
         return known
 
     def build(self, targets, known):
@@ -278,8 +293,16 @@ class Change:
 
         def visit(net):
             value = self.new.net(net)
+            routed = self.routed.netlist
+            sinks = routed.sinks.get(net, [])
+            if net in routed.inputs and len(sinks) == 1 and (is_buffer(routed, sinks[0][0])
+                                                           or routed.cells[sinks[0][0]].startswith("INV")):
+                # An input port is read at its first buffer or inverter, which stands by the pin:
+                # further along, its wire may reach across the die.
+                leaves[net] = (routed.pins[sinks[0][0]]["Y"], routed.cells[sinks[0][0]].startswith("INV"))
+                return
             if value in known:
-                leaves[net] = known[value]
+                leaves[net] = (known[value], False)
                 return
             if net in built:
                 return
@@ -301,19 +324,27 @@ class Change:
         return gates, leaves
 
 
-def write_module(path, functions):
-    """The new functions as a module of truth tables, for mapping onto the spare kinds. Inputs that
-    the patterns never showed are left free."""
+def write_module(path, functions, exact=(), library=None):
+    """The new functions as a module for mapping onto the spare kinds: each function of a rewired
+    net as a truth table, whose inputs that the patterns never showed are left free, and each new
+    register's next state as the gates of the new synthesis (exact, since its inputs are many). The
+    mapping may regroup those gates, which gives a balanced tree: kept as wires, an 8-bit address
+    compare took six levels in place of three."""
     inputs = []
     for support, _ in functions:
         for net in support:
             if net not in inputs:
                 inputs.append(net)
+    for _, leaves in exact:
+        for net, _ in leaves.values():
+            if net not in inputs:
+                inputs.append(net)
     port = {net: f"in_{index}" for index, net in enumerate(inputs)}
-    names = [port[net] for net in inputs] + [f"out_{index}" for index in range(len(functions))]
+    outputs = len(functions) + len(exact)
+    names = [port[net] for net in inputs] + [f"out_{index}" for index in range(outputs)]
     lines = [f"module eco_patch({', '.join(names)});"]
     lines += [f"  input {port[net]};" for net in inputs]
-    lines += [f"  output logic out_{index};" for index in range(len(functions))]
+    lines += [f"  output logic out_{index};" for index in range(outputs)]
     for index, (support, table) in enumerate(functions):
         select = ", ".join(port[net] for net in support)
         lines.append("  always_comb begin")
@@ -324,6 +355,20 @@ def write_module(path, functions):
         lines.append("      default: ;")
         lines.append("    endcase")
         lines.append("  end")
+    wires = {}
+    for number, (gates, leaves) in enumerate(exact):
+        index = len(functions) + number
+        signal = {net: ("~" if inverted else "") + port[routed] for net, (routed, inverted) in leaves.items()}
+        for name, master, pin, net, pins in gates:
+            if net not in signal:
+                signal[net] = f"w_{len(wires)}"
+                wires[signal[net]] = None
+                lines.append(f"  wire {signal[net]};")
+            expression = library.expressions[(master, pin)]
+            expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: signal[pins[match.group(1)]], expression)
+            lines.append(f"  assign {signal[net]} = {expression};")
+        lines.append(f"  assign out_{index} = {signal[gates[-1][3]] if gates else signal[next(iter(leaves))]};")
     lines.append("endmodule")
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -356,7 +401,7 @@ def main():
     routed = Netlist(args.routed, library)
     change = Change(old_synth, new_synth, routed, library, args.width, args.seed)
 
-    changed = change.changed_endpoints()
+    changed, added = change.changed_endpoints()
     if not changed:
         raise SystemExit("patch: the two syntheses have the same next-state logic")
     print(f"patch: {len(changed)} endpoints change: {', '.join(changed[:8])}{' ...' if len(changed) > 8 else ''}")
@@ -365,6 +410,23 @@ def main():
         change.routed.net(net)
     for point, net in new_synth.endpoints().items():
         change.new.net(net)
+
+    # A new register takes a spare flip-flop, whose only output is QN: its net eco1_qK carries
+    # the register's inverse, and the new functions may read it like a routed net. Its clock is
+    # that of a changed register on the same clock net in the new synthesis.
+    registers = []
+    for index, point in enumerate(added):
+        name = point.split("/")[0]
+        clock = new_synth.pins[name].get("CLK")
+        reference = sorted(other.split("/")[0] for other in changed
+                           if new_synth.pins.get(other.split("/")[0], {}).get("CLK") == clock
+                           and other.split("/")[0] in routed.cells)
+        if clock is None or not reference:
+            raise SystemExit(f"patch: new register {name} has no clock that a changed register shares")
+        net = f"eco1_q{index}"
+        change.routed.values[net] = ~change.patterns.value(name) & change.patterns.mask
+        registers.append((name, net, new_synth.pins[name]["D"], reference[0]))
+        print(f"patch: new register {name} on a spare flip-flop, QN on {net}, clocked like {reference[0]}")
     points = change.points(changed)
     for net, ones, zeros, fanout in points:
         print(f"patch: a new function at {net} ({len(fanout)} nets in its fan-out)")
@@ -404,33 +466,72 @@ def main():
         functions.append((support, table))
         print(f"patch: {net} takes a function of {len(support)} nets: {', '.join(support)}")
 
-    work = tempfile.mkdtemp(prefix="eco_patch_")
-    module = os.path.join(work, "patch.v")
-    mapped_path = os.path.join(work, "patch_mapped.v")
-    port = write_module(module, functions)
-    subprocess.run(args.map_command.split() + [module, mapped_path], check=True, stdout=subprocess.DEVNULL)
-    mapped = Netlist(mapped_path, library)
+    # Each new register's next state: the new synthesis' gates down to routed nets
+    known = change.known_nets()
+    exact = []
+    for name, _, data, _ in registers:
+        gates, leaves = change.build([data], known)
+        exact.append((gates, leaves))
+        print(f"patch: {name} takes {len(gates)} gates of the new synthesis over {len(leaves)} routed nets: "
+              f"{', '.join(sorted(('~' if inverted else '') + net for net, inverted in set(leaves.values())))}")
 
-    # Signals of the mapped module, named by routed nets and new nets
-    signal_net = {name: net for net, name in port.items()}
-    for index in range(len(points)):
-        signal_net[f"out_{index}"] = f"eco1_out{index}"
+    # Each function is mapped alone, so that its gates stand by its own loads: mapped together, the
+    # bad-command counter's enable and the seed's shared gates, and the shared gates pulled the
+    # counter's path back and forth across the die (run record of metal-only change 1).
+    work = tempfile.mkdtemp(prefix="eco_patch_")
+    parts = [([function], []) for function in functions] + [([], [cone]) for cone in exact]
+    outputs = [f"eco1_out{index}" for index in range(len(points))] + [f"eco1_d{index}" for index in range(len(registers))]
+    mapped_parts = []
+    for index, (part_functions, part_exact) in enumerate(parts):
+        module = os.path.join(work, f"patch_{index}.v")
+        mapped_path = os.path.join(work, f"patch_{index}_mapped.v")
+        port = write_module(module, part_functions, part_exact, library)
+        subprocess.run(args.map_command.split() + [module, mapped_path], check=True, stdout=subprocess.DEVNULL)
+        mapped_parts.append((Netlist(mapped_path, library), port, outputs[index]))
+
     lines = ["# Made by eco/patch_netlist.py from the syntheses of the frozen and the patched RTL and the",
              "# routed netlist of the frozen layout. Remake with: make eco-patch",
              "#",
              "# gate NAME KIND PIN=NET ...    a spare cell of KIND, its pins on these nets",
              "# rewire NET NEW                every sink of routed net NET moves to net NEW",
              "# connect INSTANCE PIN NET      one pin moves to net NET: a gate behind a buffer tree takes",
-             "#                               the new value, or a scan pin behind a rewired net the old one"]
-    gate_names = {}
-    for index, (name, master) in enumerate(sorted(mapped.cells.items())):
-        connections = []
-        for pin, signal in sorted(mapped.pins[name].items()):
-            if signal not in signal_net:
-                signal_net[signal] = f"eco1_n{len([n for n in signal_net.values() if n.startswith('eco1_n')])}"
-            connections.append(f"{pin}={signal_net[signal]}")
-        gate_names[name] = f"eco1_g{index}"
-        lines.append(f"gate eco1_g{index} {master} {' '.join(connections)}")
+             "#                               the new value, or a scan pin behind a rewired net the old one",
+             "# flop NAME KIND REGISTER CLOCK PIN=NET ...",
+             "#                               a spare flip-flop for new REGISTER of the patched synthesis;",
+             "#                               its clock pin joins the nearest leaf of the tree that clocks",
+             "#                               routed register CLOCK, and its scan pins stay tied"]
+    # A register's output that several functions read reaches them through a spare buffer of its
+    # own, so that the register's other loads keep their timing and the copies of a function far
+    # apart hang on a stronger driver (write_q's QN drove eight new pins, 552 ps of slew, at SS).
+    readers = {}
+    for index, (_, port, _) in enumerate(mapped_parts):
+        for net in port:
+            readers.setdefault(net, set()).add(index)
+    repeated = {}
+    count = 0
+    for net in sorted(readers):
+        source = routed.driver.get(net)
+        sequential = net.startswith("eco1_q") or (source is not None and source[0] != "port"
+                                                  and routed.cells[source[0]] in library.sequential)
+        if len(readers[net]) > 1 and sequential:
+            repeated[net] = f"eco1_b{len(repeated)}"
+            lines.append(f"gate eco1_g{count} BUFx2_ASAP7_75t_L A={net} Y={repeated[net]}")
+            count += 1
+    internal = 0
+    for mapped, port, output in mapped_parts:
+        signal_net = {name: repeated.get(net, net) for net, name in port.items()}
+        signal_net["out_0"] = output
+        for name, master in sorted(mapped.cells.items()):
+            connections = []
+            for pin, signal in sorted(mapped.pins[name].items()):
+                if signal not in signal_net:
+                    signal_net[signal] = f"eco1_n{internal}"
+                    internal += 1
+                connections.append(f"{pin}={signal_net[signal]}")
+            lines.append(f"gate eco1_g{count} {master} {' '.join(connections)}")
+            count += 1
+    for index, (name, net, _, reference) in enumerate(registers):
+        lines.append(f"flop eco1_f{index} {SPARE_FLOP} {name} {reference} D=eco1_d{index} QN={net}")
     for index, (net, _, _, _, pins) in enumerate(points):
         if pins is None:
             lines.append(f"rewire {net} eco1_out{index}")
@@ -446,12 +547,12 @@ def main():
         for name, pin, inverted in scan_sinks(routed, net):
             if inverted:
                 inverted_net = f"eco1_s{spare_inverters}"
-                lines.append(f"gate eco1_g{len(mapped.cells) + spare_inverters} INVx1_ASAP7_75t_L A={net} Y={inverted_net}")
+                lines.append(f"gate eco1_g{count + spare_inverters} INVx1_ASAP7_75t_L A={net} Y={inverted_net}")
                 spare_inverters += 1
                 lines.append(f"connect {name} {pin} {inverted_net}")
             else:
                 lines.append(f"connect {name} {pin} {net}")
-    if any(master not in SPARE_KINDS for master in mapped.cells.values()):
+    if any(master not in SPARE_KINDS for mapped, _, _ in mapped_parts for master in mapped.cells.values()):
         raise SystemExit("patch: the mapped patch uses a kind that the spares lack")
 
     # Check on patterns of another seed: the mapped gates on the routed nets give the new
@@ -465,11 +566,16 @@ def main():
     # unpatched routed netlist equals the frozen synthesis are compared.
     compared = [point for point in routed_points if point in new_points
                 and check.routed.net(routed_points[point]) == check.old.net(old_points[point])]
-    mapped_eval = Evaluator(mapped, check.patterns)
-    for net, name in port.items():
-        mapped_eval.values[name] = check.routed.net(net)
+    for name, net, _, _ in registers:
+        check.routed.values[net] = ~check.patterns.value(name) & check.patterns.mask
+    part_values = []
+    for mapped, port, _ in mapped_parts:
+        mapped_eval = Evaluator(mapped, check.patterns)
+        for net, name in port.items():
+            mapped_eval.values[name] = check.routed.net(net)
+        part_values.append(mapped_eval.net("out_0"))
     for index, (net, _, _, _, pins) in enumerate(points):
-        value = mapped_eval.net(f"out_{index}")
+        value = part_values[index]
         for name, pin in (routed.sinks.get(net, []) if pins is None else pins):
             check.routed.overrides[(name, pin)] = value
     check.routed.values.clear()
@@ -480,6 +586,10 @@ def main():
         return check.routed.input_value(name, pin)
 
     wrong = [point for point in compared if patched(point) != check.new.net(new_points[point])]
+    for index, (name, _, data, _) in enumerate(registers):
+        compared.append(f"{name}/D")
+        if part_values[len(points) + index] != check.new.net(data):
+            wrong.append(f"{name}/D")
     if wrong:
         raise SystemExit(f"patch: the mapped patch misses the new logic at {len(wrong)} endpoints: {wrong[:5]}")
     print(f"patch: on {args.width} patterns of another seed the patched routed netlist equals the new "
@@ -488,9 +598,11 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"patch: {len(mapped.cells)} spare gates and {len(points)} new nets in {args.out}")
+    gates = count + spare_inverters
+    print(f"patch: {gates} spare gates, {len(registers)} spare flip-flops and {len(points) + len(registers)} new nets in {args.out}")
 
 
+SPARE_FLOP = "SDFHx1_ASAP7_75t_L"
 SPARE_KINDS = {"INVx1_ASAP7_75t_L", "BUFx2_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_L",
                "AOI21x1_ASAP7_75t_L", "OAI21x1_ASAP7_75t_L", "AOI22x1_ASAP7_75t_L", "OAI22x1_ASAP7_75t_L",
                "AO22x1_ASAP7_75t_L", "XOR2x1_ASAP7_75t_L"}

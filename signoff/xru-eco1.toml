@@ -19,7 +19,10 @@ keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"
 # The touched nets route on M2 to M4. The layers above change where the router moves a
 # neighbour or a touched net leaves its old wire there (up to M7 with the committed patch).
 layers = ["M8", "M9", "V7", "V8"]
-reason = "the change is made on spare cells in the metal layers alone"
+# The two new registers stand on spare flip-flops, whose clock pins leave their tie cells for the
+# nearest core_clk leaf: the clock tree gains these two sinks and nothing else.
+except = ["spare_00_00_flop_0", "spare_01_03_flop_1"]
+reason = "the change is made on spare cells in the metal layers alone; two spare flip-flops join core_clk leaves for the new registers"
 
 # Metal-only change: no cell added, removed or moved
 [[goal]]

@@ -16,27 +16,43 @@
    localparam logic [15:0] ADDR_OFFSET = 16'h0010;
    localparam logic [15:0] ADDR_COUNTER = 16'h0020;
  
-@@ -83,6 +85,19 @@
+@@ -59,6 +61,8 @@
+   logic        read_q;
+   logic        bad_q;
+   logic [15:0] address_q;
++  logic        address_low_seed_q;
++  logic        address_high_seed_q;
+   logic [31:0] data_q;
+ 
+   assign accept = cfg_tvalid && cfg_tready;
+@@ -80,9 +84,26 @@
+ 
+   always_ff @(posedge clk) begin
+     address_q <= cfg_tdata[47:32];
++    address_low_seed_q <= cfg_tdata[39:32] == ADDR_SEED[7:0];
++    address_high_seed_q <= cfg_tdata[47:40] == ADDR_SEED[15:8];
      data_q <= cfg_tdata[31:0];
    end
  
 +  // Seed writes
 +  // A seed write while status bit 1 reads 1 is refused and counted as a bad command. Each write
 +  // starts a new epoch, and a pass must clear the old epochs before the 4-bit epoch can wrap.
++  // The seed's address is compared as the beat is taken, a byte at a time beside address_q, so
++  // that a refusal reaches the bad-command counter early in its cycle.
 +  logic scrub_running;
 +  logic seed_request;
 +  logic seed_accept;
 +  logic seed_refused;
 +
 +  assign scrub_running = scrub_busy || seed_write;
-+  assign seed_request = write_q && address_q == ADDR_SEED;
++  assign seed_request = write_q && address_low_seed_q && address_high_seed_q;
 +  assign seed_accept = seed_request && !scrub_running;
 +  assign seed_refused = seed_request && scrub_running;
 +
    // Writable registers
    // A seed write reaches `seed`, `epoch` and the seed_write pulse together, two cycles after
    // its beat is accepted.
-@@ -95,8 +110,8 @@
+@@ -95,8 +116,8 @@
        offset <= '0;
        idle_limit <= 16'h4000;
      end else begin
@@ -47,7 +63,7 @@
          seed <= data_q;
          epoch <= epoch + 4'd1;
        end
-@@ -120,7 +135,7 @@
+@@ -120,7 +141,7 @@
  
    assign count_event = {
      events.takeover,
@@ -56,7 +72,7 @@
      events.filtered,
      events.untracked,
      events.collision,
-@@ -160,7 +175,7 @@
+@@ -160,7 +181,7 @@
        read_data = 32'(filter);
      end
      if (address_q == ADDR_STATUS) begin
@@ -65,7 +81,7 @@
      end
      if (address_q == ADDR_FREE) begin
        read_data = 32'(free_pages);
-@@ -171,6 +186,9 @@
+@@ -171,6 +192,9 @@
      if (address_q == ADDR_IDLE_LIMIT) begin
        read_data = 32'(idle_limit);
      end
