@@ -324,14 +324,24 @@ repeats it from the committed files:
 #. ``make eco-patch`` compares the two syntheses register by register on
    random patterns, finds the routed nets at which a new function puts every
    changed register right, builds each function from nets that the routed
-   netlist already has (its decode of address 1, for one) and maps it onto the
-   spare kinds. The result must equal the committed ``eco/eco1/patch.txt``, a
-   list of gates, rewired nets and kept scan pins.
-#. ``make eco-layout`` puts each gate on the nearest free spare of its kind
-   within 40 um, moves the rewired nets' sinks to the new nets, keeps the scan
-   inputs behind them on the old values so that the chains shift as before,
-   and reroutes only the touched nets, on M2 to M4. The flow's final report and
-   GDS then run on the result, as a flow variant in ``build/eco1``.
+   netlist already has and maps it, alone, onto the spare kinds. A register
+   that only the patched synthesis has takes a spare flip-flop: its next state
+   is the new synthesis' gates down to routed nets (an input port at its first
+   buffer or inverter), mapped the same way, and its QN feeds the functions
+   that read it. A register output that several functions read goes through a
+   spare buffer. The result must equal the committed ``eco/eco1/patch.txt``,
+   a list of gates, flip-flops, rewired nets and kept scan pins.
+#. ``make eco-layout`` gives each gate a place between its nets' pins and the
+   other new gates on them, takes the nearest free spare of its kind within 60
+   um of that place (a pair-input AOI21 or AOI22 stands in for a NOR2, an OAI21
+   or OAI22 for a NAND2), then moves or swaps gates while that shortens their
+   nets, and clones a buffer whose loads stand over 60 um apart. A flip-flop's
+   clock pin joins the nearest leaf of the ``core_clk`` tree, and its scan
+   pins stay tied. The stage moves the rewired nets' sinks to the new nets,
+   keeps the scan inputs behind them on the old values so that the chains
+   shift as before, and reroutes only the touched nets, on M2 to M4. The
+   flow's final report and GDS then run on the result, as a flow variant in
+   ``build/eco1``.
 #. ``make eco`` compares the changed layout's netlist with the patched RTL's
    synthesis, and fails on an added, removed or resized cell.
 #. ``make eco-signoff`` runs the sign-off of ``signoff/xru-eco1.toml`` and
@@ -340,19 +350,21 @@ repeats it from the committed files:
 
 The stage stops when a gate has no free spare of its kind within reach, and
 the check fails when the changed logic differs from the new synthesis
-(``make eco-bad`` shows both). The committed patch uses 13 of the 1,456 spare
-gates and flops (1,680 cells with the tie cells), and no flop. Its layout
-routes with no violation on M2 to M4, and the logic check passes, but
-``make eco-timing`` reads -133.2 ps of setup at SS on the bad-command counter
-(run record "Metal-only change 1"). The refusal must reach the counter's
-increment enable in the same cycle as the decode of address 1, which arrives
-at 674 ps of the 909 ps period, and x1 spare gates then drive the enable's 32
-loads. Counting the refusal one cycle later, from a spare flop, would take it
-off that path. A malformed beat in the next cycle would then be counted in the
-same cycle as the refusal and one count lost, so its count must move a cycle
-too: two spare flops on a ``core_clk`` leaf, an RTL patch with the later count
-and a clock tree check that admits the added sinks. That has not been tried.
-The whole sign-off of the change has not run.
+(``make eco-bad`` shows both). The committed patch (patch 8 of the run record
+"Metal-only change 1") uses 58 of the 1,456 spare gates and flip-flops (1,680
+cells with the tie cells): 54 gates and 2 flip-flops of the patch and 2
+buffer clones. Its layout routes with no violation on M2 to M4, the logic
+check passes, and ``make eco-timing`` reads +38.3 ps of setup at SS and
++2.80 ps of hold at FF in shift mode, the least margins. The first seven
+patches decoded address 1 in the cycle that counts the refusal (the decode
+arrives at 674 ps of the 909 ps period) and missed setup by 111 to 415 ps on
+the bad-command counter. Patch 8's RTL compares the address a byte at a time
+as the beat is taken, in two registers on spare flip-flops, so the counter's
+path starts at registers; the behaviour is that of the earlier patch in every
+cycle. ``signoff/xru-eco1.toml`` excepts the two flip-flops from the frozen
+clock tree item, whose only change is their two sinks. The whole sign-off of
+the change has not run.
+
 
 Power
 -----

@@ -4,11 +4,17 @@ Metal-only change 1 (2026-12-26)
 Change 1 refuses a seed write while status bit 1 reads 1, counts it as a bad
 command, and adds the revision register 0x0007. It is to be made on release
 1.1's spare cells and released as 1.2. This record covers the stage as it was
-built and run. Release 1.2 is not made: the changed layout misses setup on the
-bad-command counter, and its whole sign-off has not run.
+built and run. Patches 1 to 7 missed setup on the bad-command counter. Patch 8
+registers the seed's address compare as the beat is taken, on two spare
+flip-flops, and its layout meets setup and hold in every mode and corner of
+``make eco-timing`` (+38.3 ps of setup at SS). Release 1.2 is not made: the
+whole sign-off of the change has not run.
 
-.. image:: img/2026-12-26-metal-eco-1.png
+.. image:: img/2026-12-26-metal-eco-1-patch8.png
    :width: 360
+
+The picture is patch 8's layout (``make image`` on ``build/eco1``); the
+earlier one, of patch 6, is ``img/2026-12-26-metal-eco-1.png``.
 
 Rebuild and patches
 -------------------
@@ -52,6 +58,7 @@ Patch   Rewired nets                             Gates  Logic       Layers chang
 5       as 4, late high-fanout nets last          11     pass        not run                 -171.0 ps, ``counter[636]``
 6       as 5, at the leaves of buffer trees       13     pass        M7 (M5, M6 not held)    -133.2 ps, ``counter[634]``
 7       as 6, each function mapped alone          21     pass        not run                 -166.9 ps, ``counter[623]`` (from ``scrub_busy``)
+8       as 6, the address compare registered      58     pass        M7 (as 6)               +38.3 ps, ``counter[634]`` (from ``seed_write``)
 ======  =======================================  =====  ==========  ======================  ====================================================
 
 Patch 1's first version read 1 at address 0x0047: the patterns had never
@@ -62,8 +69,8 @@ bit of 4 to 19 beside a small number in a quarter of them.
 
 Patch 2 put the read data's OAI21 at the centre of all its nets, 100 um from
 the AO221 that drives the read data, which then drove the long wire (201 ps,
-418 ps slew). Gates on a rewired net now stand by that net's driver and
-sinks. Patch 3 took ``write_q`` as the rewired net, so every register write
+418 ps slew). Gates on a rewired net stood by that net's driver and
+sinks in patches 3 to 7. Patch 3 took ``write_q`` as the rewired net, so every register write
 enable waited for the decode of address 1 (701 ps). Patch 4 kept the new
 functions to nets that feed only changed registers, and its seed enable read
 the core reset's net, which arrives at the end of a tree of thousands of
@@ -81,14 +88,98 @@ enable of all 32 counter bits. Each copy of the refusal then read
 ``scrub_busy``, whose register stands in the context unit 100 um west of the
 counter, and the worst path moved there, so patch 6 is the committed one.
 
-The remaining miss is the same-cycle count itself. The refusal is decided
-from the decode of address 1, which arrives at 674 ps of the 909 ps period,
-and x1 spare gates must then drive the enable of the 32 counter bits.
-Counting the refusal one cycle later from a spare flop would take it off the
-path, but a malformed beat in the next cycle would then be counted in the
-same cycle and one count lost (the design review's case E4), so both counts
-must move: two spare flops on a ``core_clk`` leaf, a changed RTL patch and a
-clock tree check that admits the added sinks. That was not tried.
+The miss of patches 1 to 7 is the same-cycle count itself. The refusal was
+decided from the decode of address 1, which arrives at 674 ps of the 909 ps
+period, and x1 spare gates then had to drive the enable of the 32 counter
+bits. Counting the refusal a cycle later would have moved a malformed beat's
+count too, or lost one of two counts in one cycle (the design review's case
+E4).
+
+Patch 8: the address compare at the beat
+----------------------------------------
+
+The RTL patch now compares the beat's address with the seed's as the beat is
+taken, a byte at a time, into two registers beside ``address_q``
+(``address_low_seed_q`` and ``address_high_seed_q``), and the seed request is
+``write_q`` and both of them. The behaviour is that of the earlier patch in
+every cycle, so the tests patch is unchanged; the configuration unit test
+passed on the new copy. The decode of address 1 then leaves the counter's
+path, which starts at registers.
+
+The generator and the stage gained what the two registers need, each step
+judged by ``make eco-timing`` on its layout (worst func setup at SS):
+
+======  ============================================================  ====================================================
+Step    Change                                                        Worst func setup at SS
+======  ============================================================  ====================================================
+8a      one register for the 16-bit compare; nearest spares (40 um)   stopped: no NOR2 within 40 um for the compare
+8b      as 8a, reach 60 um                                            -194.9 ps, ``cfg_tdata[40]`` to the register
+8c      the compare grouped as synthesized (kept wires)               -73.9 ps, ``write_q`` to ``counter[634]``
+8d      two registers of one byte each                                -195.1 ps, the new register to ``counter[634]``
+8e      places by the pull of all nets, then moves and swaps that     -134.6 ps, the new register to ``counter[634]``
+        shorten the wire; AOI/OAI stand in for NOR2/NAND2
+8f      each function mapped alone                                    -25.3 ps, ``write_q`` to ``counter[634]``
+8g      a spare buffer for each register output read by several      -10.4 ps, ``write_q`` to ``counter[634]``
+        functions
+8       a buffer whose loads stand over 60 um apart gets a clone     +38.3 ps, ``seed_write`` to ``counter[634]``
+======  ============================================================  ====================================================
+
+The address pins of the beat stand on the west edge in three groups (bits 32
+to 36 at y = 12 um, 37 to 39 at 36 to 40 um, 40 to 47 at 89 to 90 um), and
+each cluster holds one NOR2 and one NAND2, so the 16-bit compare in one place
+ran out of those kinds within 40 um (8a) and, at 60 um, spread over the west
+half (8b, 138 ps on one NOR2 70 um from its input). Kept as synthesized, the
+compare took six levels for a byte where the mapping alone gives three (8c).
+One byte a register puts each compare beside its pins. The nearest free spare
+for each gate then sent the counter's path back and forth between the columns
+at x = 46 and 108 um (8d). A gate's place is now the mean of its nets'
+centres, settled over 100 rounds, and a gate then moves to another free spare,
+or swaps with a gate of its kind, while that shortens the half perimeters of
+its nets; a pair-input AOI21 or AOI22 stands in for a NOR2, and an OAI21 or
+OAI22 for a NAND2 (11 of the 58 cells). Mapped together, the counter's enable
+and the seed's shared gates, and the shared gates stood between the two, 100
+um apart (8e). Mapped alone, each stands by its own loads, but the registers
+that all of them read (``write_q``, ``scrub_busy``, ``seed_write``,
+``bad_q``) then drove up to eight new pins from an x1 output (552 ps of slew
+on ``write_q``, 8f). A spare buffer on each such output (8g) still drove both
+ends of the die (47.6 fF); the stage now clones a buffer whose loads stand
+over 60 um apart, and the clone serves the eastern half. Patch 8's worst
+path at SS::
+
+   u_config.seed_write$_SDFF_PP0_ -> u_config.counter[634]$_DFFE_PP_   +38.27 ps
+
+``make eco-timing`` on patch 8, the sign-off's view with our own extraction:
+
+======  ======  =====  =========  ==================================================================
+Mode    Corner  Check  Slack ps   Path
+======  ======  =====  =========  ==================================================================
+func    SS      setup  38.27      ``u_config.seed_write`` to ``u_config.counter[634]``
+func    SS      hold   23.48      ``rx1_data[84]`` to ``u_lane1.u_rx.in_data_q[84]``
+func    TT      setup  141.51     ``u_record.beat_valid[0]`` to ``out_tdata[158]``
+func    TT      hold   14.30      as SS
+func    FF      setup  181.72     ``out_tready`` to ``u_record.free_count[1]``
+func    FF      hold   7.66       as SS
+shift   SS      setup  244.13     ``core_rst_n`` to ``u_core_rst_sync.sync_q1``
+shift   SS      hold   25.42      ``u_payload.g_lane[0].u_writer.queue_head[1]`` to ``queue[74]``
+shift   TT      setup  416.76     as SS
+shift   TT      hold   13.42      ``cfg_tdata[35]`` to ``spare_00_00_flop_0``
+shift   FF      setup  511.03     as SS
+shift   FF      hold   2.80       ``cfg_tdata[35]`` to ``spare_00_00_flop_0``
+======  ======  =====  =========  ==================================================================
+
+Shift-mode hold at FF shrank from 7.87 to 2.80 ps on the new low-byte
+register, whose input comes from a port pin through one input buffer and
+three spare gates, with no hold buffer. It is positive; no spare BUF was
+added for it.
+
+Patch 8 uses 58 spare cells: 54 gates and 2 flip-flops of the patch and 2
+buffer clones of the stage (10 INV, 8 BUF, 9 NAND2 and 4 stand-ins, 7 NOR2
+and 7 stand-ins, 6 AOI21, 5 OAI21, 2 SDFH), of 1,456 spare gates and
+flip-flops (1,680 cells with the tie cells), so 1,398 are left. The touched
+nets, 110 with the tie nets and two ``core_clk`` leaves, reroute on M2 to M4
+with no router violation. ``make eco`` (the logic check) passes: 26,927
+endpoints on 16,384 patterns, 75 of them changed by the RTL patch, the two
+spares compared as the new registers, no cell added, removed or resized.
 
 Checks of the stage
 -------------------
@@ -97,6 +188,11 @@ Checks of the stage
 
    metal_eco: no free spare NAND2x1_ASAP7_75t_L within 2.0 um of eco1_g0 (nearest 11.2 um)
    check-patch: FAIL 69 endpoints differ from the new synthesis: u_config.counter[608]$_DFFE_PP_/D, ...
+
+and on patch 8::
+
+   metal_eco: no free spare OAI21x1_ASAP7_75t_L within 2.0 um of eco1_g25 (nearest 3.6 um)
+   check-patch: FAIL 36 endpoints differ from the new synthesis: u_config.epoch[0]$_DFFE_PP_/D, ...
 
 The frozen check (``signoff run signoff/xru-eco1.toml --only frozen``) on
 patch 2's layout passed base layers, placement, clock tree, pins, pin order,
@@ -109,10 +205,18 @@ it passed 11 of 13 items: M7 and V6 changed, where two touched nets
 rerouted on M2 to M4. The configuration now holds M8, M9, V7 and V8, which
 that run found unchanged.
 
+On patch 8's layout the frozen check passed all 12 items in 446 s, with the
+note that ``frozen.except`` allows the two changes of the clock tree (the
+spare flip-flops' clock pins, from their tie cells to ``clkbuf_leaf_9`` and
+``clkbuf_leaf_35`` of ``core_clk``): cells added, removed, resized and moved
+0, nets rerouted 273. ``signoff run signoff/xru-eco1.toml --only
+lock,design,bench,mutants`` (``make eco-signoff-ci``) passed all four on the
+patched copy with patch 8's RTL: mutants 90% (27 of 30) and 80% of the
+control logic (16 of 20). Coverage was not run again on that RTL.
+
 The whole sign-off of the change started once, with ``--record``, on patch
 2, and was stopped after the lock check when the timing view read -343.6 ps.
-No sign-off figure of the change exists yet, and ``eco1_setup`` in
-``signoff/pending`` carries the miss.
+It has not run on patch 8, so no sign-off figure of the change exists yet.
 
 Flow timing against the sign-off
 --------------------------------
