@@ -169,7 +169,7 @@ configuration unit test (``tb_config``) or the testbench's ``config`` run.
      - Every sign-off check compares the changed layout with the patched RTL's synthesis, so an error in the RTL patch would pass them all.
      - serious
      - The patched bench with the new cases runs on the patched RTL and, as gate simulation, on the changed netlist, and the sign-off's rtl check compares that netlist with the patched RTL itself.
-     - ``config`` in the change's sign-off (bench run on the patched copy; gatesim and rtl wait for a layout that meets timing); eight broken copies of the patched RTL were each caught by the new cases
+     - ``config`` in the change's sign-off (bench run on the patched copy; gatesim and rtl run in the change's whole sign-off); eight broken copies of patch 6's RTL were each caught by the new cases; patch 8's RTL passed the unit test and the bench, and the broken copies were not made again on it
    * - E6
      - Base layers checked against a rebuild, not the released layout, would pass a rebuild that differs from release 1.1.
      - serious
@@ -178,8 +178,8 @@ configuration unit test (``tb_config``) or the testbench's ``config`` run.
    * - E7
      - A spare flop would add a clock sink, an unscanned flop and a shift hold path.
      - serious
-     - The change uses no state: both parts are gates on existing registers, so no spare flop is used.
-     - ``eco/eco1/patch.txt`` (13 gates, no flop); frozen check clock_tree (passed on an earlier layout of the change, run record "Metal-only change 1")
+     - Patches 1 to 7 used no state and missed setup by 111 to 415 ps, since the refusal waited for the decode of address 1 in its own cycle. Patch 8 registers the address compare a byte at a time as the beat is taken, on two spare flip-flops: their clock pins join the nearest ``core_clk`` leaves and are the only clock tree change that the frozen check admits; their scan pins stay tied, so the 16 chains keep their order and length and the two registers are not scanned; their inputs come from the beat's pins, like ``address_q``, with no reset, and only ``write_q``, which is reset, makes them count.
+     - frozen check (12 of 12 items, ``frozen.except`` admits the two clock sinks); ``make eco-timing``, shift hold at FF +2.80 ps into the low-byte register; ``make eco`` compares both spares as the new registers (run record "Metal-only change 1", patch 8)
    * - E8
      - 112 clusters of 13 spare cells make 1,456, not the 1,680 stated.
      - minor
