@@ -115,7 +115,8 @@ eco-own-checks:
 	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) CHECK_DIR=$(ECO_BUILD)/checks
 
 eco-netcheck:
-	$(MAKE) --no-print-directory netcheck BUILD=$(ECO_BUILD) NETCHECK_TAG=eco1 EQUIV_FILE_LIST=$(ECO_SRC)/files.f
+	$(MAKE) --no-print-directory netcheck BUILD=$(ECO_BUILD) NETCHECK_TAG=eco1 EQUIV_FILE_LIST=$(ECO_SRC)/files.f \
+		SCAN_USED_SPARES=$(ECO_RESULTS)/spares_used.txt
 
 eco-sdf-align:
 	$(MAKE) --no-print-directory sdf-align BUILD=$(ECO_BUILD) SDF_DIR=$(ECO_BUILD)/sdf
@@ -135,9 +136,21 @@ eco-signoff-ci: eco-src eco-unit
 # ---------------------------------------------------------------------------------------------
 
 ECO_BAD = $(ECO_BUILD)/bad
-.PHONY: eco-bad eco-bad-reach eco-bad-logic
+.PHONY: eco-bad eco-bad-reach eco-bad-logic eco-bad-used-spare
 
-eco-bad: eco-bad-reach eco-bad-logic
+eco-bad: eco-bad-reach eco-bad-logic eco-bad-used-spare
+
+# The chain trace told that the change's spare flip-flops take a clock, on release 1.1's netlist,
+# where they are still tied: it must stop
+eco-bad-used-spare:
+	@rm -rf $(ECO_BAD)/used_spare && mkdir -p $(ECO_BAD)/used_spare
+	@if python3 scripts/scan_shift.py $(ECO_FLOW_RESULTS)/6_final.v --out $(ECO_BAD)/used_spare \
+		--used-spares $(ECO_RESULTS)/spares_used.txt > $(ECO_BAD)/used_spare/chains.log 2>&1; then \
+		echo "eco-bad-used-spare: the trace passed tied spare flip-flops as clocked ones"; exit 1; \
+	fi; \
+	grep -m1 "used spare flop .*/CLK comes from .*tielo.*, not core_clk's tree" $(ECO_BAD)/used_spare/chains.log || \
+		{ tail -3 $(ECO_BAD)/used_spare/chains.log; echo "eco-bad-used-spare: failed for another reason"; exit 1; }; \
+	echo "eco-bad-used-spare: the trace failed as it must"
 
 # No spare within 2 um of any gate
 eco-bad-reach:

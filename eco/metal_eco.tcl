@@ -375,11 +375,80 @@ foreach gate $gates {
     dict set fixed $clone_net {}
     dict set place $clone [list $x $y]
     dict set chosen $clone $inst
+    dict set kinds $clone $kind
     dict set gate_nets $clone [list $input $clone_net]
     set free [take $free $inst]
     puts [format "metal_eco: %s cloned as %s on %s for %d of its %d loads, which stand %.1f um apart" $name $clone \
         [$inst getName] [llength $east] [llength $readers] [expr {double([lindex $by_x end 1] - [lindex $by_x 0 1]) / $dbu}]]
 }
+# A long net from a weak driver gets a repeater: a spare BUF by the driver takes the new gates
+# that stand over 50 um from it. The driver is a gate of the patch other than a BUF, or a routed
+# cell with a drive below x2 or a delay cell. An AOI21 drove 73 um to the counter's side (346 ps
+# of slew at SS), and a routed HB1xp67 a pin 60 um away (521 ps), both over the 320 ps limit.
+set repeat_reach [expr {50 * $dbu}]
+foreach net_name [dict keys $members] {
+    set driver ""
+    foreach name [dict get $members $net_name] {
+        foreach connection [lrange [lsearch -exact -inline -index 0 $gates $name] 2 end] {
+            lassign [split $connection =] pin net
+            if {$net eq $net_name && $pin in {Y QN}} { set driver $name }
+        }
+    }
+    if {$driver ne ""} {
+        if {[dict get $kinds $driver] eq "BUFx2_ASAP7_75t_L"} continue
+        set origin [spare_point [dict get $chosen $driver]]
+    } else {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+        }
+        if {$source eq ""} continue
+        set master [[$source getMaster] getName]
+        if {![regexp {^HB|xp[0-9]+_|x1_} $master]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set origin [iterm_point $iterm] }
+        }
+    }
+    lassign $origin ox oy
+    set far {}
+    foreach name [dict get $members $net_name] {
+        if {$name eq $driver} continue
+        lassign [spare_point [dict get $chosen $name]] x y
+        if {abs($x - $ox) + abs($y - $oy) > $repeat_reach} { lappend far $name }
+    }
+    if {![llength $far]} continue
+    lassign [nearest_spare $free BUFx2_ASAP7_75t_L $ox $oy] inst distance
+    if {$inst eq "" || $distance > $reach} {
+        error [format "metal_eco: no free spare BUFx2 within %.1f um of the driver of %s for a repeater" $::env(ECO_REACH_UM) $net_name]
+    }
+    set repeater ${net_name}_repeater
+    set repeater_net ${net_name}_repeated
+    set changed {}
+    foreach entry $gates {
+        if {[lindex $entry 0] in $far} {
+            set entry [lmap field $entry { expr {[string match "*=$net_name" $field] ? "[lindex [split $field =] 0]=$repeater_net" : $field} }]
+        }
+        lappend changed $entry
+    }
+    set gates [concat $changed [list [list $repeater BUFx2_ASAP7_75t_L A=$net_name Y=$repeater_net]]]
+    set kept {}
+    foreach member [dict get $members $net_name] {
+        if {$member ni $far} { lappend kept $member }
+    }
+    dict set members $net_name [concat $kept [list $repeater]]
+    dict set members $repeater_net [concat [list $repeater] $far]
+    dict set fixed $repeater_net {}
+    dict set place $repeater $origin
+    dict set chosen $repeater $inst
+    dict set kinds $repeater BUFx2_ASAP7_75t_L
+    dict set gate_nets $repeater [list $net_name $repeater_net]
+    set free [take $free $inst]
+    puts [format "metal_eco: %s repeats %s on %s for %d gates over %.1f um from its driver" $repeater $net_name \
+        [$inst getName] [llength $far] [expr {double($repeat_reach) / $dbu}]]
+}
+
 puts [format "metal_eco: new wire %.1f um from the nearest spares, %.1f um after %d rounds of moves and swaps" \
     [expr {double($before) / $dbu}] [expr {double([gates_length [dict keys $kinds]]) / $dbu}] $round]
 foreach gate $gates {

@@ -98,12 +98,15 @@ equiv:
 
 SCAN_DIR = $(NETCHECK)/scan_$(NETCHECK_TAG)
 SCAN_TRACE_NETLIST ?=
+# spares_used.txt of a metal-only change, whose spare flops may take a clock
+SCAN_USED_SPARES ?=
 
 scan-shift:
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	$(call write_netlist,$(SCAN_DIR)/xru.v)
 	@python3 scripts/scan_shift.py $(or $(SCAN_TRACE_NETLIST),$(SCAN_DIR)/xru.v) --simulate $(SCAN_DIR)/xru.v \
-		--out $(SCAN_DIR) > $(SCAN_DIR)/chains.log 2>&1; status=$$?; cat $(SCAN_DIR)/chains.log; exit $$status
+		--out $(SCAN_DIR) $(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES)) > $(SCAN_DIR)/chains.log 2>&1; \
+		status=$$?; cat $(SCAN_DIR)/chains.log; exit $$status
 	@start=$$(date +%s); \
 	$(SIM_RUN) --threads $(THREADS) -nospecify -f $(SCAN_DIR)/files.f --top scan_shift_tb \
 		> $(SCAN_DIR)/sim.log 2>&1; status=$$?; \

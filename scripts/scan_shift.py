@@ -345,7 +345,7 @@ def source_port(graph, net, through_gates=False):
     return None, inverted
 
 
-def trace_chains(netlist, outputs):
+def trace_chains(netlist, outputs, used_spares=()):
     graph = Graph(netlist, outputs)
     problems = []
 
@@ -359,11 +359,20 @@ def trace_chains(netlist, outputs):
     if not scan_flops:
         problems.append("the netlist holds no scan flops")
 
-    # Spare flops stand outside the chains with their clock, SE and SI tied low
+    # Spare flops stand outside the chains with their clock, SE and SI tied low. One that a
+    # metal-only change uses (listed in its spares_used.txt) keeps SE and SI tied and takes its
+    # clock from core_clk's tree, uninverted.
     spares = {name for name in scan_flops if name.startswith("spare_")}
     scan_flops -= spares
+    for name in sorted(set(used_spares) - spares):
+        problems.append(f"used spare {name} is no spare flop of the netlist")
     for name in sorted(spares):
         for pin in ("CLK", "SE", "SI"):
+            if pin == "CLK" and name in used_spares:
+                source, inverted = source_port(graph, graph.pin_net(name, pin), through_gates=True)
+                if source != "core_clk" or inverted:
+                    problems.append(f"used spare flop {name}/CLK comes from {source}, not core_clk's tree")
+                continue
             source, inverted = source_port(graph, graph.pin_net(name, pin))
             tie = source and "/" in source and netlist.cells[source.split("/")[0]][0].startswith("TIELO")
             if not tie or inverted:
@@ -578,6 +587,7 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the testbench, file list and chain table")
     parser.add_argument("--simulate", help="netlist for the file list, if other than the traced one")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used-spares", help="spares_used.txt of a metal-only change: its spare flops may be clocked")
     args = parser.parse_args()
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -587,7 +597,12 @@ def main():
         outputs = read_pin_directions(models)
         netlist = read_netlist(args.netlist)
         netlist.source = args.netlist
-        chains, graph, problems = trace_chains(netlist, outputs)
+        used = []
+        if args.used_spares:
+            with open(args.used_spares) as handle:
+                used = [fields[2] for fields in (line.split() for line in handle)
+                        if len(fields) >= 3 and not fields[0].startswith("#") and fields[1].startswith("SDF")]
+        chains, graph, problems = trace_chains(netlist, outputs, used)
     except (NetlistError, OSError) as error:
         print(f"scan_shift: {error}")
         print("SCAN SHIFT FAIL")

@@ -63,11 +63,6 @@ what = "unread_input"
 names = ["cfg_tlast"]
 reason = "every configuration beat is one whole command, so the packet end of the stream carries nothing the block needs"
 
-# Power
-[power]
-mode = "func"
-workload = "test=workload"
-
 # Crossings
 [[crossing]]
 scheme = "synchroniser"

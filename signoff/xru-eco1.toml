@@ -36,3 +36,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Power: the bench's workload run, which here reads the patched copy's cases
+[power]
+mode = "func"
+workload = "test=workload,case_root=cases"

@@ -10,3 +10,8 @@ flow = "build/flow"
 synth = "$flow/synth/xru.v"
 def = "$flow/results/6_final.def"
 gds = "$flow/results/6_final.gds"
+
+# Power: the bench's workload run
+[power]
+mode = "func"
+workload = "test=workload"
