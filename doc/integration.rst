@@ -290,8 +290,8 @@ Releases and the revision register
 Release 1.2 is to be release 1.1 with metal-only change 1. Its base layers,
 placement, clock tree, pins and ports would be those of release 1.1, so the
 block's LEF, pin order and clock would not change, and only its GDS, netlist,
-SPEF and Liberty views would be new. It is not made yet: the changed layout
-misses setup (below). The change differs from release 1.1 at the
+SPEF and Liberty views would be new. It is not made yet: the sign-off of the
+changed layout is not complete (below). The change differs from release 1.1 at the
 configuration stream alone:
 
 ==========================================  ================  ================
@@ -335,7 +335,9 @@ repeats it from the committed files:
    other new gates on them, takes the nearest free spare of its kind within 60
    um of that place (a pair-input AOI21 or AOI22 stands in for a NOR2, an OAI21
    or OAI22 for a NAND2), then moves or swaps gates while that shortens their
-   nets, and clones a buffer whose loads stand over 60 um apart. A flip-flop's
+   nets, clones a buffer whose loads stand over 60 um apart, and gives a long
+   net from a weak driver a spare BUF by the driver for the new gates over
+   50 um away. A flip-flop's
    clock pin joins the nearest leaf of the ``core_clk`` tree, and its scan
    pins stay tied. The stage moves the rewired nets' sinks to the new nets,
    keeps the scan inputs behind them on the old values so that the chains
@@ -350,20 +352,24 @@ repeats it from the committed files:
 
 The stage stops when a gate has no free spare of its kind within reach, and
 the check fails when the changed logic differs from the new synthesis
-(``make eco-bad`` shows both). The committed patch (patch 8 of the run record
-"Metal-only change 1") uses 58 of the 1,456 spare gates and flip-flops (1,680
-cells with the tie cells): 54 gates and 2 flip-flops of the patch and 2
-buffer clones. Its layout routes with no violation on M2 to M4, the logic
-check passes, and ``make eco-timing`` reads +38.3 ps of setup at SS and
-+2.80 ps of hold at FF in shift mode, the least margins. The first seven
+(``make eco-bad`` shows both, and that the chain trace refuses a used spare
+flip-flop that takes no clock). The committed patch (patch 8 of the run
+record "Metal-only change 1") uses 63 of the 1,456 spare gates and flip-flops
+(1,680 cells with the tie cells): 54 gates and 2 flip-flops of the patch, 2
+buffer clones and 5 repeaters. Its layout routes with no violation on M2 to
+M4, the logic check passes, and the sign-off reads +42.3 ps of setup at SS
+and +5.1 ps of hold at FF in shift mode, the least margins. The first seven
 patches decoded address 1 in the cycle that counts the refusal (the decode
 arrives at 674 ps of the 909 ps period) and missed setup by 111 to 415 ps on
 the bad-command counter. Patch 8's RTL compares the address a byte at a time
 as the beat is taken, in two registers on spare flip-flops, so the counter's
 path starts at registers; the behaviour is that of the earlier patch in every
 cycle. ``signoff/xru-eco1.toml`` excepts the two flip-flops from the frozen
-clock tree item, whose only change is their two sinks. The whole sign-off of
-the change has not run.
+clock tree item, whose only change is their two sinks. Of the sign-off's
+checks, only ``equiv`` stays open, as a ``tool:`` row: its fixed search limit
+leaves one register undecided, and ``make eco-netcheck`` stands in. The
+whole sign-off of the final layout in one run, ``--release`` and the
+hand-off have not run.
 
 
 Power

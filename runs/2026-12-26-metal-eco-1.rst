@@ -216,7 +216,114 @@ control logic (16 of 20). Coverage was not run again on that RTL.
 
 The whole sign-off of the change started once, with ``--record``, on patch
 2, and was stopped after the lock check when the timing view read -343.6 ps.
-It has not run on patch 8, so no sign-off figure of the change exists yet.
+
+Whole sign-off of patch 8
+-------------------------
+
+``make eco-signoff SIGNOFF_FLAGS=--record`` ran on patch 8's first layout
+(before the repeaters below) in the main checkout, with the build of this
+session: ``signoff run signoff/xru-eco1.toml --record`` took 1 h 56 min and
+ended ``SIGNOFF FAIL``: 25 checks passed, ``antenna``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` had nothing to judge, and four failed::
+
+   ERROR power        0 of 1 items passed    power.workload is plusargs, or one of the bench's runs: test=workload,case_root=cases, ...
+   ERROR ir           0 of 1 items passed    (the same)
+   ERROR equiv        5 of 6 items passed    1 of 26498 registers' next states are undecided: u_merge.hash_q[27]
+   FAIL  electrical   9 of 13 items passed   slew/func/SS: 7 pins over; worst spare_05_02_nand2_0/B 0.5214 ns (at most 0.32)
+
+Among the passes: slack 36 of 36 (setup 39.1 ps, hold 3.0 ps, the figures
+that ``--record`` wrote to ``runs/signoff.csv``), frozen 12 of 12, gatesim 24
+of 24, rtl 7 of 7, lvs, drc, routing, crossings, clocks, sdc, constrained,
+mutants and coverage. The own analyses that ``make eco-signoff`` runs after
+the command were stopped at the first of them, since the layout was to
+change. Causes and changes:
+
+- ``power`` and ``ir``: the bench's runs of the patched copy carry
+  ``case_root``, so their names are ``test=workload,case_root=cases``, and the
+  shared configuration's ``workload = "test=workload"`` named none of them.
+  ``[power]`` moved from ``signoff/xru-common.toml`` into each configuration,
+  with the run's own name in ``signoff/xru-eco1.toml``.
+- ``electrical``: two long nets from weak drivers. The read data function's
+  NAND2 read ``net27046``, which a routed HB1xp67 drives, 78 um away (521 ps
+  of slew at SS on that net's four old loads and the new pin), and an AOI21
+  of the counter's enable drove 73 um (346 ps). The stage now gives a net a
+  repeater, a spare BUF by its driver for the new gates over 50 um away, when
+  the driver is a gate of the patch other than a BUF or a routed cell below
+  x2 drive or a delay cell. Patch 8's layout took five (``net27046``,
+  ``eco1_n4``, ``eco1_n8``, ``eco1_n11`` and ``eco1_q1``); the patch itself is
+  unchanged.
+- ``equiv``: ``u_merge.hash_q[27]`` is the one register whose next state the
+  proof left open. Its logic is release 1.1's in the layout, and the patched
+  RTL's synthesis built it anew; ``abc.rest.aig``, the part that the check left
+  undecided (434 AND nodes, 29 levels), is proved equal by ``yosys-abc -c
+  '&r abc.rest.aig; &put; orpos; iprove -C 2000000'`` (UNSATISFIABLE in
+  0.24 s), and ``&fraig -x -C 500000`` reduces it to no node, where the
+  check's own script gives up at ``-C 50000``. ``patience = 10`` left that
+  limit as it was (next run), so the point stays open in ``signoff/pending``
+  as a ``tool:`` row (``xru-eco1:equiv:registers``). ``make eco-netcheck``
+  stands in: the team's equivalence checker reads the changed layout's
+  netlist EQUIVALENT to the patched RTL in 44 s.
+
+The layout with the repeaters (the patch file is the same) was made again by
+``make eco`` in the main build, and its DEF equals that of a trial build in
+another folder. ``signoff run signoff/xru-eco1.toml --only
+equiv,power,ir,electrical,frozen,slack`` on it::
+
+   PASS  frozen       12 of 12 items passed
+   ERROR equiv        5 of 6 items passed    (u_merge.hash_q[27] undecided, as before)
+   PASS  power        7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+
+Its figures: setup slack 42.3 ps (func, SS), hold slack 5.1 ps (shift, FF),
+power 293.1 mW, static IR drop 1.52%. The configuration's own targets
+(cells added, removed and moved, at most 0 each) were met in the whole run
+before, and frozen gives 0, 0, 0 and 0 resized here, with 273 nets rerouted.
+
+``make eco-timing`` on it:
+
+======  ======  =====  =========  ==================================================================
+Mode    Corner  Check  Slack ps   Path
+======  ======  =====  =========  ==================================================================
+func    SS      setup  38.53      ``cfg_tdata[45]`` to ``spare_01_03_flop_1`` (the high-byte register)
+func    SS      hold   23.48      ``rx1_data[84]`` to ``u_lane1.u_rx.in_data_q[84]``
+func    TT      setup  145.41     ``out_tready`` to ``u_record.free_count[1]``
+func    TT      hold   14.30      as SS
+func    FF      setup  181.68     as TT
+func    FF      hold   7.66       as SS
+shift   SS      setup  244.14     ``core_rst_n`` to ``u_core_rst_sync.sync_q1``
+shift   SS      hold   25.42      ``u_payload.g_lane[0].u_writer.queue_head[1]`` to ``queue[74]``
+shift   TT      setup  416.76     as SS
+shift   TT      hold   16.56      ``u_payload.u_alloc.free_map[293]`` to ``free_map[300]``
+shift   FF      setup  511.04     as SS
+shift   FF      hold   4.93       ``cfg_tdata[35]`` to ``spare_00_00_flop_0`` (the low-byte register)
+======  ======  =====  =========  ==================================================================
+
+The worst slew at SS in func is 316.3 ps of the 320 ps limit, at
+``spare_02_01_oai21_0/A1`` on ``write_q``'s buffer, which drives the western
+half of its loads from beside ``write_q``; it was not given a repeater, since
+the rule leaves a BUF's net alone. The layout uses 63 spare cells: the 56
+of the patch, 2 buffer clones and 5 repeaters, so 1,393 of the 1,456 spare
+gates and flip-flops are left. The touched nets reroute with no router
+violation, and ``make eco`` passes.
+
+``make eco-netcheck`` on it: equivalence EQUIVALENT (44 s), the 16 chains
+shift through 26,496 flip-flops as in release 1.1 with the two used spare
+flip-flops outside them, and the four-state reset check passes. The chain
+trace now takes the stage's ``spares_used.txt`` and lets the spare
+flip-flops listed there take a clock from ``core_clk``'s tree, SE and SI
+still tied; ``make eco-bad-used-spare`` shows it failing on release 1.1's
+netlist, where those flip-flops are still tied (``used spare flop
+spare_00_00_flop_0/CLK comes from spare_00_00_tielo_1/L, not core_clk's
+tree``). ``make eco-own-checks`` (the
+layout analyses of our own) was started on it; its result is given in the
+README's status of release 1.2.
+
+Not run on this layout: the whole sign-off as one run (``--record`` and
+``--release``), the SDF runs, the power report of our own and the hand-off
+views, so release 1.2 is not made.
+
 
 Flow timing against the sign-off
 --------------------------------
