@@ -179,7 +179,7 @@ configuration unit test (``tb_config``) or the testbench's ``config`` run.
      - A spare flop would add a clock sink, an unscanned flop and a shift hold path.
      - serious
      - Patches 1 to 7 used no state and missed setup by 111 to 415 ps, since the refusal waited for the decode of address 1 in its own cycle. Patch 8 registers the address compare a byte at a time as the beat is taken, on two spare flip-flops: their clock pins join the nearest ``core_clk`` leaves and are the only clock tree change that the frozen check admits; their scan pins stay tied, so the 16 chains keep their order and length and the two registers are not scanned; their inputs come from the beat's pins, like ``address_q``, with no reset, and only ``write_q``, which is reset, makes them count.
-     - frozen check (12 of 12 items, ``frozen.except`` admits the two clock sinks); ``make eco-timing``, shift hold at FF +2.80 ps into the low-byte register; ``make eco`` compares both spares as the new registers (run record "Metal-only change 1", patch 8)
+     - frozen check (12 of 12 items, ``frozen.except`` admits the two clock sinks); sign-off slack, shift hold at FF +5.1 ps into the low-byte register (+2.80 ps before the stage's repeaters); ``make eco`` compares both spares as the new registers (run record "Metal-only change 1", patch 8)
    * - E8
      - 112 clusters of 13 spare cells make 1,456, not the 1,680 stated.
      - minor

@@ -316,13 +316,14 @@ flip-flops listed there take a clock from ``core_clk``'s tree, SE and SI
 still tied; ``make eco-bad-used-spare`` shows it failing on release 1.1's
 netlist, where those flip-flops are still tied (``used spare flop
 spare_00_00_flop_0/CLK comes from spare_00_00_tielo_1/L, not core_clk's
-tree``). ``make eco-own-checks`` (the
-layout analyses of our own) was started on it; its result is given in the
-README's status of release 1.2.
+tree``). ``make eco-own-checks`` (cell, Gray,
+clock and port reports) passed on it: the clock report counts the two used
+spare flip-flops as ``core_clk`` sinks and the other 222 spare flip-flop
+clock pins as tied.
 
 Not run on this layout: the whole sign-off as one run (``--record`` and
-``--release``), the SDF runs, the power report of our own and the hand-off
-views, so release 1.2 is not made.
+``--release``), the SDF runs (so the 1.2 violation counts are not given), the
+power report of our own and the hand-off views, so release 1.2 is not made.
 
 
 Flow timing against the sign-off
