@@ -11,6 +11,8 @@ SYNTH_RUN = $(CPU_PIN) $(SYNTH_TOOL) tools/synth.tcl
 # Place and route: laypnr, as the OpenROAD executable of the flow
 OPENROAD_EXE = /usr/local/bin/laypnr
 LAYOUT_RUN = $(CPU_PIN) $(OPENROAD_EXE) -no_init -threads $(THREADS) -exit
+# Timer settings of laypnr's that the timing views take to read as the sign-off reads
+TIMING_VIEW_SETUP = $(CURDIR)/tools/timing_view.tcl
 
 # Simulation: poppy, four-state, exit 1 on a failed assertion
 SIM_TOOL = poppy
