@@ -20,11 +20,13 @@ VIEW_KIT = WC_NLDM_LIB_FILES TC_NLDM_LIB_FILES BC_NLDM_LIB_FILES ADDITIONAL_LIBS
 
 .PHONY: signoff-view signoff-view-bad
 
-# The database is only read, so a released one stays as it is.
+# The database is only read, so a released one stays as it is. The timer settings of the tools
+# (TIMING_VIEW_SETUP) come first, so that the router's timer reads gates as the sign-off's does.
 signoff-view:
 	@mkdir -p $(VIEW_DIR)
 	@$(VIEW_ORFS) $(addprefix print-,$(VIEW_KIT)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p' > $(VIEW_DIR)/kit.sh
-	@printf 'read_db %s\nsource %s\n' $(abspath $(VIEW_ODB)) $(CURDIR)/flow/signoff_view.tcl > $(VIEW_DIR)/$(VIEW_NAME).tcl
+	@test -s "$(TIMING_VIEW_SETUP)" || { echo "signoff-view: the timer settings TIMING_VIEW_SETUP ($(TIMING_VIEW_SETUP)) are missing"; exit 1; }
+	@printf 'read_db %s\nsource %s\nsource %s\n' $(abspath $(VIEW_ODB)) $(TIMING_VIEW_SETUP) $(CURDIR)/flow/signoff_view.tcl > $(VIEW_DIR)/$(VIEW_NAME).tcl
 	@. $(abspath $(VIEW_DIR))/kit.sh && export XRU_ROOT=$(CURDIR) && failed=0 && \
 	for corner in SS TT FF; do \
 		log=$(VIEW_DIR)/$(VIEW_NAME)_$$corner.log; \
