@@ -339,29 +339,48 @@ session for all corners also shares one reference pin across them. The
 derate (5% in both) and reading the SPEF once or once a corner changed
 nothing. The script is frozen with release 1.1, so ``make flow-timing`` and
 ``make eco-timing`` now time a database one corner a session, parasitics
-first. On release 1.1, against the sign-off's figures:
+first.
+
+That left func TT setup 3.5 ps under the sign-off's on release 1.1, on
+``out_tready`` to ``u_record.free_count[1]`` in both. Path by path, every
+stage agreed within 0.1 ps but an OA331x1 (``_142271_``, 31.0 ps in the view,
+28.3 ps in the sign-off) and the port's reference pin (0.6 ps).
+``report_dcalc`` on that arc showed the router's timer adding 2.55 ps for
+inputs of the gate that switch together (one net drives several of its
+pins), which the sign-off's timer does not count. The views now source the
+tools' timer settings first (``tools/timing_view.tcl``), which turn that off.
+On release 1.1, against the sign-off's figures (``make flow-timing``, run of
+2026-12-26 on the release 1.1 database, SHA-256 78d5f9ac...):
 
 ======  ======  =====  ================  ================  ==========
 Mode    Corner  Check  Sign-off (ps)     View (ps)         Difference
 ======  ======  =====  ================  ================  ==========
-func    SS      setup  46.85             46.15             -0.70
+func    SS      setup  46.85             46.64             -0.21
 func    SS      hold   23.47             23.48             +0.01
-func    TT      setup  149.00            145.52            -3.48
+func    TT      setup  149.00            148.20            -0.80
 func    TT      hold   14.29             14.30             +0.01
-func    FF      setup  183.56            181.68            -1.88
+func    FF      setup  183.56            183.83            +0.27
 func    FF      hold   7.68              7.66              -0.02
 shift   SS      setup  244.23            244.14            -0.09
 shift   SS      hold   25.40             25.42             +0.02
 shift   TT      setup  416.95            416.76            -0.19
 shift   TT      hold   16.56             16.56             0.00
 shift   FF      setup  511.06            511.04            -0.02
-shift   FF      hold   7.89              7.87              -0.02
+shift   FF      hold   7.89              7.92              +0.03
 ======  ======  =====  ================  ================  ==========
 
-Every figure agrees within 2 ps but func TT setup, where both report
-``out_tready`` to ``u_record.free_count[1]`` and the view reads 3.5 ps
-less. That was not traced. ``make signoff-view-bad`` (the TT SPEF missing)
-stops the view as it must.
+Every figure now agrees within 0.8 ps. Before the setting, func TT setup
+read 145.52 ps (-3.48) and func FF setup 181.68 ps (-1.88); the rest were as
+above within 0.1 ps. On the changed layout, where the same path reads
+148.09 ps in the view and 148.6 ps in the sign-off (the whole run on patch
+8's first layout, whose repeaters are not on this path), what remains is the
+port's reference pin: the view takes ``u_payload.bank_wdata_q[1934]``'s clock
+(252.9 ps), the sign-off ``u_payload.bank_out[781]``'s (252.3 ps); on release
+1.1 the pins were not compared. ``make signoff-view-bad`` (the TT SPEF
+missing) stops the view as it must, and ``make flow-timing
+TIMING_VIEW_SETUP=build/missing.tcl`` stops it before any session
+(``signoff-view: the timer settings TIMING_VIEW_SETUP (build/missing.tcl) are
+missing``).
 
 Timing checks of the SDF runs
 -----------------------------
