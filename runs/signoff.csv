@@ -19,10 +19,11 @@ xru-eco1,core_area_um2,83666.2
 xru-eco1,die_area_um2,86253.3
 xru-eco1,excepted_endpoints,204
 xru-eco1,exceptions,19
-xru-eco1,hold_slack_ns,0.003038
+xru-eco1,hold_slack_ns,0.005146
 xru-eco1,max_delays_ns,0.8
 xru-eco1,period_ns,0.909
-xru-eco1,setup_slack_ns,0.039077
+xru-eco1,power_mw,293.074
+xru-eco1,setup_slack_ns,0.042296
 xru-eco1,synth_cells,105798
 xru-eco1,timed_endpoints,114916
-xru-eco1,wire_length_um,1.78859e+06
+xru-eco1,wire_length_um,1.78861e+06
