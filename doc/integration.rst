@@ -287,12 +287,13 @@ the scan check must show the chains unchanged.
 Releases and the revision register
 ----------------------------------
 
-Release 1.2 is to be release 1.1 with metal-only change 1. Its base layers,
-placement, clock tree, pins and ports would be those of release 1.1, so the
-block's LEF, pin order and clock would not change, and only its GDS, netlist,
-SPEF and Liberty views would be new. It is not made yet: the sign-off of the
-changed layout is not complete (below). The change differs from release 1.1 at the
-configuration stream alone:
+Release 1.2 is release 1.1 with metal-only change 1. Its base layers,
+placement, clock tree (but for two sinks), pins and ports are those of
+release 1.1, so the block's LEF, pin order and clock do not change; its GDS,
+netlists, SPEF and Liberty views are new, and the hand-off check passed on
+them. It is not released: one sign-off check stays open on a ``tool:`` row
+(below). The change differs from release 1.1 at the configuration stream
+alone:
 
 ==========================================  ================  ================
 Behaviour                                   Releases 1.0/1.1  Change 1
@@ -365,11 +366,14 @@ the bad-command counter. Patch 8's RTL compares the address a byte at a time
 as the beat is taken, in two registers on spare flip-flops, so the counter's
 path starts at registers; the behaviour is that of the earlier patch in every
 cycle. ``signoff/xru-eco1.toml`` excepts the two flip-flops from the frozen
-clock tree item, whose only change is their two sinks. Of the sign-off's
-checks, only ``equiv`` stays open, as a ``tool:`` row: its fixed search limit
-leaves one register undecided, and ``make eco-netcheck`` stands in. The
-whole sign-off of the final layout in one run, ``--release`` and the
-hand-off have not run.
+clock tree item, whose only change is their two sinks. The whole sign-off
+of this layout from a clean checkout passed every check but ``equiv``, which
+stays open as a ``tool:`` row: its fixed search limit leaves one register
+undecided, and ``make eco-netcheck`` stands in. The layout analyses of our
+own and ``make eco-handoff`` passed on it. With that row open, ``--release``
+fails, so release 1.2 is not released (run record 2026-12-26-release-1.2).
+Its hand-off views are those of ``make eco-handoff``, in
+``build/eco1/handoff``.
 
 
 Power

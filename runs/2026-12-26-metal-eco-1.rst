@@ -321,9 +321,9 @@ clock and port reports) passed on it: the clock report counts the two used
 spare flip-flops as ``core_clk`` sinks and the other 222 spare flip-flop
 clock pins as tied.
 
-Not run on this layout: the whole sign-off as one run (``--record`` and
-``--release``), the SDF runs (so the 1.2 violation counts are not given), the
-power report of our own and the hand-off views, so release 1.2 is not made.
+The whole sign-off of this layout in one run, from a clean checkout, its
+SDF runs, the power report of our own and the hand-off views are in run
+record 2026-12-26-release-1.2.
 
 
 Flow timing against the sign-off
@@ -406,5 +406,6 @@ Total                         17 (9)    6 (3)   1 (1)
 ============================  ========  ======  ======
 
 ``make sdf-align-violations-bad`` fails on a second-stage violation, a
-short report and a netlist without a listed synchroniser. The SDF runs of
-the changed layout were not made.
+short report and a netlist without a listed synchroniser. The changed
+layout's counts (18, 6 and 1 at SS, TT and FF, all on first stages) are in
+run record 2026-12-26-release-1.2.

@@ -54,3 +54,4 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-26-metal-eco-1 patch 6,2026-12-26,metal-only change (detailed route of touched nets),-133.2,not read,7.66,not run (incremental),0,as release 1.1,as release 1.1
 2026-12-26-metal-eco-1 patch 8,2026-12-26,metal-only change (detailed route of touched nets),38.3,not read,2.80,not run (incremental),0,as release 1.1,as release 1.1
 2026-12-26-metal-eco-1 patch 8 with repeaters,2026-12-26,metal-only change (detailed route of touched nets),42.3,not read,5.1,not run (incremental),0,as release 1.1,as release 1.1
+2026-12-26-release-1.2 record,2026-12-26,metal-only change from a clean checkout (whole sign-off: SIGNOFF OPEN on the equiv tool row),42.3,0.0,5.1,as release 1.1 (the incremental global route added no congestion),0,19835.9,132111
