@@ -178,8 +178,11 @@ All in the record make, on the changed layout:
   specification's crossings (table below).
 * Power report: failed in this make, since the release run of step 4 had
   emptied the sign-off folder whose drop maps it reads (``No such file or
-  directory: 'build/signoff/xru-eco1/ir/VDD.voltage.csv'``); it is run again on the release run's folder once that run's power
-  check has written it ("Release run" below).
+  directory: 'build/signoff/xru-eco1/ir/VDD.voltage.csv'``). ``make eco-power-report`` then ran on the release run's folder (step
+  5) once that run's power and IR checks had written it (14:05 UTC) and
+  passed: worst static drop 10.63 mV (1.52%) on VDD and 10.14 mV (1.45%) on
+  VSS against 3%; power by unit 195.5 mW of cells, ``u_config`` 1.35 mW
+  (the drop maps are in the build folder, not committed).
 * Timing view (``make eco-timing``, with the timer settings of commit
   67b682f, pulled into the checkout before this step): every mode's and
   corner's worst setup and hold within 0.5 ps of the sign-off's (table
