@@ -7,8 +7,10 @@ command, and adds the revision register 0x0007. It is to be made on release
 built and run. Patches 1 to 7 missed setup on the bad-command counter. Patch 8
 registers the seed's address compare as the beat is taken, on two spare
 flip-flops, and its layout meets setup and hold in every mode and corner of
-``make eco-timing`` (+38.3 ps of setup at SS). Release 1.2 is not made: the
-whole sign-off of the change has not run.
+``make eco-timing`` (+38.3 ps of setup at SS before the stage's repeaters).
+Its whole sign-off from a clean checkout is in run record
+2026-12-26-release-1.2; release 1.2 is not released while the sign-off's
+``equiv`` stays open on a ``tool:`` row.
 
 .. image:: img/2026-12-26-metal-eco-1-patch8.png
    :width: 360
