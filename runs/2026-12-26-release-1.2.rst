@@ -47,9 +47,9 @@ Flow threads were 8 on CPUs 7 to 14, as CI builds.
    working checkout. It also emptied the sign-off folder, whose power files
    the record make's power report reads (below).
 #. ``signoff run signoff/xru-eco1.toml --release`` again (13:18 UTC), with
-   the record of step 2 committed and pulled (commit 7048f82): still
-   running when this record was first committed; its result is in
-   "Release run" below.
+   the record of step 2 committed and pulled (commit 7048f82), 13:18 to
+   15:14 UTC: SIGNOFF FAIL, 29 checks passed and ``equiv`` failed, the one
+   open item, which the release bars do not admit ("Release run" below).
 
 Layout
 ------
@@ -244,7 +244,55 @@ paths the change lengthened.
 Release run
 -----------
 
-Still running when this record was first committed.
+``signoff run signoff/xru-eco1.toml --release`` in the same checkout and
+build, with ``runs/signoff.csv`` holding the record run's figures. Record
+compared 16 main figures with it and passed. The check lines, notes left
+out:
+
+.. code-block:: text
+
+   signoff 1.6d: xru-eco1 (block, asap7)
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 171 s
+   PASS  placement    4 of 4 items passed, 175 s
+   PASS  bench        19 of 19 items passed, 180 s
+   PASS  structure    7 of 7 items passed, 218 s
+   PASS  grid         7 of 7 items passed, 257 s
+   PASS  design       14 of 14 items passed, 284 s
+   PASS  coverage     3 of 3 items passed, 496 s
+   PASS  mutants      2 of 2 items passed, 670 s
+   PASS  crossings    5 of 5 items passed, 692 s
+   PASS  frozen       12 of 12 items passed, 954 s
+   ERROR equiv        5 of 6 items passed, 1093 s
+           error registers: 1 of 26498 registers' next states are undecided: u_merge.hash_q[27] [open: tool: ...]
+   PASS  gatesim      24 of 24 items passed, 1214 s
+   PASS  macros       15 of 15 items passed, 1229 s
+   PASS  lvs          7 of 7 items passed, 1436 s
+   PASS  parasitics   3 of 3 items passed, 1996 s
+   PASS  electrical   13 of 13 items passed, 1996 s
+   PASS  power        7 of 7 items passed, 2009 s
+   PASS  slack        36 of 36 items passed, 2019 s
+   PASS  corners      11 of 11 items passed, 2026 s
+   PASS  ir           2 of 2 items passed, 2392 s
+   PASS  drc          3 of 3 items passed, 2554 s
+   PASS  rtl          7 of 7 items passed, 2724 s
+   PASS  routing      6 of 6 items passed, 2798 s
+   PASS  exceptions   3 of 3 items passed, 6854 s
+   PASS  clocks       22 of 22 items passed, 6856 s
+   PASS  constrained  19 of 19 items passed, 6856 s
+   PASS  sdc          26 of 26 items passed, 6858 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL xru-eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+Every check but ``equiv`` passes under the release bars, the record's
+figures included. ``equiv`` fails because its one open item, the ``tool:``
+row, is not admitted under ``--release``. Release 1.2 is therefore not
+released, and stays so until the sign-off decides that register.
 
 Open
 ----
