@@ -115,5 +115,4 @@ clean:
 include verify.mk
 include tests/sdf/sdf.mk
 include handoff.mk
-include eco/eco.mk
 include flow/timing.mk

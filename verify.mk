@@ -41,15 +41,14 @@ flow-gate: route
 
 # CI stops at detailed routing, so equivalence takes the routed netlist. Only a proof passes.
 ci: NETCHECK_STAGE = route
-ci: unit bench signoff-ci eco-signoff-ci route early floorplan-check flow-gate equiv
+ci: unit bench signoff-ci route early floorplan-check flow-gate equiv
 
-# Whole sign-off from a clean build: the command, then the layout analyses of our own, for release
-# 1.1's layout and then for metal-only change 1 on it. Each runs whatever the others gave, and the
-# target fails after them if any failed.
+# Whole sign-off from a clean build: the command, then the layout analyses of our own. Each runs
+# whatever the others gave, and the target fails after them if any failed.
 signoff: final
 	@failed=""; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
-	for check in own-checks netcheck sdf-align power-report flow-timing eco-signoff; do \
+	for check in own-checks netcheck sdf-align power-report flow-timing; do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

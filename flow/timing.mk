@@ -52,17 +52,12 @@ signoff-view-bad:
 		tail -5 $(VIEW_DIR)/bad.log; echo "signoff-view-bad: stopped without naming the missing TT parasitics"; exit 1; \
 	fi
 
-# The flow's final layout and the metal-only change, each timed as sign-off times it on our own
-# extraction, which equals the sign-off's parasitics but for the SPEF's date line. The one SPEF
-# serves every corner, as the sign-off's three do.
-.PHONY: flow-timing eco-timing
+# The flow's final layout, timed as sign-off times it on our own extraction, which equals the
+# sign-off's parasitics but for the SPEF's date line. The one SPEF serves every corner, as the
+# sign-off's three do.
+.PHONY: flow-timing
 
 flow-timing:
 	@$(MAKE) --no-print-directory check-parasitics CHECK_DEF=$(RESULTS)/6_final.def CHECK_DIR=$(dir $(BUILD))checks
 	@$(MAKE) --no-print-directory signoff-view VIEW_ODB=$(RESULTS)/6_final.odb VIEW_DIR=$(dir $(BUILD))signoff_view/flow \
 		$(foreach corner,SS TT FF,VIEW_SPEF_$(corner)=$(dir $(BUILD))checks/6_final.spef)
-
-eco-timing:
-	@$(MAKE) --no-print-directory check-parasitics CHECK_DEF=$(ECO_RESULTS)/6_final.def CHECK_DIR=$(ECO_BUILD)/checks
-	@$(MAKE) --no-print-directory signoff-view VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(ECO_BUILD)/signoff_view \
-		$(foreach corner,SS TT FF,VIEW_SPEF_$(corner)=$(ECO_BUILD)/checks/6_final.spef)

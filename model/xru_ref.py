@@ -374,6 +374,7 @@ REG_STATUS = 0x0003
 REG_FREE_PAGES = 0x0004
 REG_EPOCH = 0x0005
 REG_IDLE_LIMIT = 0x0006
+REG_REVISION = 0x0007
 REG_OFFSET = 0x0010
 REG_RECEIVED = 0x0020
 REG_DROPPED = 0x0024
@@ -387,9 +388,22 @@ REG_IDLE_TAKEOVERS = 0x0034
 
 IDLE_LIMIT_RESET = 0x4000
 IDLE_UNIT_SHIFT = 16
+REVISION = 1
 
 STATUS_CONTEXTS_READY = 0x1
 STATUS_SCRUB_RUNNING = 0x2
+
+# Scrub pass
+# A pass starts at its seed write, or once the context initialisation after a core reset has
+# finished. It takes one row every second cycle, so it runs for at least SCRUB_LEAST cycles, and
+# with no frames arriving it ends within SCRUB_MOST cycles. We allow each frame released during
+# the pass to delay it by SCRUB_FRAME_COST cycles, about twice what a burst costs. A seed write
+# within SCRUB_SLACK cycles of either bound has no predictable outcome.
+CONTEXT_INIT = 256
+SCRUB_LEAST = 2 * CONTEXT_BANKS * CONTEXT_ROWS
+SCRUB_MOST = 4200
+SCRUB_FRAME_COST = 2
+SCRUB_SLACK = 16
 
 
 def config_command(opcode, address, data=0):
@@ -429,6 +443,10 @@ class AmbiguousAge(Exception):
 
 
 class AmbiguousIdle(Exception):
+    pass
+
+
+class AmbiguousScrub(Exception):
     pass
 
 
@@ -545,9 +563,12 @@ class Core:
         self.tracker_entries = tracker_entries
         # How far a stamp given to release() may be from the block's own, in core cycles
         self.stamp_margin = stamp_margin
+        # Every accepted seed write as (cycle, start of its pass), over all core resets
+        self.passes = []
         self.reset()
 
-    def reset(self):
+    def reset(self, now=None):
+        """Core reset, released at cycle now if given."""
         self.seed = 0
         self.epoch = 0
         self.filter = 0x7
@@ -565,6 +586,21 @@ class Core:
         self.bad_commands = 0
         self.idle_takeovers = 0
         self.in_service = 0xF
+        self.ready_at = 0 if now is None else now + CONTEXT_INIT
+        self.scrub_start = None
+        self.scrub_frames = 0
+
+    # Scrub pass
+    def scrub_running(self, now):
+        """Whether status bit 1 reads 1 at a cycle, or None where the end of the pass is not known."""
+        if self.scrub_start is None:
+            return False
+        elapsed = now - self.scrub_start
+        if elapsed < SCRUB_LEAST - SCRUB_SLACK:
+            return True
+        if elapsed > SCRUB_MOST + SCRUB_FRAME_COST * self.scrub_frames + SCRUB_SLACK:
+            return False
+        return None
 
     # Lane counters, counted when a frame ends with pages
     def frame_ended(self, frame):
@@ -606,6 +642,8 @@ class Core:
     def release(self, frame, now=None, stamp=0, stamp_margin=None):
         """Context and tracker outcome of one released frame. Returns the metadata (stamp 0), or
         None when the filter removes the frame. stamp_margin overrides the core's for this frame."""
+        if self.scrub_start is not None and (now is None or self.scrub_running(now) is not False):
+            self.scrub_frames += 1
         data = frame.data
         length = frame.length
         complete = length >= 24
@@ -693,6 +731,8 @@ class Core:
             return self.epoch
         if address == REG_IDLE_LIMIT:
             return self.idle_limit
+        if address == REG_REVISION:
+            return REVISION
         if REG_OFFSET <= address < REG_OFFSET + LANES:
             return self.offsets[address - REG_OFFSET]
         for base, counters in ((REG_RECEIVED, self.received), (REG_DROPPED, self.dropped),
@@ -714,8 +754,11 @@ class Core:
         elif REG_OFFSET <= address < REG_OFFSET + LANES:
             self.offsets[address - REG_OFFSET] = data & 0x3F
 
-    def command(self, tdata, tkeep=0xFF, **read_state):
-        """One configuration beat. Returns the response tdata of a read, else None."""
+    def command(self, tdata, tkeep=0xFF, now=None, scrub=None, **read_state):
+        """One configuration beat, carried out at core cycle now. Returns the response tdata of a
+        read, else None. A seed write while status bit 1 reads 1 is refused and counted as a bad
+        command. scrub gives that bit where the caller knows it exactly. Without now no pass is
+        followed, and every seed write is taken."""
         opcode = tdata >> 56
         address = (tdata >> 32) & 0xFFFF
         data = tdata & 0xFFFFFFFF
@@ -723,6 +766,17 @@ class Core:
             self.bad_commands += 1
             return None
         if opcode == OP_WRITE:
+            if address == REG_SEED and now is not None:
+                running = self.scrub_running(now) if scrub is None else scrub
+                if running is None:
+                    raise AmbiguousScrub(f"a seed write at cycle {now:.0f} may meet the end of the scrub pass "
+                                         f"that started at cycle {self.scrub_start:.0f}")
+                if running:
+                    self.bad_commands += 1
+                    return None
+                self.scrub_start = max(now, self.ready_at)
+                self.scrub_frames = 0
+                self.passes.append((now, self.scrub_start))
             self.write(address, data)
             return None
         return response_beat(address, self.read(address, **read_state))[0]
@@ -823,6 +877,20 @@ def self_test():
         assert flags(core.release(frame(other), stamp=boundary + unit + 20), "collision", "new") == (0, 1)
         assert (core.collisions, core.idle_takeovers) == (1, 1)
     assert not core.idle_for(0xFFFF) and core.idle_for(0xFFFE)
+
+    # A seed write in the context initialisation is taken, and its pass starts when the
+    # initialisation has finished. A second write before that pass ends is refused and counted.
+    core = Core()
+    core.reset(now=1000)
+    core.command(config_command(OP_WRITE, REG_SEED, 5), now=1001)
+    core.command(config_command(OP_WRITE, REG_SEED, 6), now=1002)
+    core.command(config_command(OP_WRITE, REG_SEED, 7), now=1000 + CONTEXT_INIT + SCRUB_LEAST - 100)
+    assert (core.seed, core.epoch, core.bad_commands) == (5, 1, 2)
+    assert core.passes == [(1001, 1000 + CONTEXT_INIT)]
+    core.command(config_command(OP_WRITE, REG_SEED, 8), now=1000 + CONTEXT_INIT + SCRUB_MOST + 100)
+    assert (core.seed, core.epoch, core.bad_commands) == (8, 2, 2)
+    core.command(config_command(OP_WRITE, REG_REVISION, 0xA5A5A5A5), now=20000)
+    assert core.read(REG_REVISION) == REVISION and core.bad_commands == 2
     return True
 
 

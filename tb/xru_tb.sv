@@ -37,6 +37,8 @@ module xru_tb;
   localparam logic [7:0] EV_LANE_RESET_LEVEL = 8'h07;
   localparam logic [7:0] EV_DRAIN = 8'h08;
   localparam logic [7:0] EV_FINISH = 8'h09;
+  localparam logic [7:0] EV_SCRUB_PROBE = 8'h0A;
+  localparam logic [7:0] EV_STATUS_POLL = 8'h0B;
   localparam logic [7:0] EV_PPM = 8'h10;
   localparam logic [7:0] EV_WATCHDOG = 8'h11;
   localparam logic [7:0] EV_DEADLINE = 8'h12;
@@ -49,8 +51,26 @@ module xru_tb;
   localparam int KIND_SERVICE = 2;
   localparam int KIND_RESET = 3;
 
+  // Where a seed write is placed against the running scrub pass
+  localparam int AIM_NONE = 0;
+  localparam int AIM_SEED_WRITE_CYCLE = 1;
+  localparam int AIM_PASS_LAST = 2;
+  localparam int AIM_PASS_AFTER = 3;
+  localparam int AIM_DURING_PASS = 4;
+
+  // Status reads of the bench's own, outside reads.hex: logged, or checked for status bit 1
+  localparam int PROBE_NONE = -2;
+  localparam int PROBE_LOG = -1;
+  localparam int PROBE_POLL = -3;
+
+  // No frames arrive while a pass is measured, so it takes one row every second cycle and ends
+  // within the limit that the interface gives.
+  localparam int PASS_LEAST = 4096;
+  localparam int PASS_MOST = 4200;
+
   // Run options
   string test_name;
+  string case_root;
   string case_dir;
   real   core_period;
   real   clock_start;
@@ -336,6 +356,9 @@ module xru_tb;
     logic        last;
     bit          after_reset;
     int          release_target;
+    int          aim;
+    int          exact;
+    int          probe;
   } cfg_beat_t;
 
   cfg_beat_t cfg_queue [$];
@@ -347,13 +370,54 @@ module xru_tb;
   logic [63:0] expected_mask [$];
   int        expected_adjust [$];
   int        response_accept [$];
+  int        expected_probe [$];
   int        cfg_seed_accept;
   logic [5:0] lane_offset [LANES];
+
+  // Scrub pass as the status reads show it: the accept cycle of the seed write that started the
+  // pass, and the cycles from there to the last read of status bit 1 as 1
+  int        pass_base;
+  int        pass_length;
+  int        window_low;
+  int        window_high;
+  int        probe_cycle [$];
+  bit        probe_bit [$];
+  bit        probe_zero_seen;
+
+  // Seed writes are checked against their aim as they are accepted. The outcome shows in the
+  // reads that follow.
+  task automatic seed_accepted(int aim);
+    case (aim)
+      AIM_SEED_WRITE_CYCLE: if (core_cycle != cfg_seed_accept + 1) begin
+        fail($sformatf("seed write aimed at the seed_write cycle accepted in cycle %0d, %0d after the one before",
+                       core_cycle, core_cycle - cfg_seed_accept));
+      end
+      AIM_DURING_PASS: if (core_cycle < pass_base + 2 || core_cycle > pass_base + PASS_LEAST - 96) begin
+        fail($sformatf("seed write aimed into a pass accepted in cycle %0d, %0d after the pass's own", core_cycle,
+                       core_cycle - pass_base));
+      end
+      AIM_PASS_LAST: ;
+      default: pass_base = core_cycle;
+    endcase
+    cfg_seed_accept = core_cycle;
+  endtask
 
   task automatic cfg_accepted(cfg_beat_t beat);
     logic [15:0] address;
     address = beat.data[47:32];
     if (beat.keep != 8'hFF) begin
+      return;
+    end
+    if (beat.exact >= 0 && core_cycle != beat.exact) begin
+      fail($sformatf("command %h accepted in cycle %0d, aimed at cycle %0d", beat.data, core_cycle, beat.exact));
+    end
+    if (beat.probe != PROBE_NONE) begin
+      expected_response.push_back({8'h82, 8'h00, 16'h0003, 32'h0000_0001});
+      // A poll may run through the context initialisation, where bit 0 reads 0
+      expected_mask.push_back(beat.probe == PROBE_POLL ? 64'hFFFF_FFFF_0000_0000 : 64'hFFFF_FFFF_0000_0001);
+      expected_adjust.push_back(0);
+      expected_probe.push_back(beat.probe);
+      response_accept.push_back(core_cycle);
       return;
     end
     if (beat.data[63:56] == 8'h02) begin
@@ -363,6 +427,7 @@ module xru_tb;
         expected_response.push_back(read_file[1 + 2 * reads_accepted][63:0]);
         expected_mask.push_back(read_file[1 + 2 * reads_accepted][127:64]);
         expected_adjust.push_back(int'(read_file[2 + 2 * reads_accepted][15:0]));
+        expected_probe.push_back(PROBE_NONE);
       end
       // Four responses may wait, and a few more reads may be on their way to the queue.
       if (response_accept.size() >= 4 + READ_SLACK) begin
@@ -376,6 +441,9 @@ module xru_tb;
     end else if (beat.data[63:56] == 8'h01) begin
       if (address >= 16'h0010 && address < 16'h0014) begin
         lane_offset[address - 16'h0010] = beat.data[5:0];
+      end
+      if (address == 16'h0001) begin
+        seed_accepted(beat.aim);
       end
     end
   endtask
@@ -398,6 +466,9 @@ module xru_tb;
   task automatic cfg_present();
     if (cfg_queue.size() > 0) begin
       if (cfg_queue[0].after_reset && releases < cfg_queue[0].release_target) begin
+        return;
+      end
+      if (cfg_queue[0].exact >= 0 && core_cycle < cfg_queue[0].exact - 1) begin
         return;
       end
       cfg_current = cfg_queue.pop_front();
@@ -724,6 +795,8 @@ module xru_tb;
     logic [63:0] mask;
     int adjust;
     int lane;
+    int probe;
+    int accepted_at;
     if (loaded && !in_core_reset) begin
       if ($isunknown(out_tvalid) || $isunknown(cfg_tready)) begin
         fail("out_tvalid or cfg_tready unknown");
@@ -758,7 +831,8 @@ module xru_tb;
             expected = expected_response.pop_front();
             mask = expected_mask.pop_front();
             adjust = expected_adjust.pop_front();
-            void'(response_accept.pop_front());
+            probe = expected_probe.pop_front();
+            accepted_at = response_accept.pop_front();
             lane = (adjust >> 8) & 3;
             case (adjust & 8'hFF)
               1: expected[31:0] = expected[31:0] - missing_drop[lane] - missing_service[lane];
@@ -768,7 +842,19 @@ module xru_tb;
             if (((out_tdata[63:0] ^ expected) & mask) != '0) begin
               fail($sformatf("read response %h, expected %h under mask %h", out_tdata[63:0], expected & mask, mask));
             end
-            reads_answered++;
+            if (probe == PROBE_LOG || probe == PROBE_POLL) begin
+              probe_cycle.push_back(accepted_at);
+              probe_bit.push_back(out_tdata[1]);
+              if (out_tdata[1] === 1'b0) begin
+                probe_zero_seen = 1'b1;
+              end
+            end else if (probe != PROBE_NONE && out_tdata[1] !== 1'(probe)) begin
+              fail($sformatf("status bit 1 read %b by the read accepted in cycle %0d, beside an aimed seed write, expected %0d",
+                             out_tdata[1], accepted_at, probe));
+            end
+            if (probe == PROBE_NONE) begin
+              reads_answered++;
+            end
           end
         end else begin
           // Record beat
@@ -834,6 +920,7 @@ module xru_tb;
       expected_response.delete();
       expected_mask.delete();
       expected_adjust.delete();
+      expected_probe.delete();
       response_accept.delete();
     end
     core_rst_n = 1'b0;
@@ -961,6 +1048,203 @@ module xru_tb;
     end
   endtask
 
+  // Scrub pass end
+  function automatic cfg_beat_t status_probe(int probe, int exact);
+    cfg_beat_t beat;
+    beat.data = {8'h02, 8'h00, 16'h0003, 32'h0};
+    beat.keep = 8'hFF;
+    beat.last = 1'b1;
+    beat.after_reset = 1'b0;
+    beat.release_target = 0;
+    beat.aim = AIM_NONE;
+    beat.exact = exact;
+    beat.probe = probe;
+    return beat;
+  endfunction
+
+  // The first probe reads status as fast as the block answers, until bit 1 reads 0. The record
+  // builder takes a response only every second cycle, so these reads leave a window of a few
+  // cycles around the end. Later probes place one read in every cycle of that window, which the
+  // response queue can take in a burst. The last read of 1 and the first of 0 must come in
+  // successive cycles, and every pass must end as many cycles after its seed write as the first.
+  task automatic scrub_probe(int limit);
+    int start;
+    int first;
+    int last;
+    int last_one;
+    probe_cycle.delete();
+    probe_bit.delete();
+    probe_zero_seen = 1'b0;
+    start = core_cycle;
+    if (window_low < 0) begin
+      while (!probe_zero_seen && core_cycle - start <= limit) begin
+        if (cfg_queue.size() < 2) begin
+          cfg_queue.push_back(status_probe(PROBE_LOG, -1));
+        end
+        @(posedge core_clk);
+      end
+    end else begin
+      first = pass_length >= 0 ? pass_length - 1 : window_low;
+      last = pass_length >= 0 ? pass_length + 2 : window_high;
+      if (pass_base + first - 2 <= core_cycle || cfg_queue.size() > 0 || cfg_presenting) begin
+        fail($sformatf("status reads aimed at cycle %0d cannot be placed in cycle %0d", pass_base + first, core_cycle));
+      end
+      for (int offset = first; offset <= last; offset++) begin
+        cfg_queue.push_back(status_probe(PROBE_LOG, pass_base + offset));
+      end
+    end
+    while ((cfg_queue.size() > 0 || cfg_presenting || expected_response.size() > 0) && core_cycle - start <= limit + 100) begin
+      @(posedge core_clk);
+    end
+    if (!probe_zero_seen) begin
+      fail($sformatf("status bit 1 still 1 in every read up to %0d cycles after the pass's seed write",
+                     probe_cycle.size() > 0 ? probe_cycle[$] - pass_base : 0));
+      return;
+    end
+
+    last_one = -1;
+    foreach (probe_bit[i]) begin
+      if (probe_bit[i] === 1'b0) begin
+        if (i == 0) begin
+          fail($sformatf("status bit 1 read 0 at the first read, %0d cycles after the pass's seed write",
+                         probe_cycle[0] - pass_base));
+        end else begin
+          last_one = probe_cycle[i - 1];
+          if (window_low < 0) begin
+            window_low = probe_cycle[i - 1] - pass_base;
+            window_high = probe_cycle[i] - pass_base;
+          end
+        end
+        for (int j = i + 1; j < probe_bit.size(); j++) begin
+          if (probe_bit[j] !== 1'b0) begin
+            fail($sformatf("status bit 1 read 1 again in cycle %0d after the pass ended", probe_cycle[j]));
+          end
+        end
+        break;
+      end
+    end
+    if (last_one < 0) begin
+      return;
+    end
+    if (last_one - pass_base < PASS_LEAST || last_one - pass_base > PASS_MOST) begin
+      fail($sformatf("scrub pass ended %0d cycles after its seed write, outside %0d to %0d", last_one - pass_base,
+                     PASS_LEAST, PASS_MOST));
+    end else if (last_one - pass_base < window_low || last_one - pass_base >= window_high) begin
+      fail($sformatf("scrub pass ended %0d cycles after its seed write, outside the window %0d to %0d of the first",
+                     last_one - pass_base, window_low, window_high));
+    end
+    for (int i = 1; i < probe_bit.size(); i++) begin
+      if (probe_bit[i - 1] === 1'b1 && probe_bit[i] === 1'b0) begin
+        if (probe_cycle[i] != probe_cycle[i - 1] + 1) begin
+          $display("scrub pass: status bit 1 fell between reads in cycles %0d and %0d, %0d and %0d cycles after its seed write",
+                   probe_cycle[i - 1], probe_cycle[i], probe_cycle[i - 1] - pass_base, probe_cycle[i] - pass_base);
+        end else begin
+          $display("scrub pass: status bit 1 last read 1 in cycle %0d, %0d cycles after its seed write",
+                   last_one, last_one - pass_base);
+          if (pass_length >= 0 && last_one - pass_base != pass_length) begin
+            fail($sformatf("scrub pass ended %0d cycles after its seed write, the first one measured %0d",
+                           last_one - pass_base, pass_length));
+          end else begin
+            pass_length = last_one - pass_base;
+          end
+        end
+      end
+    end
+  endtask
+
+  // A seed write at the last cycle of the pass, or at the first cycle after it, between status
+  // reads in the cycles before and after. The pass must be as long as the measured one.
+  task automatic aim_seed_write(cfg_beat_t beat);
+    int target;
+    if (pass_length < 0) begin
+      fail("seed write aimed at the end of a pass before any pass was measured");
+      cfg_queue.push_back(beat);
+      return;
+    end
+    target = pass_base + pass_length + (beat.aim == AIM_PASS_AFTER ? 1 : 0);
+    if (target - 2 <= core_cycle || cfg_queue.size() > 0 || cfg_presenting) begin
+      fail($sformatf("seed write aimed at cycle %0d cannot be placed in cycle %0d", target, core_cycle));
+    end
+    beat.exact = target;
+    cfg_queue.push_back(status_probe(1, target - 1));
+    cfg_queue.push_back(beat);
+    cfg_queue.push_back(status_probe(beat.aim == AIM_PASS_LAST ? 0 : 1, target + 1));
+    if (beat.aim == AIM_PASS_LAST) begin
+      $display("seed write aimed at cycle %0d, the last cycle of the pass", target);
+    end else begin
+      $display("seed write aimed at cycle %0d, the first cycle after the pass", target);
+    end
+  endtask
+
+  // Status poll
+  // Runs beside the event sequencer, so that seed writes can land while status is polled. The
+  // first read must come right behind the seed write, and no two reads may lie more than
+  // POLL_GAP cycles apart, so that a short drop of bit 1 can't hide between them. Polling goes
+  // on for POLL_AFTER cycles past the deadline even once bit 1 has read 0, to catch a rise again.
+  localparam int POLL_GAP = 16;
+  localparam int POLL_AFTER = 64;
+
+  bit poll_active;
+
+  task automatic status_poll(int deadline);
+    int start;
+    int pushed;
+    int fell;
+    poll_active = 1'b1;
+    probe_cycle.delete();
+    probe_bit.delete();
+    probe_zero_seen = 1'b0;
+    start = core_cycle;
+    pushed = 0;
+    while (core_cycle - start <= deadline + POLL_AFTER) begin
+      if (cfg_queue.size() < 2) begin
+        cfg_queue.push_back(status_probe(PROBE_POLL, -1));
+        pushed++;
+      end
+      @(posedge core_clk);
+    end
+    while (probe_cycle.size() < pushed && core_cycle - start <= deadline + 400) begin
+      @(posedge core_clk);
+    end
+
+    fell = -1;
+    if (probe_cycle.size() < pushed) begin
+      fail($sformatf("status poll: %0d of %0d reads answered", probe_cycle.size(), pushed));
+    end else if (probe_bit[0] !== 1'b1) begin
+      fail($sformatf("status poll: bit 1 read 0 by the first read, in cycle %0d", probe_cycle[0]));
+    end else if (probe_cycle[0] > pass_base + 2) begin
+      fail($sformatf("status poll: first read in cycle %0d, %0d after the seed write", probe_cycle[0],
+                     probe_cycle[0] - pass_base));
+    end
+    for (int i = 1; i < probe_bit.size(); i++) begin
+      if (probe_cycle[i] - probe_cycle[i - 1] > POLL_GAP) begin
+        fail($sformatf("status poll: reads in cycles %0d and %0d, %0d apart", probe_cycle[i - 1], probe_cycle[i],
+                       probe_cycle[i] - probe_cycle[i - 1]));
+      end
+      if (fell < 0 && probe_bit[i] === 1'b0) begin
+        fell = i;
+      end else if (fell >= 0 && probe_bit[i] !== 1'b0) begin
+        fail($sformatf("status poll: bit 1 read 1 in cycle %0d after it read 0 in cycle %0d", probe_cycle[i],
+                       probe_cycle[fell]));
+        break;
+      end
+    end
+    if (fell < 0) begin
+      fail($sformatf("status poll: bit 1 still 1 in every read up to cycle %0d, %0d after the seed write",
+                     probe_cycle.size() > 0 ? probe_cycle[$] : core_cycle,
+                     (probe_cycle.size() > 0 ? probe_cycle[$] : core_cycle) - pass_base));
+    end else if (probe_cycle[fell - 1] - pass_base > deadline || probe_cycle[fell] - pass_base < PASS_LEAST) begin
+      fail($sformatf("status poll: bit 1 fell between cycles %0d and %0d, %0d and %0d after the seed write, outside %0d to %0d",
+                     probe_cycle[fell - 1], probe_cycle[fell], probe_cycle[fell - 1] - pass_base,
+                     probe_cycle[fell] - pass_base, PASS_LEAST, deadline));
+    end else begin
+      $display("status poll: %0d reads, bit 1 fell between cycles %0d and %0d, %0d and %0d after the seed write",
+               probe_bit.size(), probe_cycle[fell - 1], probe_cycle[fell], probe_cycle[fell - 1] - pass_base,
+               probe_cycle[fell] - pass_base);
+    end
+    poll_active = 1'b0;
+  endtask
+
   // Event sequencer
   initial begin
     logic [127:0] entry;
@@ -983,6 +1267,13 @@ module xru_tb;
     tready_percent = 100;
     reads_accepted = 0;
     reads_answered = 0;
+    cfg_seed_accept = -1;
+    pass_base = 0;
+    pass_length = -1;
+    window_low = -1;
+    window_high = -1;
+    probe_zero_seen = 1'b0;
+    poll_active = 1'b0;
     max_outstanding = 0;
     records_seen = 0;
     rate_sent = 0;
@@ -1031,7 +1322,10 @@ module xru_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    case_dir = {"tests/cases/", test_name};
+    if (!$value$plusargs("case_root=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    case_dir = {case_root, "/", test_name};
     load_case();
     begin
       int unused;
@@ -1074,6 +1368,12 @@ module xru_tb;
       while (core_cycle < base + cycle) begin
         @(posedge core_clk);
       end
+      if (poll_active && (code == EV_CORE_RESET || code == EV_SCRUB_PROBE || code == EV_STATUS_POLL)) begin
+        fail($sformatf("event %h in cycle %0d while a status poll runs", code, core_cycle));
+      end
+      if (code == EV_DRAIN || code == EV_FINISH) begin
+        wait (!poll_active);
+      end
       case (code)
         EV_CFG: begin
           beat.data = entry[63:0];
@@ -1081,7 +1381,21 @@ module xru_tb;
           beat.last = entry[72];
           beat.after_reset = entry[73];
           beat.release_target = releases + 1;
-          cfg_queue.push_back(beat);
+          beat.aim = int'(entry[77:74]);
+          beat.exact = -1;
+          beat.probe = PROBE_NONE;
+          if (beat.aim == AIM_PASS_LAST || beat.aim == AIM_PASS_AFTER) begin
+            aim_seed_write(beat);
+          end else begin
+            cfg_queue.push_back(beat);
+          end
+        end
+        EV_SCRUB_PROBE: scrub_probe(int'(entry[31:0]));
+        EV_STATUS_POLL: begin
+          automatic int deadline = int'(entry[31:0]);
+          fork
+            status_poll(deadline);
+          join_none
         end
         EV_CORE_RESET: begin
           automatic int length = int'(entry[31:0]);

@@ -64,6 +64,15 @@ EV_WATCHDOG = 0x11
 EV_DEADLINE = 0x12
 EV_PHASE = 0x13
 EV_MIN_DROPS = 0x14
+EV_SCRUB_PROBE = 0x0A
+EV_STATUS_POLL = 0x0B
+
+# Where the bench places a seed write against the running scrub pass, and checks that it did
+AIM_NONE = 0
+AIM_SEED_WRITE_CYCLE = 1
+AIM_PASS_LAST = 2
+AIM_PASS_AFTER = 3
+AIM_DURING_PASS = 4
 
 TREADY_HIGH = 0
 TREADY_LOW = 1
@@ -373,8 +382,10 @@ class Case:
         self.events.append(event)
         return event
 
-    def write(self, cycle, address, data, last=1):
-        self.event(cycle, EV_CFG, ref.config_command(ref.OP_WRITE, address, data), last, 0xFF)
+    def write(self, cycle, address, data, last=1, after_reset=False, aim=AIM_NONE, model_cycle=None):
+        arg = last | (2 if after_reset else 0) | (aim << 2)
+        self.event(cycle, EV_CFG, ref.config_command(ref.OP_WRITE, address, data), arg, 0xFF,
+                   dict(aim=aim, model_cycle=model_cycle))
 
     def read(self, cycle, address, mask=None, adjust=ADJUST_NONE, lane=0, last=1, after_reset=False):
         arg = last | (2 if after_reset else 0)
@@ -704,7 +715,7 @@ def run_model(case, planned, items, ambiguous, jitter=None, omit=(), split=None)
                 if id(order[position]) not in held:
                     release(order[position])
                 position += 1
-            core.reset()
+            core.reset(now=cycle + event.data / 1000 / CORE_NS)
             epoch += 1
             continue
         if event.code != EV_CFG:
@@ -713,7 +724,7 @@ def run_model(case, planned, items, ambiguous, jitter=None, omit=(), split=None)
         cut = 0 if split is None else min(split.get(index, 0), len(group))
         for p in group[:cut]:
             release(p)
-        response = core.command(event.data, event.keep)
+        response = model_command(core, cycle, event)
         for p in group[cut:]:
             release(p)
         if response is not None:
@@ -725,6 +736,24 @@ def run_model(case, planned, items, ambiguous, jitter=None, omit=(), split=None)
     prediction.counters = (core.collisions, core.untracked, core.filtered, core.bad_commands, core.idle_takeovers)
     prediction.core = core
     return prediction
+
+
+def model_command(core, cycle, event):
+    """One configuration beat into the model. A seed write aimed at the end of a pass has the
+    outcome of its aim, which the bench confirms with status reads around it."""
+    aim = event.info.get("aim", AIM_NONE)
+    now = event.info.get("model_cycle") or cycle
+    scrub = None
+    if aim == AIM_PASS_LAST:
+        scrub = True
+    elif aim == AIM_PASS_AFTER:
+        scrub = False
+    elif aim in (AIM_SEED_WRITE_CYCLE, AIM_DURING_PASS) and core.scrub_running(now) is not True:
+        raise StimulusError(f"seed write at cycle {cycle} is aimed into a scrub pass that may not run")
+    try:
+        return core.command(event.data, event.keep, now=now, scrub=scrub)
+    except ref.AmbiguousScrub as error:
+        raise StimulusError(str(error)) from None
 
 
 class Prediction:
@@ -832,8 +861,8 @@ def service_bits(case, cycle):
 def read_expectations(case, planned, prediction, items):
     responses = dict(prediction.reads)
     lines = []
-    seed_writes = [cycle for cycle, _, e in items if e.code == EV_CFG and e.keep == 0xFF
-                   and e.data >> 56 == ref.OP_WRITE and (e.data >> 32) & 0xFFFF == ref.REG_SEED]
+    # A refused seed write starts no pass, and a pass of a write in the initialisation starts later
+    passes = prediction.core.passes
     # The power-on reset counts as a core reset at cycle 0
     resets = [0] + [cycle for cycle, _, e in items if e.code == EV_CORE_RESET]
     for index, (cycle, _, event) in enumerate(items):
@@ -856,10 +885,14 @@ def read_expectations(case, planned, prediction, items):
             last_reset = max((r for r in resets if r <= cycle), default=None)
             if last_reset is None or cycle > last_reset + 600:
                 mask |= ref.STATUS_CONTEXTS_READY
+            elif last_reset > 0 and cycle < last_reset + CONTEXT_INIT:
+                mask |= ref.STATUS_CONTEXTS_READY
+                value &= ~ref.STATUS_CONTEXTS_READY
             # A scrub pass covers one row every second cycle, 4,200 cycles at the most while idle.
-            if not any(0 < cycle - s < 4200 for s in seed_writes):
+            live = [(s, start) for s, start in passes if s >= (last_reset or 0)]
+            if not any(s < cycle < start + 4200 for s, start in live):
                 mask |= ref.STATUS_SCRUB_RUNNING
-            elif any(0 < cycle - s <= 100 for s in seed_writes):
+            elif any(s < cycle <= start + 100 for s, start in live):
                 mask |= ref.STATUS_SCRUB_RUNNING
                 value |= ref.STATUS_SCRUB_RUNNING
             if event.after_drain:
@@ -1992,7 +2025,8 @@ def case_config():
         steps.frame(lane, *exchange.response(rng), gap=20)
     case.read(case.now_cycle(), ref.REG_SEED)
     case.read(case.now_cycle(), ref.REG_EPOCH)
-    steps.wait(3200)
+    # The next seed write waits for the end of the pass, or the block refuses it
+    steps.wait(3700)
     case.read(case.now_cycle(), ref.REG_STATUS)
     # Back to seed 0, a new epoch: the first exchanges still find nothing
     case.write(case.now_cycle(), ref.REG_SEED, 0)
@@ -2002,8 +2036,149 @@ def case_config():
         steps.frame(lane, *exchange.response(rng), gap=20)
         steps.frame(lane, *exchange.command(rng, True), gap=20)
     steps.wait(3200)
+    revision_register(case)
+    seed_writes_in_pass(case)
+    seed_writes_refused(case)
+    seed_writes_in_init(case)
+    seed_write_polled_in_init(case)
     finish(case)
     return case
+
+
+# Seed writes against the scrub pass, with the lanes idle. The bench measures the pass once and
+# places the aimed writes at its last cycle and at the cycle after.
+PASS_SPACING = 4800
+AIM_LEAD = 3900
+AIM_MODEL = 4150
+
+
+def revision_register(case):
+    cycle = case.sync_lanes() + 1000
+    case.read(cycle, ref.REG_BAD_COMMANDS)
+    case.read(cycle, ref.REG_REVISION)
+    case.write(cycle + 1, ref.REG_REVISION, 0xA5A5A5A5)
+    for address in (ref.REG_REVISION, ref.REG_BAD_COMMANDS, ref.REG_IDENTITY, ref.REG_SEED, ref.REG_FILTER,
+                    ref.REG_EPOCH, ref.REG_IDLE_LIMIT):
+        case.read(cycle + 2, address)
+    # Addresses that share low bits with the revision register
+    for address in (0x0017, 0x0107, 0x8007, 0x000F, ref.REG_DROPPED + 3, ref.REG_TRUNCATED + 3):
+        case.read(cycle + 3, address)
+    case.sync_lanes(cycle + 100)
+
+
+def seed_reads(case, cycle):
+    for address in (ref.REG_SEED, ref.REG_EPOCH, ref.REG_BAD_COMMANDS):
+        case.read(cycle, address)
+
+
+def seed_writes_in_pass(case):
+    rng = case.rng
+
+    # Two passes alone, measured by the bench
+    start = case.sync_lanes() + 100
+    case.write(start, ref.REG_SEED, rng.getrandbits(32))
+    case.read(start + 20, ref.REG_STATUS)
+    seed_reads(case, start + 20)
+    case.event(start + AIM_LEAD, EV_SCRUB_PROBE, 1000)
+    start += PASS_SPACING
+    case.write(start, ref.REG_SEED, rng.getrandbits(32))
+    case.event(start + AIM_LEAD, EV_SCRUB_PROBE, 1000)
+
+    # Back to back, so the second lands in the seed_write cycle, then one in mid-pass. The pass
+    # must end as the first one did.
+    start += PASS_SPACING
+    case.write(start, ref.REG_SEED, rng.getrandbits(32))
+    case.write(start, ref.REG_SEED, rng.getrandbits(32), aim=AIM_SEED_WRITE_CYCLE)
+    case.read(start + 20, ref.REG_STATUS)
+    seed_reads(case, start + 20)
+    case.write(start + 1000, ref.REG_SEED, rng.getrandbits(32), aim=AIM_DURING_PASS)
+    seed_reads(case, start + 1002)
+    case.event(start + AIM_LEAD, EV_SCRUB_PROBE, 1000)
+
+    # Last cycle of a pass
+    start += PASS_SPACING
+    case.write(start, ref.REG_SEED, rng.getrandbits(32))
+    seed_reads(case, start + 20)
+    case.write(start + AIM_LEAD, ref.REG_SEED, rng.getrandbits(32), aim=AIM_PASS_LAST, model_cycle=start + AIM_MODEL)
+    case.read(start + 4500, ref.REG_STATUS)
+    seed_reads(case, start + 4500)
+
+    # First cycle after a pass
+    start += PASS_SPACING
+    case.write(start, ref.REG_SEED, rng.getrandbits(32))
+    seed_reads(case, start + 20)
+    case.write(start + AIM_LEAD, ref.REG_SEED, rng.getrandbits(32), aim=AIM_PASS_AFTER, model_cycle=start + AIM_MODEL)
+    case.read(start + 4500, ref.REG_STATUS)
+    seed_reads(case, start + 4500)
+    case.sync_lanes(start + PASS_SPACING)
+
+
+def seed_writes_refused(case):
+    rng = case.rng
+
+    # Refused writes 1,000, 2,000 and 3,000 cycles into a pass, with status polled from the
+    # accepted write to the end of its pass. The pass must end as if they had not come. The pass
+    # of the last aimed write is still running at the start, so the first write waits for it.
+    start = case.sync_lanes() + 3800
+    seed_reads(case, start)
+    case.write(start + 20, ref.REG_SEED, rng.getrandbits(32))
+    case.event(start + 20, EV_STATUS_POLL, ref.SCRUB_MOST)
+    for late in (1000, 2000, 3000):
+        case.write(start + 20 + late, ref.REG_SEED, rng.getrandbits(32), aim=AIM_DURING_PASS)
+    seed_reads(case, start + 4500)
+
+    # The next write after the pass is taken
+    case.write(start + 4600, ref.REG_SEED, rng.getrandbits(32))
+    seed_reads(case, start + 4620)
+    case.sync_lanes(start + 4700)
+
+
+def seed_write_polled_in_init(case):
+    rng = case.rng
+
+    # Status polled from a write in the initialisation through the pending and the running pass,
+    # with a second write refused while the pass waits. The pass ends within SCRUB_MOST cycles of
+    # the end of the initialisation.
+    cycle = case.sync_lanes() + 100
+    release = case.core_reset(cycle)
+    case.write(release + 20, ref.REG_SEED, rng.getrandbits(32))
+    case.event(release + 20, EV_STATUS_POLL, ref.CONTEXT_INIT + ref.SCRUB_MOST - 20)
+    case.write(release + 120, ref.REG_SEED, rng.getrandbits(32), aim=AIM_DURING_PASS)
+    seed_reads(case, release + 130)
+    seed_reads(case, release + 4700)
+
+    # Taken once the pass has ended
+    case.write(release + 4800, ref.REG_SEED, rng.getrandbits(32))
+    seed_reads(case, release + 4820)
+    case.sync_lanes(release + 4900)
+
+
+def seed_writes_in_init(case):
+    rng = case.rng
+
+    # First cycle after a core reset, then one in the initialisation while that pass waits
+    cycle = case.sync_lanes() + 100
+    release = case.core_reset(cycle)
+    case.write(cycle + 1, ref.REG_SEED, rng.getrandbits(32), after_reset=True)
+    case.read(release + 60, ref.REG_STATUS)
+    case.write(release + 100, ref.REG_SEED, rng.getrandbits(32), aim=AIM_DURING_PASS)
+    seed_reads(case, release + 102)
+    case.read(release + 200, ref.REG_STATUS)
+    case.read(release + 5000, ref.REG_STATUS)
+    seed_reads(case, release + 5000)
+
+    # In mid-initialisation, then back to back, then once more before the initialisation ends
+    cycle = case.sync_lanes(release + 5400)
+    release = case.core_reset(cycle)
+    case.write(release + 100, ref.REG_SEED, rng.getrandbits(32))
+    case.write(release + 100, ref.REG_SEED, rng.getrandbits(32), aim=AIM_SEED_WRITE_CYCLE)
+    case.write(release + 150, ref.REG_SEED, rng.getrandbits(32), aim=AIM_DURING_PASS)
+    case.read(release + 160, ref.REG_STATUS)
+    seed_reads(case, release + 160)
+    # The final reads come after the drain, so the last status read before it shows the pass ended.
+    case.read(release + 5000, ref.REG_STATUS)
+    seed_reads(case, release + 5000)
+    case.sync_lanes(release + 5100)
 
 
 # Scrub pass under traffic. With no release in the way the scrub takes one row every second cycle,
