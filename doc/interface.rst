@@ -180,12 +180,13 @@ length is under 24 bytes has kind 0 and does not update anything.
 Command fields, from the command's payload (payload byte 0 follows header
 byte 23):
 
-==========  ===============================================  ==============================
+==========  ===============================================  =============================================
 Protocol    Command tag (16 bits)                            Direction (bit 0 write, bit 1 read)
-==========  ===============================================  ==============================
+==========  ===============================================  =============================================
 FCP         ``{byte 12, byte 8}``, CDB byte 0 and CRN        payload byte 11, bits 0 and 1
-FC-NVMe     ``{byte 27, byte 26}``, the command identifier   payload byte 4, bits 0 and 1
-==========  ===============================================  ==============================
+FC-NVMe     ``{byte 27, byte 26}``, the command identifier   payload byte 7 (flags), bits 0 (WRDATA) and
+                                                             1 (RDDATA)
+==========  ===============================================  =============================================
 
 Exchanges and contexts
 ----------------------

@@ -56,7 +56,7 @@ module xru_parser
   assign fcp_tag = {frame_byte(words, length, HEADER_BYTES + 12), frame_byte(words, length, HEADER_BYTES + 8)};
   assign fcp_direction = 2'(frame_byte(words, length, HEADER_BYTES + 11));
   assign nvme_tag = {frame_byte(words, length, HEADER_BYTES + 27), frame_byte(words, length, HEADER_BYTES + 26)};
-  assign nvme_direction = 2'(frame_byte(words, length, HEADER_BYTES + 4));
+  assign nvme_direction = 2'(frame_byte(words, length, HEADER_BYTES + 7));
 
   // Protocol and information unit
   logic [1:0] proto;
