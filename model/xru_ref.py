@@ -224,7 +224,7 @@ def command_fields(protocol, payload):
     payload = bytes(payload) + bytes(64)
     if protocol == PROTO_FCP:
         return (payload[12] << 8) | payload[8], payload[11] & 3
-    return (payload[26] << 8) | payload[27], payload[4] & 3
+    return (payload[27] << 8) | payload[26], payload[7] & 3
 
 
 # Lane frames

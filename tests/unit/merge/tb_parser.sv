@@ -122,7 +122,7 @@ module tb_parser;
     payload = length - 24 - int'(f_ctl_low[1:0]);
     p.payload_bytes = (payload < 0) ? 12'd0 : 12'(payload);
     if (p.proto == 2'd1) begin
-      flags = byte_at(m, 24 + 4);
+      flags = byte_at(m, 24 + 7);
       p.cmd_tag = {byte_at(m, 24 + 27), byte_at(m, 24 + 26)};
     end else begin
       flags = byte_at(m, 24 + 11);
@@ -200,6 +200,27 @@ module tb_parser;
     idle();
   endtask
 
+  // FC-NVMe CMND flags: WRDATA and RDDATA are bits 0 and 1 of payload byte 7. The reserved
+  // bytes 4 and 5 and the category in byte 6 carry no direction.
+  task automatic nvme_direction();
+    frame_bytes_t bytes;
+    logic [7:0]   flags [6] = '{8'h01, 8'h02, 8'h00, 8'h00, 8'hFD, 8'h00};
+    logic [7:0]   reserved [6] = '{8'h00, 8'h00, 8'h01, 8'h03, 8'h00, 8'h00};
+    logic [7:0]   category [6] = '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h03};
+    logic [1:0]   direction [6] = '{2'b01, 2'b10, 2'b00, 2'b00, 2'b01, 2'b00};
+    for (int n = 0; n < 6; n++) begin
+      bytes = header(8'h06, 8'h28, 24'h290000);
+      bytes[24 + 4] = reserved[n];
+      bytes[24 + 5] = 8'h00;
+      bytes[24 + 6] = category[n];
+      bytes[24 + 7] = flags[n];
+      bytes[24 + 26] = 8'(8'h30 + n);
+      bytes[24 + 27] = 8'h9C;
+      directed(frame(bytes, 64, END_EOFT, 1'b1), PROTO_NVME, IU_COMMAND, 1'b1, 1'b1, 1'b0, 12'd40,
+               {8'h9C, 8'(8'h30 + n)}, direction[n]);
+    end
+  endtask
+
   function automatic frame_bytes_t header(input logic [7:0] r_ctl, input logic [7:0] data_type, input logic [23:0] f_ctl);
     frame_bytes_t bytes;
     bytes = random_bytes();
@@ -258,12 +279,15 @@ module tb_parser;
     bytes = header(8'h07, 8'h08, 24'h990000);
     directed(frame(bytes, 24 + 24, END_EOFT, 1'b1), PROTO_FCP, IU_RESPONSE, 1'b1, 1'b1, 1'b0, 12'd24, 16'h0, 2'b0);
 
-    // FC-NVMe CMND: RDDATA at payload 4, command identifier little-endian at payload 26 and 27
+    // FC-NVMe CMND: RDDATA at payload 7, command identifier little-endian at payload 26 and 27
     bytes = header(8'h06, 8'h28, 24'h290000);
-    bytes[24 + 4] = 8'h02;
+    bytes[24 + 4] = 8'h00;
+    bytes[24 + 7] = 8'h02;
     bytes[24 + 26] = 8'h11;
     bytes[24 + 27] = 8'h22;
     directed(frame(bytes, 24 + 40, END_EOFT, 1'b1), PROTO_NVME, IU_COMMAND, 1'b1, 1'b1, 1'b0, 12'd40, 16'h2211, 2'b10);
+
+    nvme_direction();
 
     // FC-NVMe XFER_RDY, DATA, ERSP
     bytes = header(8'h05, 8'h28, 24'h890000);
