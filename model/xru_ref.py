@@ -359,6 +359,37 @@ def record_beats(meta, frame_bytes):
     return beats
 
 
+# Payload pages
+FRAME_PAGES = 17
+FIRST_PAGE_ENTRIES = 7
+PAGE_ENTRIES = 8
+
+
+def frame_pages(words):
+    """Pages that a frame of this many data words, CRC included, holds until its record has
+    left. Word 0 of the first page is the metadata, and an entry is four data words."""
+    entries = max((words + 3) // 4, 1)
+    return 1 + (max(entries - FIRST_PAGE_ENTRIES, 0) + PAGE_ENTRIES - 1) // PAGE_ENTRIES
+
+
+class PageBuffer:
+    """Page reservation while the output stream is stalled, so that no record returns its
+    pages. available counts the pages neither in use nor reserved by an open frame."""
+
+    def __init__(self, pages=PAGES):
+        self.available = pages
+
+    def first_entry(self):
+        """Reserves a frame's pages, or returns False when the frame is dropped."""
+        if self.available < FRAME_PAGES:
+            return False
+        self.available -= FRAME_PAGES
+        return True
+
+    def frame_end(self, words):
+        self.available += FRAME_PAGES - frame_pages(words)
+
+
 def response_beat(address, data):
     return ((0x82 << 56) | (address << 32) | (data & 0xFFFFFFFF), 0xFF, 1, 1)
 

@@ -48,6 +48,8 @@ REQUIRED = 0
 DROP_OPTIONAL = 1
 SERVICE_OPTIONAL = 2
 RESET_OPTIONAL = 3
+# A frame that the page model drops has no expectation, and the model counts its drop.
+DROP_PREDICTED = 4
 
 # Event codes of the bench
 EV_CFG = 0x01
@@ -563,6 +565,84 @@ def lane_frames(case, lane):
     return receiver.frames
 
 
+# Drops at a full buffer
+FILL_DRAIN = 3500
+
+
+def check_stall(case, planned, group):
+    """A fill group must lie inside one stall of the output stream and start with every page
+    free, so the frames before it must end FILL_DRAIN cycles before the stall, with out_tready
+    high."""
+    first = min(p.sof_cycle for p in group)
+    last = max(p.end_cycle for p in group)
+    changes = sorted((e.cycle, TREADY_HIGH if e.code == EV_DRAIN else e.data & 0xFF) for e in case.events
+                     if e.code in (EV_TREADY, EV_DRAIN) and not e.after_drain)
+    mode, since, before = TREADY_HIGH, 0, TREADY_HIGH
+    for cycle, value in changes:
+        if cycle <= first:
+            mode, since, before = value, cycle, mode
+        elif cycle <= last + RELEASE_SLACK:
+            raise StimulusError(f"{case.name}: out_tready changes at cycle {cycle} inside a fill group")
+    if mode != TREADY_LOW:
+        raise StimulusError(f"{case.name}: fill group at cycle {first:.0f} starts with out_tready high")
+    members = {id(p) for p in group}
+    others = [p for p in planned if id(p) not in members]
+    if any(p.sof_cycle <= last and p.end_cycle >= since for p in others):
+        raise StimulusError(f"{case.name}: another frame overlaps the fill group at cycle {first:.0f}")
+    earlier = [p.end_cycle for p in others if p.end_cycle < since]
+    if earlier and (before != TREADY_HIGH or max(earlier) + FILL_DRAIN > since):
+        raise StimulusError(f"{case.name}: fill group at cycle {first:.0f} starts before the buffer drained")
+
+
+def fill_kept(group, jitter=None):
+    """Frames of a fill group that get pages, in one order of their first entries. The
+    jitter is that of run_model."""
+    rng = random.Random(jitter)
+    lane_phase = [rng.uniform(0, 3.0) if jitter is not None else 0 for _ in range(ref.LANES)]
+    events = []
+    for p in group:
+        shift = lane_phase[p.lane] + (rng.uniform(0, 2.5) if jitter is not None else 0)
+        events.append((p.sof_cycle + shift, 0, p))
+        events.append((p.end_cycle + shift, 1, p))
+    pages = ref.PageBuffer()
+    kept = set()
+    for _, end, p in sorted(events, key=lambda event: event[:2]):
+        if not end:
+            if pages.first_entry():
+                kept.add(id(p))
+        elif id(p) in kept:
+            pages.frame_end(len(p.frame.words))
+    return kept
+
+
+def predict_drops(case, planned, orders=64):
+    """Frames sent while the output stream stalls carry a fill note. A frame dropped under
+    every order of first entries gets no expectation, and one kept under some orders only may
+    be missing. The run must then miss enough of those to leave the number kept."""
+    groups = {}
+    for p in planned:
+        if "fill" in p.note:
+            groups.setdefault(p.note["fill"], []).append(p)
+    for name, group in groups.items():
+        if any(p.kind != REQUIRED for p in group):
+            raise StimulusError(f"{case.name}: fill group {name} holds an optional frame")
+        check_stall(case, planned, group)
+        outcomes = [fill_kept(group)] + [fill_kept(group, jitter) for jitter in range(1, orders + 1)]
+        always = set.intersection(*outcomes)
+        ever = set.union(*outcomes)
+        if len(ever) == len(group):
+            raise StimulusError(f"{case.name}: fill group {name} never fills the buffer")
+        varying = 0
+        for p in group:
+            if id(p) not in ever:
+                p.kind = DROP_PREDICTED
+            elif id(p) not in always:
+                p.kind = DROP_OPTIONAL
+                varying += 1
+        most = max(len(kept) for kept in outcomes)
+        case.params["min_drops"] = case.params.get("min_drops", 0) + varying - (most - len(always))
+
+
 # Prediction
 class Planned:
     """A frame as a lane delivers it, with its estimated times in core cycles."""
@@ -623,6 +703,7 @@ def plan(case):
         later = [r for r in resets if r > p.sof_cycle]
         if later and p.release + OUTPUT_SLACK > later[0] and p.kind == REQUIRED:
             p.kind = RESET_OPTIONAL
+    predict_drops(case, planned)
     return planned
 
 
@@ -689,6 +770,10 @@ def run_model(case, planned, items, ambiguous, jitter=None, omit=(), split=None)
     epoch = 0
 
     def release(p):
+        if p.kind == DROP_PREDICTED:
+            core.frame_dropped(p.lane)
+            prediction.metas[id(p)] = None
+            return
         core.frame_ended(p.frame)
         try:
             meta = core.release(p.frame, now=p.release, stamp=p.stamp,
@@ -1807,6 +1892,61 @@ def case_backpressure():
     return case
 
 
+def stalled_frames(case, lanes, payload, count, group):
+    """FCP data frames of one sequence a lane, SOFn3 and EOFn, back to back with six IDLEs, in a
+    fill group. Returns the cycle after the last."""
+    case.sync_lanes()
+    for lane in lanes:
+        exchange = case.exchange(ref.TYPE_FCP, HOST_A + lane, TARGET_A)
+        seq_id = exchange.seq_id()
+        stream = case.lanes[lane]
+        for seq_cnt in range(count):
+            header, data = exchange.data(case.rng, payload, False, seq_id, seq_cnt, False)
+            line = stream.send(frame_words(header, data), sof="SOFn3", eof="EOFn", gap=6)
+            case.note(lane, line, fill=group)
+    return case.now_cycle()
+
+
+def case_fill():
+    case = Case("fill", seed=29)
+    case.tready(1, TREADY_LOW)
+    end = stalled_frames(case, [0], 2112, 40, "lane 0")
+    case.tready(end + 300, TREADY_HIGH)
+    case.sync_lanes(end + 400)
+    finish(case)
+    return case
+
+
+def case_fill_lanes():
+    case = Case("fill_lanes", seed=31)
+    case.tready(1, TREADY_LOW)
+    end = stalled_frames(case, range(ref.LANES), 2112, 40, "all lanes")
+    case.tready(end + 300, TREADY_HIGH)
+    case.sync_lanes(end + 400)
+    finish(case)
+    return case
+
+
+# Payloads that fill their last page exactly, and four frames more than the buffer takes
+FILL_PAGES = range(9, 17)
+
+
+def case_fill_sizes(pages_list=FILL_PAGES, name="fill_sizes"):
+    case = Case(name, seed=37)
+    for pages in pages_list:
+        payload = min(128 * pages - 44, 2112)
+        count = 1 + (ref.PAGES - ref.FRAME_PAGES) // pages + 4
+        cycle = case.sync_lanes() + 50
+        case.tready(cycle, TREADY_LOW)
+        case.sync_lanes(cycle + 50)
+        end = stalled_frames(case, [0], payload, count, f"{pages} pages")
+        case.tready(end + 300, TREADY_HIGH)
+        case.sync_lanes(end + 300 + FILL_DRAIN)
+        case.read(case.now_cycle(), ref.REG_FREE_PAGES)
+    finish(case)
+    return case
+
+
 def case_rate_sweep():
     """Every payload size on all four lanes at line rate, a train of frames for each size."""
     case = Case("rate_sweep", seed=23)
@@ -2603,6 +2743,9 @@ BUILDERS = {
     "config": case_config,
     "scrub": case_scrub,
     "models": case_models,
+    "fill": case_fill,
+    "fill_lanes": case_fill_lanes,
+    "fill_sizes": case_fill_sizes,
 }
 
 
