@@ -224,7 +224,7 @@ def command_fields(protocol, payload):
     payload = bytes(payload) + bytes(64)
     if protocol == PROTO_FCP:
         return (payload[12] << 8) | payload[8], payload[11] & 3
-    return (payload[26] << 8) | payload[27], payload[4] & 3
+    return (payload[27] << 8) | payload[26], payload[7] & 3
 
 
 # Lane frames
@@ -357,6 +357,37 @@ def record_beats(meta, frame_bytes):
         tkeep = (1 << len(chunk)) - 1
         beats.append((int.from_bytes(chunk, "little"), tkeep, tuser, int(index == count - 1)))
     return beats
+
+
+# Payload pages
+FRAME_PAGES = 17
+FIRST_PAGE_ENTRIES = 7
+PAGE_ENTRIES = 8
+
+
+def frame_pages(words):
+    """Pages that a frame of this many data words, CRC included, holds until its record has
+    left. Word 0 of the first page is the metadata, and an entry is four data words."""
+    entries = max((words + 3) // 4, 1)
+    return 1 + (max(entries - FIRST_PAGE_ENTRIES, 0) + PAGE_ENTRIES - 1) // PAGE_ENTRIES
+
+
+class PageBuffer:
+    """Page reservation while the output stream is stalled, so that no record returns its
+    pages. available counts the pages neither in use nor reserved by an open frame."""
+
+    def __init__(self, pages=PAGES):
+        self.available = pages
+
+    def first_entry(self):
+        """Reserves a frame's pages, or returns False when the frame is dropped."""
+        if self.available < FRAME_PAGES:
+            return False
+        self.available -= FRAME_PAGES
+        return True
+
+    def frame_end(self, words):
+        self.available += FRAME_PAGES - frame_pages(words)
 
 
 def response_beat(address, data):
