@@ -184,11 +184,9 @@ if {[dict get $counts context] != 2 || [dict get $counts payload] != 4 || ![info
 }
 
 # Write path
-# Global placement holds the write path to the write channel, from the south edge to the lane band,
-# so that its data reaches the lanes above and the payload banks beside them without crossing the
-# context banks. The placer keeps every other cell out of a region, and repair buffers would join
-# no group, so the region only guides global placement and is removed after it
-# (global_place_post.tcl).
+# No region or blockage holds the write path. The write channel is only left free of macros, from
+# the south edge to the lane band between the context and payload banks, and the placer draws the
+# writers and queues into it by their wires to the lanes above and the payload banks beside it.
 # Descriptors
 # Stacked in the north half of the east strip, level with the north macro row, and mirrored so that
 # their pins face the east edge. South of them the whole strip is left to the output stage beside
