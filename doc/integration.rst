@@ -71,7 +71,7 @@ Clocks
      - 1.1 GHz. The block's insertion from this pin is at most 380 ps, with 60 ps of skew.
    * - ``rx_clk0`` to ``rx_clk3``
      - each lane's CDR through its PCS
-     - 425 MHz within 100 ppm, asynchronous to the core clock and to one another. A lane clock may stop, and the block then takes that lane out of service.
+     - 425 MHz within 100 ppm, asynchronous to the core clock and to one another. A lane clock may stop. The lane then delivers nothing and never holds the release, its open frame is cut by the time-out, its status bit stays set, and it goes on at its next SOF once the clock runs again.
    * - all five clock pins in shift
      - the tester clock (``test_clk``), passed by the chip's clock generator and by each PCS
      - 100 MHz on every clock pin during scan shift.

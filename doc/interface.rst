@@ -133,8 +133,9 @@ lane reserves 17 pages, enough for the largest frame. If fewer than 17 pages
 are free (free pages minus pages reserved by open frames), the frame is
 dropped whole: it gets no record, its lane's drop counter counts it, and the
 lane discards its words up to the next SOF. At the frame's end the unused
-part of the reservation is returned. A record's pages are freed once its last
-beat has been accepted on the output stream. With the output stream stalled,
+part of the reservation is returned. A record of L bytes holds
+ceil((16 + L) / 128) pages, which are freed once its last beat has been
+accepted on the output stream. With the output stream stalled,
 records wait in the buffer and new frames are dropped once it is full; no
 record is lost or corrupted, and every page returns once the stream drains.
 
@@ -261,8 +262,8 @@ a later frame of its sequence is checked against the window as below.
 
 A frame with End_Sequence marks its entry ended. An ended entry is kept, so a
 late or repeated frame of that sequence is still flagged. A frame that matches
-an ended entry with s outside its window starts a new sequence with the same
-SEQ_ID and restarts the entry. When nothing matches, the lowest free entry is
+an ended entry with s outside the 64 counts below its expected count starts a
+new sequence with the same SEQ_ID and restarts the entry. When nothing matches, the lowest free entry is
 taken, else the lowest ended entry, else the frame is flagged *untracked* and
 counted. A new entry expects s plus 1 and has only slot s set, records whether its
 frame is a first frame, and its first frame is not flagged. Every 1,024 core cycles each entry ages by one, a
@@ -299,7 +300,7 @@ Bits        Metadata field
 66          untracked
 69:67       context bank
 77:70       context row
-79:78       context state after the frame
+79:78       context state after the frame (0 EMPTY, 1 OPEN, 2 CLOSED)
 95:80       context expected SEQ_CNT after the frame
 127:96      context relative offset after the frame
 ==========  ================================================================
@@ -330,28 +331,33 @@ bits 55:48 are not zero is ignored and counted as a bad command. A write to an a
 register is ignored. A read returns one beat on the output stream with
 ``out_tuser`` 1, ``out_tlast`` 1, ``out_tkeep`` 0x000000FF and
 ``out_tdata[63:0]`` = ``{8'h82, 8'h00, address, data}``; an unknown address
-reads as zero. Responses leave in command order. A response waiting at a
-record boundary goes out before the next record; a record that has started
-is never interrupted. ``cfg_tready`` falls while the configuration block's
-queue of four responses is full, so at most six reads are accepted and not
-yet answered at any time (four queued, two in the command pipeline).
+reads as zero. Commands are carried out in the order accepted, so a read
+returns the effect of every earlier command, a refused seed write's count
+included. Responses leave in command order. A record that has started is never
+interrupted. At each record boundary the oldest waiting response goes out
+before the next record, and further ones only while no record is ready. A
+response counts as waiting 6 core cycles after its read is accepted.
+``cfg_tready`` falls while the configuration block holds four reads that the
+record builder has not taken, so at most seven reads are accepted and not yet
+answered at any time (four in the configuration block, three in the record
+builder).
 
 ==============  ====  ===========  ==============================================
 Address         Kind  Reset        Register
 ==============  ====  ===========  ==============================================
 0x0000          RO    0x58525531   identity
 0x0001          RW    0            hash seed; a write starts a new epoch
-0x0002          RW    0x7          filter: bit 0 FCP, bit 1 FC-NVMe, bit 2 other
-0x0003          RO                 status: bit 0 contexts ready, bit 1 scrub running, bits 7:4 lanes in service
+0x0002          RW    0x7          filter, 3 bits: bit 0 FCP, bit 1 FC-NVMe, bit 2 other
+0x0003          RO                 status: bit 0 contexts ready, bit 1 scrub running, bits 7:4 lanes in service, other bits 0
 0x0004          RO    512          free pages (not reserved and not in use)
 0x0005          RO    0            epoch
 0x0006          RW    0x4000       idle limit, 16 bits, in units of 65,536 core cycles; 0 never takes over a row
 0x0007          RO    1            revision: 1 in release 1.2 (releases 1.0 and 1.1 read 0 here, as at any unknown address)
 0x0010 + N      RW    0            lane N offset, 6 bits, in core cycles
-0x0020 + N      RO    0            lane N frames received (complete frames with pages)
+0x0020 + N      RO    0            lane N frames received: every frame that got pages, truncated and filtered ones included
 0x0024 + N      RO    0            lane N frames dropped for lack of pages
-0x0028 + N      RO    0            lane N frames with a CRC error
-0x002C + N      RO    0            lane N truncated frames
+0x0028 + N      RO    0            lane N frames received with a CRC error
+0x002C + N      RO    0            lane N frames received truncated
 0x0030          RO    0            collisions
 0x0031          RO    0            untracked frames
 0x0032          RO    0            filtered frames
@@ -359,7 +365,8 @@ Address         Kind  Reset        Register
 0x0034          RO    0            idle contexts taken over
 ==============  ====  ===========  ==============================================
 
-Counters are 32 bits, wrap, and clear only at core reset.
+Counters are 32 bits, wrap, and clear only at core reset. A frame dropped for
+lack of pages counts only in 0x0024 + N.
 
 A seed write takes effect for frames released from the third core cycle after
 the write's beat is accepted. Frames already released finish under the old
@@ -371,7 +378,9 @@ so with no frames arriving a pass ends within 4,200 core cycles of the write.
 Status bit 1 reads 1 from the cycle in which an accepted seed write changes the
 seed until the pass that follows it has ended. An offset write takes effect from
 the next cycle, and the order of a frame released in the same cycle as the write
-is free.
+is free. A filter or idle-limit write applies to every frame released from the
+third core cycle after its beat is accepted and to none released 8 or more
+cycles before that beat; in between either value may apply.
 
 A seed write must not land while a pass runs, because after 16 writes within
 one pass an old context could match again. Release 1.2 refuses such a write.
@@ -411,9 +420,15 @@ Reset              Clears                                          Minimum lengt
 A lane's buffer is cleared through a request and acknowledge pair between the
 core and the lane clock. A lane reset or a core reset raises the request; the
 read side starts only after the write side has acknowledged that it is clear.
-A lane whose clock is stopped therefore stays out of service (status bits
-7:4) and never replays old entries. It returns to service a few cycles after
-its clock runs again.
+A lane whose clock is stopped during a reset therefore stays out of service
+(status bits 7:4) and never replays old entries. With its clock running, a lane returns to
+service within 21 core cycles of the release of ``rx_rst_nN``, or after a core
+reset within 21 core cycles of the end of the context initialisation. A lane
+whose clock stopped while the handshake waited for it needs the whole
+handshake once the clock runs again, and returns within 32 core cycles of the
+clock's first edge or of the reset's release, whichever is later. The
+specification derives both bounds (*Laburnum-XRU specification*, "Lane
+handshake").
 
 After a core reset the 2,048 contexts are written EMPTY in 256 core cycles.
 Lanes come into service after that, and status bit 0 rises. ``cfg_tready`` is

@@ -816,10 +816,24 @@ therefore compares pointers only after the acknowledge has fallen, and it
 holds its read pointer at 0 from the first step, so that each side has seen
 the other's cleared pointer a whole handshake step before it uses it.
 
-With the lane clock running, a lane returns to service within two crossings
-each way after the reset's release, 2 x (0.8 + 3 x 2.353) + 2 x (0.8 + 3 x
-0.909) = 22.8 ns, or about 25 core cycles. This is an estimate from the
-synchroniser latencies.
+With the lane clock running, a lane returns to service after a lane reset's
+release once the release has crossed into the core (3 core cycles), the
+request has fallen (1) and crossed to the lane (0.8 ns of wire and 3 lane
+cycles), the acknowledge has fallen (1 lane cycle) and crossed back (0.8 ns
+and 3 core cycles), and the lane has been put in service (1 core cycle). That
+is 8 x 0.909 + 4 x 2.353 + 2 x 0.8 = 18.3 ns, within 21 core cycles. After a
+core reset the count starts at the end of the context initialisation and
+leaves out the first crossing, so 21 cycles hold there too. We count three
+cycles for each two-flop synchroniser, as for the Gray pointers.
+
+A lane whose clock stops while the request is up waits at step 2. Once the
+clock runs again it needs the whole handshake: the request seen and the
+acknowledge raised (4 lane cycles), the acknowledge seen and the request
+lowered (0.8 ns and 4 core cycles), the request seen and the acknowledge
+lowered (0.8 ns and 4 lane cycles), and the acknowledge seen and the lane put
+in service (0.8 ns and 4 core cycles). That is 8 x 2.353 + 8 x 0.909 + 3 x 0.8
+= 28.5 ns, within 32 core cycles of the clock's first edge, or of the reset's
+release if that comes later.
 
 After a core reset, ``cfg_tready`` rises within 4 core cycles of the release,
 and the contexts are written EMPTY in 256 cycles before any lane comes into
