@@ -26,9 +26,11 @@ set test_clock [at_mean_arrival test_clk]
 
 # Scan enable held high
 # The tester holds scan_en at 1 through every shift cycle, so each flop takes its scan input and no
-# functional path into a D pin is timed here. The layout's own constraints leave it free, so that
-# repair still sees the shift paths behind the tracker's clock gates.
-set_case_analysis 1 [get_ports scan_en]
+# functional path into a D pin is timed here. The case goes on the flops' SE pins and not on the
+# port, because a clock gate whose SE is held at 1 passes no clock edge in the timer, and the
+# tracker's gated flops and their scan paths would be left untimed.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # Scan ports
 set_input_delay {*}$test_clock -max 3000 [get_ports scan_in*]

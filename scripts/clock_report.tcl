@@ -137,10 +137,6 @@ read_def [env_files CHECK_DEF]
 source [env_files CHECK_[string toupper $mode]_SDC]
 set_propagated_clock [all_clocks]
 
-# The timer passes no edge through a clock gate whose test enable is held at 1, so the tracker's
-# gated registers would show no arrival in shift. The tree is the same with scan_en free.
-if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
-
 # Parasitics
 set parasitics [env_value CHECK_PARASITICS]
 set unannotated {}

@@ -121,10 +121,6 @@ set ::clock_tree_built 1
 source [env_files CHECK_[string toupper $mode]_SDC]
 set_propagated_clock [all_clocks]
 
-# The timer passes no edge through a clock gate whose test enable is held at 1, so chains that
-# start or end at the tracker's gated registers would show no path in shift.
-if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
-
 # Worst slack of the paths from or to a port, in ps, or "none" where no path is timed
 proc port_slack {port kind} {
     set direction [get_property $port direction]
