@@ -28,7 +28,7 @@ else
 fi
 
 # The models run joins the default list once the protocol models have written a trace.
-all="workload align resets reset_cdc exchanges tracker errors backpressure rate_sweep stop_clock config scrub"
+all="workload align resets reset_cdc exchanges tracker errors backpressure rate_sweep stop_clock config scrub lane_gaps sof_cuts"
 if ls tests/cases/model_*.txt > /dev/null 2>&1; then
     all="$all models"
 fi

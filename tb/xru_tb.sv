@@ -17,6 +17,9 @@ module xru_tb;
   // stamped within 4 cycles. A read may be on its way to the response queue for a few cycles
   // before it counts as waiting.
   localparam int STAMP_SPREAD = 3;
+  // A frame marked for the fixed latency has nothing but the beat's phase to move its stamp, so
+  // all such frames of a run lie within one cycle of each other.
+  localparam int FIXED_SPREAD = 1;
   localparam int ALIGN_SPREAD = 4;
   localparam int READ_SLACK = 4;
   localparam real LANE_NS = 2.352;
@@ -511,6 +514,9 @@ module xru_tb;
   int   delta_min;
   int   delta_max;
   bit   delta_seen;
+  int   fixed_min;
+  int   fixed_max;
+  bit   fixed_seen;
   int   group_stamp_min [MAX_GROUPS];
   int   group_stamp_max [MAX_GROUPS];
   real  group_time_min [MAX_GROUPS];
@@ -700,6 +706,19 @@ module xru_tb;
           delta_min = delta;
           delta_max = delta;
         end
+      end
+    end
+    if (extra[19]) begin
+      if (!fixed_seen) begin
+        fixed_min = delta;
+        fixed_max = delta;
+        fixed_seen = 1'b1;
+      end else if (delta - fixed_min > FIXED_SPREAD || fixed_max - delta > FIXED_SPREAD) begin
+        fail($sformatf("lane %0d line %0d stamp %0d is %0d cycles after its SOF beat, fixed latency %0d to %0d",
+                       lane, sof_line, meta[31:0], delta, fixed_min, fixed_max));
+      end else begin
+        if (delta < fixed_min) fixed_min = delta;
+        if (delta > fixed_max) fixed_max = delta;
       end
     end
     group = int'(extra[15:0]);
@@ -930,6 +949,7 @@ module xru_tb;
     record_beats = 0;
     have_previous = 1'b0;
     delta_seen = 1'b0;
+    fixed_seen = 1'b0;
     for (int n = 0; n < LANES; n++) begin
       lane_offset[n] = '0;
       missing_drop[n] = 0;
@@ -1283,6 +1303,7 @@ module xru_tb;
     delta_seen = 1'b0;
     delta_min = 0;
     delta_max = 0;
+    fixed_seen = 1'b0;
     record_beats = 0;
     hold_check = 1'b0;
     last_lane_cycle = 0;

@@ -192,7 +192,7 @@ class LaneStream:
         for index, value in enumerate(words):
             if gaps and index in gaps:
                 self.flush()
-                self.mark("truncate", self.beats, required=True)
+                self.mark("truncate", self.beats, required=True, exact=True)
                 self._line(("idle", 0, POISON, gaps[index]), gaps[index])
             for ordered in (extra or {}).get(index, ()):
                 self.word(1, ordered)
@@ -500,12 +500,13 @@ def lane_frames(case, lane):
     receiver = ref.LaneReceiver(lane)
     discarding = False
     pending = None
+    exact = False
     history = []
     marker_beats = sorted(stream.markers)
     next_marker = 0
 
     def apply(beat):
-        nonlocal discarding, pending, next_marker
+        nonlocal discarding, pending, exact, next_marker
         while next_marker < len(marker_beats) and marker_beats[next_marker] <= beat:
             at = marker_beats[next_marker]
             for name, values in stream.markers[at]:
@@ -515,6 +516,7 @@ def lane_frames(case, lane):
                             raise StimulusError(f"{case.name}: lane {lane} has no open frame at beat {at}")
                     else:
                         pending = at
+                        exact = values.get("exact", False)
                 elif name == "abandon":
                     if pending is not None:
                         raise StimulusError(f"{case.name}: lane {lane} core reset lands on a truncation")
@@ -529,13 +531,18 @@ def lane_frames(case, lane):
             return
         if receiver.open is None:
             raise StimulusError(f"{case.name}: lane {lane} frame ends within {EDGE_BEATS} beats of a truncation")
-        shortest = 0
-        for at, count in history:
-            if at < pending - EDGE_BEATS - PIPELINE_BEATS:
-                shortest = count
-        frame = receiver.truncate(receiver.open.sof_beat, 4 * shortest, 4 * len(receiver.open.words))
+        # A frame cut by the time-out while its lane runs keeps every word received. A reset or a
+        # stopped clock may leave the last few words in the lane.
+        if exact:
+            frame = receiver.truncate(receiver.open.sof_beat)
+        else:
+            shortest = 0
+            for at, count in history:
+                if at < pending - EDGE_BEATS - PIPELINE_BEATS:
+                    shortest = count
+            frame = receiver.truncate(receiver.open.sof_beat, 4 * shortest, 4 * len(receiver.open.words))
+            frame.tag["flexible"] = True
         frame.end_beat = line
-        frame.tag["flexible"] = True
         pending = None
 
     line = 0
@@ -941,7 +948,8 @@ def record_expectations(case, planned, lane):
                    | (length_max << 108) | ((p.alternate is not None) << 120) | (p.kind << 121)
                    | (p.epoch << 124))
         extra = (note.get("group", 0) | (int(note.get("rate", False)) << 16)
-                 | (int(note.get("deadline", False)) << 17) | (int(len(frame.words) < 4) << 18))
+                 | (int(note.get("deadline", False)) << 17) | (int(len(frame.words) < 4) << 18)
+                 | (int(note.get("fixed", False)) << 19))
         lines += [meta, mask, p.alternate or 0, control, extra]
     return lines
 
@@ -2589,6 +2597,195 @@ def case_models():
     return case
 
 
+# Lane pauses and frames cut by an SOF
+CUT_PAUSE = 70
+HOLD_PAUSE = 400
+
+
+def other_words(case, lane, payload_bytes):
+    """Data words of a whole frame of protocol other with a key of its own."""
+    exchange = case.exchange(0x01, 0x0F0000 + lane, 0x0E0000, avoid=False)
+    header = exchange.header(0x22, seq_id=case.rng.randrange(256), seq_cnt=case.rng.randrange(4))
+    return frame_words(header, case.rng.randbytes(payload_bytes))
+
+
+def short_words(case, count):
+    """A whole frame of fewer than six data words, the last of them its CRC."""
+    body = case.rng.randbytes(4 * (count - 1))
+    return ref.bytes_to_words(body + ref.fc_crc(body).to_bytes(4, "little"))
+
+
+def paused_frame(case, lane, words, position, before, pause, valid=1, rest=True, note=None):
+    """A frame whose first data words are followed by beats of fill words, or by beats with
+    valid low, and then by the rest of the frame. A pause long enough for the time-out cuts the
+    frame, and without rest only fill words follow it."""
+    # The time-out is 64 core cycles, about 25 lane cycles. A pause of up to 10 beats stays far
+    # below it and one of 40 or more far above, whatever the phase of the clocks.
+    if 10 < pause < 40:
+        raise StimulusError(f"{case.name}: a pause of {pause} beats may or may not cut its frame")
+    stream = case.lanes[lane]
+    stream.pad_to_position(position)
+    line = len(stream.lines)
+    stream.word(1, ref.sof_word("SOFn3"))
+    for value in words[:before]:
+        stream.word(0, value)
+    stream.flush()
+    if pause >= 40:
+        stream.mark("truncate", required=True, exact=True)
+        # The frame ends in the lane model at the second run, so its last beat is the pause's start.
+        stream.idle(EDGE_BEATS, valid)
+        stream.idle(pause - EDGE_BEATS, valid)
+    else:
+        stream.idle(pause, valid)
+    if rest:
+        for value in words[before:]:
+            stream.word(0, value)
+        stream.word(1, ref.eof_word("EOFt", case.rng.randrange(2)))
+    stream.fill(6)
+    if note:
+        case.note(lane, line, **note)
+    return line
+
+
+def case_lane_gaps():
+    """Frames whose words pause in the lane after their first entry."""
+    case = Case("lane_gaps", seed=43, ppm=(100, -100, 100, -100))
+    case.params["phase_ps"] = 1000
+    steps = Steps(case)
+
+    # Frames entering all lanes together, one of them paused after its first four data words
+    pauses = ((1, 0), (1, 1), (5, 0))
+    beat = case.lanes[0].beats + 8
+    group = 1
+    for pause, valid in pauses:
+        for paused in range(ref.LANES):
+            for lane in range(ref.LANES):
+                case.lanes[lane].idle_to_beat(beat)
+                words = other_words(case, lane, 40)
+                note = dict(group=group, fixed=True)
+                if lane == paused:
+                    paused_frame(case, lane, words, 3, 4, pause, valid, note=note)
+                else:
+                    case.send(lane, None, None, words=words, sof="SOFn3", eof="EOFt",
+                              position=(group + lane) % 4, note=note)
+            group += 1
+            beat += 40
+
+    # Each lane alone: the same frame without a pause, and with fill beats or missing beats
+    # after its first entry, from every SOF position
+    for lane in range(ref.LANES):
+        for position in range(4):
+            for pause, valid in ((0, 1), (1, 0), (1, 1), (5, 0), (5, 1)):
+                words = other_words(case, lane, 40)
+                if pause:
+                    paused_frame(case, lane, words, position, 4, pause, valid, note=dict(fixed=True))
+                else:
+                    case.send(lane, None, None, words=words, sof="SOFn3", eof="EOFt", position=position,
+                              note=dict(fixed=True))
+                steps.wait(60)
+
+    # A pause past the time-out inside the frame: the record keeps every word received
+    for before, position, valid in ((8, 1, 1), (13, 1, 1), (8, 1, 0), (13, 1, 0), (5, 0, 1), (6, 2, 1),
+                                    (7, 3, 1), (9, 1, 1), (12, 0, 0), (16, 3, 1), (10, 2, 0), (11, 3, 1)):
+        start = case.sync_lanes()
+        for lane in range(ref.LANES):
+            case.lanes[lane].idle_to_cycle(start + 2 * lane)
+            paused_frame(case, lane, other_words(case, lane, 60), position, before, CUT_PAUSE, valid,
+                         note=dict(fixed=True))
+        steps.wait(60)
+
+    # Nothing after the first entry but fill words, up to the next frame: the time-out cuts the
+    # frame with its own stamp, long before the next SOF
+    for position in range(4):
+        for valid in (1, 0):
+            start = case.sync_lanes()
+            for lane in range(ref.LANES):
+                case.lanes[lane].idle_to_cycle(start + 2 * lane)
+                paused_frame(case, lane, other_words(case, lane, 40), position, 4, HOLD_PAUSE, valid, rest=False,
+                             note=dict(fixed=True, deadline=True))
+                case.send(lane, None, None, words=other_words(case, lane, 28), sof="SOFi3", eof="EOFt",
+                          note=dict(fixed=True))
+            steps.wait(60)
+    finish(case)
+    return case
+
+
+def cut_sequence(case, lane, items):
+    """Words from one beat boundary on: an ordered set by name, or a list of data words."""
+    stream = case.lanes[lane]
+    stream.pad_to_position(0)
+    for item in items:
+        if isinstance(item, list):
+            for value in item:
+                stream.word(0, value)
+        elif item.startswith("SOF"):
+            stream.word(1, ref.sof_word(item))
+        elif item.startswith("EOF"):
+            stream.word(1, ref.eof_word(item, case.rng.randrange(2)))
+        else:
+            stream.word(1, ref.IDLE)
+    stream.fill(6)
+    stream.flush()
+
+
+def case_sof_cuts():
+    """Frames cut by an SOF, and whole frames close behind them."""
+    case = Case("sof_cuts", seed=47)
+    steps = Steps(case, gap=40)
+
+    def whole(lane, count):
+        if count < 7:
+            return short_words(case, count)
+        return other_words(case, lane, 4 * (count - 7))
+
+    def cut(lane, count):
+        return other_words(case, lane, 40)[:count]
+
+    # A cut frame, a whole frame of 17 words, an empty frame cut at once, a frame of five words,
+    # and after three fill words another whole frame
+    for lane in range(ref.LANES):
+        cut_sequence(case, lane, ["SOFf", cut(lane, 5), "SOFn3", whole(lane, 17), "EOFt", "IDLE", "SOFf", "SOFn3",
+                                  whole(lane, 5), "EOFt", "IDLE", "IDLE", "IDLE", "IDLE", "IDLE", "SOFi3",
+                                  whole(lane, 12), "EOFt"])
+        steps.wait(40)
+
+    # Other starting words and lengths
+    index = 0
+    for start in range(4):
+        for cut_length in (1, 2, 3, 4, 6, 7):
+            lane = index % ref.LANES
+            whole_length = 13 + index % 5
+            behind = 5 + index % 6
+            cut_sequence(case, lane, ["IDLE"] * start + ["SOFn3", cut(lane, cut_length), "SOFi3",
+                                                        whole(lane, whole_length), "EOFt", "IDLE", "SOFf", "SOFn3",
+                                                        whole(lane, behind), "EOFn", "IDLE", "IDLE", "IDLE",
+                                                        "SOFn3", whole(lane, 9 + index % 4), "EOFt"])
+            index += 1
+            steps.wait(40)
+
+    # Three frames cut within two beats, then a whole frame of 14 words
+    for lane in range(ref.LANES):
+        for start in range(4):
+            cut_sequence(case, lane, ["IDLE"] * start + ["SOFi3", cut(lane, 2), "SOFn3", cut(lane, 1), "SOFn3",
+                                                        cut(lane, 1), "SOFn3", whole(lane, 14), "EOFt"])
+            steps.wait(40)
+
+    # An SOF followed by an EOFa in the beat where the whole frame behind a cut one ends, as the
+    # empty frame above. It gives a record of length 0.
+    for lane in range(ref.LANES):
+        for cut_length in (3, 5, 7):
+            cut_sequence(case, lane, ["SOFf", cut(lane, cut_length), "SOFn3", whole(lane, 22 - cut_length), "EOFt",
+                                      "IDLE", "SOFf", "EOFa", "IDLE", "SOFi3", whole(lane, 8), "EOFt"])
+            steps.wait(40)
+
+    # Data and three SOFs in one beat
+    for lane in range(ref.LANES):
+        cut_sequence(case, lane, ["SOFn3", cut(lane, 6), "SOFn3", "SOFn3", "SOFi3", whole(lane, 11), "EOFt"])
+        steps.wait(40)
+    finish(case)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "align": case_align,
@@ -2603,6 +2800,8 @@ BUILDERS = {
     "config": case_config,
     "scrub": case_scrub,
     "models": case_models,
+    "lane_gaps": case_lane_gaps,
+    "sof_cuts": case_sof_cuts,
 }
 
 

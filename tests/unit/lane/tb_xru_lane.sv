@@ -11,6 +11,7 @@ module tb_xru_lane;
   // Word 0 of a generated frame: lane, kind and serial
   localparam int KIND_PLAIN = 0;
   localparam int KIND_ALIGN = 1;
+  localparam int KIND_PAUSE = 2;
 
   // Fill and malformed ordered sets
   localparam bit [31:0] IDLE = 32'hB5B595BC;
@@ -40,6 +41,7 @@ module tb_xru_lane;
     bit        cut;
     realtime   t_sof;
     realtime   t_end;
+    realtime   t_shown;
     longint    last_cycle;
     longint    stamp;
   endclass
@@ -579,6 +581,7 @@ module tb_xru_lane;
 
   function automatic void finish_frame(int lane, bit cut);
     assembling[lane].cut = cut;
+    assembling[lane].t_shown = $realtime;
     observed[lane].push_back(assembling[lane]);
     assembling[lane] = null;
   endfunction
@@ -733,6 +736,12 @@ module tb_xru_lane;
     if (shown.sof_code != model.sof_code) begin
       return 1'b0;
     end
+    // A frame whose words stop is cut by the time-out, with every word received, before the
+    // next SOF reaches the lane
+    if (model.words.size() > 0 && model.words[0][29:28] == 2'(KIND_PAUSE)) begin
+      return (shown.cut || shown.end_code == 4) && shown.words.size() == model.words.size() && prefix_of(shown, model)
+             && shown.t_shown < model.t_end;
+    end
     if (!shown.cut && shown.end_code == model.end_code) begin
       if (model.words.size() == 0) begin
         return (model.end_code == 4) ? (shown.words.size() == 0) : (shown.words.size() == 1 && !shown.crc_ok);
@@ -747,6 +756,15 @@ module tb_xru_lane;
       return prefix_of(shown, model) && (shown.words.size() > 0 || model.words.size() == 0);
     end
     return 1'b0;
+  endfunction
+
+  function automatic int lost_before(int lane, frame_c shown);
+    for (int index = 1; index < expected[lane].size() && index < 4; index++) begin
+      if (frames_match(lane, shown, expected[lane][index])) begin
+        return index;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic void match_lane(int lane, bit final_pass);
@@ -767,6 +785,13 @@ module tb_xru_lane;
         void'(expected[lane].pop_front());
       end else if (excused(lane, expected[lane][0])) begin
         void'(expected[lane].pop_front());
+      end else if (lost_before(lane, shown) > 0) begin
+        // Frames the lane lost are listed once, and the frames behind them still compare
+        repeat (lost_before(lane, shown)) begin
+          frame_c model = expected[lane].pop_front();
+          fail($sformatf("lane %0d: frame (sof %0d, %0d words, end %0d, word 0 %h) never shown", lane, model.sof_code,
+                         model.words.size(), model.end_code, model.words.size() > 0 ? model.words[0] : 32'd0));
+        end
       end else begin
         frame_c model = expected[lane][0];
         fail($sformatf("lane %0d: shown frame (sof %0d, %0d words, end %0d, crc %0d, cut %0d, word 0 %h) is not the model's (sof %0d, %0d words, end %0d, crc %0d, word 0 %h)",
@@ -1036,6 +1061,93 @@ module tb_xru_lane;
       send(lane, random_traffic(lane, 6, 6, 1'b0));
     end
     drain();
+  endtask
+
+  // Frames cut by an SOF close behind each other, and the frames after them, come whole
+  task automatic test_sof_cuts();
+    int cut_lengths [6] = '{1, 2, 3, 5, 6, 7};
+
+    // Cut frame, whole frame of 17 words, empty frame cut at once, five words, then another frame
+    for (int start = 0; start < 4; start++) begin
+      for (int index = 0; index < 6; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          packet_c packet = new();
+          packet.start_time = $realtime;
+          packet.align = 1'b1;
+          add_gap(packet, start, 1'b0);
+          add_frame(packet, lane, KIND_PLAIN, next_serial(lane), cut_lengths[index], 0, 4, 1'b0, -1);
+          add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 13 + (index + lane) % 5, 4, 1, 1'b0, -1);
+          add_gap(packet, 1, 1'b0);
+          add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 0, 0, 4, 1'b0, -1);
+          add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 5 + lane, 4, 1, 1'b0, -1);
+          add_gap(packet, 3, 1'b0);
+          add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 12, 3, 0, 1'b0, -1);
+          add_gap(packet, 8, 1'b0);
+          send(lane, packet);
+        end
+      end
+      drain();
+    end
+
+    // Three frames cut within two beats, then a whole frame of 14 words
+    for (int start = 0; start < 4; start++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        packet_c packet = new();
+        packet.start_time = $realtime;
+        packet.align = 1'b1;
+        add_gap(packet, start, 1'b0);
+        add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 2, 6, 4, 1'b0, -1);
+        add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 1, 4, 4, 1'b0, -1);
+        add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 1, 4, 4, 1'b0, -1);
+        add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 14, 4, 1, 1'b0, -1);
+        add_gap(packet, 8, 1'b0);
+        send(lane, packet);
+      end
+    end
+    drain();
+
+    // An SOF and an EOFa right behind a whole frame, and a beat of data and three SOFs
+    for (int lane = 0; lane < LANES; lane++) begin
+      packet_c packet = new();
+      packet.start_time = $realtime;
+      packet.align = 1'b1;
+      add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 5, 0, 4, 1'b0, -1);
+      add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 12, 4, 1, 1'b0, -1);
+      add_gap(packet, 1, 1'b0);
+      add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 0, 4, 3, 1'b0, -1);
+      add_gap(packet, 1, 1'b0);
+      add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 8, 6, 1, 1'b0, -1);
+      add_gap(packet, 6, 1'b0);
+      add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 7, 4, 4, 1'b0, -1);
+      add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 0, 4, 4, 1'b0, -1);
+      add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 0, 4, 4, 1'b0, -1);
+      add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 11, 6, 1, 1'b0, -1);
+      add_gap(packet, 8, 1'b0);
+      send(lane, packet);
+    end
+    drain();
+  endtask
+
+  // Words that stop at the end of an entry or inside one, with fill words up to the next frame
+  task automatic test_pause();
+    int counts [6] = '{4, 8, 13, 5, 6, 7};
+    for (int index = 0; index < 6; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        packet_c packet = new();
+        packet.start_time = $realtime;
+        packet.align = 1'b1;
+        add_gap(packet, (index + lane) % 4, 1'b0);
+        add_frame(packet, lane, KIND_PAUSE, next_serial(lane), counts[index], 4, 4, 1'b0, -1);
+        // 120 lane cycles, far past the 64 core cycles of the time-out
+        for (int fill = 0; fill < 480; fill++) begin
+          add_word(packet, 1'b1, IDLE);
+        end
+        add_frame(packet, lane, KIND_PLAIN, next_serial(lane), 12, 3, 0, 1'b0, -1);
+        add_gap(packet, 8, 1'b0);
+        send(lane, packet);
+      end
+      drain();
+    end
   endtask
 
   // A lane that stops in mid-frame, by its clock or by its valid, is closed after 64 cycles
@@ -1345,8 +1457,12 @@ module tb_xru_lane;
     $display("%t oversize and truncation done", $realtime);
     test_overload();
     $display("%t overload done", $realtime);
+    test_sof_cuts();
+    $display("%t SOF cuts done", $realtime);
     test_timeout();
     $display("%t timeout done", $realtime);
+    test_pause();
+    $display("%t pauses done", $realtime);
     test_core_stall();
     $display("%t core clock stall done", $realtime);
     test_lane_reset(2);
