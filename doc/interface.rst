@@ -93,16 +93,37 @@ assume the six fill words that Fibre Channel transmitters send.
 A frame ends early, as truncated (end code 4), when
 
 * an SOF arrives while it is open (the new frame starts normally),
-* it reaches 535 data words (24 header, 2,112 payload and 4 CRC bytes) without an EOF, in which case the words up to its EOF are discarded,
-* no word of it is read in the core domain for 64 core cycles,
+* a 536th data word arrives before its EOF (24 header, 2,112 payload and 4 CRC bytes make 535), in which case its 535 words are kept and the words up to its EOF are discarded,
+* 64 core cycles pass after the core has read its latest data word without another,
 * its lane is reset.
+
+The 64 cycles count from the core's read of the frame's first data word. A
+data word is written into the lane buffer three lane cycles after it is
+registered at the lane input (four in its frame's SOF beat), and later only
+while the lane still writes earlier entries. The core reads it once the write
+pointer has crossed. A frame without a data word is therefore not cut by
+the time-out and ends at its next SOF or EOF.
 
 A truncated frame keeps every data word received (535 at the most), and its
 CRC is not judged. An SOF followed directly by an EOF gives a record of length
 0 with a CRC error, and an SOF followed by another SOF a truncated record of
 length 0. A frame is stamped at a fixed latency when its first four data
-words follow its SOF with no fill word or missing beat between them; such
-gaps delay its stamp.
+words follow its SOF with no fill word or missing beat between them. Such
+gaps can delay its stamp.
+
+Frames that end in an EOF after at least one data word, with one fill word or
+more before the next SOF, are never lost in the lane, and neither is one frame
+cut by an SOF or without data words among them at a time. A run of such frames
+closer together, for example four SOFs a beat, can exceed what the lane
+writes (one entry of four words a lane cycle). A frame that then finds no room
+is dropped whole and counted in its lane's drop counter. Every frame that the
+lane takes keeps all its words while the core clock runs.
+
+A lane whose clock stops keeps the words of its last three lane cycles (input
+register, decode register and write queue, four lane cycles for the words of
+an SOF beat), and any entries still waiting in its write queue, until the
+clock runs again. A frame cut by the time-out in the meantime lacks those
+words.
 
 Stamps and order
 ----------------
@@ -348,7 +369,7 @@ Address         Kind  Reset        Register
 0x0007          RO    1            revision: 1 in release 1.2 (releases 1.0 and 1.1 read 0 here, as at any unknown address)
 0x0010 + N      RW    0            lane N offset, 6 bits, in core cycles
 0x0020 + N      RO    0            lane N frames received (complete frames with pages)
-0x0024 + N      RO    0            lane N frames dropped for lack of pages
+0x0024 + N      RO    0            lane N frames dropped whole, for lack of pages or of lane write queue room
 0x0028 + N      RO    0            lane N frames with a CRC error
 0x002C + N      RO    0            lane N truncated frames
 0x0030          RO    0            collisions

@@ -137,22 +137,93 @@ SOF in word    frame words from SOF beat    frame words from next beat
 3              none                         0, 1, 2, 3
 =============  ===========================  ===========================
 
-In every case the first entry is complete with the beat after the SOF beat,
-so we write it a fixed number of lane cycles after the SOF beat whatever the
-SOF's position. This fixed latency is what keeps frames that enter the lanes
-together within the alignment bound derived under "Lane reader and stamp".
-The realigner holds at most three words of the previous beat and rotates the
-new beat by the word position latched at the SOF. It writes at most one entry
-a lane cycle, because frames are at least two words apart, so an EOF and the
-next SOF can share a beat but the next frame's first entry is complete one
-beat later at the earliest.
+An entry is queued in the lane cycle in which its fourth word arrives. In
+every case above the first entry is complete with the beat after the SOF
+beat, so we write it a fixed number of lane cycles after the SOF beat whatever
+the SOF's position. This fixed latency is what keeps frames that enter the
+lanes together within the alignment bound derived under "Lane reader and
+stamp". The realigner holds at most three words of the previous beat and
+rotates the new beat by the word position latched at the SOF.
 
-The CRC-32 is computed on the realigned entries, 128 bits a cycle, with the
-last entry's word count (1 to 4) selecting one of four update functions. At
-the last entry the register is compared with the residue given in
+A full entry is marked as its frame's last when the frame ends later in the
+same beat or with the first event of the next beat, which the realigner sees
+in the input register. Otherwise the entry goes as an open entry, and if the
+frame then ends with no further word, an entry of no words carries its end
+code and CRC result.
+
+The words of an unfinished entry (one to three) are written as an open entry
+in any lane cycle in which the write queue runs empty and the beat makes no
+entry. The frame's SOF beat is left out, so the first entry's latency stays
+fixed. When the entry grows, it is written again and goes to the same chain
+word in the payload buffer. Every word received therefore reaches the lane
+buffer soon after it arrives, and a frame that the core's time-out cuts keeps
+it. For example, a frame with 13 data words followed by a long run of fill
+words writes three full entries and then its 13th word alone, and the
+time-out gives a record of 52 bytes.
+
+The ten status bits of an entry are ``crc_ok``, the end code, the word count
+less one, the SOF code and ``first``, from bit 137 down. The end code and the
+word count field tell the kinds of entry apart:
+
+========  =================  ============================================================
+End code  Word count field   Entry
+========  =================  ============================================================
+0 to 4    words less one     last entry, ended by EOFn, EOFt, EOFni, EOFa or truncated
+5         0                  last entry of no words, truncated
+6         EOF code           last entry of no words after the first, ended by that EOF
+6         0, ``first`` set   marker of a frame dropped whole
+7         3                  full entry that is not the last
+7         0 to 2             unfinished entry, written again when it grows
+========  =================  ============================================================
+
+An SOF followed directly by an EOF gives a first entry of one word with the
+EOF's code and ``crc_ok`` clear, whose record has length 0.
+
+The CRC-32 is computed on the entries as they are written, 128 bits a cycle,
+with the entry's word count (1 to 4) selecting one of four update functions.
+An unfinished entry leaves the register as it was, and the entry that
+completes it takes all its words, so every word enters the CRC once. At the
+last entry the register is compared with the residue given in
 *Laburnum-XRU interface*, section "Lane input", and the result is stored in
-the entry as ``crc_ok``. A frame is closed as truncated at an SOF while it is
-open and at 535 data words, and then its CRC is not judged.
+the entry as ``crc_ok``. An entry of no words compares the register as the
+frame's previous entry left it. A frame is closed as truncated at an SOF
+while it is open and when a 536th data word arrives, and then its CRC is not
+judged.
+
+Write queue
+'''''''''''
+
+The lane buffer takes one entry a lane cycle, and the write queue in front of
+it holds four. A beat makes at most four entries, one for each SOF, each EOF
+of an open frame and each data word that completes an entry or passes the
+length limit. The depth follows from three facts:
+
+* A frame of n data words (n at least 1) that ends in an EOF makes
+  ceil(n / 4) entries and spans at least n + 3 words (its SOF, its EOF and the
+  fill word before the next SOF), so no more than one entry a beat. Any run of
+  k beats then makes at most k + 1 entries, one of them for the frame that the
+  run starts in, and at most two entries wait.
+* A frame with no data word, or one cut by an SOF, spans fewer words than
+  that. An empty frame makes one entry from as little as one word, and a cut
+  frame of n words makes ceil(n / 4) entries from n + 1 words. Each such frame
+  can leave one more entry waiting until a beat without entries.
+* A first entry that does not end its frame is taken only with a second place
+  free, because its frame can make two entries in its last beat.
+
+Two places for the first case, one for a cut or empty frame and one kept for a
+frame's last entry make four. Frames that end in an EOF, with one cut or empty
+frame among them at a time, therefore never lose an entry in the queue.
+
+A run that makes more entries than that, such as four SOFs a beat, is handled
+frame by frame. A frame whose first entry finds no room is dropped whole, its
+later entries are discarded, and a marker entry counts it in the lane's drop
+counter. The realigner writes a marker in a lane cycle with nothing else to
+write, after any unfinished entry, and keeps up to 65,535 dropped frames
+waiting for their markers. Drops beyond that are not counted. A frame that
+was taken never loses an entry to the queue while the lane buffer has room.
+Only a stopped core clock fills the lane buffer, and an entry that then finds
+the queue full ends its frame at the newest entry still queued, marked as
+truncated.
 
 Lane buffer and Gray pointers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,8 +255,9 @@ capture and two flops on the lane clock (3 x 2.353)                7.06
 round trip                                                         12.30
 =================================================================  ==========
 
-That is 12.30 / 2.353 = 5.2 lane cycles, so with one entry a lane cycle the
-writer counts at most 6 of the 32 entries in use.
+That is 12.30 / 2.353 = 5.2 lane cycles, so with one entry a lane cycle (the
+write queue's rate, whatever the beat makes) the writer counts at most 6 of
+the 32 entries in use.
 
 The Gray bus budget is a data path of at most 800 ps and a bit-to-bit arrival
 spread of at most 150 ps. The read pointer can change in every core cycle, so
@@ -212,9 +284,14 @@ which its first entry is read. Nothing adds lane-dependent latency ahead of
 that read. The reader presents a first entry to the payload buffer at most 2
 cycles after its read.
 
-When a frame is open and no new entry arrives for 64 core cycles, the reader
-closes it as truncated with a ``close`` entry. This keeps a lane whose clock
-stopped in mid-frame from holding the merge. The reader starts only after the
+When 64 core cycles pass after the read of an open frame's latest entry
+without another, the reader closes the frame as truncated with a ``close``
+entry. This keeps a lane whose clock stopped in mid-frame from holding the
+merge. The count starts at the frame's first entry, which the lane writes
+once the frame has a data word, so a frame without a data word is not timed
+and ends at its next SOF or EOF. A marker is passed on as an entry with both
+``first`` and ``close`` set, which the payload buffer counts as a drop, and it
+does not count as an entry of the open frame. The reader starts only after the
 context banks are initialised and the lane's reset handshake is complete (see
 "Resets").
 
@@ -263,7 +340,9 @@ words and ceil(535 / 4) = 134 entries:
 * in entries, 7 + 8 x 16 = 135 entries fit in 17 pages and 7 + 8 x 15 = 127 do not fit in 16.
 
 Pages are taken from the free list as the frame grows and chained through
-their descriptors. At the last entry the writer stores the frame's length,
+their descriptors. An unfinished entry from the lane (see "Lane receiver") is
+written to its chain word like any other, and the entry that completes it
+writes the same word again, so a frame closed in between keeps its words. At the last entry the writer stores the frame's length,
 CRC result and end code in the first page's descriptor, returns the unused
 part of the reservation, and queues the frame on its lane. Every frame,
 a header-only frame too, owns at least one page, so the number of frames that

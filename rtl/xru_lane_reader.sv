@@ -5,7 +5,8 @@
 // where we decode its status. The entry is presented from a register one cycle later,
 // so a first entry carries the `now` of its read and is shown two cycles after it.
 // A frame that gets no entry for 64 cycles is closed with a close entry, and its later
-// entries are dropped up to the next first entry.
+// entries are dropped up to the next first entry. The marker of a frame that the lane
+// dropped is shown as an entry with both first and close set.
 module xru_lane_reader (
   input  logic         clk,
   input  logic         rst,
@@ -23,6 +24,7 @@ module xru_lane_reader (
   // Status end codes beyond 0 to 4
   localparam logic [2:0] END_OPEN = 3'd7;
   localparam logic [2:0] END_EMPTY = 3'd5;
+  localparam logic [2:0] END_BARE = 3'd6;
 
   // The 64th cycle without an entry closes the frame
   localparam logic [5:0] IDLE_LIMIT = 6'd63;
@@ -67,6 +69,7 @@ module xru_lane_reader (
   logic       status_crc_ok;
   logic       status_last;
   logic       status_empty;
+  logic       status_marker;
 
   assign status_first = read_entry[128];
   assign status_sof_code = read_entry[131:129];
@@ -74,7 +77,8 @@ module xru_lane_reader (
   assign status_end_code = read_entry[136:134];
   assign status_crc_ok = read_entry[137];
   assign status_last = status_end_code != END_OPEN;
-  assign status_empty = status_end_code == END_EMPTY;
+  assign status_empty = status_end_code == END_EMPTY || status_end_code == END_BARE;
+  assign status_marker = status_first && status_end_code == END_BARE;
 
   // Open frame and idle count
   logic       open_q;
@@ -82,7 +86,7 @@ module xru_lane_reader (
   logic       take;
   logic       timeout;
 
-  assign take = fetched_q && (status_first || open_q);
+  assign take = fetched_q && !status_marker && (status_first || open_q);
   assign timeout = !fetched_q && open_q && (idle_q == IDLE_LIMIT);
 
   always_ff @(posedge clk) begin
@@ -96,9 +100,11 @@ module xru_lane_reader (
         open_q <= 1'b0;
       end
 
-      if (fetched_q) begin
+      // A marker takes the cycle without counting as the frame's entry, so a close that
+      // falls on it waits a cycle
+      if (fetched_q && !status_marker) begin
         idle_q <= 6'd0;
-      end else if (open_q) begin
+      end else if (open_q && !(fetched_q && idle_q == IDLE_LIMIT)) begin
         idle_q <= idle_q + 6'd1;
       end
     end
@@ -112,10 +118,10 @@ module xru_lane_reader (
       entry.last <= 1'b0;
       entry.close <= 1'b0;
     end else begin
-      entry.valid <= take || timeout;
-      entry.first <= take && status_first;
+      entry.valid <= take || timeout || (fetched_q && status_marker);
+      entry.first <= fetched_q && status_first;
       entry.last <= take && status_last;
-      entry.close <= timeout;
+      entry.close <= timeout || (fetched_q && status_marker);
     end
   end
 
@@ -123,7 +129,13 @@ module xru_lane_reader (
     entry.data <= read_entry[127:0];
     entry.words <= status_empty ? 3'd0 : {1'b0, status_last_word} + 3'd1;
     entry.crc_ok <= status_crc_ok;
-    entry.end_code <= (timeout || status_empty) ? xru_pkg::END_TRUNC : status_end_code;
+    if (timeout || status_end_code == END_EMPTY) begin
+      entry.end_code <= xru_pkg::END_TRUNC;
+    end else if (status_end_code == END_BARE) begin
+      entry.end_code <= {1'b0, status_last_word};
+    end else begin
+      entry.end_code <= status_end_code;
+    end
     entry.sof_code <= status_sof_code;
     entry.stamp <= stamp_q;
   end

@@ -1,12 +1,13 @@
 // Frame delimiting and realignment of one lane, with its write queue
 //
 // We walk the four words of a decoded beat in order and gather the open frame's words
-// four at a time, so frame word 0 is word 0 of the first entry. A full entry waits until
-// the frame's next event (a data word, EOF or SOF) says whether it is the last, and the
-// first event of the next beat settles an entry that fills at the end of this one. The
-// first entry of every frame is therefore queued in the beat after the SOF beat, whatever
-// the SOF's position. Entries wait in a two-entry queue, because a beat can end a frame
-// with two of them.
+// four at a time, so frame word 0 is word 0 of the first entry. An entry is queued in the
+// beat in which it fills. Its end code comes from the frame's next event when that event
+// is in the same beat or first in the next one, and otherwise the entry goes as open and
+// the frame later ends with an entry of no words. Words of an unfinished entry are queued
+// as they are whenever the queue runs empty, and the entry that completes them is written
+// again in their place. A first entry is queued only with room for one more entry of its
+// frame. A frame that finds no room is dropped whole and reported by a marker entry.
 module xru_lane_realign (
   input  logic             clk,
   input  logic             rst,
@@ -35,8 +36,13 @@ module xru_lane_realign (
   output logic [2:0]       head_end_code
 );
 
+  localparam int DEPTH = 4;
+
   // End code of an entry that is not the frame's last
   localparam logic [2:0] END_OPEN = 3'd7;
+
+  // End code of the marker of a dropped frame
+  localparam logic [2:0] END_DROP = 3'd6;
 
   // Word source: slot 0 to 3 of the current beat, or the pending word
   localparam logic [2:0] FROM_PENDING = 3'd4;
@@ -76,22 +82,35 @@ module xru_lane_realign (
     return result;
   endfunction
 
-  // A third entry in one beat is dropped. Only a frame that opens and ends inside the
-  // beat can come third, so that frame is lost whole.
+  // Entries of one beat and what admission did to the open frame
   typedef struct packed {
-    push_t [1:0] list;
-    logic [1:0]  count;
-    logic        lost;
-  } push_list_t;
+    push_t [3:0] list;
+    logic [2:0]  count;
+    logic [2:0]  drops;
+    logic        discard;
+    logic        stop;
+    logic        mark;
+  } walk_t;
 
-  function automatic push_list_t add_push(input push_list_t pushes, input push_t item);
-    push_list_t result;
-    result = pushes;
-    if (pushes.count == 2'd2) begin
-      result.lost = 1'b1;
+  // A first entry that does not end its frame needs a second place, because its frame can
+  // add two entries in its last beat. A later entry that still finds no room can only
+  // meet a full lane buffer, and then its frame ends at its newest queued entry.
+  function automatic walk_t add_push(input walk_t walk, input push_t item, input logic [2:0] room);
+    walk_t result;
+    logic [2:0] need;
+    result = walk;
+    need = (item.first && item.end_code == END_OPEN) ? 3'd2 : 3'd1;
+    if (walk.discard) begin
+      result = walk;
+    end else if (walk.count + need <= room) begin
+      result.list[walk.count[1:0]] = item;
+      result.count = walk.count + 3'd1;
+    end else if (item.first) begin
+      result.drops = walk.drops + 3'd1;
+      result.discard = 1'b1;
     end else begin
-      result.list[pushes.count[0]] = item;
-      result.count = pushes.count + 2'd1;
+      result.stop = 1'b1;
+      result.mark = 1'b1;
     end
     return result;
   endfunction
@@ -108,16 +127,31 @@ module xru_lane_realign (
     return result;
   endfunction
 
+  // Queue state
+  entry_t [DEPTH-1:0] queue_q;
+  logic   [2:0]       queue_count_q;
+  logic   [1:0]       write_index_q;
+  logic   [1:0]       read_index_q;
+  logic   [2:0]       remain;
+  logic   [2:0]       room;
+
+  assign remain = queue_count_q - {2'd0, pop};
+  assign room = 3'(DEPTH) - remain;
+
   // Frame state
   logic             open_q;
   logic             first_q;
+  logic             discard_q;
+  logic             sent_q;
   logic [2:0]       sof_code_q;
   logic [9:0]       count_q;
   logic [2:0]       fill_q;
   logic [3:0][31:0] pending_q;
+  logic [15:0]      drops_q;
 
   logic             open;
   logic             first;
+  logic             sent;
   logic [2:0]       sof_code;
   logic             fresh;
   logic [2:0]       taken;
@@ -125,10 +159,10 @@ module xru_lane_realign (
   logic [9:0]       count;
   logic [2:0]       fill;
   logic [3:0][2:0]  source;
-  push_t [1:0]      push;
-  logic [1:0]       push_count;
-  logic             push_lost;
-  push_list_t       pushes;
+  logic             marker;
+  logic             flush;
+  logic [15:0]      drops;
+  walk_t            walk;
 
   // A frame that opens in this beat is far from the limit, so only the frame carried
   // in from the last beat is compared, against the limit less its words so far.
@@ -141,103 +175,118 @@ module xru_lane_realign (
   always_comb begin
     open = open_q;
     first = first_q;
+    sent = sent_q;
     sof_code = sof_code_q;
     fresh = 1'b0;
     taken = 3'd0;
     fill = fill_q;
     source = {4{FROM_PENDING}};
-    pushes = '0;
+    walk = '0;
+    walk.discard = discard_q;
 
     // Words of the beat in link order
     for (int slot = 0; slot < 4; slot++) begin
       if (slot_sof[slot]) begin
         if (open) begin
-          pushes = add_push(pushes, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC));
+          walk = add_push(walk, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC), room);
         end
         open = 1'b1;
         first = 1'b1;
+        sent = 1'b0;
         sof_code = slot_code[slot];
         fresh = 1'b1;
         taken = 3'd0;
         fill = 3'd0;
+        walk.discard = 1'b0;
       end else if (slot_eof[slot] && open) begin
-        pushes = add_push(pushes, make_push(source, first, sof_code, fill, slot_code[slot]));
+        walk = add_push(walk, make_push(source, first, sof_code, fill, slot_code[slot]), room);
         open = 1'b0;
       end else if (slot_data[slot] && open) begin
         if (!fresh && at_limit[taken[1:0]]) begin
-          pushes = add_push(pushes, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC));
+          walk = add_push(walk, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC), room);
           open = 1'b0;
         end else begin
           if (fill == 3'd4) begin
-            pushes = add_push(pushes, make_push(source, first, sof_code, fill, END_OPEN));
+            walk = add_push(walk, make_push(source, first, sof_code, fill, END_OPEN), room);
             first = 1'b0;
             fill = 3'd0;
           end
           source[fill[1:0]] = 3'(slot);
           fill = fill + 3'd1;
           taken = taken + 3'd1;
+          sent = 1'b0;
         end
+      end
+      if (walk.stop) begin
+        open = 1'b0;
+        walk.stop = 1'b0;
       end
     end
 
-    // A full entry at the end of the beat is settled by the next beat's first event
+    // A full entry at the end of the beat goes now, as the last one if the next beat
+    // opens with the frame's end
     if (open && fill == 3'd4) begin
-      if (next_data) begin
-        pushes = add_push(pushes, make_push(source, first, sof_code, fill, END_OPEN));
-        first = 1'b0;
-        fill = 3'd0;
-      end else if (next_sof) begin
-        pushes = add_push(pushes, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC));
+      if (next_sof) begin
+        walk = add_push(walk, make_push(source, first, sof_code, fill, xru_pkg::END_TRUNC), room);
         open = 1'b0;
       end else if (next_eof) begin
-        pushes = add_push(pushes, make_push(source, first, sof_code, fill, next_code));
+        walk = add_push(walk, make_push(source, first, sof_code, fill, next_code), room);
+        open = 1'b0;
+      end else begin
+        walk = add_push(walk, make_push(source, first, sof_code, fill, END_OPEN), room);
+        first = 1'b0;
+        fill = 3'd0;
+      end
+      if (walk.stop) begin
         open = 1'b0;
       end
+    end
+
+    // The unfinished entry, else the marker of a dropped frame, goes only into a queue that
+    // empties in this cycle. It is then written in a cycle that would carry nothing, and
+    // never holds back a later entry. The SOF beat is left out to keep the first entry's
+    // latency fixed, and the words go ahead of markers so that the core's time-out never
+    // waits on them.
+    marker = 1'b0;
+    flush = 1'b0;
+    if (walk.count == 3'd0 && remain == 3'd0) begin
+      if (open && !fresh && !walk.discard && !sent && fill != 3'd0) begin
+        flush = 1'b1;
+        walk.list[0] = make_push(source, first, sof_code, fill, END_OPEN);
+        walk.count = 3'd1;
+        first = 1'b0;
+        sent = 1'b1;
+      end else if (drops_q != 16'd0) begin
+        marker = 1'b1;
+        walk.list[0] = make_push(source, 1'b1, sof_code, 3'd0, END_DROP);
+        walk.count = 3'd1;
+      end
+    end
+
+    // Drops waiting for a marker, held at the top
+    if (drops_q + 16'(walk.drops) < drops_q) begin
+      drops = 16'hFFFF;
+    end else begin
+      drops = drops_q + 16'(walk.drops) - 16'(marker);
     end
 
     count = fresh ? {7'd0, taken} : count_q + {7'd0, taken};
-    push = pushes.list;
-    push_count = pushes.count;
-    push_lost = pushes.lost;
-  end
-
-  // Write queue admission
-  entry_t [1:0] queue_q;
-  logic   [1:0] queue_count_q;
-  logic         write_index_q;
-  logic         read_index_q;
-
-  logic [1:0]   remain;
-  logic [1:0]   room;
-  logic [1:0]   accepted;
-  logic         overflow;
-  logic         dropped;
-  logic         cut_open;
-  logic         newest_slot;
-
-  always_comb begin
-    remain = queue_count_q - {1'b0, pop};
-    room = 2'd2 - remain;
-    overflow = push_count > room;
-    accepted = overflow ? room : push_count;
-    dropped = overflow || push_lost;
-
-    // A refused entry that is not its frame's last leaves the frame open here, so we
-    // stop it. The newest entry kept is then marked as the frame's truncated end.
-    cut_open = overflow && !push_lost && (push[push_count[1]].end_code == END_OPEN);
-    newest_slot = write_index_q ^ (accepted != 2'd1);
   end
 
   // Queue
-  for (genvar slot = 0; slot < 2; slot++) begin : g_queue
-    logic   take;
-    logic   mark;
-    push_t  incoming;
-    entry_t loaded;
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_queue
+    logic [1:0] offset;
+    logic       take;
+    logic       mark;
+    push_t      incoming;
+    entry_t     loaded;
 
-    assign take = (slot[0] == write_index_q) ? (accepted != 2'd0) : (accepted == 2'd2);
-    assign mark = dropped && (slot[0] == newest_slot);
-    assign incoming = push[slot[0] ^ write_index_q];
+    // The newest entry kept is the last one taken in this cycle, or else the queue's tail
+    assign offset = 2'(slot) - write_index_q;
+    assign take = {1'b0, offset} < walk.count;
+    assign mark = walk.mark && ((walk.count == 3'd0) ? (offset == 2'd3)
+                                                     : ({1'b0, offset} == walk.count - 3'd1));
+    assign incoming = walk.list[offset];
 
     always_comb begin
       loaded.data = gather(incoming.source, pending_q, slot_word);
@@ -263,21 +312,27 @@ module xru_lane_realign (
   // Pointers and frame state
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count_q <= 2'd0;
-      write_index_q <= 1'b0;
-      read_index_q <= 1'b0;
+      queue_count_q <= 3'd0;
+      write_index_q <= 2'd0;
+      read_index_q <= 2'd0;
       open_q <= 1'b0;
       first_q <= 1'b0;
+      discard_q <= 1'b0;
+      sent_q <= 1'b0;
       count_q <= 10'd0;
       fill_q <= 3'd0;
+      drops_q <= 16'd0;
     end else begin
-      queue_count_q <= remain + accepted;
-      write_index_q <= write_index_q ^ accepted[0];
-      read_index_q <= read_index_q ^ pop;
-      open_q <= open && !cut_open;
+      queue_count_q <= remain + walk.count;
+      write_index_q <= write_index_q + walk.count[1:0];
+      read_index_q <= read_index_q + 2'(pop);
+      open_q <= open;
       first_q <= first;
+      discard_q <= walk.discard;
+      sent_q <= sent;
       count_q <= count;
       fill_q <= fill;
+      drops_q <= drops;
     end
   end
 
@@ -289,7 +344,7 @@ module xru_lane_realign (
   end
 
   // Head
-  assign head_valid = queue_count_q != 2'd0;
+  assign head_valid = queue_count_q != 3'd0;
   assign head_data = queue_q[read_index_q].data;
   assign head_first = queue_q[read_index_q].first;
   assign head_empty = queue_q[read_index_q].empty;

@@ -3,7 +3,8 @@
 // The decoded input register feeds both the decode register, which gives the realigner
 // its current beat, and the realigner's view of the next beat. The CRC runs on the
 // queue head as it is written, one entry a cycle, and only the result of the residue
-// check is stored in the entry.
+// check is stored in the entry. An open entry of fewer than four words is written again
+// when it completes, so its words leave the CRC register as it was.
 module xru_lane_rx (
   input  logic         clk,
   input  logic         rst,
@@ -19,8 +20,10 @@ module xru_lane_rx (
   output logic [137:0] write_entry
 );
 
-  // End code of a truncated frame that kept no word
+  // Status end codes beyond 0 to 4
   localparam logic [2:0] END_EMPTY = 3'd5;
+  localparam logic [2:0] END_BARE = 3'd6;
+  localparam logic [2:0] END_OPEN = 3'd7;
 
   // CRC register after the whole frame, the residue 0x2144DF1C before its final inversion
   localparam logic [31:0] CRC_GOOD = 32'hDEBB20E3;
@@ -185,11 +188,16 @@ module xru_lane_rx (
   assign write = head_valid && !full && !rst;
 
   // CRC of the frame up to and including the head
+  logic        partial;
   logic [31:0] crc_q;
+  logic [31:0] crc_start;
   logic [31:0] crc_next;
 
+  assign partial = head_end_code == END_OPEN && head_last_word != 2'd3;
+  assign crc_start = head_first ? 32'hFFFFFFFF : crc_q;
+
   xru_lane_crc u_crc (
-    .crc_in   (head_first ? 32'hFFFFFFFF : crc_q),
+    .crc_in   (crc_start),
     .data     (head_data),
     .last_word(head_last_word),
     .crc_out  (crc_next)
@@ -197,18 +205,30 @@ module xru_lane_rx (
 
   // The register restarts at every first entry, so it needs no reset.
   always_ff @(posedge clk) begin
-    if (write) begin
-      crc_q <= crc_next;
+    if (write && !head_empty) begin
+      crc_q <= partial ? crc_start : crc_next;
     end
   end
 
   // Entry status in bits 137:128: crc_ok, end code, words - 1, SOF code, first.
-  // The end code is 7 on an entry that is not the frame's last.
+  // An entry of no words that ends a frame after its first entry has end code 6 and
+  // the EOF code in the words field. A first entry with end code 6 marks a dropped frame.
   logic       crc_ok;
   logic [2:0] end_code;
+  logic [1:0] last_word;
 
-  assign crc_ok = !head_empty && (crc_next == CRC_GOOD);
-  assign end_code = (head_empty && head_end_code == xru_pkg::END_TRUNC) ? END_EMPTY : head_end_code;
-  assign write_entry = {crc_ok, end_code, head_last_word, head_sof_code, head_first, head_data};
+  always_comb begin
+    end_code = head_end_code;
+    last_word = head_last_word;
+    if (head_empty && head_end_code == xru_pkg::END_TRUNC) begin
+      end_code = END_EMPTY;
+    end else if (head_empty && !head_first) begin
+      end_code = END_BARE;
+      last_word = head_end_code[1:0];
+    end
+  end
+
+  assign crc_ok = head_empty ? (!head_first && crc_q == CRC_GOOD) : (crc_next == CRC_GOOD);
+  assign write_entry = {crc_ok, end_code, last_word, head_sof_code, head_first, head_data};
 
 endmodule

@@ -15,10 +15,13 @@
 // predecessor's, which is ours one cycle after the predecessor was chosen and every four cycles after
 // that. If it was already queued it goes in that next cycle, at most one cycle after the
 // predecessor's own limit, which is within the limit of its own later arrival. If it came later it
-// waits at most three cycles for the group. The argument needs an offered page in the class a page
-// start asks for (otherwise a first entry borrows an idle lane's group or waits for the next class a
-// cycle later), and room in the lane queue's link queue and in the first-page row register at a frame
-// end. The assertion below reports any overflow.
+// waits at most three cycles for the group. An entry that completes an unfinished one writes the
+// same word, so it waits for its predecessor's own group, at most four cycles after the predecessor
+// was chosen. The lane sends an unfinished entry only in a lane cycle with nothing else to write, so
+// such a pair arrives at least a lane cycle apart. The argument needs an offered page in the class a
+// page start asks for (otherwise a first entry borrows an idle lane's group or waits for the next
+// class a cycle later), and room in the lane queue's link queue and in the first-page row register at
+// a frame end. The assertion below reports any overflow.
 module xru_payload_writer
   import xru_pkg::*;
 #(
@@ -113,6 +116,10 @@ module xru_payload_writer
   element_t push_element;
   logic     arrival_open_next;
   logic     drop;
+  logic     marker;
+
+  // A first entry with close set stands for a frame that the lane dropped
+  assign marker = entry.valid && entry.first && entry.close;
 
   always_comb begin
     reserve_req = 1'b0;
@@ -131,13 +138,15 @@ module xru_payload_writer
     push_element.sof_code = entry.sof_code;
     push_element.stamp = entry.stamp;
 
-    if (lane_reset || (entry.valid && entry.close)) begin
+    if (lane_reset || (entry.valid && entry.close && !entry.first)) begin
       push = arrival_open;
       push_element.nodata = 1'b1;
       push_element.last = 1'b1;
       push_element.crc_ok = 1'b0;
       push_element.end_code = END_TRUNC;
       arrival_open_next = 1'b0;
+    end else if (marker) begin
+      drop = 1'b1;
     end else if (entry.valid && entry.first) begin
       reserve_req = 1'b1;
       if (reserve_grant) begin
@@ -169,6 +178,7 @@ module xru_payload_writer
   logic [8:0]  frame_second;
   logic [8:0]  frame_page;
   logic [2:0]  frame_word;
+  logic [2:0]  frame_held;
   logic [4:0]  frame_taken;
   logic [11:0] frame_bytes;
   logic [31:0] frame_stamp;
@@ -177,13 +187,20 @@ module xru_payload_writer
   element_t head;
   logic     have;
   logic     head_skip;
+  logic     partial;
   logic     aligned;
 
   assign head = queue[queue_head];
   assign have = queue_count != 3'd0;
 
-  // A last entry of an EOF frame that holds only the CRC adds no record bytes and is not written
-  assign head_skip = !head.first && !head.nodata && head.last && head.end_code != END_TRUNC && head.words == 3'd1;
+  // A last entry of no words, or of an EOF frame that holds only the CRC, adds no record bytes and
+  // is not written
+  assign head_skip = !head.first && !head.nodata && head.last &&
+                     (head.words == 3'd0 || (head.end_code != END_TRUNC && head.words == 3'd1));
+
+  // An open entry of fewer than four words holds the chain word, and the next entry of its frame
+  // writes the same word again. frame_held counts the words that the chain word holds meanwhile.
+  assign partial = !head.last && head.words != 3'd4;
 
   assign aligned = (frame_word[1:0] + frame_page[2:1]) == (slot + 2'(LANE));
 
@@ -208,8 +225,8 @@ module xru_payload_writer
     step_close = have && head.close_prev && frame_active;
     step_end = have && !step_close && (head.nodata || head_skip);
     step_start = have && !step_close && !head.nodata && head.first;
-    step_cross = have && !step_close && !head.nodata && !head.first && !head_skip && frame_word == 3'd0;
-    step_inside = have && !step_close && !head.nodata && !head.first && !head_skip && frame_word != 3'd0;
+    step_cross = have && !step_close && !head.nodata && !head.first && !head_skip && frame_word == 3'd0 && frame_held == 3'd0;
+    step_inside = have && !step_close && !head.nodata && !head.first && !head_skip && (frame_word != 3'd0 || frame_held != 3'd0);
 
     finish = step_close || (step_end && frame_active) || ((step_start || step_cross || step_inside) && head.last);
     taken_after = step_start ? 5'd1 : frame_taken + 5'(step_cross);
@@ -268,6 +285,7 @@ module xru_payload_writer
 
   // Frame end
   logic [11:0] bytes_before;
+  logic [2:0]  bytes_words;
   logic [11:0] bytes_total;
   logic [8:0]  end_page;
   logic [8:0]  end_last;
@@ -279,7 +297,8 @@ module xru_payload_writer
 
   always_comb begin
     bytes_before = step_start ? 12'd0 : frame_bytes;
-    bytes_total = bytes_before + ((write || head_skip) ? {7'd0, head.words, 2'd0} : 12'd0);
+    bytes_words = (write || (head_skip && head.words != 3'd0)) ? head.words : frame_held;
+    bytes_total = bytes_before + {7'd0, bytes_words, 2'd0};
 
     end_page = step_start ? take_page : frame_first;
     end_last = write ? write_page : frame_page;
@@ -400,6 +419,14 @@ module xru_payload_writer
   // Frame state
   always_ff @(posedge clk) begin
     if (rst) begin
+      frame_held <= 3'd0;
+    end else if (write) begin
+      frame_held <= partial ? head.words : 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       frame_active <= 1'b0;
     end else if (finish) begin
       frame_active <= 1'b0;
@@ -411,9 +438,9 @@ module xru_payload_writer
   always_ff @(posedge clk) begin
     if (write) begin
       frame_page <= write_page;
-      frame_word <= write_word + 3'd1;
+      frame_word <= partial ? write_word : write_word + 3'd1;
       frame_taken <= taken_after;
-      frame_bytes <= bytes_total;
+      frame_bytes <= partial ? bytes_before : bytes_total;
     end
     if (step_start && write) begin
       frame_first <= take_page;

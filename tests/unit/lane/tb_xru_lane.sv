@@ -54,7 +54,7 @@ module tb_xru_lane;
   bit timed_out [LANES];
   int seen_full;
   int seen_dropped;
-  int seen_lost;
+  int seen_partial;
   int seen_cut;
   int seen_two;
 
@@ -161,9 +161,11 @@ module tb_xru_lane;
     assign probe_read_ptr[lane] = u_lane.read_ptr;
 
     // The reader throws an entry away only after it has closed the entry's frame on a
-    // timeout. Anything else it drops was written for a frame the write side had cut.
+    // timeout. Anything else it drops, but for the marker of a dropped frame, was written
+    // for a frame the write side had cut.
     always @(posedge core_clk) begin
-      if (monitor_on && !lane_reset[lane] && u_lane.u_reader.fetched_q && !u_lane.u_reader.take && !timed_out[lane]) begin
+      if (monitor_on && !lane_reset[lane] && u_lane.u_reader.fetched_q && !u_lane.u_reader.take
+          && !u_lane.u_reader.status_marker && !timed_out[lane]) begin
         fail($sformatf("lane %0d: the reader dropped an entry of a frame it had not closed", lane));
       end
     end
@@ -172,10 +174,10 @@ module tb_xru_lane;
     always @(posedge clk) begin
       if (!u_lane.rx_reset) begin
         seen_full += int'(u_lane.full && u_lane.u_rx.head_valid);
-        seen_dropped += int'(u_lane.u_rx.u_realign.dropped);
-        seen_lost += int'(u_lane.u_rx.u_realign.push_lost);
-        seen_cut += int'(u_lane.u_rx.u_realign.cut_open);
-        seen_two += int'(u_lane.u_rx.u_realign.push_count == 2'd2);
+        seen_dropped += int'(u_lane.u_rx.u_realign.walk.drops);
+        seen_partial += int'(u_lane.u_rx.u_realign.flush);
+        seen_cut += int'(u_lane.u_rx.u_realign.walk.mark);
+        seen_two += int'(u_lane.u_rx.u_realign.walk.count >= 3'd2);
       end
     end
 
@@ -347,6 +349,7 @@ module tb_xru_lane;
   longint  sof_beat [LANES];
   int      sof_slot [LANES];
   longint  write_free [LANES];
+  longint  last_step [LANES];
   longint  pending_writes [LANES][$];
   longint  first_writes [LANES][$];
   int      first_slots [LANES][$];
@@ -409,9 +412,11 @@ module tb_xru_lane;
   endfunction
 
   // One entry leaves the realigner at this step; the queue writes one a cycle, the
-  // first three edges after the step.
-  function automatic void schedule_entry(int lane, longint step);
+  // first three edges after the step. A first entry that does not end its frame needs
+  // room for one more entry of its frame in the four-entry queue.
+  function automatic void schedule_entry(int lane, longint step, bit final_entry);
     longint write_edge;
+    last_step[lane] = step;
     write_edge = step + 3;
     if (write_free[lane] > write_edge) begin
       write_edge = write_free[lane];
@@ -421,7 +426,7 @@ module tb_xru_lane;
       void'(pending_writes[lane].pop_front());
     end
     pending_writes[lane].push_back(write_edge);
-    if (pending_writes[lane].size() > 2 && !schedule_lost[lane]) begin
+    if (pending_writes[lane].size() > ((group_first[lane] && !final_entry) ? 3 : 4) && !schedule_lost[lane]) begin
       schedule_lost[lane] = 1'b1;
       overflows++;
       open_window(lane);
@@ -436,11 +441,25 @@ module tb_xru_lane;
     end
   endfunction
 
+  // A full entry goes in the beat in which it fills. It is the last one when the frame ends
+  // in that beat or with the first event of the next, else an entry of no words follows.
   function automatic void schedule_end(int lane, longint beat);
     if (group_fill[lane] == 4) begin
-      schedule_entry(lane, (beat - 1 > group_beat[lane]) ? beat - 1 : group_beat[lane]);
+      schedule_entry(lane, group_beat[lane], beat <= group_beat[lane] + 1);
+      if (beat > group_beat[lane] + 1) begin
+        schedule_entry(lane, beat, 1'b1);
+      end
     end else begin
-      schedule_entry(lane, beat);
+      schedule_entry(lane, beat, 1'b1);
+    end
+  endfunction
+
+  // Words of an unfinished first entry go in a beat after the SOF beat that makes no entry,
+  // once the queue has written all before it
+  function automatic void schedule_flush(int lane, longint beat);
+    if (schedule_on[lane] && model_open[lane] != null && group_first[lane] && beat > sof_beat[lane]
+        && group_fill[lane] > 0 && group_fill[lane] < 4 && last_step[lane] != beat && write_free[lane] <= beat + 3) begin
+      schedule_entry(lane, beat, 1'b0);
     end
   endfunction
 
@@ -470,7 +489,7 @@ module tb_xru_lane;
       model_open[lane].words.push_back(word[31:0]);
       if (schedule_on[lane]) begin
         if (group_fill[lane] == 4) begin
-          schedule_entry(lane, (beat - 1 > group_beat[lane]) ? beat - 1 : group_beat[lane]);
+          schedule_entry(lane, group_beat[lane], 1'b0);
           group_fill[lane] = 0;
         end
         group_fill[lane]++;
@@ -551,6 +570,7 @@ module tb_xru_lane;
         model_word(lane, word, $realtime, edge_count[lane] + 1, slot);
       end
     end
+    schedule_flush(lane, edge_count[lane] + 1);
   endfunction
 
   // ------------------------------------------------------------------------------
@@ -562,6 +582,8 @@ module tb_xru_lane;
   realtime window_begin [LANES][$];
   realtime window_end [LANES][$];
   int      timeouts_seen;
+  int      markers_seen;
+  int      held [LANES];
   int      align_stamp [64][LANES];
   int      align_rounds;
   int      align_worst;
@@ -620,6 +642,12 @@ module tb_xru_lane;
       return;
     end
 
+    // The marker of a frame that the lane dropped whole
+    if (value.close && value.first) begin
+      markers_seen++;
+      return;
+    end
+
     if (value.close) begin
       if (assembling[lane] == null) begin
         fail($sformatf("lane %0d: close entry with no open frame", lane));
@@ -665,12 +693,24 @@ module tb_xru_lane;
       return;
     end
 
-    if (!value.last && value.words != 3'd4) begin
-      fail($sformatf("lane %0d: entry of %0d words that is not the last", lane, value.words));
+    if (!value.last && value.words == 3'd0) begin
+      fail($sformatf("lane %0d: entry of no words that is not the last", lane));
     end
     if (value.words > 3'd4) begin
       fail($sformatf("lane %0d: entry of %0d words", lane, value.words));
     end
+
+    // An open entry of fewer than four words is shown again, with more, by the next entry
+    if (!value.first && int'(value.words) < held[lane]) begin
+      fail($sformatf("lane %0d: entry of %0d words after %0d held", lane, value.words, held[lane]));
+    end
+    if (value.first) begin
+      held[lane] = 0;
+    end
+    repeat (held[lane]) begin
+      void'(assembling[lane].words.pop_back());
+    end
+    held[lane] = (!value.last && value.words != 3'd4) ? int'(value.words) : 0;
     for (int word = 0; word < int'(value.words) && word < 4; word++) begin
       assembling[lane].words.push_back(value.data[32*word +: 32]);
     end
@@ -1376,9 +1416,9 @@ module tb_xru_lane;
                latency_table[slot][4], latency_table[slot][5], latency_table[slot][6]);
     end
     $display("Alignment: %0d rounds, widest stamp spread %0d cycles", align_rounds, align_worst);
-    $display("Timeouts seen: %0d, write queue overflows in the model: %0d", timeouts_seen, overflows);
-    $display("Write side: %0d cycles full, %0d with two entries, %0d with a refused entry, %0d cut frames, %0d lost third entries",
-             seen_full, seen_two, seen_dropped, seen_cut, seen_lost);
+    $display("Timeouts seen: %0d, write queue overflows in the model: %0d, dropped frames shown: %0d", timeouts_seen, overflows, markers_seen);
+    $display("Write side: %0d cycles full, %0d with two entries or more, %0d frames dropped whole, %0d cut frames, %0d partial entries",
+             seen_full, seen_two, seen_dropped, seen_cut, seen_partial);
     $display("lane: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("lane unit testbench failed");
