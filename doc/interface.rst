@@ -109,7 +109,10 @@ CRC is not judged. An SOF followed directly by an EOF gives a record of length
 0 with a CRC error, and an SOF followed by another SOF a truncated record of
 length 0. A frame is stamped at a fixed latency when its first four data
 words follow its SOF with no fill word or missing beat between them. Such
-gaps can delay its stamp.
+gaps can delay its stamp. The lane writes one entry a lane cycle, so a frame
+cut by an SOF, or a frame without data words, can leave entries waiting in
+front of the frames close behind it. Their stamps are then up to two lane
+cycles late.
 
 Frames that end in an EOF after at least one data word, with one fill word or
 more before the next SOF, are never lost in the lane, and neither is one frame
