@@ -20,6 +20,9 @@ module xru_tb;
   // A frame marked for the fixed latency has nothing but the beat's phase to move its stamp, so
   // all such frames of a run lie within one cycle of each other.
   localparam int FIXED_SPREAD = 1;
+  // A frame close behind one cut by an SOF, or one without data words, may be stamped up to two
+  // lane cycles (5.2 core cycles) later than the others.
+  localparam int BEHIND_CUT_LATE = 6;
   localparam int ALIGN_SPREAD = 4;
   localparam int READ_SLACK = 4;
   localparam real LANE_NS = 2.352;
@@ -517,6 +520,13 @@ module xru_tb;
   int   fixed_min;
   int   fixed_max;
   bit   fixed_seen;
+  int   behind_lane [$];
+  int   behind_line [$];
+  int   behind_stamp [$];
+  int   behind_delta [$];
+  int   behind_count;
+  int   behind_min;
+  int   behind_max;
   int   group_stamp_min [MAX_GROUPS];
   int   group_stamp_max [MAX_GROUPS];
   real  group_time_min [MAX_GROUPS];
@@ -690,9 +700,18 @@ module xru_tb;
     end
 
     // Stamp against the cycle in which the SOF beat was sampled. The latency is fixed only for a
-    // frame with at least four data words, so a shorter one is left out.
+    // frame with at least four data words, so a shorter one is left out. A frame close behind a
+    // cut is kept aside and judged against the others when the epoch ends.
     delta = int'(meta[31:0]) - line_cycle[lane * MAX_LINES + sof_line];
-    if (!extra[18]) begin
+    if (extra[20]) begin
+      behind_lane.push_back(lane);
+      behind_line.push_back(sof_line);
+      behind_stamp.push_back(int'(meta[31:0]));
+      behind_delta.push_back(delta);
+      if (behind_count == 0 || delta < behind_min) behind_min = delta;
+      if (behind_count == 0 || delta > behind_max) behind_max = delta;
+      behind_count++;
+    end else if (!extra[18]) begin
       if (!delta_seen) begin
         delta_min = delta;
         delta_max = delta;
@@ -768,6 +787,26 @@ module xru_tb;
     if (extra[17] && latency > deadline) begin
       fail($sformatf("lane %0d line %0d record left %0d cycles after its frame ended", lane, sof_line, latency));
     end
+  endtask
+
+  // Frames close behind a cut
+  task automatic judge_behind_cut();
+    if (behind_delta.size() > 0 && !delta_seen) begin
+      fail($sformatf("%0d frames close behind a cut and no other frame of four data words to compare with",
+                     behind_delta.size()));
+    end else begin
+      foreach (behind_delta[i]) begin
+        if (behind_delta[i] < delta_min || behind_delta[i] > delta_max + BEHIND_CUT_LATE) begin
+          fail($sformatf("lane %0d line %0d stamp %0d is %0d cycles after its SOF beat, close behind a cut %0d to %0d",
+                         behind_lane[i], behind_line[i], behind_stamp[i], behind_delta[i], delta_min,
+                         delta_max + BEHIND_CUT_LATE));
+        end
+      end
+    end
+    behind_lane.delete();
+    behind_line.delete();
+    behind_stamp.delete();
+    behind_delta.delete();
   endtask
 
   // Output monitor
@@ -948,6 +987,7 @@ module xru_tb;
     epoch++;
     record_beats = 0;
     have_previous = 1'b0;
+    judge_behind_cut();
     delta_seen = 1'b0;
     fixed_seen = 1'b0;
     for (int n = 0; n < LANES; n++) begin
@@ -1066,6 +1106,7 @@ module xru_tb;
       fail($sformatf("only %0d frames dropped, the run needs at least %0d", missing_drop[0] + missing_drop[1]
                      + missing_drop[2] + missing_drop[3], min_drops));
     end
+    judge_behind_cut();
   endtask
 
   // Scrub pass end
@@ -1304,6 +1345,13 @@ module xru_tb;
     delta_min = 0;
     delta_max = 0;
     fixed_seen = 1'b0;
+    behind_lane.delete();
+    behind_line.delete();
+    behind_stamp.delete();
+    behind_delta.delete();
+    behind_count = 0;
+    behind_min = 0;
+    behind_max = 0;
     record_beats = 0;
     hold_check = 1'b0;
     last_lane_cycle = 0;
@@ -1454,6 +1502,8 @@ module xru_tb;
 
     $display("test %s: %0d records, %0d reads (at most %0d unanswered), stamp minus SOF cycle %0d to %0d",
              test_name, records_seen, reads_answered, max_outstanding, delta_min, delta_max);
+    $display("test %s: %0d frames close behind a cut, stamp minus SOF cycle %0d to %0d", test_name, behind_count,
+             behind_min, behind_max);
     // A case without records checks nothing, so it must not pass.
     if (expect_count[0] + expect_count[1] + expect_count[2] + expect_count[3] == 0 || records_seen == 0) begin
       fail("the case expects no record or none was seen");

@@ -1034,7 +1034,8 @@ def record_expectations(case, planned, lane):
                    | (p.epoch << 124))
         extra = (note.get("group", 0) | (int(note.get("rate", False)) << 16)
                  | (int(note.get("deadline", False)) << 17) | (int(len(frame.words) < 4) << 18)
-                 | (int(note.get("fixed", False)) << 19))
+                 | (int(note.get("fixed", False)) << 19)
+                 | (int(note.get("behind_cut") == len(frame.words)) << 20))
         lines += [meta, mask, p.alternate or 0, control, extra]
     return lines
 
@@ -2851,26 +2852,66 @@ def case_lane_gaps():
 
 
 def cut_sequence(case, lane, items):
-    """Words from one beat boundary on: an ordered set by name, or a list of data words."""
+    """Words from one beat boundary on: an ordered set by name, or a list of data words. A frame
+    of four data words or more whose SOF follows, in the same sequence, a frame cut by an SOF or
+    one without data words is noted as close behind a cut."""
     stream = case.lanes[lane]
     stream.pad_to_position(0)
+    after_cut = False
+    frame = None
+
+    def close(cut):
+        nonlocal after_cut, frame
+        line, behind, count = frame
+        if behind and count >= 4:
+            case.note(lane, line, behind_cut=count)
+        after_cut = after_cut or cut or count == 0
+        frame = None
+
     for item in items:
         if isinstance(item, list):
             for value in item:
                 stream.word(0, value)
+            if frame is not None:
+                frame[2] += len(item)
         elif item.startswith("SOF"):
+            if frame is not None:
+                close(True)
+            # The SOF's beat is the next line, as the beat is still filling.
+            frame = [len(stream.lines), after_cut, 0]
             stream.word(1, ref.sof_word(item))
         elif item.startswith("EOF"):
+            if frame is not None:
+                close(False)
             stream.word(1, ref.eof_word(item, case.rng.randrange(2)))
         else:
             stream.word(1, ref.IDLE)
+    if frame is not None:
+        raise StimulusError(f"{case.name}: lane {lane} cut sequence ends inside a frame")
     stream.fill(6)
     stream.flush()
+
+
+def behind_cut_found(case, planned):
+    """Frames that share an SOF beat share its note, so the note names the data words of the
+    frame it is meant for. Exactly one frame of the beat must have them."""
+    for (lane, line), note in case.notes.items():
+        if "behind_cut" not in note:
+            continue
+        matches = [p for p in planned if p.lane == lane and p.sof_line == line
+                   and len(p.frame.words) == note["behind_cut"]]
+        if len(matches) != 1:
+            raise StimulusError(f"{case.name}: lane {lane} line {line} has {len(matches)} frames of "
+                                f"{note['behind_cut']} data words close behind a cut")
+        if note.get("fixed"):
+            raise StimulusError(f"{case.name}: lane {lane} line {line} is close behind a cut and also flagged "
+                                f"for the fixed latency")
 
 
 def case_sof_cuts():
     """Frames cut by an SOF, and whole frames close behind them."""
     case = Case("sof_cuts", seed=47)
+    case.checks.append(lambda planned: behind_cut_found(case, planned))
     steps = Steps(case, gap=40)
 
     def whole(lane, count):
