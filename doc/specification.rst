@@ -277,6 +277,60 @@ first page (frame bytes 0 to 63), which cover the header and the command
 fields of every protocol. While a lane has a frame in progress or complete
 but not yet loaded, it shows that frame's stamp to the merge instead.
 
+Page offers
+'''''''''''
+
+The class of page p is p[2:1], and word w of a page of class c lies in bank
+group (c + w) mod 4 (see "Bank mapping" below). Lane L owns group slot + L in
+a cycle, so it can start a frame only in a page of class slot + L - 1, whose
+word 1 falls in its group, and cross into a new page only of class slot + L.
+It meets every class once in four cycles.
+
+In every cycle each class offers pages from registers: its lowest spare page
+to the first entry that fits it and its highest spare page to the crossing
+that fits it. A writer reports its take one cycle later, so an offered page
+stays out of the spare pages for two cycles and then goes back unless it was
+taken. A crossing in a class without a spare page gets one of these pages
+that was not taken, and as a last resort the page on offer in the same cycle,
+an offer that is void if the page turns out taken. A first entry gets a page
+when two are spare, or when one is spare and the crossing has an older page.
+A page is therefore never given twice, and a class offers a crossing page in
+every cycle in which it holds a free page that was not taken. The
+reservation counts every free page
+(*Laburnum-XRU interface*, "Page reservation and drops"), and at all times
+the free pages are at least the reserved pages not yet taken. A frame that
+holds a reservation always finds pages that it can take.
+
+A crossing goes without a page in a cycle only when the class it meets has no
+free page, or is down to the two pages on offer in the cycle before and the
+one offered to it was taken then, at the crossing of lane L + 1 or by a first
+entry. We bound the wait of one crossing like this:
+
+* It cannot meet four empty classes in a row. The other lanes would have to take every page that was free four cycles before, and lane L's own reserved page keeps at least one more page free than their reservations cover. A frame granted in those cycles needs 17 pages free beyond the reservations, 18 in all, and three lanes take at most 12 pages in four cycles.
+* When the classes around it are empty and the class it meets holds at most two free pages, the other lanes hold at most one reserved page between them, so a page is taken away in front of it at most once. A page freed meanwhile lies in a class that the lane meets within four cycles.
+
+A crossing therefore meets at most three empty classes, one class whose page
+was just taken and three more empty classes, and takes a page within seven
+cycles of waiting. A first entry is never refused by a take, because a first
+page is always a spare page. A class that has no first page to give holds at
+most four free pages, and the frame's own 17 reserved pages keep at least 17
+pages free beyond the other lanes' reservations, so a first entry meets at
+most three such classes in a row and waits at most three cycles.
+
+The writer's entry queue holds four entries. Entries arrive at most one a
+lane cycle, 2.353 ns or 2.59 core cycles, and the reader never stalls. A word
+inside a page waits at most three cycles for its group, so the entry before a
+crossing that arrives in cycle a has arrived by cycle a - 2 and is written by
+cycle a + 2. The crossing is then written by cycle a + 3 + 7 = a + 10. The
+fourth entry behind it arrives 4 x 2.353 = 9.41 ns or 10.35 cycles after it,
+in cycle a + 10 at the earliest, which is the cycle in which the crossing
+leaves the queue, so four places are enough. A first entry is written by
+cycle a + 8, also when it follows a crossing, because its grant in cycle a
+finds at least 18 pages free and the crossing then waits at most three more
+cycles. If an entry still found the queue full, the writer would not store it.
+It would end the frame as truncated with what the frame has written and drop
+the rest of the frame, so no entry is overwritten.
+
 Example: page use behind a maximum frame
 ''''''''''''''''''''''''''''''''''''''''
 

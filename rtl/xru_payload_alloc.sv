@@ -1,11 +1,12 @@
-// Page allocator: free bitmap, per-class page pools, page offers to the lanes and the reservation count
+// Page allocator: spare page bitmap, page offers to the lanes and the reservation count
 //
 // A page's class is p[2:1], which fixes the bank group of each of its words, so a lane takes the
-// class whose first word lands in the group it owns in the current cycle. Each class keeps four
-// pages in two pairs, and the pairs take turns by cycle: the pair of the next cycle is offered to the
-// lanes from registers, one page for a first entry and one for a page crossing. A lane reports its
-// take a cycle later, which is in time, because that pair is offered again only in the cycle after.
-// Emptied slots are refilled with the lowest and highest free page of the class.
+// class whose first word lands in the group it owns in the current cycle. Each cycle every class
+// offers from registers its lowest spare page to a first entry and its highest to a crossing. A
+// take is reported a cycle later, so an offered page stays out of the spare map for two cycles and
+// then goes back unless taken, which keeps every free page within reach of every lane. A crossing
+// in a class without a spare page gets such a page at once, and as a last resort the page on offer
+// now, an offer that is voided if the page turns out taken.
 module xru_payload_alloc
   import xru_pkg::*;
 (
@@ -40,11 +41,9 @@ module xru_payload_alloc
 
   localparam int CLASSES = 4;
   localparam int CLASS_PAGES = PAGES / CLASSES;
-  localparam int READY = 4;
 
-  logic [PAGES-1:0]                   free_map;
-  logic [CLASSES-1:0][READY-1:0]      pool_valid;
-  logic [CLASSES-1:0][READY-1:0][8:0] pool_page;
+  // Free pages that are on offer neither in this cycle nor in the last
+  logic [PAGES-1:0] spare_map;
 
   // Reservations, granted in lane order against thresholds prepared a cycle ahead
   logic [4:1] enough;
@@ -58,25 +57,42 @@ module xru_payload_alloc
     end
   end
 
-  // Takes of the last cycle, from the pair offered then
-  logic [LANES-1:0][1:0]         offer_class;
-  logic [LANES-1:0][1:0]         took_class;
-  logic [CLASSES-1:0][READY-1:0] cleared;
+  // Offers by class, in force this cycle and last cycle, and whether this cycle's crossing page is
+  // last cycle's crossing or first page again
+  logic [CLASSES-1:0]      first_valid_now;
+  logic [CLASSES-1:0]      cross_valid_now;
+  logic [CLASSES-1:0]      first_valid_last;
+  logic [CLASSES-1:0]      cross_valid_last;
+  logic [CLASSES-1:0][6:0] first_index_now;
+  logic [CLASSES-1:0][6:0] cross_index_now;
+  logic [CLASSES-1:0][6:0] first_index_last;
+  logic [CLASSES-1:0][6:0] cross_index_last;
+  logic [CLASSES-1:0]      cross_repeat;
+  logic [CLASSES-1:0]      cross_was_first;
+  logic [CLASSES-1:0]      cross_void_last;
+
+  // Takes of last cycle
+  logic [LANES-1:0][1:0]   offer_class;
+  logic [LANES-1:0][1:0]   took_class;
+  logic [CLASSES-1:0]      first_taken;
+  logic [CLASSES-1:0]      cross_taken;
 
   always_comb begin
-    cleared = '0;
+    first_taken = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [1:0] cross_class;
-
-      cross_class = slot + 2'(lane) - 2'd1;
       if (took_first[lane]) begin
-        cleared[took_class[lane]][{!slot[0], 1'b0}] = 1'b1;
-      end
-      if (took_cross[lane]) begin
-        cleared[cross_class][{!slot[0], 1'b1}] = 1'b1;
+        first_taken[took_class[lane]] = 1'b1;
       end
     end
+    for (int c = 0; c < CLASSES; c++) begin
+      cross_taken[c] = took_cross[2'(c) - slot + 2'd1];
+    end
   end
+
+  // A crossing page offered again after a take of last cycle is void in this cycle
+  logic [CLASSES-1:0] cross_void;
+
+  assign cross_void = (cross_repeat & cross_taken) | (cross_was_first & first_taken);
 
   // Lowest set bit of 128, in two levels of sixteen and eight
   function automatic logic [CLASS_PAGES-1:0] lowest_bit(input logic [CLASS_PAGES-1:0] bits);
@@ -97,27 +113,43 @@ module xru_payload_alloc
     return hot;
   endfunction
 
-  // Lowest and highest free page of each class
-  logic [CLASSES-1:0][CLASS_PAGES-1:0] class_map;
+  // The lowest spare page goes to a first entry and the highest to a crossing. A crossing without a
+  // spare page gets one of last cycle's pages that was not taken, and failing that one on offer now.
+  // A page of last cycle that is not taken nor offered again goes back to the spare map.
+  logic [CLASSES-1:0][CLASS_PAGES-1:0] class_spare;
   logic [CLASSES-1:0][CLASS_PAGES-1:0] low_hot;
   logic [CLASSES-1:0][CLASS_PAGES-1:0] high_hot;
   logic [CLASSES-1:0][6:0]             low_index;
   logic [CLASSES-1:0][6:0]             high_index;
-  logic [CLASSES-1:0]                  class_any;
-  logic [CLASSES-1:0]                  class_two;
+  logic [CLASSES-1:0]                  spare_any;
+  logic [CLASSES-1:0]                  spare_two;
+  logic [CLASSES-1:0]                  cross_last_kept;
+  logic [CLASSES-1:0]                  first_last_kept;
+  logic [CLASSES-1:0]                  cross_now_kept;
+  logic [CLASSES-1:0]                  old_kept;
+  logic [CLASSES-1:0]                  first_avail;
+  logic [CLASSES-1:0]                  cross_avail;
+  logic [CLASSES-1:0]                  cross_from_spare;
+  logic [CLASSES-1:0][6:0]             cross_index;
+  logic [CLASSES-1:0]                  cross_repeat_next;
+  logic [CLASSES-1:0]                  cross_was_first_next;
+  logic [PAGES-1:0]                    offered_map;
+  logic [PAGES-1:0]                    back_map;
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       logic [CLASS_PAGES-1:0] reversed;
       logic [CLASS_PAGES-1:0] reversed_hot;
+      logic                   cross_last_back;
+      logic                   first_last_back;
 
       for (int i = 0; i < CLASS_PAGES; i++) begin
-        class_map[c][i] = free_map[{i[6:1], 2'(c), i[0]}];
+        class_spare[c][i] = spare_map[{i[6:1], 2'(c), i[0]}];
       end
 
-      low_hot[c] = lowest_bit(class_map[c]);
+      low_hot[c] = lowest_bit(class_spare[c]);
       for (int i = 0; i < CLASS_PAGES; i++) begin
-        reversed[i] = class_map[c][CLASS_PAGES-1-i];
+        reversed[i] = class_spare[c][CLASS_PAGES-1-i];
       end
       reversed_hot = lowest_bit(reversed);
       for (int i = 0; i < CLASS_PAGES; i++) begin
@@ -131,44 +163,39 @@ module xru_payload_alloc
         high_index[c] = high_index[c] | ({7{high_hot[c][i]}} & 7'(i));
       end
 
-      class_any[c] = |class_map[c];
-      class_two[c] = class_any[c] && (low_hot[c] != high_hot[c]);
-    end
-  end
+      spare_any[c] = |class_spare[c];
+      spare_two[c] = spare_any[c] && (low_hot[c] != high_hot[c]);
 
-  // Pool refill, into the slots that are empty once the takes are cleared
-  logic [CLASSES-1:0][READY-1:0]      pool_valid_next;
-  logic [CLASSES-1:0][READY-1:0][8:0] pool_page_next;
-  logic [PAGES-1:0]                   taken_map;
+      // Last cycle's pages that were not taken and are not on offer now
+      cross_last_kept[c] = cross_valid_last[c] && !cross_void_last[c] && !cross_taken[c] && !cross_repeat[c];
+      first_last_kept[c] = first_valid_last[c] && !first_taken[c] && !cross_was_first[c];
+      cross_now_kept[c] = cross_valid_now[c] && !cross_void[c];
+      old_kept[c] = cross_last_kept[c] || first_last_kept[c];
 
-  always_comb begin
-    taken_map = '0;
-    for (int c = 0; c < CLASSES; c++) begin
-      logic [READY-1:0] kept;
-      logic [READY-1:0] empty;
-      logic [READY-1:0] low_slot;
-      logic [READY-1:0] high_slot;
-      logic [8:0]       low_page;
-      logic [8:0]       high_page;
-      logic             use_low;
-      logic             use_high;
-
-      kept = pool_valid[c] & ~cleared[c];
-      empty = ~kept;
-      low_slot = empty & (~empty + 1'b1);
-      high_slot = (empty & ~low_slot) & (~(empty & ~low_slot) + 1'b1);
-      low_page = {low_index[c][6:1], 2'(c), low_index[c][0]};
-      high_page = {high_index[c][6:1], 2'(c), high_index[c][0]};
-      use_low = class_any[c] && low_slot != '0;
-      use_high = class_two[c] && high_slot != '0;
-
-      for (int r = 0; r < READY; r++) begin
-        pool_valid_next[c][r] = kept[r] || (use_low && low_slot[r]) || (use_high && high_slot[r]);
-        pool_page_next[c][r] = kept[r] ? pool_page[c][r] : (low_slot[r] ? low_page : high_page);
+      // With one spare page and an old page for the crossing, the spare page goes to the first entry
+      first_avail[c] = spare_two[c] || (spare_any[c] && old_kept[c]);
+      cross_from_spare[c] = spare_two[c] || (spare_any[c] && !old_kept[c]);
+      cross_avail[c] = spare_any[c] || old_kept[c] || cross_now_kept[c] || first_valid_now[c];
+      cross_repeat_next[c] = !spare_any[c] && !old_kept[c] && cross_now_kept[c];
+      cross_was_first_next[c] = !spare_any[c] && !old_kept[c] && !cross_now_kept[c];
+      if (cross_from_spare[c]) begin
+        cross_index[c] = high_index[c];
+      end else if (cross_last_kept[c]) begin
+        cross_index[c] = cross_index_last[c];
+      end else if (first_last_kept[c]) begin
+        cross_index[c] = first_index_last[c];
+      end else if (cross_now_kept[c]) begin
+        cross_index[c] = cross_index_now[c];
+      end else begin
+        cross_index[c] = first_index_now[c];
       end
 
+      cross_last_back = cross_last_kept[c] && cross_from_spare[c];
+      first_last_back = first_last_kept[c] && (cross_from_spare[c] || cross_last_kept[c]);
       for (int i = 0; i < CLASS_PAGES; i++) begin
-        taken_map[{i[6:1], 2'(c), i[0]}] = (use_low && low_hot[c][i]) || (use_high && high_hot[c][i]);
+        offered_map[{i[6:1], 2'(c), i[0]}] = (first_avail[c] && low_hot[c][i]) || (cross_from_spare[c] && high_hot[c][i]);
+        back_map[{i[6:1], 2'(c), i[0]}] = (cross_last_back && cross_index_last[c] == 7'(i)) ||
+                                          (first_last_back && first_index_last[c] == 7'(i));
       end
     end
   end
@@ -177,14 +204,13 @@ module xru_payload_alloc
   // A busy lane whose own first-page class has no page may take the first page of a lane that will
   // be idle, whose group then carries its word 1. An idle lane writes nothing in the cycle, so the group
   // and the page are free. The lenders are matched in lane order.
-  logic [1:0]            next_pair;
   logic [LANES-1:0]      first_ok_next;
   logic [LANES-1:0][8:0] first_page_next;
   logic [LANES-1:0][1:0] offer_class_next;
   logic [LANES-1:0]      cross_ok_next;
   logic [LANES-1:0][8:0] cross_page_next;
-
-  assign next_pair = {!slot[0], 1'b0};
+  logic [LANES-1:0]      first_offered;
+  logic [LANES-1:0]      cross_offered;
 
   always_comb begin
     logic [CLASSES-1:0] lent;
@@ -196,14 +222,14 @@ module xru_payload_alloc
 
       own_class = slot + 2'(lane);
       cross_class = slot + 2'(lane) + 2'd1;
-      first_ok_next[lane] = pool_valid_next[own_class][next_pair];
+      first_ok_next[lane] = first_avail[own_class];
       offer_class_next[lane] = own_class;
       for (int other = LANES - 1; other >= 0; other--) begin
         logic [1:0] other_class;
 
         other_class = slot + 2'(other);
-        if (!pool_valid_next[own_class][next_pair] && !idle_next[lane] && idle_next[other] &&
-            pool_valid_next[other_class][next_pair] && !lent[other_class]) begin
+        if (!first_avail[own_class] && !idle_next[lane] && idle_next[other] &&
+            first_avail[other_class] && !lent[other_class]) begin
           first_ok_next[lane] = 1'b1;
           offer_class_next[lane] = other_class;
         end
@@ -211,9 +237,37 @@ module xru_payload_alloc
       if (offer_class_next[lane] != own_class) begin
         lent[offer_class_next[lane]] = 1'b1;
       end
-      first_page_next[lane] = pool_page_next[offer_class_next[lane]][next_pair];
-      cross_ok_next[lane] = pool_valid_next[cross_class][next_pair + 2'd1];
-      cross_page_next[lane] = pool_page_next[cross_class][next_pair + 2'd1];
+      first_page_next[lane] = {low_index[offer_class_next[lane]][6:1], offer_class_next[lane],
+                               low_index[offer_class_next[lane]][0]};
+      cross_ok_next[lane] = cross_avail[cross_class];
+      cross_page_next[lane] = {cross_index[cross_class][6:1], cross_class, cross_index[cross_class][0]};
+    end
+  end
+
+  // A crossing page offered again is void if the lane that had it last cycle took it. Those lanes
+  // are known a cycle ahead, so only their take registers reach the offer.
+  logic [LANES-1:0]            repeat_next;
+  logic [LANES-1:0][LANES-1:0] holder_next;
+  logic [LANES-1:0]            repeat_offered;
+  logic [LANES-1:0][LANES-1:0] holder_offered;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [1:0] cross_class;
+
+      cross_class = slot + 2'(lane) + 2'd1;
+      repeat_next[lane] = cross_repeat_next[cross_class];
+      for (int other = 0; other < LANES; other++) begin
+        holder_next[lane][other] = cross_was_first_next[cross_class] && offer_class[other] == cross_class;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_ok[lane] = first_offered[lane];
+      cross_ok[lane] = cross_offered[lane] && !(repeat_offered[lane] && took_cross[2'(lane) + 2'd1]) &&
+                       !(|(holder_offered[lane] & took_first));
     end
   end
 
@@ -246,45 +300,57 @@ module xru_payload_alloc
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_map <= '1;
-      pool_valid <= '0;
+      spare_map <= '1;
       free_pages <= 10'(PAGES);
       enough <= '1;
-      first_ok <= '0;
-      cross_ok <= '0;
+      first_offered <= '0;
+      cross_offered <= '0;
+      first_valid_now <= '0;
+      cross_valid_now <= '0;
+      first_valid_last <= '0;
+      cross_valid_last <= '0;
+      cross_repeat <= '0;
+      cross_was_first <= '0;
+      cross_void_last <= '0;
     end else begin
-      free_map <= (free_map & ~taken_map) | returned_map;
-      pool_valid <= pool_valid_next;
+      spare_map <= (spare_map & ~offered_map) | back_map | returned_map;
       free_pages <= free_next;
       for (int k = 1; k <= 4; k++) begin
         enough[k] <= free_next >= 10'(FRAME_PAGES * k);
       end
-      first_ok <= first_ok_next;
-      cross_ok <= cross_ok_next;
+      first_offered <= first_ok_next;
+      cross_offered <= cross_ok_next;
+      first_valid_now <= first_avail;
+      cross_valid_now <= cross_avail;
+      first_valid_last <= first_valid_now;
+      cross_valid_last <= cross_valid_now;
+      cross_repeat <= cross_repeat_next;
+      cross_was_first <= cross_was_first_next;
+      cross_void_last <= cross_void;
     end
   end
 
+  // An index register matters only while its valid bit is set
   always_ff @(posedge clk) begin
-    pool_page <= pool_page_next;
+    first_index_now <= low_index;
+    cross_index_now <= cross_index;
+    first_index_last <= first_index_now;
+    cross_index_last <= cross_index_now;
     first_page <= first_page_next;
     cross_page <= cross_page_next;
+    repeat_offered <= repeat_next;
+    holder_offered <= holder_next;
     offer_class <= offer_class_next;
     took_class <= offer_class;
   end
 
 `ifndef SYNTHESIS
-  // A page comes back only while it is out of the bitmap and the pools
+  // A page comes back only while it is out of the spare map, and a page on offer is never spare
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       if (!rst && free_valid[port]) begin
-        assert (!free_map[free_page[port]])
+        assert (!spare_map[free_page[port]])
           else $error("page %0d freed twice", free_page[port]);
-        for (int c = 0; c < CLASSES; c++) begin
-          for (int s = 0; s < READY; s++) begin
-            assert (!(pool_valid[c][s] && pool_page[c][s] == free_page[port]))
-              else $error("page %0d freed while in a pool", free_page[port]);
-          end
-        end
       end
     end
     if (!rst) begin
@@ -293,8 +359,16 @@ module xru_payload_alloc
       assert (free_pages <= 10'(PAGES))
         else $error("free page count %0d above %0d", free_pages, PAGES);
       for (int lane = 0; lane < LANES; lane++) begin
-        assert (!(took_first[lane] && !pool_valid[took_class[lane]][{!slot[0], 1'b0}]))
-          else $error("lane %0d took a first page from an empty pool slot", lane);
+        assert (cross_ok[lane] == (cross_offered[lane] && !cross_void[slot + 2'(lane)]))
+          else $error("lane %0d crossing offer voided against its class", lane);
+      end
+      for (int c = 0; c < CLASSES; c++) begin
+        assert (!(first_taken[c] && spare_map[{first_index_last[c][6:1], 2'(c), first_index_last[c][0]}]))
+          else $error("class %0d page %0d taken while spare", c, first_index_last[c]);
+        assert (!(cross_taken[c] && spare_map[{cross_index_last[c][6:1], 2'(c), cross_index_last[c][0]}]))
+          else $error("class %0d page %0d taken while spare", c, cross_index_last[c]);
+        assert (!(first_taken[c] && cross_taken[c] && first_index_last[c] == cross_index_last[c]))
+          else $error("class %0d page %0d taken twice", c, first_index_last[c]);
       end
     end
   end

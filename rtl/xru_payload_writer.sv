@@ -3,22 +3,19 @@
 // Entries are accepted or dropped as they arrive and wait in a four-deep queue. The head of the queue
 // is chosen in a cycle in which its bank group belongs to this lane (group slot + LANE) and written
 // from registers in the next cycle, when no other lane writes that group. A first entry or a page
-// crossing takes the page that the allocator offers for this cycle's group, so only words inside a
-// page ever wait for their group. When that class has no page, the offer may be the page and group
-// of a lane whose queue is empty. The take is reported to the allocator from a register.
+// crossing takes the page that the allocator offers for this cycle's group. When that class has no
+// page, a first entry may take the page and group of a lane whose queue is empty, and a crossing
+// waits for a later group. The take is reported to the allocator from a register.
 //
 // Queue depth
-// An entry that arrives in cycle a is chosen by cycle a + 4, so with at most one entry a cycle the
-// queue never holds more than four. An element is chosen in the first cycle in which it is at the
-// head, its predecessor has gone and its group is this lane's. Page starts, closes and the CRC-only
-// last entry need no particular group and go at once. A word inside a page uses the group after its
-// predecessor's, which is ours one cycle after the predecessor was chosen and every four cycles after
-// that. If it was already queued it goes in that next cycle, at most one cycle after the
-// predecessor's own limit, which is within the limit of its own later arrival. If it came later it
-// waits at most three cycles for the group. The argument needs an offered page in the class a page
-// start asks for (otherwise a first entry borrows an idle lane's group or waits for the next class a
-// cycle later), and room in the lane queue's link queue and in the first-page row register at a frame
-// end. The assertion below reports any overflow.
+// A word inside a page uses the group after its predecessor's, which is ours one cycle after the
+// predecessor was chosen and every four cycles after that, so it waits at most three cycles for the
+// group. Page starts, closes and the CRC-only last entry need no particular group. A crossing that
+// arrives in cycle a waits at most seven cycles for a page and is chosen by a + 10, the cycle in
+// which the fourth entry behind it can arrive, and a first entry is chosen by a + 8. This needs
+// room in the lane queue's link queue and in the first-page row register at a frame end. An
+// element that still finds the queue full is not stored, its frame ends truncated instead, and the
+// assertion below reports it.
 module xru_payload_writer
   import xru_pkg::*;
 #(
@@ -113,12 +110,19 @@ module xru_payload_writer
   element_t push_element;
   logic     arrival_open_next;
   logic     drop;
+  logic     queue_full;
+  logic     cut_pending;
+  logic     cut_pending_next;
+  logic     pop;
+
+  assign queue_full = queue_count == 3'(DEPTH);
 
   always_comb begin
     reserve_req = 1'b0;
     push = 1'b0;
     drop = 1'b0;
     arrival_open_next = arrival_open;
+    cut_pending_next = cut_pending;
 
     push_element.data = entry.data;
     push_element.words = entry.words;
@@ -132,34 +136,53 @@ module xru_payload_writer
     push_element.stamp = entry.stamp;
 
     if (lane_reset || (entry.valid && entry.close)) begin
-      push = arrival_open;
+      push = arrival_open || cut_pending;
       push_element.nodata = 1'b1;
       push_element.last = 1'b1;
       push_element.crc_ok = 1'b0;
       push_element.end_code = END_TRUNC;
       arrival_open_next = 1'b0;
+      cut_pending_next = 1'b0;
     end else if (entry.valid && entry.first) begin
-      reserve_req = 1'b1;
+      reserve_req = !queue_full;
       if (reserve_grant) begin
         push = 1'b1;
         push_element.first = 1'b1;
-        push_element.close_prev = arrival_open;
+        push_element.close_prev = arrival_open || cut_pending;
         arrival_open_next = !entry.last;
+        cut_pending_next = 1'b0;
       end else begin
         // Refused: the open frame, if any, still ends here
         drop = 1'b1;
-        push = arrival_open;
+        push = arrival_open || cut_pending;
         push_element.nodata = 1'b1;
         push_element.last = 1'b1;
         push_element.crc_ok = 1'b0;
         push_element.end_code = END_TRUNC;
         arrival_open_next = 1'b0;
+        cut_pending_next = 1'b0;
       end
     end else if (entry.valid && arrival_open) begin
       push = 1'b1;
       if (entry.last) begin
         arrival_open_next = 1'b0;
       end
+    end else if (cut_pending) begin
+      push = 1'b1;
+      push_element.nodata = 1'b1;
+      push_element.last = 1'b1;
+      push_element.crc_ok = 1'b0;
+      push_element.end_code = END_TRUNC;
+      cut_pending_next = 1'b0;
+    end
+
+    // An element that finds the queue full is not stored. The open frame then ends truncated with
+    // what it has written, its later entries are discarded, and its end waits for room. A first
+    // entry is refused on the count alone, which keeps the pop out of the reservation path.
+    if (push && queue_full && !pop) begin
+      push = 1'b0;
+      arrival_open_next = 1'b0;
+      cut_pending_next = 1'b1;
     end
   end
 
@@ -200,7 +223,6 @@ module xru_payload_writer
   logic       take_first;
   logic       take_cross;
   logic       write;
-  logic       pop;
   logic [4:0] taken_after;
   logic [8:0] take_page;
 
@@ -244,7 +266,7 @@ module xru_payload_writer
   end
 
   // Empty in the next cycle for certain, so the allocator may lend our group
-  assign idle_next = !have && !entry.valid && !lane_reset;
+  assign idle_next = !have && !entry.valid && !lane_reset && !cut_pending;
 
   // The write goes to the bank in the next cycle, from registers, with its group one-hot. Only the
   // group depends on the decision, so the row and data registers load every cycle.
@@ -383,11 +405,13 @@ module xru_payload_writer
       queue_tail <= '0;
       queue_count <= '0;
       arrival_open <= 1'b0;
+      cut_pending <= 1'b0;
     end else begin
       queue_head <= queue_head + 2'(pop);
       queue_tail <= queue_tail + 2'(push);
       queue_count <= queue_count + 3'(push) - 3'(pop);
       arrival_open <= arrival_open_next;
+      cut_pending <= cut_pending_next;
     end
   end
 
@@ -474,7 +498,7 @@ module xru_payload_writer
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(push && !pop && queue_count == 3'(DEPTH)))
+      assert (!(cut_pending_next && !cut_pending))
         else $error("lane %0d entry queue overflow", LANE);
       assert (!(write && (step_inside || step_cross) && write_bank[1:0] != slot + 2'(LANE)))
         else $error("lane %0d write outside its bank group", LANE);
