@@ -41,7 +41,7 @@ read_slang -top xru {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+synthesize -effort high
 report_results
 
 file mkdir $out_dir
