@@ -103,7 +103,7 @@
       "+test=rate_sweep",
       "+test=stop_clock",
       "+test=config",
-      "+test=models"
+      "+test=fill"
     ]
   },
   "spec": "doc/specification.rst",
