@@ -35,6 +35,13 @@ foreach net [$::eco_block getNets] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+
+# Slew behind the new hold buffers
+# Hold repair can put its weakest delay cell at the driver end of a long net. One such buffer
+# drove two context banks 60 um to the south and read 358 ps of slew at SS against the 320 ps
+# limit, so the drivers are sized again and hold is repaired once more behind them.
+repair_design
+repair_timing -hold -hold_margin 5 -setup_margin 0
 detailed_placement
 check_placement
 
