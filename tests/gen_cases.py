@@ -1921,6 +1921,17 @@ def case_fill():
     case.tready(1, TREADY_LOW)
     end = stalled_frames(case, [0], 2112, 40, "lane 0")
     case.tready(end + 300, TREADY_HIGH)
+    case.sync_lanes(end + 300 + FILL_DRAIN)
+    case.read(case.now_cycle(), ref.REG_FREE_PAGES)
+
+    # Frames of 15 pages up to exactly 17 free pages, then maximum frames. The first of these
+    # takes every page in the buffer, so a page lost from the allocator cuts it short.
+    cycle = case.sync_lanes() + 50
+    case.tready(cycle, TREADY_LOW)
+    case.sync_lanes(cycle + 50)
+    stalled_frames(case, [0], 128 * 15 - 44, (ref.PAGES - ref.FRAME_PAGES) // 15, "all pages")
+    end = stalled_frames(case, [0], 2112, 4, "all pages")
+    case.tready(end + 300, TREADY_HIGH)
     case.sync_lanes(end + 400)
     finish(case)
     return case
@@ -2847,6 +2858,15 @@ def case_lane_gaps():
                 case.send(lane, None, None, words=other_words(case, lane, 28), sof="SOFi3", eof="EOFt",
                           note=dict(fixed=True))
             steps.wait(60)
+
+    # A short pause after an unfinished entry: the lane sends the entry's words once, and the
+    # frame goes on whole
+    for lane in range(ref.LANES):
+        for before in (5, 6, 7, 9):
+            for valid in (1, 0):
+                paused_frame(case, lane, other_words(case, lane, 40), before % 4, before, 10, valid,
+                             note=dict(fixed=True))
+                steps.wait(60)
     finish(case)
     return case
 
