@@ -33,8 +33,10 @@ set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # Scan ports
-set_input_delay {*}$test_clock -max 3000 [get_ports scan_in*]
-set_input_delay {*}$test_clock -min 0 [get_ports scan_in*]
+# scan_en itself only reaches the clock gates' SE pins in this mode, so it gets the scan inputs'
+# budget and those pins their clock-gating checks.
+set_input_delay {*}$test_clock -max 3000 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$test_clock -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$test_clock -max 3000 [get_ports scan_out*]
 set_output_delay {*}$test_clock -min 0 [get_ports scan_out*]
 
