@@ -303,6 +303,11 @@ seed write while status bit 1 reads 1       taken, pass       refused, counted
                                             restarted         in 0x0033
 ==========================================  ================  ================
 
+The layout built from the RTL at this commit holds change 1 in its RTL, so
+it reads 1 at 0x0007 and refuses such seed writes too. It has release 1.1's
+outline and ports, but its placement, pin positions and views are its own, so
+a top that placed release 1.1 must take its new LEF and timing views.
+
 Software should read 0x0007 once after reset. A value of 1 means a layout
 with the change, whose refusal protects the epochs. A value of 0 means
 release 1.0 or 1.1, and software must then wait for status bit 1 to read 0
@@ -314,8 +319,11 @@ malformed beat also shows a refused write.
 Metal-only change 1
 -------------------
 
-The change was made as the spare-cell procedure above describes, and make
-repeats it from the committed files:
+The change was made as the spare-cell procedure above describes, on release
+1.1's database. Make repeats it from the files committed at commit d275f6b,
+whose sources are release 1.1's, in a checkout of that commit. The sources at
+later commits hold change 1 in the RTL, so there the patches no longer apply
+and the build leaves ``eco/`` out. At commit d275f6b:
 
 #. ``make final`` rebuilds release 1.1's database from the frozen RTL and
    scripts. Its SHA-256 must be release 1.1's (78d5f9ac...).

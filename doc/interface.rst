@@ -376,7 +376,7 @@ Address         Kind  Reset        Register
 0x0004          RO    512          free pages (not reserved and not in use)
 0x0005          RO    0            epoch
 0x0006          RW    0x4000       idle limit, 16 bits, in units of 65,536 core cycles; 0 never takes over a row
-0x0007          RO    1            revision: 1 in release 1.2 (releases 1.0 and 1.1 read 0 here, as at any unknown address)
+0x0007          RO    1            revision: 1 with change 1, in release 1.2 and the layouts built since (releases 1.0 and 1.1 read 0 here, as at any unknown address)
 0x0010 + N      RW    0            lane N offset, 6 bits, in core cycles
 0x0020 + N      RO    0            lane N frames received: every frame that got pages, truncated and filtered ones included
 0x0024 + N      RO    0            lane N frames dropped whole, for lack of pages or of lane write queue room
@@ -385,7 +385,7 @@ Address         Kind  Reset        Register
 0x0030          RO    0            collisions
 0x0031          RO    0            untracked frames
 0x0032          RO    0            filtered frames
-0x0033          RO    0            bad commands: malformed beats, and in release 1.2 refused seed writes
+0x0033          RO    0            bad commands: malformed beats, and with change 1 refused seed writes
 0x0034          RO    0            idle contexts taken over
 ==============  ====  ===========  ==============================================
 
@@ -407,7 +407,8 @@ third core cycle after its beat is accepted and to none released 8 or more
 cycles before that beat; in between either value may apply.
 
 A seed write must not land while a pass runs, because after 16 writes within
-one pass an old context could match again. Release 1.2 refuses such a write.
+one pass an old context could match again. Change 1 (release 1.2 and the
+layouts built since) refuses such a write.
 The refusal is decided in the cycle after the beat is accepted, on the status
 bit 1 that a read accepted in the same cycle would return, so a second write
 one cycle behind the first is refused too. A refused write leaves the seed, the
@@ -423,7 +424,7 @@ is taken.
 After a core reset, the first seed write during the context initialisation
 finds status bit 1 at 0 and takes effect as usual. Its scrub pass starts once
 the initialisation has finished, and status bit 1 reads 1 while the pass waits
-and while it runs. In release 1.2 a second seed write before that pass ends is
+and while it runs. With change 1 a second seed write before that pass ends is
 therefore refused and counted. A core reset ends any pass and clears status
 bit 1.
 

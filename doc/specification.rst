@@ -661,7 +661,7 @@ current epoch when the row holds another epoch, and never changes a row of
 the current epoch. An accepted seed write restarts the pass at row 0. The scrub
 starts only after ``ready``, because the initialisation writes the banks
 directly. A seed written during initialisation still takes effect, since rows
-of epoch 0 read as EMPTY under any other epoch. In release 1.2 the
+of epoch 0 read as EMPTY under any other epoch. With change 1 the
 configuration block refuses a seed write while status bit 1 reads 1, that is
 while a pass waits or runs and in the cycle of an accepted write, so a pass is
 only ever restarted by the first write after the previous pass has ended
@@ -763,11 +763,11 @@ configuration block also holds the event counters, which count the pulses of the
 context and tracker units, and it hands the seed, epoch, filter and lane
 offsets to the units that use them.
 
-Release 1.2 changes only this block, by a metal-only change on spare cells of
-the release 1.1 layout. It refuses a seed write while status bit 1 reads 1 and
-counts it as a bad command, and it answers 1 at the revision register 0x0007.
-The frozen RTL of release 1.1 stays in the repository, and the change is a
-patch on a copy of it (see the integration notes, "Metal-only change 1").
+Change 1 changes only this block. It refuses a seed write while status bit 1
+reads 1 and counts it as a bad command, and it answers 1 at the revision
+register 0x0007. Release 1.2 made it as a metal-only change on spare cells of
+the release 1.1 layout (see the integration notes, "Metal-only change 1"), and
+the RTL holds it since.
 
 Protocol models
 ~~~~~~~~~~~~~~~
@@ -1348,14 +1348,13 @@ entries follow eight sequences at once; further sequences pass flagged
 untracked and are counted, and throughput does not change.
 
 The requirements' 85,000 cells is an estimate. The design synthesizes to
-about 107,000 cells at 8 entries, the bottom of the accepted range, and that
-is the planned size from RTL freeze on. The difference lies mostly in the
-per-lane payload write queues and in the payload and record pipelining that
-the bank case of the design review called for, not in the tracker. At RTL
-freeze the netlist has 107,220 cells and 15,424 um2 of cell area beside the
-macros' 36,338 um2, which reads 61.9% of the fixed 83,666 um2 core (63.0%
-once the floorplan stage has added its tie cells and sized the netlist).
-
+about 115,000 cells at 8 entries, the bottom of the accepted range. The
+difference lies mostly in the per-lane payload write queues, the four-entry
+lane write queues and the payload and record pipelining that the bank case
+of the design review called for, not in the tracker. The netlist has 115,484
+cells and 16,704 um2 of cell area beside the macros' 36,338 um2, and the
+floorplan stage, with its tie cells and sizing, starts at 64.5% of the fixed
+83,666 um2 core (run record "Repairs of the lane entries and page offers").
 
 Known limits
 ------------
