@@ -1000,8 +1000,9 @@ One domain alone
 Floorplan and clocking
 ----------------------
 
-The block is laid out as a rectangle 1.6 wide to 1 tall, at 62% starting
-utilization of cells and macros over the core. Signals route on M1 to M7,
+The block is laid out as a rectangle 1.6 wide to 1 tall, planned at 62%
+starting utilization of cells and macros over the core (64.5% since the lane
+and page repairs, below). Signals route on M1 to M7,
 and M8 and M9 carry power. The 256x128 and 256x64 macros are 16.72 um wide
 with their pins on the west edge on M4, and they obstruct M1 to M4 only, so
 M5 to M7 route over them. The 32x46 register files are 6.08 by 16.8 um.
@@ -1099,7 +1100,11 @@ The first synthesis fixes the outline from its cell area.
 
 The first synthesis gave 101,590 cells and 15,531 um2 of cells at 48 tracker
 entries, so the core was set to 365.85 by 228.69 um (run record "First
-placement of the full RTL").
+placement of the full RTL"). The outline stays fixed since, inside the die
+area's goal. The repaired lane and page logic brought the cells to 16,704 um2
+and the starting utilization to 64.5% as the floorplan stage reports it, so
+the floorplan check now holds it to 64.5% within 2 points (run record
+"Repairs of the lane entries and page offers").
 
 Connectivity
 ~~~~~~~~~~~~

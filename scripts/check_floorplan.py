@@ -7,7 +7,8 @@ import os
 import re
 import sys
 
-TARGET_UTILIZATION = 62.0
+# The outline is fixed, so the target follows the netlist: 62% until the lane and page repairs
+TARGET_UTILIZATION = 64.5
 UTILIZATION_TOLERANCE = 2.0
 ASPECT_RATIO = 1.6
 HALO_UM = 2.0
