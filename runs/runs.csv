@@ -55,3 +55,7 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-26-metal-eco-1 patch 8,2026-12-26,metal-only change (detailed route of touched nets),38.3,not read,2.80,not run (incremental),0,as release 1.1,as release 1.1
 2026-12-26-metal-eco-1 patch 8 with repeaters,2026-12-26,metal-only change (detailed route of touched nets),42.3,not read,5.1,not run (incremental),0,as release 1.1,as release 1.1
 2026-12-26-release-1.2 record,2026-12-26,metal-only change from a clean checkout (whole sign-off: SIGNOFF OPEN on the equiv tool row),42.3,0.0,5.1,as release 1.1 (the incremental global route added no congestion),0,19835.9,132111
+2026-12-27-repairs default effort,2026-12-27,route (first synthesis at the default effort),-51.3,-2629.0,8.3,not read,0,21595.4,146134
+2026-12-27-repairs first layout,2026-12-27,final (whole sign-off stopped: electrical failed on one slew),24.1,0.0,9.5,1917,0,21561.6,145213
+2026-12-27-repairs second layout,2026-12-27,final (whole sign-off stopped for the shift constraint gap),24.1,0.0,9.5,1917,0,21563.5,145280
+2026-12-27-repairs final layout,2026-12-27,final (whole sign-off with --record),23.3,0.0,9.8,2185,0,21549.2,145257
