@@ -124,16 +124,17 @@ lane takes keeps all its words while the core clock runs.
 
 A lane whose clock stops keeps the words of its last three lane cycles (input
 register, decode register and write queue, four lane cycles for the words of
-an SOF beat), and any entries still waiting in its write queue, until the
-clock runs again. A frame cut by the time-out in the meantime lacks those
+an SOF beat), the one to three words of its unfinished entry, and any entries
+still waiting in its write queue, until the clock runs again. A frame cut by the time-out in the meantime lacks those
 words.
 
 Stamps and order
 ----------------
 
 The core keeps a free-running 32-bit cycle count. A frame's stamp is the core
-cycle in which the lane reader takes the frame's first 16 bytes out of the
-lane buffer. That happens a fixed number of lane and core cycles after the SOF
+cycle in which the lane reader takes the frame's first entry out of the lane
+buffer: its first 16 bytes, or fewer words when a fill word or missing beat
+delays its fourth data word. That happens a fixed number of lane and core cycles after the SOF
 beat, whatever the SOF's position in its beat, so frames that enter the four
 lanes together are stamped within 4 core cycles of one another while their
 lane clocks differ by up to 200 ppm.
@@ -358,9 +359,10 @@ register is ignored. A read returns one beat on the output stream with
 reads as zero. Commands are carried out in the order accepted, so a read
 returns the effect of every earlier command, a refused seed write's count
 included. Responses leave in command order. A record that has started is never
-interrupted. At each record boundary the oldest waiting response goes out
-before the next record, and further ones only while no record is ready. A
-response counts as waiting 6 core cycles after its read is accepted.
+interrupted. The oldest response waiting when a record's last beat is first
+presented goes out before the next record, and further ones only while no
+record is ready. A response counts as waiting 6 core cycles after its read is
+accepted.
 ``cfg_tready`` falls while the configuration block holds four reads that the
 record builder has not taken, so at most seven reads are accepted and not yet
 answered at any time (four in the configuration block, three in the record
