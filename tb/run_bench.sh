@@ -28,7 +28,7 @@ else
 fi
 
 # The models run joins the default list once the protocol models have written a trace.
-all="workload align resets reset_cdc exchanges tracker errors backpressure rate_sweep stop_clock config scrub fill fill_lanes fill_sizes lane_gaps sof_cuts"
+all="workload align resets reset_cdc exchanges tracker errors backpressure rate_sweep stop_clock config scrub fill fill_lanes fill_sizes lane_gaps sof_cuts crc_pages"
 if ls tests/cases/model_*.txt > /dev/null 2>&1; then
     all="$all models"
 fi

@@ -2987,6 +2987,106 @@ def case_sof_cuts():
     return case
 
 
+# CRC words that begin a page
+PAGE_BYTES = 128
+# Beats with valid low and fill words between the CRC word and the EOF
+CRC_TAILS = ((1, 0), (2, 0), (5, 0), (0, 4), (0, 5), (0, 8), (0, 13))
+RANDOM_LOAD = 5000
+
+
+def page_frame_words(exchange, rng, length):
+    """Words of an FCP data frame with a record of length bytes, alone in its sequence."""
+    header, payload = exchange.data(rng, length - 24, False, exchange.seq_id(), 1, True)
+    return frame_words(header, payload)
+
+
+def crc_tail_frame(case, lane, words, position, missing=0, fill=0, rng=None):
+    """A frame from SOFn3 to EOFt with fill words, then beats with valid low, between its CRC
+    word and its EOF."""
+    # The time-out is about 25 lane cycles, so a tail of 10 beats or less never cuts the frame.
+    if missing + (fill + 3) // 4 > 10:
+        raise StimulusError(f"{case.name}: a tail of {missing} beats and {fill} fill words may cut its frame")
+    stream = case.lanes[lane]
+    stream.pad_to_position(position)
+    stream.word(1, ref.sof_word("SOFn3"))
+    for value in words:
+        stream.word(0, value)
+    stream.fill(fill, rng)
+    if missing:
+        stream.idle(missing, valid=0)
+    stream.word(1, ref.eof_word("EOFt", case.rng.randrange(2)))
+    stream.fill(6)
+
+
+def free_pages_settled(case, planned):
+    """Every read of the free pages must fall where the stream has drained, so that the bench
+    compares its whole value."""
+    for event in case.events:
+        if (event.code == EV_CFG and (event.data >> 32) & 0xFFFF == ref.REG_FREE_PAGES and not event.after_drain
+                and not quiescent(case, planned, event.cycle)):
+            raise StimulusError(f"{case.name}: free pages read at cycle {event.cycle} with frames in flight")
+
+
+def case_crc_pages():
+    """Frames whose CRC word alone begins a page, with a gap before their EOF."""
+    case = Case("crc_pages", seed=53)
+    case.checks.append(lambda planned: free_pages_settled(case, planned))
+    rng = case.rng
+    steps = Steps(case)
+    exchanges = [case.exchange(ref.TYPE_FCP, HOST_A + lane, TARGET_A) for lane in range(ref.LANES)]
+
+    def read_free_pages():
+        steps.wait(OUTPUT_SLACK + 100)
+        case.read(case.now_cycle(), ref.REG_FREE_PAGES)
+        steps.wait(60)
+
+    def block(lengths):
+        index = 0
+        for length in lengths:
+            for missing, fill in CRC_TAILS:
+                case.sync_lanes()
+                for lane in range(ref.LANES):
+                    crc_tail_frame(case, lane, page_frame_words(exchanges[lane], rng, length), (lane + index) % 4,
+                                   missing, fill)
+                index += 1
+                steps.wait(20)
+        read_free_pages()
+
+    # A record of 112 bytes, SOF in word 2, CRC in the last word of its beat, two beats with
+    # valid low before the EOF. One lane at a time.
+    for lane in range(ref.LANES):
+        crc_tail_frame(case, lane, page_frame_words(exchanges[lane], rng, 112), 2, missing=2)
+        steps.wait(60)
+    read_free_pages()
+
+    # Records of 128 n - 16 bytes with every tail from every SOF position, then the lengths one
+    # word either side
+    for pages in range(1, 5):
+        length = PAGE_BYTES * pages - 16
+        block([length])
+        block([length - 4, length + 4])
+
+    # All lanes at once: random lengths, half of them with the CRC word alone in a page, and
+    # random tails of fill words and missing beats
+    end = case.sync_lanes() + RANDOM_LOAD
+    while True:
+        lane = min(range(ref.LANES), key=lambda n: case.lanes[n].cycle_of_beat(case.lanes[n].beats))
+        if case.lanes[lane].cycle_of_beat(case.lanes[lane].beats) >= end:
+            break
+        draw = rng.random()
+        if draw < 0.5:
+            length = PAGE_BYTES * rng.randrange(1, 5) - 16
+        elif draw < 0.7:
+            length = PAGE_BYTES * rng.randrange(1, 5) - 16 + rng.choice((-4, 4))
+        else:
+            length = 4 * rng.randrange(6, 250)
+        crc_tail_frame(case, lane, page_frame_words(exchanges[lane], rng, length), rng.randrange(4),
+                       rng.choice((0, 0, 1, 2, 3, 5)), rng.choice((0, 1, 3, 4, 5, 8, 12)), rng)
+    read_free_pages()
+    finish(case)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "align": case_align,
@@ -3006,6 +3106,7 @@ BUILDERS = {
     "fill_sizes": case_fill_sizes,
     "lane_gaps": case_lane_gaps,
     "sof_cuts": case_sof_cuts,
+    "crc_pages": case_crc_pages,
 }
 
 
