@@ -137,6 +137,8 @@ module xru_payload
   logic [LANES-1:0]      reserve_grant;
   logic [LANES-1:0]      return_valid;
   logic [LANES-1:0][4:0] return_count;
+  logic [LANES-1:0]      unused_valid;
+  logic [LANES-1:0][8:0] unused_page;
   logic [LANES-1:0]      idle_next;
   logic [LANES-1:0]      first_ok;
   logic [LANES-1:0][8:0] first_offer;
@@ -153,6 +155,8 @@ module xru_payload
     .reserve_grant(reserve_grant),
     .return_valid (return_valid),
     .return_count (return_count),
+    .unused_valid (unused_valid),
+    .unused_page  (unused_page),
     .idle_next    (idle_next),
     .first_ok     (first_ok),
     .first_page   (first_offer),
@@ -243,6 +247,8 @@ module xru_payload
       .done_sof     (done_sof),
       .return_valid (return_valid[lane]),
       .return_count (return_count[lane]),
+      .unused_valid (unused_valid[lane]),
+      .unused_page  (unused_page[lane]),
       .chain_valid  (chain_valid[lane]),
       .chain_page   (chain_page[lane]),
       .chain_next   (chain_next[lane]),

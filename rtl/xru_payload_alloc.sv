@@ -6,7 +6,8 @@
 // take is reported a cycle later, so an offered page stays out of the spare map for two cycles and
 // then goes back unless taken, which keeps every free page within reach of every lane. A crossing
 // in a class without a spare page gets such a page at once, and as a last resort the page on offer
-// now, an offer that is voided if the page turns out taken.
+// now, an offer that is voided if the page turns out taken. A writer gives back a page that its
+// frame took but its record does not use together with the frame's unused reservation.
 module xru_payload_alloc
   import xru_pkg::*;
 (
@@ -21,6 +22,8 @@ module xru_payload_alloc
   // Unused reservations at frame ends
   input  logic [LANES-1:0]      return_valid,
   input  logic [LANES-1:0][4:0] return_count,
+  input  logic [LANES-1:0]      unused_valid,
+  input  logic [LANES-1:0][8:0] unused_page,
 
   // Page offers for this cycle, and the takes of the cycle before
   input  logic [LANES-1:0]      idle_next,
@@ -271,12 +274,15 @@ module xru_payload_alloc
     end
   end
 
-  // Pages back from the builder
+  // Pages back from the builder and the writers
   logic [PAGES-1:0] returned_map;
 
   always_comb begin
     for (int page = 0; page < PAGES; page++) begin
       returned_map[page] = (free_valid[0] && free_page[0] == 9'(page)) || (free_valid[1] && free_page[1] == 9'(page));
+      for (int lane = 0; lane < LANES; lane++) begin
+        returned_map[page] = returned_map[page] || (unused_valid[lane] && unused_page[lane] == 9'(page));
+      end
     end
   end
 
@@ -351,6 +357,12 @@ module xru_payload_alloc
       if (!rst && free_valid[port]) begin
         assert (!spare_map[free_page[port]])
           else $error("page %0d freed twice", free_page[port]);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst && unused_valid[lane]) begin
+        assert (!spare_map[unused_page[lane]])
+          else $error("page %0d given back twice", unused_page[lane]);
       end
     end
     if (!rst) begin

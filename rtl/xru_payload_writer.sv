@@ -5,7 +5,9 @@
 // from registers in the next cycle, when no other lane writes that group. A first entry or a page
 // crossing takes the page that the allocator offers for this cycle's group. When that class has no
 // page, a first entry may take the page and group of a lane whose queue is empty, and a crossing
-// waits for a later group. The take is reported to the allocator from a register.
+// waits for a later group. The take is reported to the allocator from a register. A page that ends
+// up holding only the CRC word of an unfinished entry goes back to the allocator at the frame end, as
+// the record does not hold that word.
 //
 // Queue depth
 // An entry that arrives in cycle a is chosen by cycle a + 4 when its class has a page on offer. An
@@ -17,7 +19,9 @@
 // of its own later arrival. If it came later it waits at most three cycles for the group. An entry
 // that completes an unfinished one writes the same word, so it waits for its predecessor's own group,
 // at most four cycles after the predecessor was chosen. The lane sends an unfinished entry only in a
-// lane cycle with nothing else to write, so such a pair arrives at least a lane cycle apart.
+// lane cycle with nothing else to write, so such a pair arrives at least a lane cycle apart. A
+// CRC-only last entry that gives back its page also waits for the chain row into that page, which
+// was asked for in the unfinished entry's cycle.
 //
 // A crossing that finds its classes without a spare page waits at most seven cycles and is chosen by
 // a + 10, the cycle in which the fourth entry behind it can arrive, and a first entry is chosen by
@@ -68,6 +72,8 @@ module xru_payload_writer
   output logic [2:0]   done_sof,
   output logic         return_valid,
   output logic [4:0]   return_count,
+  output logic         unused_valid,
+  output logic [8:0]   unused_page,
 
   // Descriptor rows: next page of a middle page, and the first page of a frame of several pages. A
   // grant arrives a cycle after the write it answers.
@@ -203,6 +209,7 @@ module xru_payload_writer
   logic        frame_active;
   logic [8:0]  frame_first;
   logic [8:0]  frame_second;
+  logic [8:0]  frame_prev;
   logic [8:0]  frame_page;
   logic [2:0]  frame_word;
   logic [2:0]  frame_held;
@@ -237,6 +244,7 @@ module xru_payload_writer
   logic       step_start;
   logic       step_cross;
   logic       step_inside;
+  logic       unused;
   logic       finish;
   logic       multi;
   logic       need_chain;
@@ -254,13 +262,19 @@ module xru_payload_writer
     step_cross = have && !step_close && !head.nodata && !head.first && !head_skip && frame_word == 3'd0 && frame_held == 3'd0;
     step_inside = have && !step_close && !head.nodata && !head.first && !head_skip && (frame_word != 3'd0 || frame_held != 3'd0);
 
+    // The current page was taken for unfinished words, and the frame ends with only the CRC among them
+    unused = step_end && frame_active && head_skip && head.words == 3'd1 && frame_word == 3'd0 && frame_held != 3'd0;
+
     finish = step_close || (step_end && frame_active) || ((step_start || step_cross || step_inside) && head.last);
-    taken_after = step_start ? 5'd1 : frame_taken + 5'(step_cross);
+    taken_after = step_start ? 5'd1 : frame_taken + 5'(step_cross) - 5'(unused);
     multi = taken_after >= 5'd2;
     need_chain = step_cross && frame_page != frame_first;
 
-    // The frame end needs room in the queue and, for several pages, the first-page row register
-    blocked = (finish && ((done_valid && !done_ready) || (multi && first_valid))) || (need_chain && chain_valid);
+    // The frame end needs room in the queue and, for several pages, the first-page row register. The
+    // chain row into a page given back must be written first, because the lane queue later writes the
+    // record's last row, the one before it, with the link to the next frame.
+    blocked = (finish && ((done_valid && !done_ready) || (multi && first_valid) || (unused && chain_valid))) ||
+              (need_chain && chain_valid);
 
     take_first = step_start && !blocked && first_ok;
     take_cross = step_cross && !blocked && cross_ok;
@@ -327,7 +341,7 @@ module xru_payload_writer
     bytes_total = bytes_before + {7'd0, bytes_words, 2'd0};
 
     end_page = step_start ? take_page : frame_first;
-    end_last = write ? write_page : frame_page;
+    end_last = write ? write_page : unused ? frame_prev : frame_page;
     end_stamp = step_start ? head.stamp : frame_stamp;
     end_sof = step_start ? head.sof_code : frame_sof;
     end_code = step_close ? END_TRUNC : head.end_code;
@@ -335,13 +349,20 @@ module xru_payload_writer
     end_length = (end_code == END_TRUNC) ? bytes_total : bytes_total - 12'd4;
   end
 
-  // The unused reservation goes back to the count a cycle after the frame end
+  // The unused reservation goes back to the count a cycle after the frame end, and an unused page to
+  // the spare map with it
   always_ff @(posedge clk) begin
     if (rst) begin
       return_valid <= 1'b0;
+      unused_valid <= 1'b0;
     end else begin
       return_valid <= finish;
+      unused_valid <= finish && unused;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    unused_page <= frame_page;
   end
 
   always_ff @(posedge clk) begin
@@ -475,6 +496,9 @@ module xru_payload_writer
       frame_stamp <= head.stamp;
       frame_sof <= head.sof_code;
     end
+    if (step_cross && write) begin
+      frame_prev <= frame_page;
+    end
     if (step_cross && write && frame_page == frame_first) begin
       frame_second <= take_page;
     end
@@ -535,6 +559,8 @@ module xru_payload_writer
         else $error("lane %0d write outside its bank group", LANE);
       assert (!(take_cross && frame_taken == 5'(FRAME_PAGES)))
         else $error("lane %0d frame above %0d pages", LANE, FRAME_PAGES);
+      assert (!(step_end && frame_active && head_skip && head.words == 3'd0 && frame_held != 3'd0))
+        else $error("lane %0d empty last entry behind unfinished words", LANE);
     end
   end
 `endif
