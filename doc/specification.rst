@@ -342,9 +342,13 @@ words and ceil(535 / 4) = 134 entries:
 Pages are taken from the free list as the frame grows and chained through
 their descriptors. An unfinished entry from the lane (see "Lane receiver") is
 written to its chain word like any other, and the entry that completes it
-writes the same word again, so a frame closed in between keeps its words. At the last entry the writer stores the frame's length,
-CRC result and end code in the first page's descriptor, returns the unused
-part of the reservation, and queues the frame on its lane. Every frame,
+writes the same word again, so a frame closed in between keeps its words.
+The record leaves out the CRC word, so when an unfinished entry of only that
+word began a page (16 + L a multiple of 128), the frame ends on the page
+before and the writer gives the page back to the spare pages together with
+the unused reservation. At the last entry the writer stores the frame's
+length, CRC result and end code in the first page's descriptor, returns the
+unused part of the reservation, and queues the frame on its lane. Every frame,
 a header-only frame too, owns at least one page, so the number of frames that
 can wait is bounded by the 512 pages and not by flops. A record's pages
 return to the free list when its last beat has been accepted. A lane reset
