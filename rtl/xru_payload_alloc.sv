@@ -6,8 +6,8 @@
 // take is reported a cycle later, so an offered page stays out of the spare map for two cycles and
 // then goes back unless taken, which keeps every free page within reach of every lane. A crossing
 // in a class without a spare page gets such a page at once, and as a last resort the page on offer
-// now, an offer that is voided if the page turns out taken. A writer gives back a page that its
-// frame took but its record does not use together with the frame's unused reservation.
+// now, an offer that is voided if the page turns out taken. A page that a writer's frame took but its
+// record does not use waits in a register and goes back to the spare map and the count, one a cycle.
 module xru_payload_alloc
   import xru_pkg::*;
 (
@@ -274,15 +274,46 @@ module xru_payload_alloc
     end
   end
 
+  // Unused pages from the writers, lowest lane first. A writer gives back at most one page a frame,
+  // so a page waits at most three cycles.
+  logic [LANES-1:0]      unused_wait;
+  logic [LANES-1:0][8:0] unused_held;
+  logic [LANES-1:0]      unused_pick;
+  logic                  unused_go;
+  logic [8:0]            unused_go_page;
+
+  always_comb begin
+    unused_pick = unused_wait & (~unused_wait + 1'b1);
+    unused_go = |unused_wait;
+    unused_go_page = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      unused_go_page = unused_go_page | ({9{unused_pick[lane]}} & unused_held[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unused_wait <= '0;
+    end else begin
+      unused_wait <= (unused_wait & ~unused_pick) | unused_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (unused_valid[lane]) begin
+        unused_held[lane] <= unused_page[lane];
+      end
+    end
+  end
+
   // Pages back from the builder and the writers
   logic [PAGES-1:0] returned_map;
 
   always_comb begin
     for (int page = 0; page < PAGES; page++) begin
-      returned_map[page] = (free_valid[0] && free_page[0] == 9'(page)) || (free_valid[1] && free_page[1] == 9'(page));
-      for (int lane = 0; lane < LANES; lane++) begin
-        returned_map[page] = returned_map[page] || (unused_valid[lane] && unused_page[lane] == 9'(page));
-      end
+      returned_map[page] = (free_valid[0] && free_page[0] == 9'(page)) || (free_valid[1] && free_page[1] == 9'(page)) ||
+                           (unused_go && unused_go_page == 9'(page));
     end
   end
 
@@ -294,7 +325,7 @@ module xru_payload_alloc
   logic [9:0]      free_next;
 
   always_comb begin
-    free_base = free_pages + 10'(free_count);
+    free_base = free_pages + 10'(free_count) + 10'(unused_go);
     for (int lane = 0; lane < LANES; lane++) begin
       free_base = free_base + (return_valid[lane] ? 10'(return_count[lane]) : 10'd0);
     end
@@ -361,9 +392,15 @@ module xru_payload_alloc
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (!rst && unused_valid[lane]) begin
-        assert (!spare_map[unused_page[lane]])
-          else $error("page %0d given back twice", unused_page[lane]);
+        assert (!(unused_wait[lane] && !unused_pick[lane]))
+          else $error("lane %0d unused page %0d overwritten", lane, unused_held[lane]);
       end
+    end
+    if (!rst && unused_go) begin
+      assert (!spare_map[unused_go_page])
+        else $error("page %0d given back twice", unused_go_page);
+      assert (!((free_valid[0] && free_page[0] == unused_go_page) || (free_valid[1] && free_page[1] == unused_go_page)))
+        else $error("page %0d given back by a writer and the builder", unused_go_page);
     end
     if (!rst) begin
       assert (!(free_valid == 2'b11 && free_page[0] == free_page[1]))

@@ -349,8 +349,8 @@ module xru_payload_writer
     end_length = (end_code == END_TRUNC) ? bytes_total : bytes_total - 12'd4;
   end
 
-  // The unused reservation goes back to the count a cycle after the frame end, and an unused page to
-  // the spare map with it
+  // The unused reservation goes back to the count a cycle after the frame end. An unused page counts
+  // as taken here and goes back through the allocator's own queue.
   always_ff @(posedge clk) begin
     if (rst) begin
       return_valid <= 1'b0;
@@ -367,7 +367,7 @@ module xru_payload_writer
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      return_count <= 5'(FRAME_PAGES) - taken_after;
+      return_count <= 5'(FRAME_PAGES) - taken_after - 5'(unused);
     end
   end
 
