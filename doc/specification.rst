@@ -345,8 +345,9 @@ written to its chain word like any other, and the entry that completes it
 writes the same word again, so a frame closed in between keeps its words.
 The record leaves out the CRC word, so when an unfinished entry of only that
 word began a page (16 + L a multiple of 128), the frame ends on the page
-before and the writer gives the page back to the spare pages together with
-the unused reservation. At the last entry the writer stores the frame's
+before and the writer gives the page back. The allocator queues such pages
+and returns them to the spare pages and the count one a cycle, lowest lane
+first, within three cycles. At the last entry the writer stores the frame's
 length, CRC result and end code in the first page's descriptor, returns the
 unused part of the reservation, and queues the frame on its lane. Every frame,
 a header-only frame too, owns at least one page, so the number of frames that
