@@ -119,6 +119,23 @@ puts "cts_post: $trunk trunk nets on M6 and M7 with the double rule"
 set ::clock_tree_built 1
 source $::env(XRU_ROOT)/flow/modes.tcl
 
+# Port buffers
+# The setup repair below once removed core_rst_n's own buffer and left the port on a synchroniser's
+# D pin, which the sign-off's electrical check fails, so the buffers on port nets are held.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "cts_post: $port_buffers port buffers held"
+
 estimate_parasitics -placement
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -verbose
