@@ -59,3 +59,6 @@ run,date,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um
 2026-12-27-repairs first layout,2026-12-27,final (whole sign-off stopped: electrical failed on one slew),24.1,0.0,9.5,1917,0,21561.6,145213
 2026-12-27-repairs second layout,2026-12-27,final (whole sign-off stopped for the shift constraint gap),24.1,0.0,9.5,1917,0,21563.5,145280
 2026-12-27-repairs final layout,2026-12-27,final (whole sign-off with --record),23.3,0.0,9.8,2185,0,21549.2,145257
+2026-12-27-crc-pages first layout,2026-12-27,final (a spare-map port for each page writer; not signed off),30.3,0.0,7.7,7261,0,21661.7,145253
+2026-12-27-crc-pages second layout,2026-12-27,final (whole sign-off failed electrical: core_rst_n without its port buffer),3.6,0.0,9.6,673,0,21612.9,144911
+2026-12-27-crc-pages final layout,2026-12-27,final (whole sign-off with --record),28.7,0.0,10.1,742,0,21710.1,144937
